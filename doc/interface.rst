@@ -1,0 +1,336 @@
+Chiffon-VTF interface
+=====================
+
+Chiffon-VTF takes the visible samples and the primitive setup records of each 32x32 tile and writes the list of texture pages
+that the tile touches to a ring buffer in memory. This page gives every port, format and register that is seen from outside
+the block, and the outcome wherever two requests meet on one address or resource. The internal partition ports are given
+at the end, since the partition sign-off runs are judged at them.
+
+All times are in cycles of ``core_clk`` (740.7 ps) unless a register cycle is named. A transfer on a valid/ready link takes
+place in a cycle where both are high at the rising edge.
+
+Clocks and resets
+-----------------
+
+=============== ====== ========================================================================================
+Port            Dir    Description
+=============== ====== ========================================================================================
+``core_clk``    in     1.35 GHz core clock.
+``reg_clk``     in     675 MHz register clock, ``core_clk`` divided by two outside the block. It rises with every
+                       second rising edge of ``core_clk``.
+``core_rst_n``  in     Core reset, active low, synchronous to ``core_clk``. At least 16 ``core_clk`` cycles long.
+``reg_rst_n``   in     Register reset, active low, synchronous to ``reg_clk``. At least 4 ``reg_clk`` cycles long.
+=============== ====== ========================================================================================
+
+A core reset clears every pipeline, queue, the setup stores' tile state, the tile counter, the dedupe banks and the AXI4
+master. After ``core_rst_n`` rises, ``smp_ready`` and ``rec_ready`` stay low while the dedupe clears its banks, for at most
+300 cycles, and then rise. The first sample beat and the first record after that belong to a new tile. The AXI4-Lite slave
+accepts no transfer while the core reset is low or the banks are clearing (``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are low); a read of ``STATUS`` in the first cycle after that returns ``CORE_BUSY`` = 0.
+
+A register reset returns every register to its reset value and ends any AXI4-Lite transfer in progress. Tiles keep flowing.
+The lanes take the new LOD settings at the next tile start, and the write master finishes a list that it has started with
+the values that it sampled at the list's start, but does not publish its write pointer (see `Ring buffer`_).
+
+Both resets may be asserted together and in any order.
+
+Sample link
+-----------
+
+================== ===== ===============================================================
+Port               Dir   Description
+================== ===== ===============================================================
+``smp_valid``      in    Beat valid
+``smp_ready``      out   Beat accepted when high with ``smp_valid``
+``smp_data[255:0]`` in   Eight sample slots, slot ``s`` in bits ``32s+31:32s``
+``smp_last``       in    Last beat of the tile
+================== ===== ===============================================================
+
+=========== ======== ======================================================================
+Slot bits   Field    Meaning
+=========== ======== ======================================================================
+4:0         x        Sample column in the tile
+9:5         y        Sample row in the tile
+15:10       prim     Primitive index, the record number in the tile's setup records
+30:16       --       Zero
+31          valid    The slot holds a sample
+=========== ======== ======================================================================
+
+Every tile has at least one beat. A beat may hold no valid slot. Slot ``s`` is evaluated by lane ``s/2``, pipe ``s%2``.
+
+Setup record link
+-----------------
+
+================== ===== ===============================================================
+Port               Dir   Description
+================== ===== ===============================================================
+``rec_valid``      in    Record valid
+``rec_ready``      out   Record accepted when high with ``rec_valid``
+``rec_data[255:0]`` in   One primitive record
+``rec_last``       in    Last record of the tile
+================== ===== ===============================================================
+
+Record ``k`` of a tile is primitive ``k``. Every tile has 1 to 64 records; a record after the 64th in one tile is ignored.
+The record stream runs ahead of the sample stream by at most one tile: the records of tile ``n+1`` are accepted while the
+samples of tile ``n`` are evaluated, and the samples of tile ``n`` are not accepted before the last record of tile ``n``.
+
+========== =============================================================================================
+Bits       Field
+========== =============================================================================================
+23:0       ``Au``, coefficient of x in the u/w plane
+47:24      ``Bu``, coefficient of y in the u/w plane
+71:48      ``Cu``, constant of the u/w plane
+95:72      ``Av``
+119:96     ``Bv``
+143:120    ``Cv``
+167:144    ``Aq``, coefficient of x in the 1/w plane
+191:168    ``Bq``
+215:192    ``Cq``
+231:216    Texture id
+235:232    log2 of the texture width in texels (0 to 15)
+239:236    log2 of the texture height in texels (0 to 15)
+243:240    Last mip level of the texture (0 to 15)
+244        Clamp u: 1 clamps u to [0, 1), 0 repeats u
+245        Clamp v
+247:246    Zero
+255:248    Spare byte, stored and not read
+========== =============================================================================================
+
+A coefficient is a 24-bit float: sign in bit 23, a 7-bit exponent ``e`` with bias 63 in bits 22:16 and a 16-bit fraction
+``f``. With ``e`` from 1 to 126 the value is (-1)^sign x 2^(e-63) x (1 + f/2^16). With ``e`` = 0 the value is zero, whatever
+``f``. With ``e`` = 127 the coefficient is not a number, and every sample of that primitive is rejected.
+
+The planes are in tile sample coordinates: plane P has the value ``A x + B y + C`` at the sample in column x and row y.
+
+Page keys
+---------
+
+A sample's key is 44 bits: texture id in bits 43:28, mip level in 27:24, page y in 23:12 and page x in 11:0. A page is
+128 x 128 texels of its mip level. The arithmetic that gives the key is defined bit for bit in the plan (section Pipe
+arithmetic), and the reference model in ``model/`` computes it.
+
+A sample is rejected, gives no key and is counted in ``SAMPLES_REJECTED`` when its primitive index is not below the tile's
+record count, when one of its primitive's nine coefficients is not a number, or when its 1/w value Q is zero or negative.
+
+Tile lists
+----------
+
+A tile's list holds each distinct key of the tile once, in arrival order, up to 128 keys. The keys of one lane are in
+sample order: slot order within a beat and beat order within the tile. Keys from different lanes may be interleaved in
+any order. A key that appears in several lanes is listed at the position of one of its sightings.
+
+Two kinds of loss are counted in the tile's header as dropped keys, and added to ``KEYS_DROPPED``:
+
+* A key beyond the 128th distinct key of a tile.
+* A key whose bank row holds another key of the tile while the bank's four victim entries are full. Such a key can be a
+  repeat of a key already listed; it is not compared against the list.
+
+The dedupe spreads keys over eight banks of 256 rows. A key ``k`` goes to bank ``h[2:0]`` and row ``h[10:3]`` of the
+11-bit hash ``h = k[10:0] ^ k[21:11] ^ k[32:22] ^ k[43:33]``. In each bank the first key of a tile that reaches a row
+takes it, and later distinct keys of that tile on the same row take the bank's four victim entries in arrival order. So in
+a bank whose rows receive ``n_r`` distinct keys each, ``max(0, sum(n_r - 1) - 4)`` keys are dropped, whatever the order.
+
+The list is written to the ring as one header beat followed by the entries, two to a beat.
+
+=========== ===============================================================================
+Header bits Field
+=========== ===============================================================================
+31:0        Tile number: the tile count when the tile opened
+47:32       Entries in this list (0 to 128)
+63:48       Keys dropped in this tile
+95:64       Samples rejected in this tile
+127:96      Zero
+=========== ===============================================================================
+
+Entry ``j`` of the list is in beat ``1 + j/2``, bits ``64(j%2)+43:64(j%2)``, with bits 63:44 of its half zero. An odd
+count leaves the upper half of the last beat zero. A list of ``n`` entries takes ``1 + ceil(n/2)`` beats, 65 at most.
+
+AXI4 write master
+-----------------
+
+====================== ===== ===================================================
+Port                   Dir   Description
+====================== ===== ===================================================
+``m_axi_awvalid``      out   Write address valid
+``m_axi_awready``      in    Write address ready
+``m_axi_awaddr[39:0]`` out   Burst address, 16-byte aligned
+``m_axi_awlen[7:0]``   out   Beats minus one, 0 to 15
+``m_axi_awsize[2:0]``  out   Always 4 (16 bytes)
+``m_axi_awburst[1:0]`` out   Always 1 (INCR)
+``m_axi_wvalid``       out   Write data valid
+``m_axi_wready``       in    Write data ready
+``m_axi_wdata[127:0]`` out   Write data
+``m_axi_wstrb[15:0]``  out   Always all ones
+``m_axi_wlast``        out   Last beat of a burst
+``m_axi_bvalid``       in    Write response valid
+``m_axi_bready``       out   Write response ready
+``m_axi_bresp[1:0]``   in    Write response
+====================== ===== ===================================================
+
+Every transaction uses one ID, so the fabric returns responses in order. Bursts are INCR of 1 to 16 beats and never cross
+a 4 KB boundary. At most four bursts are outstanding (address accepted, response not yet received). A burst's data may be
+sent before or after its address. An error response (``bresp`` not 0) is counted in ``AXI_ERRORS``; the list is still
+published.
+
+Ring buffer
+-----------
+
+The ring is ``RING_SIZE`` pages of 4 KB at ``RING_BASE``, which is 4 KB aligned. Offsets into it count 16-byte beats.
+A list of ``b`` beats is written at the beats from ``RING_WRPTR`` on, wrapping at the ring's end.
+
+* When a list is ready, the master samples ``CTRL.ENABLE``, ``RING_BASE``, ``RING_SIZE`` and ``RING_RDPTR``.
+* If the unit is disabled, the ring size is 0, or the list does not fit, the list is discarded and counted in
+  ``LISTS_DISCARDED``. A list fits when ``b`` is at most the free space, ``ring beats - 1 - used``, where ``used`` is the
+  distance from ``RING_RDPTR`` to the master's next write offset. One beat always stays free, so equal pointers mean empty.
+* Otherwise the list is written with the sampled values to the end, whatever the registers do meanwhile.
+* After the last write response of the list, ``RING_WRPTR`` advances past it and ``LISTS_WRITTEN`` counts it, unless a
+  register reset or a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` came after the list's start. Such a list
+  is counted in ``LISTS_DISCARDED`` instead.
+
+A discarded list never stalls the block, so an unconfigured unit or a full ring loses lists and never stops the GPU.
+Software reads the ring from ``RING_RDPTR`` up to ``RING_WRPTR`` and then writes ``RING_RDPTR``.
+
+AXI4-Lite register slave
+------------------------
+
+========================= ===== ==========================================
+Port                      Dir   Description
+========================= ===== ==========================================
+``s_axil_awvalid``        in
+``s_axil_awready``        out
+``s_axil_awaddr[11:0]``   in    Byte address; bits 1:0 are ignored
+``s_axil_wvalid``         in
+``s_axil_wready``         out
+``s_axil_wdata[31:0]``    in
+``s_axil_wstrb[3:0]``     in    Byte enables
+``s_axil_bvalid``         out
+``s_axil_bready``         in
+``s_axil_bresp[1:0]``     out   0, or 2 for an address outside the map
+``s_axil_arvalid``        in
+``s_axil_arready``        out
+``s_axil_araddr[11:0]``   in
+``s_axil_rvalid``         out
+``s_axil_rready``         in
+``s_axil_rdata[31:0]``    out
+``s_axil_rresp[1:0]``     out   0, or 2 for an address outside the map
+========================= ===== ==========================================
+
+These ports are on ``reg_clk``. The slave takes one write and one read at a time. A write needs its address and data; it
+may receive them in either order or together. When a read and a write are accepted in the same cycle, the write takes
+effect first.
+
+Registers
+---------
+
+====== =================== ====== ============ ======================================================================
+Offset Name                Access Reset        Fields
+====== =================== ====== ============ ======================================================================
+0x000  ``ID``              RO     0x5654_4601  Block identifier
+0x004  ``CTRL``            RW     0x0000_0000  [0] ``ENABLE``: lists are written to the ring
+0x008  ``STATUS``          RO     --           [0] ``CORE_BUSY``: core reset or bank clear under way; [1] ``TILE_OPEN``;
+                                               [2] ``DRAINING``; [3] ``PRESET_PENDING``
+0x00C  ``LOD``             RW     0x00F0_0000  [7:0] ``BIAS``, signed, 1/16 of a level; [15:8] ``MIN`` and [23:16]
+                                               ``MAX``, unsigned, 1/16 of a level
+0x010  ``RING_BASE_LO``    RW     0x0000_0000  [31:12] ring base address bits 31:12; bits 11:0 read zero
+0x014  ``RING_BASE_HI``    RW     0x0000_0000  [7:0] ring base address bits 39:32
+0x018  ``RING_SIZE``       RW     0x0000_0000  [12:0] ring size in 4 KB pages, 0 to 4096; 0 or more than 4096 disables the ring
+0x01C  ``RING_RDPTR``      RW     0x0000_0000  [19:0] read offset in beats
+0x020  ``RING_WRPTR``      RO     0x0000_0000  [19:0] write offset in beats, after the last published list
+0x024  ``TILE_COUNT``      RO     0x0000_0000  Number of the next tile to open
+0x028  ``TILE_PRESET``     RW     0x0000_0000  Writing sets the next tile number (see below); reads the last value written
+0x02C  ``LISTS_WRITTEN``   RC     0x0000_0000  Lists published to the ring
+0x030  ``LISTS_DISCARDED`` RC     0x0000_0000  Lists discarded
+0x034  ``KEYS_DROPPED``    RC     0x0000_0000  Keys dropped, summed over tiles
+0x038  ``SAMPLES_REJECTED`` RC    0x0000_0000  Samples rejected
+0x03C  ``AXI_ERRORS``      RC     0x0000_0000  Write responses with an error
+====== =================== ====== ============ ======================================================================
+
+RC counters are 32 bits, stop at their maximum and are cleared by a write of any value, by either reset, and by nothing
+else. A counter event in the cycle of its clearing write is lost. Writes to RO registers are ignored with a 0 response.
+Write strobes apply to RW registers by byte.
+
+The LOD fields are taken by the lanes at the start of each tile, so a write during a tile takes effect at the next one.
+``TILE_COUNT`` is cleared by a core reset. It advances by one when a tile closes, and its low 19 bits are the tile epoch.
+At a wrap of those bits, and after a core reset, the banks are cleared before the next tile's keys are accepted.
+
+A write to ``TILE_PRESET`` sets ``PRESET_PENDING``. The preset is applied in the first cycle in which no tile is open and
+no list is draining; then ``TILE_COUNT`` takes the written value, every bank is cleared, and ``PRESET_PENDING`` falls.
+A second write before that replaces the value. Keys of the next tile wait for the clear. A register reset clears a
+pending preset.
+
+Partition ports
+---------------
+
+Each partition registers every input and output at its boundary. The partitions see ``core_clk`` alone, with the core
+reset that the top has registered.
+
+``vtf_lane`` (four instances, ``u_lane0`` to ``u_lane3``):
+
+========================== ===== ==================================================================================
+Port                       Dir   Description
+========================== ===== ==================================================================================
+``core_clk``, ``core_rst_n`` in  Clock and registered core reset
+``scan_en``                in    Scan shift enable
+``scan_in[7:0]``           in    Scan chain inputs
+``scan_out[7:0]``          out   Scan chain outputs
+``cfg_lod_bias[7:0]``      in    ``LOD.BIAS``
+``cfg_lod_min[7:0]``       in    ``LOD.MIN``
+``cfg_lod_max[7:0]``       in    ``LOD.MAX``
+``rec_valid``              in    Record write strobe, taken every cycle it is high
+``rec_buffer``             in    Store half to write
+``rec_addr[5:0]``          in    Record number
+``rec_last``               in    Last record of the tile: the half's record count is ``rec_addr + 1``
+``rec_data[255:0]``        in    Record
+``smp_valid``              in    Sample beat, taken every cycle it is high
+``smp_data[63:0]``         in    Slots ``2i`` (bits 31:0) and ``2i+1`` of the top's beat
+``smp_last``               in    Last beat of the tile
+``smp_ready``              out   The lane has room for at least 8 more beats
+``key_valid``              out   Key beat, taken every cycle it is high
+``key_ready``              in    The dedupe has room for at least 6 more beats
+``key_mask[1:0]``          out   Which of the two keys are present
+``key_data[87:0]``         out   First key in 43:0, second in 87:44; for a marker, the tile's rejected samples in 15:0
+``key_last``               out   Tile marker: the beat carries no key
+========================== ===== ==================================================================================
+
+The lane reads half 0 of its stores for the first tile after reset and alternates at each ``smp_last``. The top writes
+half ``n%2`` with the records of tile ``n`` and sends no sample of a tile before its last record has been sent, nor a record
+of tile ``n+1`` before the last sample of tile ``n-1`` has been read. With one pipe per lane, the top sends a beat at most
+every second cycle.
+
+Two partition links use ready with slack instead of a handshake, since both ends are registered. The receiver takes every
+beat that is valid, and lowers its ready while it has room for fewer beats than the link's slack. The sender stops within
+that slack: a beat leaves the sender only in a cycle where the sender's registered copy of ready is high. The slack is 8
+beats for the samples into a lane (the top's round trip is at most 6 cycles) and 6 beats for the keys into the dedupe
+(a round trip of at most 4 cycles).
+
+``vtf_dedupe`` (``u_dedupe``):
+
+============================== ===== ===========================================================================
+Port                           Dir   Description
+============================== ===== ===========================================================================
+``core_clk``, ``core_rst_n``   in    Clock and registered core reset
+``scan_en``                    in    Scan shift enable
+``scan_in[5:0]``               in    Scan chain inputs
+``scan_out[5:0]``              out   Scan chain outputs
+``key_valid[3:0]``             in    Per lane, as the lane's ``key_`` port
+``key_ready[3:0]``             out   Room for at least 6 more beats, per lane
+``key_mask[7:0]``              in    Lane ``i`` in bits ``2i+1:2i``
+``key_data[351:0]``            in    Lane ``i`` in bits ``88i+87:88i``
+``key_last[3:0]``              in
+``cfg_preset_valid``           in    Pulse: apply ``cfg_preset_count`` as the next tile number
+``cfg_preset_count[31:0]``     in
+``drain_valid``                out   A closed list half is ready to drain
+``drain_half``                 out   Which half
+``drain_tile[31:0]``           out   Header: tile number
+``drain_count[7:0]``           out   Header: entries
+``drain_dropped[15:0]``        out   Header: dropped keys
+``drain_rejected[15:0]``       out   Header: rejected samples
+``drain_read``                 in    Read strobe for one entry
+``drain_addr[6:0]``            in    Entry to read
+``drain_data[63:0]``           out   Entry, 3 cycles after ``drain_read`` at the ports
+``drain_done``                 in    Pulse: the half is free
+``stat_tile_count[31:0]``      out   ``TILE_COUNT``
+``stat_tile_open``             out
+``stat_busy``                  out   Core reset or bank clear under way
+``stat_preset_pending``        out
+============================== ===== ===========================================================================

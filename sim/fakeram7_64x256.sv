@@ -1,0 +1,25 @@
+// Simulation model of the fakeram7_64x256 macro: one access a cycle, read data in the next cycle
+module fakeram7_64x256 (
+  input  logic                 clk,
+  input  logic                 ce_in,
+  input  logic                 we_in,
+  input  logic [5:0] addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [64];
+
+  // Write through ce_in and we_in, read otherwise; data is unknown after a cycle without a read
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
