@@ -119,16 +119,15 @@ A tile's list holds each distinct key of the tile once, in arrival order, up to 
 sample order: slot order within a beat and beat order within the tile. Keys from different lanes may be interleaved in
 any order. A key that appears in several lanes is listed at the position of one of its sightings.
 
-Two kinds of loss are counted in the tile's header as dropped keys, and added to ``KEYS_DROPPED``:
-
-* A key beyond the 128th distinct key of a tile.
-* A key whose bank row holds another key of the tile while the bank's four victim entries are full. Such a key can be a
-  repeat of a key already listed; it is not compared against the list.
+Only a key beyond the 128th distinct key of a tile is lost. It is still entered in its bank, so it is counted once, in
+the tile's header as a dropped key and in ``KEYS_DROPPED``.
 
 The dedupe spreads keys over eight banks of 256 rows. A key ``k`` goes to bank ``h[2:0]`` and row ``h[10:3]`` of the
 11-bit hash ``h = k[10:0] ^ k[21:11] ^ k[32:22] ^ k[43:33]``. In each bank the first key of a tile that reaches a row
-takes it, and later distinct keys of that tile on the same row take the bank's four victim entries in arrival order. So in
-a bank whose rows receive ``n_r`` distinct keys each, ``max(0, sum(n_r - 1) - 4)`` keys are dropped, whatever the order.
+takes it, and later distinct keys of that tile on the same row take the bank's four victim entries. A key that finds its
+row taken and the victim entries full is looked up again in the next row of its bank (row + 1, modulo 256), and so on,
+until it finds itself or a free row. While such a retry is pending no other lookup issues. A retried key can be listed
+after keys of its own lane that issued up to 6 cycles after it; apart from that the list keeps each lane's sample order.
 
 The list is written to the ring as one header beat followed by the entries, two to a beat.
 
