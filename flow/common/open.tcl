@@ -1,0 +1,19 @@
+# Views, design and constraints for one stage, named by the environment
+
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+
+if {[info exists ::env(NETLIST)]} {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+} else {
+  read_db $::env(INPUT_DB)
+}
+
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(PNR_DONT_USE)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} { expr {round($value * $::dbu)} }

@@ -1,0 +1,84 @@
+# Flow of one hardened partition, from synthesis to its placed abstract:
+#   $(eval $(call partition,NAME,CHAIN_PARAMETER))
+# Every stage depends on a stamp of its inputs' content (stamp.sh), so it is redone only when that changes.
+
+setting = $(shell sed -n 's/^$(2) *= *//p' flow/$(1)/settings.mk)
+chain_count = $(shell sed -n 's/.*parameter int $(1) *= *\([0-9]*\);.*/\1/p' rtl/vtf_pkg.sv)
+
+FLOW_SCRIPTS := flow/common/open.tcl flow/common/settings.tcl flow/common/outline.tcl
+RTL := $(sort $(wildcard rtl/*.sv))
+
+define partition
+$(1)_DIR := build/$(1)
+$(1)_VT := $$(call setting,$(1),VT)
+$(1)_MACROS := $$(call setting,$(1),MACROS)
+$(1)_CHAINS := $$(call chain_count,$(2))
+$(1)_SS_LIBS := $$(call corner_libs,$$($(1)_VT),SS)
+$(1)_PNR_ENV = DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+	CELL_LEFS='$$(call corner_lefs,$$($(1)_VT))' MACRO_LEFS='$$(call macro_lefs,$$($(1)_MACROS))' \
+	MACRO_LIBS='$$(call macro_libs,$$($(1)_MACROS))' PNR_DONT_USE='$(SYNTH_DONT_USE)' \
+	SCAN_CHAINS=$$($(1)_CHAINS) REPORTS=$$($(1)_DIR)/reports
+
+# synthesis
+$$($(1)_DIR)/synth.stamp: FORCE
+	@flow/common/stamp.sh $$@ $(RTL) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk $$($(1)_SS_LIBS) $$($(1)_VT)
+$$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/synth.stamp
+	@mkdir -p $$(@D)
+	@echo "synthesis: $(1)"
+	@$$(call run_synth,$(1),$$(@D),$(RTL),constraints/$(1).func.sdc,$$($(1)_SS_LIBS),$$(call macro_libs,$$($(1)_MACROS)))
+	@$$(call run_counts,$(1),$$@,$$($(1)_SS_LIBS),$$(call macro_libs,$$($(1)_MACROS)),$$(@D)/counts.txt)
+synth-$(1): $$($(1)_DIR)/synth/synth.v
+
+# floorplan, macros, pins, grid and scan flops
+$$($(1)_DIR)/floorplan.stamp: $$($(1)_DIR)/synth/synth.v FORCE
+	@flow/common/stamp.sh $$@ $$< flow/$(1)/floorplan.tcl flow/$(1)/settings.mk $(FLOW_SCRIPTS) \
+		flow/common/power.tcl flow/common/scan_swap.tcl constraints/$(1).func.sdc
+$$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/floorplan.stamp
+	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
+	@echo "floorplan: $(1)"
+	@$$(call run_pnr,flow/$(1)/floorplan.tcl,$$($(1)_DIR)/logs/1_floorplan.log,$$($(1)_PNR_ENV) \
+		NETLIST=$$($(1)_DIR)/synth/synth.v SDC=constraints/$(1).func.sdc \
+		CELL_LIBS='$$($(1)_SS_LIBS)' OUTPUT=$$@)
+floorplan-$(1): $$($(1)_DIR)/1_floorplan.odb
+
+# placement with scan stitching and repair
+$$($(1)_DIR)/place.stamp: $$($(1)_DIR)/1_floorplan.odb FORCE
+	@flow/common/stamp.sh $$@ $$< flow/common/place.tcl flow/common/scan_stitch.tcl flow/$(1)/settings.mk \
+		$(FLOW_SCRIPTS) constraints/$(1).func.sdc $$($(1)_CHAINS)
+$$($(1)_DIR)/2_place.odb: $$($(1)_DIR)/place.stamp
+	@echo "placement: $(1)"
+	@$$(call run_pnr,flow/common/place.tcl,$$($(1)_DIR)/logs/2_place.log,$$($(1)_PNR_ENV) \
+		INPUT_DB=$$($(1)_DIR)/1_floorplan.odb SDC=constraints/$(1).func.sdc \
+		CELL_LIBS='$$($(1)_SS_LIBS)' OUTPUT=$$@)
+place-$(1): $$($(1)_DIR)/2_place.odb
+
+# abstracts: LEF, and Liberty at each corner in a session of its own
+$$($(1)_DIR)/abstract/$(1).sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
+	@grep -v set_driving_cell $$< > $$@
+$$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/2_place.odb $$($(1)_DIR)/abstract/$(1).sdc FORCE
+	@flow/common/stamp.sh $$@ $$^ flow/common/abstract.tcl
+$$($(1)_DIR)/abstract/$(1)_ss.lib: $$($(1)_DIR)/abstract.stamp
+	@echo "abstract: $(1) ss"
+	@$$(call run_pnr,flow/common/abstract.tcl,$$($(1)_DIR)/logs/3_abstract_ss.log,$$($(1)_PNR_ENV) \
+		INPUT_DB=$$($(1)_DIR)/2_place.odb SDC=$$($(1)_DIR)/abstract/$(1).sdc CORNER=ss \
+		CELL_LIBS='$$($(1)_SS_LIBS)' OUTPUT_LIB=$$@ OUTPUT_LEF=$$(@D)/$(1).lef)
+$$($(1)_DIR)/abstract/$(1)_%.lib: $$($(1)_DIR)/abstract.stamp
+	@echo "abstract: $(1) $$*"
+	@$$(call run_pnr,flow/common/abstract.tcl,$$($(1)_DIR)/logs/3_abstract_$$*.log,$$($(1)_PNR_ENV) \
+		INPUT_DB=$$($(1)_DIR)/2_place.odb SDC=$$($(1)_DIR)/abstract/$(1).sdc CORNER=$$* \
+		CELL_LIBS='$$(call corner_libs,$$($(1)_VT),$$(call corner_name,$$*))' OUTPUT_LIB=$$@)
+abstract-$(1): $$(foreach corner,ss tt ff,$$($(1)_DIR)/abstract/$(1)_$$(corner).lib)
+
+# constraints and taps on the placed layout, and the floorplan check
+early-$(1): $$($(1)_DIR)/2_place.odb
+	signoff run signoff/$(1).toml --early $$($(1)_DIR)/2_place.def
+check-$(1): $$($(1)_DIR)/2_place.odb
+	python3 scripts/check_floorplan.py --level $(1) --def $$($(1)_DIR)/2_place.def --settings flow/$(1)/settings.mk \
+		$$(foreach lef,$(TECH_LEF) $$(call corner_lefs,$$($(1)_VT)) $$(call macro_lefs,$$($(1)_MACROS)),--lef $$(lef))
+
+$(1): abstract-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) early-$(1) check-$(1) $(1)
+endef
+
+corner_name = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))

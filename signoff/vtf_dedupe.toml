@@ -1,0 +1,45 @@
+# vtf_dedupe partition: implementation files, modes and port budgets
+include = "signoff/vtf_dedupe.limits.toml"
+design = "designs/vtf_dedupe.json"
+
+[files]
+synth = "build/vtf_dedupe/synth/synth.v"
+def = "build/vtf_dedupe/6_final.def"
+gds = "build/vtf_dedupe/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vtf_dedupe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vtf_dedupe.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+
+# Partition ports: half the period for each side of every boundary, counted from the mean clock arrival
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
