@@ -1,8 +1,155 @@
 Chiffon-VTF plan
 ================
 
-.. This file is extended section by section; the arithmetic below is binding for the RTL, the reference model and the
-   testbench.
+Chiffon-VTF is the virtual-texture feedback unit of one raster back-end of the GPU. After opaque resolve it looks at
+every visible sample of a 32x32 tile, works out which texture page that sample reads at its mip level, and writes the
+list of distinct pages of the tile to a ring buffer in memory. The GPU carries eight of these blocks. The block is built
+in ASAP7 for 1.35 GHz at the SS corner (0.63 V, 100 C).
+
+This page is the specification behind the RTL. It explains how the block works, how it is split into partitions and laid
+out, and how clocks, resets, power and timing are planned. Everything that is seen at the ports and registers, with
+every format, is in the interface specification and is not repeated here. No synthesis, layout or sign-off run exists
+yet, so every size, count and delay below is planned. Figures that depend on the SRAM models are estimates, because
+those models have a typical view only.
+
+Data flow
+---------
+
+Two links bring a tile in. The tile buffer sends the tile's visible samples as beats of eight 32-bit slots, one beat a
+cycle, so a fully covered tile of 1,024 samples takes 128 beats. The setup unit sends the tile's primitive records, one
+256-bit record a cycle and 1 to 64 a tile. A record carries the plane equations u/w, v/w and 1/w and a texture
+descriptor.
+
+The top writes record ``k`` of tile ``n`` at address ``k`` of half ``n%2`` of every pipe's setup store. It then sends
+slot ``s`` of each sample beat to lane ``s/2``, pipe ``s%2``, so every lane works on the same tile and the dispatcher
+never has to balance anything. A pipe reads its sample's record from its store, evaluates the planes at the sample,
+forms the texture-space derivatives, picks the mip level and builds a 44-bit page key. Each lane drops keys that repeat
+what it has just sent and passes the rest, two at a time, to the dedupe partition, followed by a tile marker.
+
+The dedupe hashes each key to one of eight banks and looks it up. A key not yet seen in the current tile is a first
+sighting and is appended to the current half of a double-buffered list. When all four lanes' markers have arrived and
+the last first sighting is written, the tile closes. The write master in the top then reads that half and writes a
+header beat and the entries to the ring over AXI4, while the next tile fills the other half.
+
+For example, a tile covered by one large triangle on a 1024 x 1024 texture at mip level 4 gives the same key at every
+one of its 1,024 samples. Each lane filter sends that key a handful of times, the dedupe merges the copies from the four
+lanes, and the ring receives two beats: the header and one entry.
+
+With two pipes per lane the block takes one beat a cycle, which is one tile every 128 cycles. With one pipe per lane a
+beat takes two cycles and a tile 256.
+
+Levels and names
+----------------
+
+The block has three levels. The lane and the dedupe are hardened partitions, and the top places four lanes and one
+dedupe around its own logic.
+
+================= ================ ======================== ====================================== ===============
+Level             Module           Instances                SRAMs                                  Planned cells
+================= ================ ======================== ====================================== ===============
+Lane partition    ``vtf_lane``     ``u_lane0`` to           4 x ``fakeram7_64x256`` each           60,000 each
+                                   ``u_lane3``
+Dedupe partition  ``vtf_dedupe``   ``u_dedupe``             8 x ``fakeram_256x64``,                25,000
+                                                            2 x ``fakeram7_128x64``
+Top               ``chiffon_vtf``                           none                                   15,000
+================= ================ ======================== ====================================== ===============
+
+That is 280,000 cells and 26 SRAMs in all. Every SRAM is instantiated through a wrapper, and every clock gate through
+``vtf_clock_gate``, which also takes ``scan_en`` on the cell's test enable.
+
+==================== ===================== ========== ================ ======= ======================================
+Macro                Wrapper               Words x    LEF size (um)    Count   Use
+                                           bits
+==================== ===================== ========== ================ ======= ======================================
+``fakeram7_64x256``  ``vtf_sram_64x256``   64 x 256   33.25 x 46.8     16      Setup store, one macro per pipe and
+                                                                               half
+``fakeram_256x64``   ``vtf_sram_256x64``   256 x 64   16.72 x 42.0     8       Dedupe banks
+``fakeram7_128x64``  ``vtf_sram_128x64``   128 x 64   16.72 x 21.6     2       List halves
+==================== ===================== ========== ================ ======= ======================================
+
+Each macro is single ported and takes one access a cycle, with read data in the next cycle. All of its signal pins sit
+on one long edge, on M4.
+
+The sizing parameter is ``PIPES_PER_LANE`` in the package ``vtf_pkg``. It is planned at 2, and 1 is accepted if the cell
+count has to come down. The top instantiates the partitions without overriding any parameter, so the package alone sets
+the build. The package also holds the field positions, queue depths and scan chain counts that the RTL, the reference
+model and the testbench share.
+
+Lane pipe
+---------
+
+A lane has ``PIPES_PER_LANE`` pipes, and each pipe owns a setup store of two macros, one for each half. A pipe takes one
+sample a cycle and never stalls. Back-pressure works at the lane's input instead, through the ready-with-slack link
+described in the interface specification.
+
+The table counts cycles from the lane's ``smp_`` port. The steps are those of the section Pipe arithmetic below.
+
+======= ======== ===========================================================================================
+Cycle   Stage    Work
+======= ======== ===========================================================================================
+0                Sample on the ``smp_`` port, taken into the L0 register at the end of the cycle
+1       L0       The L0 register drives the store address (half and primitive index) into the macro
+2       L1       Store read data, through the half select, into the read data register
+3       L2       Record fields, coefficients and x, y to internal numbers, clamp operands loaded
+4-5     L3-L4    U, V and Q (step 1)
+6-8     L5-L7    W = 1/Q and the four derivative numerators (steps 2 and 3)
+9-10    L8-L9    u = U W and v = V W, and in parallel the texture scaling, the largest numerator and the log2
+                 terms (steps 4 and 5)
+11      L10      Bias and clamp to the mip level (steps 5 and 6)
+12      L11      Fixed point, clamp or repeat, page x and y, the key and the lane filter, into the output
+                 register (steps 7 to 9)
+13               Key on the ``key_`` port
+======= ======== ===========================================================================================
+
+Latency is counted from port to port. A sample on ``smp_`` in cycle 0 has its key on ``key_`` in cycle 13, one cycle
+inside the limit of 14. We keep that cycle in reserve for the late change, which adds a per-primitive clamp read from
+the spare byte of the record. The clamp operands already travel down the pipe as registers from L2 on, so the late
+change only replaces their source. The spare byte is written into the store from the start and left unread.
+
+With one pipe per lane, the two slots of a beat go through the same pipe one cycle apart, so the second slot's key
+appears in cycle 14. That meets the limit but leaves no stage for the late change, which is therefore planned against
+the two-pipe build.
+
+A multiply is given two stages. The plane evaluation fits in two because x and y have at most five significant bits, so
+each product there is only 17 by 5 bits. The true derivatives are W^2 times the numerators, and we take W^2 in the log
+domain as 2 log2 W, because a full multiply in that path would cost two more stages.
+
+A sample gives no key, and is counted as rejected, when its primitive index is not below the tile's record count, when a
+coefficient of its record is not a number, or when Q is zero or negative. The lane sums its rejected samples and sends
+the count with its tile marker.
+
+The lane filter compares each key with the last four keys that the lane sent and with the other pipe's key of the same
+beat, and drops repeats. It empties at every tile marker, because a key dropped across a tile boundary would be missing
+from the next tile's list. A beat whose keys were both dropped is not sent at all.
+
+The output register doubles as the head of the lane's output FIFO. While the FIFO is empty a beat goes straight into it
+and onto the port, and otherwise the beat joins the FIFO behind those waiting. The FIFO holds 32 beats, and the lane
+lowers ``smp_ready`` once its free space, less the beats still in the pipe, falls below the link's slack of 8 beats (see
+`Sizes and margins`_). After the tile's last sample the lane sends its tile marker behind its keys.
+
+The lane reads store half 0 for the first tile after reset and changes halves at every ``smp_last``. The record count of
+each half comes from the ``rec_last`` write (``rec_addr`` + 1).
+
+Number formats
+--------------
+
+The coefficient format (24-bit float with a bias of 63), the record and its texture descriptor, the page key, the header
+and the list entry are defined in the interface specification (sections Setup record link, Page keys and Tile lists), as
+is the lane-to-dedupe beat (section Partition ports). The descriptor carries one clamp bit for each axis, which selects
+clamp or repeat addressing before the page numbers are formed (step 7). The formats below are internal.
+
+======================== ======== ===================================================================================
+Value                    Bits     Format
+======================== ======== ===================================================================================
+Internal number          28       Sign, 10-bit two's-complement exponent ``E`` and 17-bit mantissa ``M`` with its
+                                  leading one in bit 16 (section Pipe arithmetic)
+LOD                      16       Signed, in 1/16 of a level, saturated after the bias
+Fixed-point coordinate   24       Signed ``F`` with 16 fraction bits, saturated at 2^23 - 1
+Texture coordinate       16       ``T``, after clamp or repeat
+Bank entry               64       Valid in bit 63, tile epoch in bits 62:44, key in bits 43:0
+Victim entry             45       Valid and key, with no epoch because the table empties when a tile closes
+Append queue entry       44       Key
+======================== ======== ===================================================================================
 
 Pipe arithmetic
 ---------------
@@ -79,3 +226,561 @@ sample at (17, 3) has ``U = 17/32``, ``V = 3/32``, ``Q = 1`` and ``W`` = 1 - 2^-
 numerators are ``Nux = Nvy = 2^-5`` and the others zero. Scaled by 2^10 the largest is 2^5, with ``L = 80``, and ``L(W) =
 16 x (-1) + 15 = -1``, so ``lod = 78``, which is 4.875 levels, and the mip level is 4. At level 4 the texture is 64
 texels wide, so ``s`` = 10 - 4 - 7 < 1 and both page numbers are 0. The key is ``{id, 4, 0, 0}``.
+
+Dedupe
+------
+
+The dedupe keeps a table of the keys seen in the current tile and lists each key at its first sighting. The table is
+spread over eight banks of 256 rows, and a key's bank and row come from the 11-bit hash given in the interface
+specification (section Tile lists). An entry holds a valid bit, a 19-bit tile epoch and the key. A lookup hits when the
+entry is valid and holds the same key and the current epoch. A row that is empty or holds an older epoch takes the new
+key, which is then a first sighting. A row that holds another key of the current tile is never replaced, because the key
+in it would be listed a second time when it came back.
+
+======= ==========================================================================================================
+Cycle   Work
+======= ==========================================================================================================
+D0      Lane queue head, hash to bank (3 bits) and row (8 bits)
+D1      Issue
+D2      Crossbar transit to the bank's side of the spine
+D3      Bank input register, which drives the macro, and the read at the end of the cycle
+D4      Read data into the read data register
+D5      Epoch-and-key compare, forwarding, victim table compare and write decision, in one cycle
+D6      Bank write on a miss at the end of the cycle, and append of a first sighting
+======= ==========================================================================================================
+
+A lookup takes 7 cycles from its acceptance at D0 to the append when nothing contends. D5 is the one stage in the block
+that must compare, forward and decide in a single cycle, and it is placed beside its bank for that reason.
+
+Reservations and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every read reserves its bank's write cycle three cycles after the read, whether it hits or misses. A read therefore
+never shares a cycle with a write, every lookup has the same latency, and decisions leave each bank in issue order. A
+later read of the same row can still miss a write that is not yet in the macro, so D5 takes the entry from the bank's
+write-stage register (the entry being written this cycle) or its written-stage register (the one written in the last
+cycle) instead of the read data, whenever either holds the same row, the younger first.
+
+For example, take three lookups X, Y and Z of one row that issue in consecutive cycles:
+
+========= ======= ======= ========== ======= ===========================================================
+Lookup    Issue   Read    Decision   Write   Entry used at the decision
+========= ======= ======= ========== ======= ===========================================================
+X         t       t+2     t+4        t+5     Read data
+Y         t+1     t+3     t+5        t+6     X from the write-stage register
+Z         t+2     t+4     t+6        t+7     Y from the write-stage register, else X from the written-stage
+                                             register
+========= ======= ======= ========== ======= ===========================================================
+
+The read cycles t+5 to t+7 now belong to the three writes, so the next lookup of that bank issues at t+6 and reads the
+macro after all three writes. Two forwarding registers are therefore enough. A victim entry is written at the end of the
+decision cycle, so the next decision already sees it.
+
+Victim table and retry
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a victim table of four entries, which empties when the tile closes. A key whose row holds another key of
+the current tile goes into the victim table, and that is a first sighting too. A key that finds its row taken and the
+victim table full is looked up again in the next row of its bank (row + 1, modulo 256), and so on, until it finds itself
+or a free row. The probe order is fixed and rows are never freed within a tile, so every later sighting of that key
+follows the same rows and finds it.
+
+Six keys A to F of one tile that share a row show the case. A takes the row, B to E fill the victim table, and F is
+retried in the next row and takes it if that row is free. Dropping F instead, as an earlier version of this plan did,
+lost a page although the list had room.
+
+While a retry is pending no other lookup issues, and the retry goes ahead of the lane heads as soon as its bank's read
+cycle is free. Keys that issued between the first attempt and its decision are not held back, so a retried key can be
+listed after keys of its own lane that issued up to 6 cycles after it. A probe that comes back to its first row ends,
+and the key is dropped and counted. That needs 261 distinct keys of one tile in one bank (256 rows and four victim
+entries), so it can only happen once the tile's list is already full.
+
+Issue
+~~~~~
+
+Each lane has one input queue of 10 beats, two keys wide, in sample order. Every cycle the issue stage looks at the
+oldest key of each of the four queues, starting from the lane after the one that led in the previous cycle. Equal keys
+among the four heads become one lookup, and the others count as hits. This matters because the neighbouring samples of a
+beat go to all four lanes, so one page usually reaches the dedupe four times in the same or nearby cycles. A key issues
+when no other head has taken its bank in that cycle and its read cycle is not reserved. A lane whose head is blocked
+waits, with the keys behind it, while the other lanes go on.
+
+That issue order is the arrival order of the interface specification. Within a lane it is the sample order, and across
+lanes it is free.
+
+At most one lookup per bank enters each stage, so at most 48 lookups (8 banks x 6 stages) are between D1 and D6. Issue
+stops while the append queue has fewer than 48 free entries, so every lookup in flight can always append.
+
+List and tile close
+~~~~~~~~~~~~~~~~~~~
+
+First sightings enter an append queue of 64 entries at D6 and are written, one a cycle, to the next entry of the current
+list half. A tile lists at most 128 keys. A first sighting beyond that is dropped and counted in the tile's header, but
+it is still entered in its bank, so it is counted once.
+
+After the dedupe accepts lane ``i``'s tile marker it holds ``key_ready[i]`` low until the tile closes. A tile closes
+when all four markers are in, no lookup is in flight, and the append queue has written its last entry. The closed half
+is then offered on the ``drain_`` port with its header (tile number, entries, dropped keys, and the rejected samples
+summed over the four markers), and the tile count advances.
+
+The two list halves are the two ``fakeram7_128x64`` macros. They alternate by a toggle, not by the tile count, so a
+preset of the tile count can never send a tile into the half that is still draining. A tile's keys are accepted only
+once the half that it will fill has been drained or discarded, so a slow fabric backs up through the lane FIFOs to
+``smp_ready``.
+
+Epoch and bank clear
+~~~~~~~~~~~~~~~~~~~~
+
+The epoch is the tile count modulo 2^19, and an entry with an older epoch counts as free. That saves clearing the banks
+at every tile. They are cleared, one row a cycle in all eight banks together (256 cycles), after a core reset, when the
+epoch wraps, and after a preset of the tile count. A preset is applied only while no tile is open and no list is
+draining, and keys wait for the clear that follows it.
+
+Top
+---
+
+The top holds the dispatcher, the setup broadcast, the write master and the registers. Its core logic sits in the south
+strip under the pins, and the registers for the north lanes sit in the channel between the lane rows.
+
+Dispatcher and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher registers each sample beat and sends slots ``2i`` and ``2i+1`` to lane ``i``. All four lanes take the
+same beat in the same cycle, so the dispatcher sends a beat only when its registered copy of every lane's ready is high,
+and ``smp_ready`` at the block's port is high only when all four lanes can accept. With one pipe per lane it sends a
+beat at most every second cycle.
+
+The broadcast writes record ``k`` of tile ``n`` to address ``k`` of half ``n%2`` in every pipe at once. Samples of tile
+``n`` are held until its last record has been sent, and records of tile ``n+1`` are held until every pipe has read its
+last sample of tile ``n-1``. A pipe never stalls, so that read happens a fixed number of cycles after the top sent the
+beat, and the top simply counts them. A record load takes at most 64 cycles of a 128-cycle tile, so the stores never
+stall a full-rate tile.
+
+Sample beats, records and configuration reach all four lanes in the same cycle. The north lanes get theirs through a
+register in the channel between the rows, and the south lanes through a matching register in the strip.
+
+Write master
+~~~~~~~~~~~~
+
+The write master turns each closed list half into a header beat and the entries, two to a 128-bit beat. A list of ``n``
+entries is ``b = 1 + ceil(n/2)`` beats, 65 at most.
+
+1. When a closed half is offered, the master samples ``CTRL.ENABLE``, ``RING_BASE``, ``RING_SIZE`` and ``RING_RDPTR``.
+   That is the list's start.
+2. If the unit is disabled, the ring size is 0 or above 4096, or the list does not fit, the list is discarded and counted, and the half
+   is freed at once. A list fits when ``b`` is at most ``ring beats - 1 - used``, where ``used`` is the distance from
+   ``RING_RDPTR`` to the master's next write offset. One beat always stays free, so equal pointers mean an empty ring.
+3. Otherwise the master reads the entries, one a cycle, and writes the list from its next write offset with the values it
+   sampled, whatever the registers do meanwhile. Bursts are INCR of at most 16 beats with one ID, up to four are
+   outstanding, and none crosses a 4 KB boundary. The ring is a whole number of 4 KB pages, so its end is such a boundary
+   too.
+4. After the list's last write response, ``RING_WRPTR`` moves past the list and the list is counted as written. If a
+   register reset or a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` came after the list's start, the
+   pointer stays and the list is counted as discarded.
+
+The next list may start before the previous one has its last response, so the next write offset can run ahead of
+``RING_WRPTR``. A register reset or a ring reprogram comes after the start of every list in flight, so all of them are
+discarded together. The master then starts no new list until the last of them has its final response, and continues from
+``RING_WRPTR``, so old and new writes never overlap and the ring never shows a hole. An error response is counted and
+the list is still published.
+
+For example, in a ring of one page (256 beats) with ``RING_RDPTR`` at 0 and the next write offset at 200, ``used`` is
+200 and 55 beats are free. A full list of 65 beats is discarded, and a list of 30 beats is written and moves the offset
+to 230.
+
+A discarded list never stalls the block, so an unconfigured unit or a full ring loses lists but never stops the GPU.
+
+Registers
+~~~~~~~~~
+
+The AXI4-Lite slave and the register file run on ``reg_clk`` at the west end of the strip. The register map is in the
+interface specification. Everything else in the top runs on ``core_clk``, and the two sides meet as follows.
+
+=============================================== ============= ================================================================
+Signal                                          Direction     Handling
+=============================================== ============= ================================================================
+``LOD`` fields                                  reg to core   Copied into core registers, which each lane samples at tile start
+``CTRL.ENABLE``, ``RING_BASE``, ``RING_SIZE``,  reg to core   Sampled by the write master at list start
+``RING_RDPTR``
+Ring reprogram and register reset marks         reg to core   Set on every list in flight, checked at its last response
+``TILE_PRESET`` request and value               reg to core   Taken once, applied when no tile is open or draining
+``RING_WRPTR``, counter increments              core to reg   Held for two core cycles and taken at the next register edge
+``STATUS`` fields, ``TILE_COUNT``               core to reg   Levels that change at most once a tile
+Core reset (stage 1 of its tree)                core to reg   Sampled on ``reg_clk``, holds the slave off and clears the counters
+=============================================== ============= ================================================================
+
+The core side needs to know which core cycle ends a register cycle. A toggle register on ``reg_clk``, sampled on
+``core_clk``, gives that phase, so a register-side pulse is taken exactly once.
+
+Clocks
+------
+
+========== ========== ============ ==================================================
+Clock      Port       Period       Used in
+========== ========== ============ ==================================================
+core_clk   core_clk   740.7 ps     All three levels
+reg_clk    reg_clk    1,481.4 ps   Top only (AXI4-Lite slave and register file)
+========== ========== ============ ==================================================
+
+``reg_clk`` is made outside the block by dividing ``core_clk`` by two, and it reaches the west edge rising with every
+second rising edge of ``core_clk``. The constraints give both clocks the same time origin, so every path between them is
+timed as a synchronous path of one core period, the closest pair of edges, with no exception. Both trees are balanced to
+the same insertion delay in the top. The partitions see ``core_clk`` alone.
+
+In the shift mode both clock ports carry the 100 MHz scan clock.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and synchronous to their own clocks. Nothing in the block resets
+asynchronously. Each reset is taken into a register at the west edge and distributed through a tree of registers.
+
+============ =================== ==========================================================================================
+Stage        Register            Place
+============ =================== ==========================================================================================
+1            Edge register       West end of the strip
+2            Strip register      Strip, about 120 um from the west edge
+3            Strip register      Strip, under the spine. The top's own core logic takes its reset here
+4            Port register       Beside each partition's reset port, in the strip for ``u_lane0``, ``u_lane1`` and
+                                 ``u_dedupe`` and in the row channel for ``u_lane2`` and ``u_lane3``
+5            Boundary register   Inside each partition, at its port
+6-8          Fan-out registers   Inside each partition, three levels, the last with one register for about 200 flops
+============ =================== ==========================================================================================
+
+The register reset has two stages on ``reg_clk``, the edge register and a register beside the register file and the
+slave, which are its leaves. The core side takes the register reset from the second stage into a register of its own.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must stay low at the pin until its effect has gone all the way round, down the tree to the deepest leaf and back
+to the furthest logic that listens to that leaf. Otherwise a listener can leave reset while results from before the
+reset are still arriving. For the core reset the furthest listener is the register side, which reads the core's status
+and counter events.
+
+=================================================================== =============
+Core reset                                                          Core cycles
+=================================================================== =============
+Pin through stages 1 to 8 to the deepest leaf                       8
+The leaf register takes its reset value                             1
+The partition's output register                                     1
+Back through the top's stages 4, 3 and 2 to the west end            3
+The register side's input register                                  1
+Wait for the next register edge                                     up to 2
+Minimum length                                                      16
+=================================================================== =============
+
+=================================================================== ================
+Register reset                                                      Register cycles
+=================================================================== ================
+Pin through both stages to the register file and slave              2
+The register takes its reset value                                  1
+The core side's input register, seen at the next register edge      1
+Minimum length                                                      4
+=================================================================== ================
+
+So the core reset lasts at least 16 core cycles and the register reset at least 4 register cycles. Both figures are in
+``vtf_pkg`` for the testbench. In both cases the minimum is twice the depth of the tree. A stage added to the core tree
+at layout adds two cycles to the round trip, and the figures here must then be raised with it.
+
+Outcomes
+~~~~~~~~
+
+=================== ================================== ===================================== ================================
+Case                Core side                          Register side                         Ports
+=================== ================================== ===================================== ================================
+Core reset alone    Pipelines, queues, the stores'     Registers keep their values. RC       ``smp_ready`` and ``rec_ready``
+                    tile state, the tile counter and   counters are cleared. ``CORE_BUSY``   stay low until the bank clear
+                    the AXI4 master are cleared. The   reads 1 until the clear ends.         ends. No AXI4 valid. The
+                    banks are cleared after it. Lists                                        AXI4-Lite readies stay low.
+                    not yet published are lost.
+Register reset      Tiles keep flowing. The lanes      Every register returns to its reset   The AXI4-Lite readies stay low
+alone               take the reset LOD values at the   value, and a transfer in progress     during the reset.
+                    next tile. A started list is       ends without a response.
+                    finished and not published. A
+                    pending preset is dropped.
+Both, in any order  As for the core reset              As for the register reset             Both
+=================== ================================== ===================================== ================================
+
+After the core reset the dedupe's leaves leave reset 8 cycles after the pin rises, the clear takes 256 cycles, and the
+busy flag takes about six more to reach the ready registers, so ``smp_ready`` and ``rec_ready`` rise about 270 cycles
+after the pin rises, within the 300 that the interface specification allows.
+
+No port accepts a transfer while the logic behind it is in reset. The ready outputs are registers, so they fall a few
+cycles after the pin. The tile buffer, the setup unit and the fabric stop's AXI4 port are reset with ``core_rst_n``, so
+nothing is offered on those links in that time. On ``reg_clk`` the slave's readies fall at the second register edge
+after ``core_rst_n`` falls at the latest, and a write completed before then takes effect.
+
+Modes and scan
+--------------
+
+======== =========== ==================================================== ===================================
+Mode     ``scan_en`` Clocks                                               Timing
+======== =========== ==================================================== ===================================
+func     0           ``core_clk`` 1.35 GHz, ``reg_clk`` 675 MHz           As in `Timing budgets`_
+shift    1           Both clock ports carry the 100 MHz scan clock        10 ns period, 4 ns at every port
+======== =========== ==================================================== ===================================
+
+Full scan is inserted after floorplanning at every level. A chain holds at most 2,000 flops and never mixes ``core_clk``
+and ``reg_clk`` registers, so no lockup latch is needed. Each level has the ports ``scan_en``, ``scan_in[N-1:0]`` and
+``scan_out[N-1:0]``, declared in the RTL with the outputs tied low until the chains are stitched. Every clock gate takes
+``scan_en`` on its test enable, so every gated register shifts. The partitions' chains are wired from the top's scan
+pins with no logic in between.
+
+======================== =========================== ======== ================== =============================
+Level                    Package constant            Chains   Planned flops      Flops per chain
+======================== =========================== ======== ================== =============================
+Lane, each               ``LANE_SCAN_CHAINS``        8        12,000             1,500
+Dedupe                   ``DEDUPE_SCAN_CHAINS``      6        11,800             about 1,970
+Top, ``core_clk``        ``TOP_CORE_SCAN_CHAINS``    3        4,050              1,350
+Top, ``reg_clk``         ``TOP_REG_SCAN_CHAINS``     1        650                650
+Block                    ``SCAN_CHAINS``             42       64,500
+======================== =========================== ======== ================== =============================
+
+The counts are fixed after the first synthesis. The dedupe is close to the limit, and if its first synthesis gives more
+than 12,000 flops it takes a seventh chain. The assignment of the 42 chains to the top-level scan pins is in the chip
+integration notes.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with its long side south, planned at 480 x 240 um. It is fixed at RTL freeze from the area
+after scan insertion (see `Sizes and margins`_). The die's origin is its south-west corner, and all figures below are in
+um and planned.
+
+======================== ============================== =============== =============== ==========================
+Region                   Owner                          x               y               Size
+======================== ============================== =============== =============== ==========================
+South strip              Top                            0 to 480        0 to 20         480 x 20
+``u_lane0``              Lane, R0                       2 to 202        20 to 124       200 x 104
+``u_lane1``              Lane, mirrored (MY)            278 to 478      20 to 124       200 x 104
+``u_lane2``              Lane, R0                       2 to 202        134 to 238      200 x 104
+``u_lane3``              Lane, mirrored (MY)            278 to 478      134 to 238      200 x 104
+``u_dedupe``             Dedupe, R0                     204 to 276      20 to 238       72 x 218
+Row channels             Top                            2 to 202,       124 to 134      200 x 10 each
+                                                        278 to 478
+Lane to spine channels   Top                            202 to 204,     20 to 238       2 x 218 each
+                                                        276 to 278
+======================== ============================== =============== =============== ==========================
+
+The strip along the south edge holds the top logic under its pins and carries the top's east-west wires. Those cannot
+cross the partitions, because over them the top has only M7, which is vertical. Above the strip the dedupe forms a spine
+in the middle of the die, and the lanes sit two on each side of it, lane 0 south-west, lane 1 south-east, lane 2
+north-west and lane 3 north-east. The east lanes are mirrored, so that every lane's inner end, with its inputs and its
+key outputs, faces the spine.
+
+Channels are at most 10 um. The lane-to-spine channels carry only the key links, which go straight from a lane's output
+registers to the dedupe's input registers. The row channel holds the top's registers for the north lanes, which the top
+reaches on M7 over the inner ends of the south lanes.
+
+Inside a lane
+~~~~~~~~~~~~~
+
+In the lane's own frame the inner end is east. The four store macros sit at the outer (west) end in two columns, one
+pipe's pair to a column: the outer column at x 2 to 35.25 and the inner one at x 45.25 to 78.5, each with its two macros
+at y 4.2 to 51.0 and 53.0 to 99.8. The macros are placed MY, which turns their pin edge toward the spine. The 10 um
+channel between the columns holds the outer pipe's half select and read data register, and the outer column's remaining
+wires cross the inner column on M5 and M6, above the macros' obstructions on M1 to M4.
+
+The samples, records and configuration enter the lane's south edge at its inner end (x 150 to 200), next to the spine,
+so the top's strip carries only short hops and the lane carries the record bus to its stores itself. The pipes run from
+the stores back toward the spine, and the key outputs leave on the east edge.
+
+Inside the spine
+~~~~~~~~~~~~~~~~
+
+The banks stand in two columns of four along the centre line, with their pins facing outward. The west column (x 18.28
+to 35.0 in the spine's frame) is placed R0 and the east column (x 37.0 to 53.72) MY, with the banks at y 30 to 72, 74 to
+116, 118 to 160 and 162 to 204. The two list macros sit at the south end (y 2 to 23.6), oriented like the banks above
+them, next to the write master in the strip below. The issue logic and the crossbar fill the 18 um wide strips along
+both sides, next to the lanes.
+
+Pins
+~~~~
+
+The south edge carries, from west to east, the sample link (x 76 to 138), the record link (x 140 to 202) and the AXI4
+master (x 210 to 260), each in bit order, on M5. The records thus enter under the inner end of lane 0, and the AXI4 pins
+sit under the spine, right below the write master and the list macros. The west edge carries the AXI4-Lite slave, the
+clocks, the resets and the scan ports within the strip's height (y 1 to 19), on M4 and M6. The order of every pin is in
+the chip integration notes.
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+==================== ================================ ======================================================= ==============
+Level                Rails                            Straps                                                  Supply pins
+==================== ================================ ======================================================= ==============
+Lane, dedupe         M1 and M2, along the cell rows   M5 (vertical), a VDD and VSS pair every 2.16 um, and    M6
+                                                      M6, a pair every 4.32 um. M5 straps over the macros
+                                                      join the macros' M4 rails
+Top                  M1 and M2 in the strip and       M5 and M6 as in the partitions, in the strip and the    M9 feed points
+                     channels                         channels. Pairs on M7 over the whole die every 10.8 um,
+                                                      on M8 every 12.5 um and on M9 every 25 um
+==================== ================================ ======================================================= ==============
+
+The feed points are on the M9 straps every 25 um in both directions, where the GPU's grid above connects, which gives
+about 190 for each net on a 480 x 240 um die. The top's M7 straps cross the partitions' M6 pins and connect to them with
+vias.
+
+Static IR drop is limited to 3% per rail, 18.9 mV at 0.63 V. Drops add across the levels, so each partition is held to
+1.0% (6.3 mV) from its M6 pins, and the top to 2.0% (12.6 mV) from the feed points to the partitions' pins and its own
+cells. The analysis adds 2.0 mW for each ``fakeram7_64x256`` or ``fakeram_256x64`` and 1.0 mW for each
+``fakeram7_128x64``. That is 8.0 mW in each lane and 18.0 mW in the dedupe, 50.0 mW in the block, or about 79 mA at 0.63
+V before any logic. The logic's power comes from the activity of the sustained workload, which has not been run yet.
+
+The top's IR run loads each partition's supply pins with that partition's full power from the sustained workload, macros
+included. A top run without it would see only the top's own 15,000 cells and would understate the drop in the top's
+grid, which carries the whole block's current.
+
+Timing budgets
+--------------
+
+Every path at the slow corner includes the scan flops, the clock gates, 5% OCV, and 20 ps of setup and 8 ps of hold
+uncertainty. Registers sit at every partition port and every SRAM pin. Port budgets at every level count from the mean
+clock arrival at the port registers, so a level's own insertion delay does not eat its budget.
+
+================== ============ ============= ===============================================================
+Interface          Clock        Outside       Inside the block
+================== ============ ============= ===============================================================
+Sample link        core_clk     260 ps        460.7 ps
+Setup record link  core_clk     370 ps        350.7 ps
+AXI4 master        core_clk     300 ps        420.7 ps
+AXI4-Lite slave    reg_clk      740 ps        721.4 ps
+Clocks, resets                  Half a period Half a period
+Scan (shift)                    4 ns          5.98 ns of the 10 ns period
+================== ============ ============= ===============================================================
+
+The inside share is the period less the outside delay and the setup uncertainty, and it pays for the port register's
+clock-to-output or setup time and the wire to the pin.
+
+At a partition boundary each side gets half the period, 370.35 ps, counted from the mean clock arrival at its own port
+registers. Every partition port is registered, so a hop from a lane to the dedupe is output register, pin, channel, pin
+and input register in one period. Each level's port registers are clocked within 30 ps of the mean. The top's tree is
+balanced to the partitions' insertion delay (about 300 ps planned for a lane), so that the top's registers and the
+partitions' port registers share one mean arrival, and the GPU balances its own tree to ours.
+
+A wire that would stay longer than about 250 um gets a pipeline stage in the RTL. The long buses are the records and
+samples to the north lanes, which get the row channel register, the record bus inside a lane from its inner end to the
+stores, and the dedupe's crossbar (about 200 um), which is D2.
+
+LVT is the base threshold voltage, and SLVT is allowed on at most 28% of the cells at every level. No other Vt is used.
+
+The SRAM models have a typical view only, so paths at the macro pins are estimates until a slow view exists. The models
+give 218 ps from clock to read data and 50 ps of setup, and the typical-only derate of 10% makes that about 240 ps and
+55 ps. The read data register is the first thing after every macro, so a read path is the access time, a 2:1 select and
+a short wire, well inside one period.
+
+Sizes and margins
+-----------------
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The area estimate uses the library's sizes: a flop of 0.2916 um^2 (``DFFHQNx1``), a scan flop 0.0729 um^2 larger
+(``SDFHx1`` is 0.27 um longer), an assumed mean of 0.08 um^2 for every other cell, and hold buffers of 0.0729 um^2
+(``BUFx2``) for 5% of the cells. The flop counts come from the storage in each level. A lane has two pipes of 12 stages
+about 300 bits wide (7,200 flops), an output FIFO of 32 x 91 bits (2,912) and about 1,900 in its port registers, filter
+and control. The dedupe has its lane queues (4 x 10 x 91 = 3,640), the append queue (64 x 44 = 2,816), the victim tables
+(8 x 4 x 45 = 1,440) and about 3,900 in the bank pipelines and control. The top's flops are mostly the link registers
+(about 2,500).
+
+=============== ========== ========= =============== ======== ============== ============ ========= ===========
+Level           Cells      Flops     Synthesized     Scan     Hold buffers   Placed cells Macros    Total
+                                     (um^2)          (um^2)   (um^2)         (um^2)       (um^2)    (um^2)
+=============== ========== ========= =============== ======== ============== ============ ========= ===========
+Lane, each      60,000     12,000    7,339           875      219            8,433        6,224     14,657
+Dedupe          25,000     11,800    4,497           860      91             5,448        6,340     11,788
+Top             15,000     4,700     2,195           343      55             2,592                  2,592
+Block           280,000    64,500    36,048          4,702    1,021          41,771       31,238    73,009
+=============== ========== ========= =============== ======== ============== ============ ========= ===========
+
+The macro areas follow from the LEF sizes: 33.25 x 46.8 = 1,556.1 um^2 for a 64x256 (16 make 24,898), 16.72 x 42.0 =
+702.2 um^2 for a 256x64 (8 make 5,618) and 16.72 x 21.6 = 361.2 um^2 for a 128x64 (2 make 722).
+
+Die and utilization
+~~~~~~~~~~~~~~~~~~~
+
+Utilization is counted as the floorplan check holds it, the area of every cell and macro over the die. At 480 x 240 um
+(115,200 um^2) the block's 73,009 um^2 is 63.4%. The 62% start of the specification needs 117,760 um^2, which is about
+485 x 243 um. The outline is fixed at RTL freeze from the area measured after scan insertion, with the same allowance
+for hold buffers, and a change of size goes into the lane columns and rows.
+
+================= ============== ======================= ===================================================
+Level             Outline        Cells and macros        Cell density over the area free of macros
+================= ============== ======================= ===================================================
+Lane              200 x 104      70.5%                   57.9%
+Dedupe            72 x 218       75.1%                   58.2%
+Top               16,304 um^2    15.9%                   15.9%
+================= ============== ======================= ===================================================
+
+The partitions run denser than the block because the strip and the channels are sized by their wires, not their cells.
+
+South strip tracks
+~~~~~~~~~~~~~~~~~~
+
+Over the partitions the top has only M7, so every east-west top wire runs in the strip (design review, R10). M2 is left
+to the cells, and the strip's horizontal tracks are on M4 and M6.
+
+======== ============ =================== =================================
+Layer    Pitch (um)   Tracks in 20 um     Free after straps and local use
+======== ============ =================== =================================
+M4       0.048        416                 about 375
+M6       0.064        312                 about 255
+Total                 728                 about 630
+======== ============ =================== =================================
+
+The busiest cut is at the spine's west edge. It carries the record bus to the east lanes (265 wires: data, valid, half,
+address and last), the samples for the two east lanes and their ready (2 x 67), their configuration (24), their scan
+chains and ``scan_en`` (33) and two resets, about 460 wires against about 630 tracks, or 73%. The AXI4 wires run
+straight north from their pins to the write master and add only local crossings. A 14 um strip gives 509 tracks before
+deductions, which the same cut would fill.
+
+Each north lane takes about 374 wires on M7 over the inner 50 um of the south lane below it. That strip of M7 has 781
+tracks, about 720 after the top's M7 straps, so it is about half full.
+
+Queues
+~~~~~~
+
+=========================== ========== ====================================================================================
+Queue                       Depth      Derivation
+=========================== ========== ====================================================================================
+Lane output FIFO            32 beats   12 beats in the pipe, one in the output register, 8 of sample-link slack and the
+                                       marker make 22 for lossless back-pressure. The other 10 let a lane run ahead while
+                                       the dedupe holds ``key_ready`` low at a tile close.
+Dedupe lane queue           10 beats   The key link's slack of 6 beats plus its round trip of 4 cycles, so that
+                                       ``key_ready`` can stay high at one beat a cycle
+Append queue                64         48 lookups in flight (8 banks x 6 stages) plus 16, so that issue pauses only when
+                                       17 or more appends are waiting
+Victim table                4 a bank
+List half                   128        One ``fakeram7_128x64``
+AXI4 bursts outstanding     4          Of at most 16 beats each
+=========================== ========== ====================================================================================
+
+A tile whose last issue cycle brings eight new keys in eight banks leaves eight appends behind it, and three such beats
+in a row leave 21 queued. The tile closes only after the queue has written its last entry.
+
+List half cycle
+~~~~~~~~~~~~~~~
+
+A list half is busy for its fill, up to 128 writes, and then for its drain, up to 129 reads (128 entries and the header
+cycle). That is 257 cycles against the 256 of two tiles (design review, R13). A run of tiles that each list more than
+about 126 keys therefore takes slightly more than 128 cycles a tile. We accept that, because such tiles are rare and the
+cost is under one cycle a tile.
+
+Pin counts
+~~~~~~~~~~
+
+The south edge carries 724 pins: 259 for the sample link, 259 for the record link and 206 for the AXI4 master. The west
+edge carries 195: 106 for the AXI4-Lite slave, the two clocks and two resets, and 85 for scan (``scan_en`` and 42 chains
+in and out).
+
+Status of the figures
+---------------------
+
+Nothing on this page has been measured. No synthesis, layout, simulation or sign-off run of the design exists yet. Cell
+and flop counts, areas, utilizations, track counts, insertion delays and the reset timing are planned from the library's
+cell sizes and the technology's pitches. The macro sizes come from their LEF views. The timing and power figures that
+involve the SRAMs are estimates, because the SRAM models have a typical view only. Each planned figure will be replaced by
+the figure of the run that measures it, and the runs that cover the design review are listed in the design review table.

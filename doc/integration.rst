@@ -1,0 +1,138 @@
+Chiffon-VTF chip integration notes
+==================================
+
+Chiffon-VTF is one hard block, placed once behind each raster back-end's tile buffer. It takes the sample link from the
+tile buffer and the setup record link from the setup unit, writes page lists to memory through an AXI4 master on the
+fabric stop, and is programmed through an AXI4-Lite slave. These notes give what chip integration needs around the
+block: its outline and pins, its clocks and resets, its power feed and its scan ports. The ports, formats and registers
+themselves are in the interface specification, and the reasoning behind the figures is in the plan. All positions and
+counts here are planned, because no layout of the block has been run yet.
+
+Outline
+-------
+
+The block is a 2:1 rectangle with its long side south, planned at 480 x 240 um and fixed at RTL freeze. Its origin is
+the south-west corner. Signals use M1 to M7, and M8 and M9 carry the block's power grid only. Every wide interface is on
+the south edge, and everything else is on the west edge. The north and east edges have no pins.
+
+South edge
+----------
+
+The south edge holds, from west to east, the sample link, the setup record link and the AXI4 master. Within each, the
+pins follow the order of the interface specification's port table, and every vector runs from bit 0 at the west to its
+top bit at the east. The pins are on M5, about 0.24 um apart.
+
+============ ===================== ======================================================================== ========= ==============
+Order        Interface             Pins, west to east                                                       Count     x (um)
+============ ===================== ======================================================================== ========= ==============
+1            Sample link           ``smp_valid``, ``smp_ready``, ``smp_data[0]`` to ``smp_data[255]``,      259       76 to 138
+                                   ``smp_last``
+2            Setup record link     ``rec_valid``, ``rec_ready``, ``rec_data[0]`` to ``rec_data[255]``,      259       140 to 202
+                                   ``rec_last``
+3            AXI4 master           ``m_axi_awvalid``, ``m_axi_awready``, ``m_axi_awaddr[0..39]``,            206       210 to 260
+                                   ``m_axi_awlen[0..7]``, ``m_axi_awsize[0..2]``, ``m_axi_awburst[0..1]``,
+                                   ``m_axi_wvalid``, ``m_axi_wready``, ``m_axi_wdata[0..127]``,
+                                   ``m_axi_wstrb[0..15]``, ``m_axi_wlast``, ``m_axi_bvalid``,
+                                   ``m_axi_bready``, ``m_axi_bresp[0..1]``
+============ ===================== ======================================================================== ========= ==============
+
+The tile buffer abuts the block, so its pins must line up with the sample link's. The setup unit and the fabric stop
+reach theirs over the GPU's own routing.
+
+West edge
+---------
+
+The west edge holds, from south to north, the AXI4-Lite slave, the clocks and resets, and the scan ports. All of them
+sit within the block's south strip (y 1 to 19 um), on M4 and M6.
+
+============ ===================== ======================================================================== ========= ==============
+Order        Group                 Pins, south to north                                                     Count     y (um)
+============ ===================== ======================================================================== ========= ==============
+1            AXI4-Lite slave       ``s_axil_*`` in the order of the interface specification's port table,   106       1 to 8
+                                   each vector from bit 0
+2            Clocks and resets     ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``                 4         8.5 to 9.5
+3            Scan                  ``scan_en``, ``scan_in[0]`` to ``scan_in[41]``, ``scan_out[0]`` to        85        10 to 19
+                                   ``scan_out[41]``
+============ ===================== ======================================================================== ========= ==============
+
+Clocks
+------
+
+``core_clk`` runs at 1.35 GHz (740.7 ps) and ``reg_clk`` at 675 MHz (1,481.4 ps). ``reg_clk`` must be ``core_clk``
+divided by two from the same source, rising with every second rising edge of ``core_clk``. The block times every path
+between the two clocks as a synchronous path of one core period, so the two must arrive at its pins together. Any
+difference between them at the pins uses up the specification's clock uncertainty (20 ps for setup, 8 ps for hold).
+
+The port budgets count from the mean clock arrival at the block's port registers, which is its insertion delay from the
+clock pin, planned at about 300 ps. The GPU balances its own tree to ours, so that the registers at the far ends of
+every link (the tile buffer, the setup unit, the fabric stop and the register master) are clocked at that same mean
+arrival. The delays outside the block are then at most the budgets below.
+
+================== ============ ==================
+Interface          Clock        Outside the block
+================== ============ ==================
+Sample link        core_clk     260 ps each way
+Setup record link  core_clk     370 ps each way
+AXI4 master        core_clk     300 ps each way
+AXI4-Lite slave    reg_clk      740 ps each way
+================== ============ ==================
+
+In the shift mode both clock pins carry the 100 MHz scan clock.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and synchronous to their own clocks. The core reset must last at least
+16 ``core_clk`` cycles and the register reset at least 4 ``reg_clk`` cycles. They may be asserted alone or together, in
+any order.
+
+The links carry no tile number, so both ends of each must restart together. The tile buffer, the setup unit and the
+fabric stop's AXI4 port must therefore be reset with ``core_rst_n``, in the same cycles as the block. After the core
+reset the block keeps ``smp_ready`` and ``rec_ready`` low for at most 300 cycles while it clears its tables, and then
+the first beat and the first record on each link start a new tile. A burst that was under way at the reset is abandoned
+on both sides, so the fabric stop owes no response and expects no data afterwards.
+
+A register reset ends any AXI4-Lite transfer in progress without a response, so the register master's port on the GPU
+side must be reset with ``reg_rst_n``. During a core reset, and while the block clears its tables after it, the slave
+accepts no transfer, and the register master must wait for it (about 300 core cycles at most).
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. Its top grid has straps on M7, M8 and M9, with VDD and VSS pairs on
+M9 every 25 um. The feed points are on those M9 straps every 25 um in both directions, about 190 for each net on a 480 x
+240 um outline, and the GPU's grid above must connect to every one of them.
+
+Static IR drop inside the block is held to 3% of the supply (18.9 mV at 0.63 V), counted from the feed points. It is
+shared between the levels, 2.0% in the top's grid and 1.0% in each partition, since the two drops add. Any drop in the
+GPU's grid above the feed points is outside that share. The analysis counts 2.0 mW for each of the 24 larger SRAMs and
+1.0 mW for each of the two smaller ones, 50.0 mW in all, on top of the logic's power from the sustained workload.
+
+Scan
+----
+
+The block has full scan with 42 chains of at most 2,000 flops each. No chain mixes the two clock domains. In the shift
+mode ``scan_en`` is 1, both clock pins carry the 100 MHz scan clock, and every scan port has a budget of 4 ns outside
+the block. The chain counts are planned and become final after the first synthesis. A change would move the numbering
+below and the pin count.
+
+================ ============================ ================
+Chains           Registers                    Clock
+================ ============================ ================
+0 to 2           Top, core logic              ``core_clk``
+3                Top, register file           ``reg_clk``
+4 to 11          ``u_lane0``                  ``core_clk``
+12 to 19         ``u_lane1``                  ``core_clk``
+20 to 27         ``u_lane2``                  ``core_clk``
+28 to 35         ``u_lane3``                  ``core_clk``
+36 to 41         ``u_dedupe``                 ``core_clk``
+================ ============================ ================
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 3 shifts on the scan clock that ``reg_clk`` carries in
+the shift mode, so both clock pins must receive it.
+
+Hand-off views
+--------------
+
+The block is handed over as GDS, LEF, Liberty, a netlist, SPEF and SDC, which the project's Makefile builds from the
+signed-off layout. None of them exists yet.
