@@ -11,30 +11,31 @@ counts here are planned, because no layout of the block has been run yet.
 Outline
 -------
 
-The block is a 2:1 rectangle with its long side south, planned at 480 x 240 um and fixed at RTL freeze. Its origin is
-the south-west corner. Signals use M1 to M7, and M8 and M9 carry the block's power grid only. Every wide interface is on
-the south edge, and everything else is on the west edge. The north and east edges have no pins.
+The block is a 2:1 rectangle with its long side south, planned at 480.816 x 238.68 um and fixed at RTL freeze. Its
+origin is the south-west corner. Signals use M1 to M7, and M8 and M9 carry the block's power grid only. Every wide
+interface is on the south edge, and everything else is on the west edge. The north and east edges have no pins.
 
 South edge
 ----------
 
-The south edge holds, from west to east, the sample link, the setup record link and the AXI4 master. Within each, the
-pins follow the order of the interface specification's port table, and every vector runs from bit 0 at the west to its
-top bit at the east. The pins are on M5, about 0.24 um apart.
+The south edge holds, from west to east, the sample link, the setup record link and the AXI4 master, each in its own
+span. Within a span the handshake and marker pins come first, then the vectors, each from bit 0 at the west to its top
+bit at the east. The AXI4 master's pins run by channel (write address, write data, write response), and within a channel
+by name. The pins are on M5, at least 0.096 um apart.
 
-============ ===================== ======================================================================== ========= ==============
-Order        Interface             Pins, west to east                                                       Count     x (um)
-============ ===================== ======================================================================== ========= ==============
-1            Sample link           ``smp_valid``, ``smp_ready``, ``smp_data[0]`` to ``smp_data[255]``,      259       76 to 138
-                                   ``smp_last``
-2            Setup record link     ``rec_valid``, ``rec_ready``, ``rec_data[0]`` to ``rec_data[255]``,      259       140 to 202
-                                   ``rec_last``
-3            AXI4 master           ``m_axi_awvalid``, ``m_axi_awready``, ``m_axi_awaddr[0..39]``,            206       210 to 260
-                                   ``m_axi_awlen[0..7]``, ``m_axi_awsize[0..2]``, ``m_axi_awburst[0..1]``,
-                                   ``m_axi_wvalid``, ``m_axi_wready``, ``m_axi_wdata[0..127]``,
-                                   ``m_axi_wstrb[0..15]``, ``m_axi_wlast``, ``m_axi_bvalid``,
-                                   ``m_axi_bready``, ``m_axi_bresp[0..1]``
-============ ===================== ======================================================================== ========= ==============
+====== =================== =============================================================================== ====== ============
+Order  Interface           Pins, west to east                                                              Count  x (um)
+====== =================== =============================================================================== ====== ============
+1      Sample link         ``smp_valid``, ``smp_ready``, ``smp_last``, ``smp_data[0]`` to                  259    100 to 200
+                           ``smp_data[255]``
+2      Setup record link   ``rec_valid``, ``rec_ready``, ``rec_last``, ``rec_data[0]`` to                  259    204 to 277
+                           ``rec_data[255]``
+3      AXI4 master         ``m_axi_awaddr[0..39]``, ``m_axi_awburst[0..1]``, ``m_axi_awlen[0..7]``,        206    281 to 380
+                           ``m_axi_awready``, ``m_axi_awsize[0..2]``, ``m_axi_awvalid``,
+                           ``m_axi_wdata[0..127]``, ``m_axi_wlast``, ``m_axi_wready``,
+                           ``m_axi_wstrb[0..15]``, ``m_axi_wvalid``, ``m_axi_bready``,
+                           ``m_axi_bresp[0..1]``, ``m_axi_bvalid``
+====== =================== =============================================================================== ====== ============
 
 The tile buffer abuts the block, so its pins must line up with the sample link's. The setup unit and the fabric stop
 reach theirs over the GPU's own routing.
@@ -42,18 +43,18 @@ reach theirs over the GPU's own routing.
 West edge
 ---------
 
-The west edge holds, from south to north, the AXI4-Lite slave, the clocks and resets, and the scan ports. All of them
-sit within the block's south strip (y 1 to 19 um), on M4 and M6.
+The west edge holds, from south to north, the AXI4-Lite slave, the clocks and resets, and the scan ports, all within the
+block's south strip (y 0.5 to 22 um) and on M4 and M6.
 
-============ ===================== ======================================================================== ========= ==============
-Order        Group                 Pins, south to north                                                     Count     y (um)
-============ ===================== ======================================================================== ========= ==============
-1            AXI4-Lite slave       ``s_axil_*`` in the order of the interface specification's port table,   106       1 to 8
-                                   each vector from bit 0
-2            Clocks and resets     ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``                 4         8.5 to 9.5
-3            Scan                  ``scan_en``, ``scan_in[0]`` to ``scan_in[41]``, ``scan_out[0]`` to        85        10 to 19
-                                   ``scan_out[41]``
-============ ===================== ======================================================================== ========= ==============
+====== =================== =============================================================================== ======
+Order  Group               Pins, south to north                                                            Count
+====== =================== =============================================================================== ======
+1      AXI4-Lite slave     ``s_axil_*`` by name, each vector from bit 0, from                              106
+                           ``s_axil_araddr[0]`` to ``s_axil_wvalid``
+2      Clocks and resets   ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``                        4
+3      Scan                ``scan_en``, ``scan_in[0]`` to ``scan_in[41]``, ``scan_out[0]`` to              85
+                           ``scan_out[41]``
+====== =================== =============================================================================== ======
 
 Clocks
 ------
@@ -100,8 +101,8 @@ Power
 -----
 
 The block has one supply, VDD, and one ground, VSS. Its top grid has straps on M7, M8 and M9, with VDD and VSS pairs on
-M9 every 25 um. The feed points are on those M9 straps every 25 um in both directions, about 190 for each net on a 480 x
-240 um outline, and the GPU's grid above must connect to every one of them.
+M9 every 25 um. The feed points are on those M9 straps every 25 um in both directions, about 200 for each net, and the
+GPU's grid above must connect to every one of them.
 
 Static IR drop inside the block is held to 3% of the supply (18.9 mV at 0.63 V), counted from the feed points. It is
 shared between the levels, 2.0% in the top's grid and 1.0% in each partition, since the two drops add. Any drop in the

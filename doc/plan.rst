@@ -439,35 +439,38 @@ asynchronously. Each reset is taken into a register at the west edge and distrib
 Stage        Register            Place
 ============ =================== ==========================================================================================
 1            Edge register       West end of the strip
-2            Strip register      Strip, about 120 um from the west edge
-3            Strip register      Strip, under the spine. The top's own core logic takes its reset here
-4            Port register       Beside each partition's reset port, in the strip for ``u_lane0``, ``u_lane1`` and
-                                 ``u_dedupe`` and in the row channel for ``u_lane2`` and ``u_lane3``
-5            Boundary register   Inside each partition, at its port
-6-8          Fan-out registers   Inside each partition, three levels, the last with one register for about 200 flops
+2            Strip register      Strip, on the way to the middle of the die
+3            Strip register      Strip, in the middle of the die
+4            Group register      One for each partition and each group of top logic, beside its loads, in the strip or,
+                                 for ``u_lane2`` and ``u_lane3``, in the row channel
+5            Boundary register   Inside each partition at its reset port, driving the partition's flops through a buffer
+                                 tree
 ============ =================== ==========================================================================================
 
-The register reset has two stages on ``reg_clk``, the edge register and a register beside the register file and the
-slave, which are its leaves. The core side takes the register reset from the second stage into a register of its own.
+The stage 4 registers hold equal values and must stay separate, because each sits next to its own loads. The register
+reset has two stages on ``reg_clk``, the edge register and a register beside the register file and the slave, which are
+its leaves. The core side takes the register reset from the second stage into a register of its own.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A reset must stay low at the pin until its effect has gone all the way round, down the tree to the deepest leaf and back
-to the furthest logic that listens to that leaf. Otherwise a listener can leave reset while results from before the
+A reset must stay low at the pin until its effect has gone all the way round, down the tree to the deepest flop and back
+to the furthest logic that listens to that flop. Otherwise a listener can leave reset while results from before the
 reset are still arriving. For the core reset the furthest listener is the register side, which reads the core's status
 and counter events.
 
 =================================================================== =============
 Core reset                                                          Core cycles
 =================================================================== =============
-Pin through stages 1 to 8 to the deepest leaf                       8
-The leaf register takes its reset value                             1
+Pin through stages 1 to 5 to a partition's boundary register        5
+The partition's flops take their reset value                        1
 The partition's output register                                     1
-Back through the top's stages 4, 3 and 2 to the west end            3
+Back through the top's stages to the west end                       3
 The register side's input register                                  1
 Wait for the next register edge                                     up to 2
-Minimum length                                                      16
+Round trip                                                          13
+One more stage each way, if layout needs it                         2
+Rounded up to whole register cycles                                 16
 =================================================================== =============
 
 =================================================================== ================
@@ -479,9 +482,9 @@ The core side's input register, seen at the next register edge      1
 Minimum length                                                      4
 =================================================================== ================
 
-So the core reset lasts at least 16 core cycles and the register reset at least 4 register cycles. Both figures are in
-``vtf_pkg`` for the testbench. In both cases the minimum is twice the depth of the tree. A stage added to the core tree
-at layout adds two cycles to the round trip, and the figures here must then be raised with it.
+So the core reset lasts at least 16 core cycles (8 register cycles) and the register reset at least 4 register cycles.
+Both figures are in ``vtf_pkg`` for the testbench. The register tree stays within the strip's west end and keeps no
+reserve. A core tree that grows by more than one stage each way at layout would need a longer core reset.
 
 Outcomes
 ~~~~~~~~
@@ -502,9 +505,9 @@ alone               take the reset LOD values at the   value, and a transfer in 
 Both, in any order  As for the core reset              As for the register reset             Both
 =================== ================================== ===================================== ================================
 
-After the core reset the dedupe's leaves leave reset 8 cycles after the pin rises, the clear takes 256 cycles, and the
-busy flag takes about six more to reach the ready registers, so ``smp_ready`` and ``rec_ready`` rise about 270 cycles
-after the pin rises, within the 300 that the interface specification allows.
+After the core reset the dedupe's flops leave reset about 6 cycles after the pin rises, the clear takes 256 cycles, and
+the busy flag takes about six more to reach the ready registers, so ``smp_ready`` and ``rec_ready`` rise about 270
+cycles after the pin rises, within the 300 that the interface specification allows.
 
 No port accepts a transfer while the logic behind it is in reset. The ready outputs are registers, so they fall a few
 cycles after the pin. The tile buffer, the setup unit and the fabric stop's AXI4 port are reset with ``core_rst_n``, so
@@ -544,24 +547,27 @@ integration notes.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle with its long side south, planned at 480 x 240 um. It is fixed at RTL freeze from the area
-after scan insertion (see `Sizes and margins`_). The die's origin is its south-west corner, and all figures below are in
-um and planned.
+The die is a 2:1 rectangle with its long side south, planned at about 480 x 240 um. Its exact size follows from the
+partition outlines and channels below, 480.816 x 238.68 um, and it is fixed at RTL freeze from the area after scan
+insertion (see `Sizes and margins`_). Heights are whole multiples of 2.16 um (eight cell rows) and widths of 0.432 um
+(whole sites and M5 tracks), so that the pins of neighbouring partitions meet on the same tracks. The origin is the
+die's south-west corner, and all figures below are in um and planned.
 
-======================== ============================== =============== =============== ==========================
-Region                   Owner                          x               y               Size
-======================== ============================== =============== =============== ==========================
-South strip              Top                            0 to 480        0 to 20         480 x 20
-``u_lane0``              Lane, R0                       2 to 202        20 to 124       200 x 104
-``u_lane1``              Lane, mirrored (MY)            278 to 478      20 to 124       200 x 104
-``u_lane2``              Lane, R0                       2 to 202        134 to 238      200 x 104
-``u_lane3``              Lane, mirrored (MY)            278 to 478      134 to 238      200 x 104
-``u_dedupe``             Dedupe, R0                     204 to 276      20 to 238       72 x 218
-Row channels             Top                            2 to 202,       124 to 134      200 x 10 each
-                                                        278 to 478
-Lane to spine channels   Top                            202 to 204,     20 to 238       2 x 218 each
-                                                        276 to 278
-======================== ============================== =============== =============== ==========================
+========================== ===================== ==================== ================= ==================
+Region                     Owner                 x                    y                 Size
+========================== ===================== ==================== ================= ==================
+South strip                Top                   0 to 480.816         0 to 20.52        480.816 x 20.52
+Strip channel              Top                   0 to 480.816         20.52 to 22.68    480.816 x 2.16
+``u_lane0``                Lane, R0              0 to 200.016         22.68 to 126.36   200.016 x 103.68
+``u_lane1``                Lane, mirrored (MY)   280.8 to 480.816     22.68 to 126.36   200.016 x 103.68
+``u_lane2``                Lane, R0              0 to 200.016         135.0 to 238.68   200.016 x 103.68
+``u_lane3``                Lane, mirrored (MY)   280.8 to 480.816     135.0 to 238.68   200.016 x 103.68
+``u_dedupe``               Dedupe, R0            204.336 to 276.48    22.68 to 238.68   72.144 x 216.0
+Row channel, west          Top                   0 to 200.016         126.36 to 135.0   200.016 x 8.64
+Row channel, east          Top                   280.8 to 480.816     126.36 to 135.0   200.016 x 8.64
+Spine channel, west        Top                   200.016 to 204.336   22.68 to 238.68   4.32 x 216.0
+Spine channel, east        Top                   276.48 to 280.8      22.68 to 238.68   4.32 x 216.0
+========================== ===================== ==================== ================= ==================
 
 The strip along the south edge holds the top logic under its pins and carries the top's east-west wires. Those cannot
 cross the partitions, because over them the top has only M7, which is vertical. Above the strip the dedupe forms a spine
@@ -569,40 +575,42 @@ in the middle of the die, and the lanes sit two on each side of it, lane 0 south
 north-west and lane 3 north-east. The east lanes are mirrored, so that every lane's inner end, with its inputs and its
 key outputs, faces the spine.
 
-Channels are at most 10 um. The lane-to-spine channels carry only the key links, which go straight from a lane's output
-registers to the dedupe's input registers. The row channel holds the top's registers for the north lanes, which the top
-reaches on M7 over the inner ends of the south lanes.
+Channels are at most 10 um. The lane-to-spine channels carry only the key links. A lane's key pins sit on its inner edge
+at the same heights as the dedupe's pins for that lane, so each key wire is a straight M4 run from a lane's output
+register to the dedupe's input register. The row channel holds the top's registers for the north lanes, which the top
+reaches on M7 over the inner ends of the south lanes. Top cells are kept off the partitions.
 
 Inside a lane
 ~~~~~~~~~~~~~
 
 In the lane's own frame the inner end is east. The four store macros sit at the outer (west) end in two columns, one
-pipe's pair to a column: the outer column at x 2 to 35.25 and the inner one at x 45.25 to 78.5, each with its two macros
-at y 4.2 to 51.0 and 53.0 to 99.8. The macros are placed MY, which turns their pin edge toward the spine. The 10 um
-channel between the columns holds the outer pipe's half select and read data register, and the outer column's remaining
-wires cross the inner column on M5 and M6, above the macros' obstructions on M1 to M4.
+pipe's pair to a column, the outer column at x 2.08 to 35.33 and the inner one at x 45.33 to 78.58, each with its two
+macros at y 3.96 to 50.76 and 52.92 to 99.72. The macros are placed MY, which turns their pin edge toward the spine. The
+10 um channel between the columns is kept for the outer column's wires (a soft blockage, so taps and repair buffers may
+still go there). Those wires also cross the inner column on M5 and M6, above the macros' obstructions on M1 to M4.
 
-The samples, records and configuration enter the lane's south edge at its inner end (x 150 to 200), next to the spine,
-so the top's strip carries only short hops and the lane carries the record bus to its stores itself. The pipes run from
-the stores back toward the spine, and the key outputs leave on the east edge.
+The records, configuration, samples, clock, reset and scan enter the lane's south edge at its inner end (x 108 to 198),
+in that order from west to east, so the records land nearest the stores. The top's strip therefore carries only short
+hops, and the lane carries the record bus to its stores itself. The pipes run from the stores back toward the spine, and
+the key outputs leave on the east edge.
 
 Inside the spine
 ~~~~~~~~~~~~~~~~
 
-The banks stand in two columns of four along the centre line, with their pins facing outward. The west column (x 18.28
-to 35.0 in the spine's frame) is placed R0 and the east column (x 37.0 to 53.72) MY, with the banks at y 30 to 72, 74 to
-116, 118 to 160 and 162 to 204. The two list macros sit at the south end (y 2 to 23.6), oriented like the banks above
-them, next to the write master in the strip below. The issue logic and the crossbar fill the 18 um wide strips along
-both sides, next to the lanes.
+The banks stand in two columns of four along the centre line, 2.16 um apart, with their pins facing outward toward the
+issue logic and the lanes. In the spine's frame the west column (x 18.27 to 34.99) is placed R0 and the east column (x
+37.15 to 53.87) MY, with the banks at y 30.24, 74.4, 118.56 and 162.72, each 42 um high. The two list macros sit at the
+south end (y 6.48 to 28.08), oriented like the banks above them, next to the drain pins. The drain, status,
+configuration, clock, reset and scan pins share a 60 um span in the middle of the south edge. The issue logic and the
+crossbar fill the 18 um wide strips along both sides.
 
 Pins
 ~~~~
 
-The south edge carries, from west to east, the sample link (x 76 to 138), the record link (x 140 to 202) and the AXI4
-master (x 210 to 260), each in bit order, on M5. The records thus enter under the inner end of lane 0, and the AXI4 pins
-sit under the spine, right below the write master and the list macros. The west edge carries the AXI4-Lite slave, the
-clocks, the resets and the scan ports within the strip's height (y 1 to 19), on M4 and M6. The order of every pin is in
-the chip integration notes.
+The south edge carries, from west to east, the sample link (x 100 to 200), the record link (x 204 to 277, under the
+spine) and the AXI4 master (x 281 to 380), each in bit order, on M5. The west edge carries the AXI4-Lite slave, the
+clocks, the resets and the scan ports within the strip (y 0.5 to 22), on M4 and M6. The order of every pin is in the
+chip integration notes.
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 
@@ -612,23 +620,22 @@ Power grid
 ==================== ================================ ======================================================= ==============
 Level                Rails                            Straps                                                  Supply pins
 ==================== ================================ ======================================================= ==============
-Lane, dedupe         M1 and M2, along the cell rows   M5 (vertical), a VDD and VSS pair every 2.16 um, and    M6
-                                                      M6, a pair every 4.32 um. M5 straps over the macros
-                                                      join the macros' M4 rails
-Top                  M1 and M2 in the strip and       M5 and M6 as in the partitions, in the strip and the    M9 feed points
-                     channels                         channels. Pairs on M7 over the whole die every 10.8 um,
-                                                      on M8 every 12.5 um and on M9 every 25 um
+Lane, dedupe         M1 and M2, along the cell rows   M5 (0.12 um) and M6 (0.288 um), a VDD and VSS pair      M6
+                                                      every 10.8 um. M5 straps every 4.8 um over the macros
+                                                      join the macros' M4 rails to M6
+Top                  M1 and M2 in the strip and       M5 in the strip and channels, every 10.8 um. M7 (0.544  M9 feed points
+                     channels                         um) over the whole die, a pair every 10.8 um. M8 and M9
+                                                      (1.6 um), VDD and VSS alternating every 12.5 um
 ==================== ================================ ======================================================= ==============
 
 The feed points are on the M9 straps every 25 um in both directions, where the GPU's grid above connects, which gives
-about 190 for each net on a 480 x 240 um die. The top's M7 straps cross the partitions' M6 pins and connect to them with
-vias.
+about 200 for each net. The top's M7 straps cross the partitions' M6 supply pins and connect to them with vias.
 
 Static IR drop is limited to 3% per rail, 18.9 mV at 0.63 V. Drops add across the levels, so each partition is held to
 1.0% (6.3 mV) from its M6 pins, and the top to 2.0% (12.6 mV) from the feed points to the partitions' pins and its own
 cells. The analysis adds 2.0 mW for each ``fakeram7_64x256`` or ``fakeram_256x64`` and 1.0 mW for each
-``fakeram7_128x64``. That is 8.0 mW in each lane and 18.0 mW in the dedupe, 50.0 mW in the block, or about 79 mA at 0.63
-V before any logic. The logic's power comes from the activity of the sustained workload, which has not been run yet.
+``fakeram7_128x64``. That is 8.0 mW in each lane and 18.0 mW in the dedupe, 50.0 mW in the block, or about 79 mA before
+any logic. The logic's power comes from the activity of the sustained workload, which has not been run yet.
 
 The top's IR run loads each partition's supply pins with that partition's full power from the sustained workload, macros
 included. A top run without it would see only the top's own 15,000 cells and would understate the drop in the top's
@@ -702,43 +709,44 @@ The macro areas follow from the LEF sizes: 33.25 x 46.8 = 1,556.1 um^2 for a 64x
 Die and utilization
 ~~~~~~~~~~~~~~~~~~~
 
-Utilization is counted as the floorplan check holds it, the area of every cell and macro over the die. At 480 x 240 um
-(115,200 um^2) the block's 73,009 um^2 is 63.4%. The 62% start of the specification needs 117,760 um^2, which is about
-485 x 243 um. The outline is fixed at RTL freeze from the area measured after scan insertion, with the same allowance
-for hold buffers, and a change of size goes into the lane columns and rows.
+Utilization is counted as the floorplan check holds it, the area of every cell and macro over the die. On the planned
+die of 480.816 x 238.68 um (114,761 um^2) the block's 73,009 um^2 is 63.6%. The 62% start of the specification needs
+117,756 um^2, which is about 485 x 243 um. The outline is fixed at RTL freeze from the area measured after scan
+insertion, with the same allowance for hold buffers, and a change of size goes into the lane columns and rows.
 
-================= ============== ======================= ===================================================
-Level             Outline        Cells and macros        Cell density over the area free of macros
-================= ============== ======================= ===================================================
-Lane              200 x 104      70.5%                   57.9%
-Dedupe            72 x 218       75.1%                   58.2%
-Top               16,304 um^2    15.9%                   15.9%
-================= ============== ======================= ===================================================
+================= ================== ======================= ===================================================
+Level             Outline (um)       Cells and macros        Cell density over the area free of macros
+================= ================== ======================= ===================================================
+Lane              200.016 x 103.68   70.7%                   58.1%
+Dedupe            72.144 x 216.0     75.6%                   58.9%
+Top               16,227 um^2        16.0%                   16.0%
+================= ================== ======================= ===================================================
 
 The partitions run denser than the block because the strip and the channels are sized by their wires, not their cells.
 
 South strip tracks
 ~~~~~~~~~~~~~~~~~~
 
-Over the partitions the top has only M7, so every east-west top wire runs in the strip (design review, R10). M2 is left
-to the cells, and the strip's horizontal tracks are on M4 and M6.
+Over the partitions the top has only M7, so every east-west top wire runs in the strip and the strip channel above it,
+22.68 um in all (design review, R10). M2 is left to the cells, and the top has no straps on M4 or M6, so its horizontal
+tracks are on those two layers.
 
-======== ============ =================== =================================
-Layer    Pitch (um)   Tracks in 20 um     Free after straps and local use
-======== ============ =================== =================================
-M4       0.048        416                 about 375
-M6       0.064        312                 about 255
-Total                 728                 about 630
-======== ============ =================== =================================
+======== ============ ===================== =================================
+Layer    Pitch (um)   Tracks in 22.68 um    Free after local use
+======== ============ ===================== =================================
+M4       0.048        472                   about 400
+M6       0.064        354                   about 340
+Total                 826                   about 740
+======== ============ ===================== =================================
 
-The busiest cut is at the spine's west edge. It carries the record bus to the east lanes (265 wires: data, valid, half,
-address and last), the samples for the two east lanes and their ready (2 x 67), their configuration (24), their scan
-chains and ``scan_en`` (33) and two resets, about 460 wires against about 630 tracks, or 73%. The AXI4 wires run
-straight north from their pins to the write master and add only local crossings. A 14 um strip gives 509 tracks before
-deductions, which the same cut would fill.
+The busiest cut is just east of the spine. There the record bus on its way to the east lanes (265 wires: data, valid,
+half, address and last), the AXI4 wires on their way from their pins to the write master (up to 206), and what is left
+of the east lanes' samples, configuration and scan (about 60) meet, about 530 wires against about 740 free tracks, or
+72%. Under the middle of the spine the record bus, the samples for the east lanes (2 x 67) and their configuration and
+scan come to about 460. A 14 um strip would offer about 510 tracks and fail the first cut.
 
-Each north lane takes about 374 wires on M7 over the inner 50 um of the south lane below it. That strip of M7 has 781
-tracks, about 720 after the top's M7 straps, so it is about half full.
+Each north lane takes about 374 wires on M7 over the inner 90 um of the south lane below it. That strip of M7 has about
+1,400 tracks, about 1,250 after the top's M7 straps, so it is less than a third full.
 
 Queues
 ~~~~~~
