@@ -1,0 +1,473 @@
+// AXI4 write master for the tile lists
+//
+// When the dedupe offers a closed list half, we sample the ring registers and either write the list to the ring or
+// discard it at once. A written list is read from the dedupe one entry a cycle, paired into beats behind its header and
+// sent in INCR bursts that end at every 16-beat boundary, so no burst crosses 4 KB. The write pointer moves on after
+// the list's last response, unless a ring write or a register reset came after the list's start.
+module vtf_top_write_master (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  // Ring registers
+  input  logic         ring_enable,
+  input  logic [27:0]  ring_base_page,
+  input  logic [12:0]  ring_size,
+  input  logic [19:0]  ring_read_pointer,
+  input  logic         ring_toggle,
+  input  logic         register_reset,
+  output logic [19:0]  ring_write_pointer,
+
+  // Dedupe list port
+  input  logic         drain_valid,
+  input  logic         drain_half,
+  input  logic [31:0]  drain_tile,
+  input  logic [7:0]   drain_count,
+  input  logic [15:0]  drain_dropped,
+  input  logic [15:0]  drain_rejected,
+  output logic         drain_read,
+  output logic [6:0]   drain_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Entry bits above the key are zero
+  input  logic [63:0]  drain_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         drain_done,
+
+  // Counter events and status
+  output logic         list_written,
+  output logic         list_discarded,
+  output logic         list_header,
+  output logic [15:0]  header_dropped,
+  output logic [15:0]  header_rejected,
+  output logic         response_error,
+  output logic         list_active,
+
+  // AXI4 write channels
+  output logic         m_axi_awvalid,
+  input  logic         m_axi_awready,
+  output logic [39:0]  m_axi_awaddr,
+  output logic [7:0]   m_axi_awlen,
+  output logic [2:0]   m_axi_awsize,
+  output logic [1:0]   m_axi_awburst,
+  output logic         m_axi_wvalid,
+  input  logic         m_axi_wready,
+  output logic [127:0] m_axi_wdata,
+  output logic [15:0]  m_axi_wstrb,
+  output logic         m_axi_wlast,
+  input  logic         m_axi_bvalid,
+  output logic         m_axi_bready,
+  input  logic [1:0]   m_axi_bresp
+);
+
+  localparam int DRAIN_LATENCY = 3;
+  // Reads are tracked from the read register to the data register: the dedupe's latency plus one register on each side
+  localparam int READ_STAGES = DRAIN_LATENCY + 2;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int KEY_BITS = vtf_pkg::KEY_BITS;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    MEASURE,
+    DECIDE,
+    WRITE
+  } state_t;
+
+  state_t state;
+
+  // Dedupe port registers
+  logic         offer_valid;
+  logic         offer_half;
+  logic [31:0]  offer_tile;
+  logic [7:0]   offer_count;
+  logic [15:0]  offer_dropped;
+  logic [15:0]  offer_rejected;
+  logic [KEY_BITS-1:0] entry_data;
+
+  // Sampled at the list's start
+  logic         last_half;
+  logic         half_known;
+  logic [31:0]  list_tile;
+  logic [7:0]   list_count;
+  logic [15:0]  list_dropped;
+  logic [15:0]  list_rejected;
+  logic         sampled_enable;
+  logic [27:0]  sampled_base;
+  logic [12:0]  sampled_size;
+  logic [19:0]  sampled_read;
+  logic [19:0]  start_pointer;
+  logic         ring_toggle_seen;
+  logic         ring_event;
+  logic         stale;
+
+  // Fit check
+  logic [20:0]  ring_beats;
+  logic [6:0]   list_beats;
+  logic [20:0]  used_beats;
+  logic [20:0]  end_beat;
+  logic         usable;
+  logic [20:0]  measured_used;
+  logic [20:0]  measured_end;
+  logic         measured_usable;
+  logic [21:0]  demand;
+  logic         fits;
+  logic [19:0]  end_pointer;
+  logic [19:0]  list_end;
+
+  // Entry reads
+  logic                   header_pending;
+  logic [7:0]             next_entry;
+  logic                   issue_read;
+  logic [2:0]             reserved;
+  logic                   reserve;
+  logic                   release_beat;
+  logic [READ_STAGES-1:0] read_valid;
+  logic [READ_STAGES-1:0] read_odd;
+  logic [READ_STAGES-1:0] read_final;
+  logic                   arriving;
+  logic                   arriving_odd;
+  logic                   arriving_final;
+  logic                   reads_done;
+  logic                   done_sent;
+  logic [127:0]           beat;
+  logic                   beat_ready;
+
+  // Beat queue
+  logic                   push;
+  logic [127:0]           push_data;
+  logic [127:0]           header_beat;
+  logic [1:0]             queue_write;
+  logic [1:0]             queue_read;
+  logic [2:0]             queue_count;
+  logic [QUEUE_DEPTH-1:0] queue_clk;
+  logic [127:0]           queue [QUEUE_DEPTH];
+
+  // Write channel
+  logic         load_beat;
+  logic [3:0]   beat_position;
+  logic [6:0]   beats_to_send;
+
+  // Address channel
+  logic [19:0]  burst_pointer;
+  logic [6:0]   beats_to_address;
+  logic [4:0]   room_to_boundary;
+  logic [4:0]   burst_beats;
+  logic [20:0]  burst_next;
+  logic         load_burst;
+  logic [2:0]   bursts_open;
+
+  // Response channel
+  logic         response_valid;
+  logic         response_taken;
+  logic [1:0]   response_code;
+  logic         response;
+  logic         finished;
+
+  // Dedupe port registers
+  always_ff @(posedge clk) begin
+    offer_half <= drain_half;
+    offer_tile <= drain_tile;
+    offer_count <= drain_count;
+    offer_dropped <= drain_dropped;
+    offer_rejected <= drain_rejected;
+    entry_data <= drain_data[KEY_BITS-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_valid <= 1'b0;
+    end else begin
+      offer_valid <= drain_valid;
+    end
+  end
+
+  // Ring writes and register resets after the start spoil the list
+  always_ff @(posedge clk) begin
+    ring_toggle_seen <= ring_toggle;
+  end
+
+  assign ring_event = ring_toggle != ring_toggle_seen || register_reset;
+
+  // List start
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      list_tile <= offer_tile;
+      list_count <= offer_count;
+      list_dropped <= offer_dropped;
+      list_rejected <= offer_rejected;
+      sampled_enable <= ring_enable;
+      sampled_base <= ring_base_page;
+      sampled_size <= ring_size;
+      sampled_read <= ring_read_pointer;
+      start_pointer <= ring_write_pointer;
+    end
+  end
+
+  // Fit check, first step: ring length, used space and end of the list
+  assign ring_beats = {sampled_size, 8'd0};
+  assign list_beats = 7'd1 + 7'((9'(list_count) + 9'd1) >> 1);
+  assign usable = sampled_enable && sampled_size != 13'd0 && sampled_size <= 13'd4096 &&
+                  21'(start_pointer) < ring_beats && 21'(sampled_read) < ring_beats;
+  assign used_beats = start_pointer >= sampled_read ? 21'(start_pointer - sampled_read)
+                                                    : 21'(start_pointer) + ring_beats - 21'(sampled_read);
+  assign end_beat = 21'(start_pointer) + 21'(list_beats);
+
+  always_ff @(posedge clk) begin
+    measured_usable <= usable;
+    measured_used <= used_beats;
+    measured_end <= end_beat;
+  end
+
+  // Fit check, second step: one beat always stays free
+  assign demand = 22'(measured_used) + 22'(list_beats);
+  assign fits = measured_usable && demand < 22'(ring_beats);
+  assign end_pointer = measured_end >= ring_beats ? 20'(measured_end - ring_beats) : measured_end[19:0];
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      list_end <= end_pointer;
+    end
+  end
+
+  // Entry reads, one a cycle, while the beat queue has room for the beat that the entry starts
+  assign reserve = (issue_read && !next_entry[0]) || header_pending;
+  assign release_beat = load_beat;
+  assign issue_read = state == WRITE && !header_pending && next_entry != list_count &&
+                      (next_entry[0] || reserved != 3'(QUEUE_DEPTH));
+  assign reads_done = next_entry == list_count && read_valid == '0;
+
+  always_ff @(posedge clk) begin
+    drain_addr <= next_entry[6:0];
+  end
+
+  always_ff @(posedge clk) begin
+    read_odd <= {read_odd[READ_STAGES-2:0], next_entry[0]};
+    read_final <= {read_final[READ_STAGES-2:0], next_entry + 8'd1 == list_count};
+  end
+
+  assign arriving = read_valid[READ_STAGES-1];
+  assign arriving_odd = read_odd[READ_STAGES-1];
+  assign arriving_final = read_final[READ_STAGES-1];
+
+  // Entry pairs
+  always_ff @(posedge clk) begin
+    if (arriving && !arriving_odd) begin
+      beat <= {64'd0, (64 - KEY_BITS)'(0), entry_data};
+    end else if (arriving) begin
+      beat[127:64] <= {(64 - KEY_BITS)'(0), entry_data};
+    end
+  end
+
+  // Beat queue
+  assign header_beat = {32'd0, 16'd0, list_rejected, list_dropped, 8'd0, list_count, list_tile};
+  assign push = header_pending || beat_ready;
+  assign push_data = header_pending ? header_beat : beat;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    vtf_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && queue_write == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk[i])
+    );
+
+    logic [127:0] stored;
+
+    always_ff @(posedge queue_clk[i]) begin
+      stored <= push_data;
+    end
+
+    assign queue[i] = stored;
+  end
+
+  // Write channel, one beat every second cycle at most, which is the rate at which entries arrive
+  assign load_beat = !m_axi_wvalid && queue_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (load_beat) begin
+      m_axi_wdata <= queue[queue_read];
+    end
+  end
+
+  assign m_axi_wstrb = 16'hFFFF;
+
+  // Address channel, bursts end at the next 16-beat boundary
+  assign room_to_boundary = 5'd16 - 5'(burst_pointer[3:0]);
+  assign burst_beats = 5'(beats_to_address) < room_to_boundary && beats_to_address < 7'd16 ? 5'(beats_to_address)
+                                                                                           : room_to_boundary;
+  assign burst_next = 21'(burst_pointer) + 21'(burst_beats);
+  assign load_burst = state == WRITE && !m_axi_awvalid && beats_to_address != 7'd0 &&
+                      bursts_open != 3'(vtf_pkg::AXI_MAX_OUTSTANDING);
+
+  always_ff @(posedge clk) begin
+    if (load_burst) begin
+      m_axi_awaddr <= {sampled_base + 28'(burst_pointer[19:8]), burst_pointer[7:0], 4'd0};
+      m_axi_awlen <= 8'(burst_beats - 5'd1);
+    end
+  end
+
+  assign m_axi_awsize = 3'd4;
+  assign m_axi_awburst = 2'd1;
+
+  // Response channel registers
+  always_ff @(posedge clk) begin
+    response_code <= m_axi_bresp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_valid <= 1'b0;
+      response_taken <= 1'b0;
+      m_axi_bready <= 1'b0;
+    end else begin
+      response_valid <= m_axi_bvalid;
+      response_taken <= m_axi_bready;
+      m_axi_bready <= 1'b1;
+    end
+  end
+
+  assign response = response_valid && response_taken;
+
+  // The list is over once every entry is read and every burst has its response
+  assign finished = state == WRITE && done_sent && beats_to_address == 7'd0 && !m_axi_awvalid &&
+                    bursts_open == 3'd0 && beats_to_send == 7'd0 && !m_axi_wvalid;
+
+  // Control
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      half_known <= 1'b0;
+      last_half <= 1'b0;
+      stale <= 1'b0;
+      header_pending <= 1'b0;
+      next_entry <= 8'd0;
+      reserved <= 3'd0;
+      read_valid <= '0;
+      done_sent <= 1'b0;
+      beat_ready <= 1'b0;
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      queue_count <= 3'd0;
+      beat_position <= 4'd0;
+      beats_to_send <= 7'd0;
+      burst_pointer <= 20'd0;
+      beats_to_address <= 7'd0;
+      bursts_open <= 3'd0;
+      drain_read <= 1'b0;
+      drain_done <= 1'b0;
+      m_axi_awvalid <= 1'b0;
+      m_axi_wvalid <= 1'b0;
+      m_axi_wlast <= 1'b0;
+      list_written <= 1'b0;
+      list_discarded <= 1'b0;
+      list_header <= 1'b0;
+      response_error <= 1'b0;
+    end else begin
+      drain_read <= issue_read;
+      drain_done <= 1'b0;
+      list_written <= 1'b0;
+      list_discarded <= 1'b0;
+      list_header <= 1'b0;
+      response_error <= response && response_code != 2'd0;
+
+      if (ring_event) begin
+        stale <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (offer_valid && (!half_known || offer_half != last_half)) begin
+            state <= MEASURE;
+            half_known <= 1'b1;
+            last_half <= offer_half;
+            stale <= 1'b0;
+            list_header <= 1'b1;
+          end
+        end
+        MEASURE: begin
+          state <= DECIDE;
+        end
+        DECIDE: begin
+          if (fits) begin
+            state <= WRITE;
+            header_pending <= 1'b1;
+            next_entry <= 8'd0;
+            done_sent <= 1'b0;
+            beat_position <= start_pointer[3:0];
+            beats_to_send <= list_beats;
+            burst_pointer <= start_pointer;
+            beats_to_address <= list_beats;
+          end else begin
+            state <= IDLE;
+            drain_done <= 1'b1;
+            list_discarded <= 1'b1;
+          end
+        end
+        WRITE: begin
+          header_pending <= 1'b0;
+          if (reads_done && !header_pending && !done_sent) begin
+            drain_done <= 1'b1;
+            done_sent <= 1'b1;
+          end
+          if (finished) begin
+            state <= IDLE;
+            list_written <= !stale && !ring_event;
+            list_discarded <= stale || ring_event;
+          end
+        end
+      endcase
+
+      // Entry reads
+      if (issue_read) begin
+        next_entry <= next_entry + 8'd1;
+      end
+      read_valid <= {read_valid[READ_STAGES-2:0], issue_read};
+      reserved <= reserved + 3'(reserve) - 3'(release_beat);
+      beat_ready <= arriving && (arriving_odd || arriving_final);
+
+      // Beat queue and write channel
+      if (push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (load_beat) begin
+        queue_read <= queue_read + 2'd1;
+        beat_position <= beat_position + 4'd1;
+        beats_to_send <= beats_to_send - 7'd1;
+      end
+      queue_count <= queue_count + 3'(push) - 3'(load_beat);
+      if (load_beat) begin
+        m_axi_wvalid <= 1'b1;
+        m_axi_wlast <= beat_position == 4'd15 || beats_to_send == 7'd1;
+      end else if (m_axi_wready) begin
+        m_axi_wvalid <= 1'b0;
+      end
+
+      // Address channel
+      if (load_burst) begin
+        burst_pointer <= burst_next == ring_beats ? 20'd0 : burst_next[19:0];
+        beats_to_address <= beats_to_address - 7'(burst_beats);
+        m_axi_awvalid <= 1'b1;
+      end else if (m_axi_awready) begin
+        m_axi_awvalid <= 1'b0;
+      end
+      bursts_open <= bursts_open + 3'(load_burst) - 3'(response);
+    end
+  end
+
+  // The write pointer belongs to the registers, so only a register reset clears it
+  always_ff @(posedge clk) begin
+    if (register_reset) begin
+      ring_write_pointer <= 20'd0;
+    end else if (finished && !stale && !ring_event && !reset) begin
+      ring_write_pointer <= list_end;
+    end
+  end
+
+  // Header counts go to the counters at the list's start
+  always_ff @(posedge clk) begin
+    header_dropped <= offer_dropped;
+    header_rejected <= offer_rejected;
+  end
+
+  assign list_active = offer_valid || state != IDLE;
+
+endmodule

@@ -1,0 +1,874 @@
+// Unit testbench of the top's register slave and write master
+//
+// The bench wires the slave, the registers, the core-clock control and the write master as the top does, and puts a list
+// model in place of the dedupe and a memory in place of the fabric. Each scenario offers lists, predicts from the ring
+// registers whether each is written or discarded, and checks the ring contents, the write pointer and the counters.
+`timescale 1ns / 1ps
+
+module vtf_top_unit_tb;
+
+  localparam int CORE_HALF = 5;
+  localparam int DRAIN_LATENCY = 3;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] LOD = 12'h00C;
+  localparam logic [11:0] RING_BASE_LO = 12'h010;
+  localparam logic [11:0] RING_BASE_HI = 12'h014;
+  localparam logic [11:0] RING_SIZE = 12'h018;
+  localparam logic [11:0] RING_RDPTR = 12'h01C;
+  localparam logic [11:0] RING_WRPTR = 12'h020;
+  localparam logic [11:0] TILE_COUNT = 12'h024;
+  localparam logic [11:0] TILE_PRESET = 12'h028;
+  localparam logic [11:0] LISTS_WRITTEN = 12'h02C;
+  localparam logic [11:0] LISTS_DISCARDED = 12'h030;
+  localparam logic [11:0] KEYS_DROPPED = 12'h034;
+  localparam logic [11:0] SAMPLES_REJECTED = 12'h038;
+  localparam logic [11:0] AXI_ERRORS = 12'h03C;
+
+  // Clocks: the register clock rises with every second core clock edge
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  initial begin
+    #(CORE_HALF);
+    forever begin
+      core_clk = 1'b1;
+      #(CORE_HALF);
+      core_clk = 1'b0;
+      #(CORE_HALF);
+    end
+  end
+
+  initial begin
+    #(CORE_HALF);
+    forever begin
+      reg_clk = 1'b1;
+      #(2 * CORE_HALF);
+      reg_clk = 1'b0;
+      #(2 * CORE_HALF);
+    end
+  end
+
+  // Design under test, wired as in the top
+  logic        core_reset_west;
+  logic        reset_master;
+  logic        reset_control;
+  logic        reg_reset;
+  logic        core_busy;
+  logic        s_axil_awvalid = 1'b0;
+  logic        s_axil_awready;
+  logic [11:0] s_axil_awaddr = '0;
+  logic        s_axil_wvalid = 1'b0;
+  logic        s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0]  s_axil_wstrb = '0;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready = 1'b0;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_arvalid = 1'b0;
+  logic        s_axil_arready;
+  logic [11:0] s_axil_araddr = '0;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready = 1'b0;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        write_enable;
+  logic [3:0]  write_index;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  logic [3:0]  read_index;
+  logic [31:0] read_data;
+  logic        ring_enable;
+  logic [7:0]  lod_bias;
+  logic [7:0]  lod_min;
+  logic [7:0]  lod_max;
+  logic [27:0] ring_base_page;
+  logic [12:0] ring_size;
+  logic [19:0] ring_read_pointer;
+  logic        ring_toggle;
+  logic [31:0] preset_value;
+  logic        preset_toggle;
+  logic [4:0]  clear_toggle;
+  logic [3:0]  status;
+  logic [19:0] ring_write_pointer;
+  logic [19:0] ring_write_pointer_read;
+  logic [31:0] tile_count;
+  logic [31:0] lists_written;
+  logic [31:0] lists_discarded;
+  logic [31:0] keys_dropped;
+  logic [31:0] samples_rejected;
+  logic [31:0] axi_errors;
+  logic        cfg_preset_valid;
+  logic [31:0] cfg_preset_count;
+  logic [36:0] master_events;
+  logic [36:0] control_events;
+  logic [63:0] master_ring;
+  logic        drain_valid = 1'b0;
+  logic        drain_half = 1'b0;
+  logic [31:0] drain_tile = '0;
+  logic [7:0]  drain_count = '0;
+  logic [15:0] drain_dropped = '0;
+  logic [15:0] drain_rejected = '0;
+  logic        drain_read;
+  logic [6:0]  drain_addr;
+  logic [63:0] drain_data = '0;
+  logic        drain_done;
+  logic [31:0] stat_tile_count = '0;
+  logic        stat_busy = 1'b1;
+  logic        stat_tile_open = 1'b0;
+  logic        m_axi_awvalid;
+  logic        m_axi_awready = 1'b0;
+  logic [39:0] m_axi_awaddr;
+  logic [7:0]  m_axi_awlen;
+  logic [2:0]  m_axi_awsize;
+  logic [1:0]  m_axi_awburst;
+  logic        m_axi_wvalid;
+  logic        m_axi_wready = 1'b0;
+  logic [127:0] m_axi_wdata;
+  logic [15:0] m_axi_wstrb;
+  logic        m_axi_wlast;
+  logic        m_axi_bvalid = 1'b0;
+  logic        m_axi_bready;
+  logic [1:0]  m_axi_bresp = 2'd0;
+  logic [3:0]  unused_lane_rst_n;
+  logic        unused_dedupe_rst_n;
+  logic        unused_reset_samples;
+  logic        unused_reset_records;
+
+  vtf_top_reset u_reset (
+    .core_clk(core_clk),
+    .reg_clk(reg_clk),
+    .core_rst_n(core_rst_n),
+    .reg_rst_n(reg_rst_n),
+    .core_reset_west(core_reset_west),
+    .reset_samples(unused_reset_samples),
+    .reset_records(unused_reset_records),
+    .reset_master(reset_master),
+    .reset_control(reset_control),
+    .lane_rst_n(unused_lane_rst_n),
+    .dedupe_rst_n(unused_dedupe_rst_n),
+    .reg_reset(reg_reset)
+  );
+
+  vtf_top_axil_slave u_axil_slave (
+    .clk(reg_clk),
+    .reset(reg_reset),
+    .core_busy(core_busy),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .write_enable(write_enable),
+    .write_index(write_index),
+    .write_data(write_data),
+    .write_strobe(write_strobe),
+    .read_index(read_index),
+    .read_data(read_data)
+  );
+
+  vtf_top_registers u_registers (
+    .clk(reg_clk),
+    .reset(reg_reset),
+    .write_enable(write_enable),
+    .write_index(write_index),
+    .write_data(write_data),
+    .write_strobe(write_strobe),
+    .read_index(read_index),
+    .read_data(read_data),
+    .status(status),
+    .ring_write_pointer(ring_write_pointer_read),
+    .tile_count(tile_count),
+    .lists_written(lists_written),
+    .lists_discarded(lists_discarded),
+    .keys_dropped(keys_dropped),
+    .samples_rejected(samples_rejected),
+    .axi_errors(axi_errors),
+    .ring_enable(ring_enable),
+    .lod_bias(lod_bias),
+    .lod_min(lod_min),
+    .lod_max(lod_max),
+    .ring_base_page(ring_base_page),
+    .ring_size(ring_size),
+    .ring_read_pointer(ring_read_pointer),
+    .ring_toggle(ring_toggle),
+    .preset_value(preset_value),
+    .preset_toggle(preset_toggle),
+    .clear_toggle(clear_toggle)
+  );
+
+  vtf_top_core_control u_core_control (
+    .clk(core_clk),
+    .reset(reset_control),
+    .core_reset_west(core_reset_west),
+    .register_reset(reg_reset),
+    .clear_toggle(clear_toggle),
+    .preset_toggle(preset_toggle),
+    .preset_value(preset_value),
+    .list_written(control_events[36]),
+    .list_discarded(control_events[35]),
+    .list_header(control_events[34]),
+    .header_dropped(control_events[33:18]),
+    .header_rejected(control_events[17:2]),
+    .response_error(control_events[1]),
+    .list_active(control_events[0]),
+    .stat_tile_count(stat_tile_count),
+    .stat_tile_open(stat_tile_open),
+    .stat_busy(stat_busy),
+    .stat_preset_pending(1'b0),
+    .cfg_preset_valid(cfg_preset_valid),
+    .cfg_preset_count(cfg_preset_count),
+    .core_busy(core_busy),
+    .status(status),
+    .tile_count(tile_count),
+    .lists_written(lists_written),
+    .lists_discarded(lists_discarded),
+    .keys_dropped(keys_dropped),
+    .samples_rejected(samples_rejected),
+    .axi_errors(axi_errors)
+  );
+
+  vtf_top_pipe_stage #(
+    .WIDTH(64)
+  ) u_ring_stage (
+    .clk(core_clk),
+    .data_in({ring_enable, ring_base_page, ring_size, ring_read_pointer, ring_toggle, reg_reset}),
+    .data_out(master_ring)
+  );
+
+  vtf_top_pipe_stage #(
+    .WIDTH(37)
+  ) u_event_stage (
+    .clk(core_clk),
+    .data_in(master_events),
+    .data_out(control_events)
+  );
+
+  vtf_top_pipe_stage #(
+    .WIDTH(20)
+  ) u_write_pointer_stage (
+    .clk(core_clk),
+    .data_in(ring_write_pointer),
+    .data_out(ring_write_pointer_read)
+  );
+
+  vtf_top_write_master u_write_master (
+    .clk(core_clk),
+    .reset(reset_master),
+    .scan_en(1'b0),
+    .ring_enable(master_ring[63]),
+    .ring_base_page(master_ring[62:35]),
+    .ring_size(master_ring[34:22]),
+    .ring_read_pointer(master_ring[21:2]),
+    .ring_toggle(master_ring[1]),
+    .register_reset(master_ring[0]),
+    .ring_write_pointer(ring_write_pointer),
+    .drain_valid(drain_valid),
+    .drain_half(drain_half),
+    .drain_tile(drain_tile),
+    .drain_count(drain_count),
+    .drain_dropped(drain_dropped),
+    .drain_rejected(drain_rejected),
+    .drain_read(drain_read),
+    .drain_addr(drain_addr),
+    .drain_data(drain_data),
+    .drain_done(drain_done),
+    .list_written(master_events[36]),
+    .list_discarded(master_events[35]),
+    .list_header(master_events[34]),
+    .header_dropped(master_events[33:18]),
+    .header_rejected(master_events[17:2]),
+    .response_error(master_events[1]),
+    .list_active(master_events[0]),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_awaddr(m_axi_awaddr),
+    .m_axi_awlen(m_axi_awlen),
+    .m_axi_awsize(m_axi_awsize),
+    .m_axi_awburst(m_axi_awburst),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wready(m_axi_wready),
+    .m_axi_wdata(m_axi_wdata),
+    .m_axi_wstrb(m_axi_wstrb),
+    .m_axi_wlast(m_axi_wlast),
+    .m_axi_bvalid(m_axi_bvalid),
+    .m_axi_bready(m_axi_bready),
+    .m_axi_bresp(m_axi_bresp)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $error("%0t: %s", $time, message);
+  endtask
+
+  // Dedupe list model: lists are offered in order, alternating halves
+  typedef struct {
+    logic [31:0] tile;
+    int          count;
+    logic [15:0] dropped;
+    logic [15:0] rejected;
+    logic [43:0] keys [128];
+  } list_t;
+
+  list_t offered [$];
+  list_t current;
+  logic  offering = 1'b0;
+  logic  next_half = 1'b0;
+  logic  done_seen = 1'b0;
+  logic [63:0] drain_stage [DRAIN_LATENCY-1];
+  int    busy_cycles = 0;
+
+  always @(posedge core_clk) begin
+    drain_stage[0] <= drain_read ? {20'hABCDE, current.keys[drain_addr]} : 64'hX;
+    drain_stage[1] <= drain_stage[0];
+    drain_data <= drain_stage[1];
+    if (drain_read && (!offering || done_seen)) begin
+      fail("entry read outside a list");
+    end
+    if (drain_read && int'(drain_addr) >= current.count) begin
+      fail($sformatf("entry %0d read beyond the count %0d", drain_addr, current.count));
+    end
+    if (drain_done) begin
+      if (!offering || done_seen) begin
+        fail("drain_done without a list");
+      end
+      done_seen <= 1'b1;
+    end
+  end
+
+  // The half is released a few cycles after its done pulse, as the real dedupe's registers would
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      offering <= 1'b0;
+      drain_valid <= 1'b0;
+      done_seen <= 1'b0;
+      next_half <= 1'b0;
+      offered.delete();
+    end else if (offering && done_seen) begin
+      repeat (2) @(posedge core_clk);
+      offering <= 1'b0;
+      drain_valid <= 1'b0;
+      done_seen <= 1'b0;
+    end else if (!offering && offered.size() != 0) begin
+      current = offered.pop_front();
+      offering <= 1'b1;
+      drain_valid <= 1'b1;
+      drain_half <= next_half;
+      next_half <= !next_half;
+      drain_tile <= current.tile;
+      drain_count <= 8'(current.count);
+      drain_dropped <= current.dropped;
+      drain_rejected <= current.rejected;
+    end
+  end
+
+  // Bank clear after a core reset
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      busy_cycles <= 40;
+      stat_busy <= 1'b1;
+    end else if (busy_cycles != 0) begin
+      busy_cycles <= busy_cycles - 1;
+    end else begin
+      stat_busy <= 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (cfg_preset_valid) begin
+      stat_tile_count <= cfg_preset_count;
+    end
+  end
+
+  // Fabric model: random ready, responses in order after a delay, writes kept per beat address
+  logic [127:0] memory [logic [35:0]];
+  int           ready_percent = 60;
+  logic         hold_data = 1'b0;
+  logic         error_next = 1'b0;
+  int           beats_written = 0;
+  int           bursts_open = 0;
+  logic [39:0]  address_queue [$];
+  int           length_queue [$];
+  logic [127:0] data_queue [$];
+  logic         last_queue [$];
+  int           response_delay [$];
+  logic [1:0]   response_code [$];
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      m_axi_awready <= 1'b0;
+      m_axi_wready <= 1'b0;
+      m_axi_bvalid <= 1'b0;
+      bursts_open = 0;
+      address_queue.delete();
+      length_queue.delete();
+      data_queue.delete();
+      last_queue.delete();
+      response_delay.delete();
+      response_code.delete();
+    end else begin
+      if (m_axi_awvalid && m_axi_awready) begin
+        if (m_axi_awsize != 3'd4 || m_axi_awburst != 2'd1) begin
+          fail("burst is not INCR of 16-byte beats");
+        end
+        if (m_axi_awaddr[3:0] != 4'd0) begin
+          fail("burst address not aligned");
+        end
+        if (int'(m_axi_awaddr[11:4]) + int'(m_axi_awlen) + 1 > 256) begin
+          fail($sformatf("burst at %h of %0d beats crosses 4 KB", m_axi_awaddr, m_axi_awlen + 1));
+        end
+        if (m_axi_awlen > 8'd15) begin
+          fail("burst longer than 16 beats");
+        end
+        bursts_open++;
+        if (bursts_open > 4) begin
+          fail("more than four bursts outstanding");
+        end
+        address_queue.push_back(m_axi_awaddr);
+        length_queue.push_back(int'(m_axi_awlen) + 1);
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        if (m_axi_wstrb != 16'hFFFF) begin
+          fail("partial write strobe");
+        end
+        data_queue.push_back(m_axi_wdata);
+        last_queue.push_back(m_axi_wlast);
+        beats_written++;
+      end
+
+      // A burst is complete once its address and all its beats are in
+      if (address_queue.size() != 0 && data_queue.size() >= length_queue[0]) begin
+        logic [39:0] address;
+        int          length;
+        address = address_queue.pop_front();
+        length = length_queue.pop_front();
+        for (int beat = 0; beat < length; beat++) begin
+          logic last;
+          last = last_queue.pop_front();
+          memory[36'((address >> 4) + 40'(beat))] = data_queue.pop_front();
+          if (last != (beat == length - 1)) begin
+            fail($sformatf("wlast wrong in beat %0d of a %0d-beat burst", beat, length));
+          end
+        end
+        response_delay.push_back($urandom_range(1, 12));
+        response_code.push_back(error_next ? 2'd2 : 2'd0);
+      end
+
+      if (m_axi_bvalid && m_axi_bready) begin
+        m_axi_bvalid <= 1'b0;
+        bursts_open--;
+      end else if (!m_axi_bvalid && response_delay.size() != 0) begin
+        if (response_delay[0] == 0) begin
+          void'(response_delay.pop_front());
+          m_axi_bresp <= response_code.pop_front();
+          m_axi_bvalid <= 1'b1;
+        end else begin
+          response_delay[0]--;
+        end
+      end
+
+      m_axi_awready <= $urandom_range(0, 99) < ready_percent;
+      m_axi_wready <= !hold_data && $urandom_range(0, 99) < ready_percent;
+    end
+  end
+
+  // Register access: drive and sample at the falling edge, so that a handshake is judged on stable values
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                                output logic [1:0] response);
+    logic address_taken;
+    logic data_taken;
+    @(negedge reg_clk);
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = address;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_bready = 1'b1;
+    while (s_axil_awvalid || s_axil_wvalid) begin
+      address_taken = s_axil_awready;
+      data_taken = s_axil_wready;
+      @(negedge reg_clk);
+      if (address_taken) begin
+        s_axil_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        s_axil_wvalid = 1'b0;
+      end
+    end
+    while (!s_axil_bvalid) begin
+      @(negedge reg_clk);
+    end
+    response = s_axil_bresp;
+    @(negedge reg_clk);
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    register_write(address, data, 4'hF, response);
+    if (response != 2'd0) begin
+      fail($sformatf("write to %h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    logic address_taken;
+    @(negedge reg_clk);
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = address;
+    s_axil_rready = 1'b1;
+    do begin
+      address_taken = s_axil_arready;
+      @(negedge reg_clk);
+    end while (!address_taken);
+    s_axil_arvalid = 1'b0;
+    while (!s_axil_rvalid) begin
+      @(negedge reg_clk);
+    end
+    data = s_axil_rdata;
+    response = s_axil_rresp;
+    @(negedge reg_clk);
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    logic [1:0]  response;
+    register_read(address, data, response);
+    if (response != 2'd0 || data !== expected) begin
+      fail($sformatf("%s: register %h reads %h (response %0d), expected %h", what, address, data, response, expected));
+    end
+  endtask
+
+  // Ring model
+  logic [39:0] ring_base;
+  int          ring_pages;
+  int          ring_read;
+  int          ring_write;
+  logic        ring_on;
+  int          written_expected;
+  int          discarded_expected;
+  int          dropped_expected;
+  int          rejected_expected;
+  int          tile_next = 100;
+
+  function automatic list_t make_list(input int count);
+    list_t list;
+    list.tile = 32'(tile_next);
+    list.count = count;
+    list.dropped = 16'($urandom_range(0, 3));
+    list.rejected = 16'($urandom_range(0, 50));
+    for (int k = 0; k < 128; k++) begin
+      list.keys[k] = {12'(tile_next), 32'($urandom)};
+    end
+    tile_next++;
+    return list;
+  endfunction
+
+  function automatic int list_beats(input int count);
+    return 1 + (count + 1) / 2;
+  endfunction
+
+  function automatic int burst_count(input int start, input int beats);
+    int count;
+    count = 0;
+    for (int beat = 0; beat < beats; beat++) begin
+      if (beat == 0 || (start + beat) % 16 == 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [127:0] expected_beat(input list_t list, input int beat);
+    logic [127:0] value;
+    if (beat == 0) begin
+      value = {32'd0, 16'd0, list.rejected, list.dropped, 16'(list.count), list.tile};
+    end else begin
+      value = '0;
+      value[43:0] = list.keys[2 * beat - 2];
+      if (2 * beat - 1 < list.count) begin
+        value[107:64] = list.keys[2 * beat - 1];
+      end
+    end
+    return value;
+  endfunction
+
+  // Predicts the outcome of a list from the ring model, offers it and waits until the master is idle again
+  task automatic run_list(input int count, input bit expect_written);
+    list_t list;
+    int    beats;
+    int    ring_beats;
+    int    used;
+    bit    fits;
+    list = make_list(count);
+    beats = list_beats(count);
+    ring_beats = ring_pages * 256;
+    used = ring_beats == 0 ? 0 : (ring_write - ring_read + ring_beats) % ring_beats;
+    fits = ring_on && ring_pages > 0 && ring_pages <= 4096 && beats <= ring_beats - 1 - used;
+    if (fits != expect_written) begin
+      fail($sformatf("scenario expects written=%0d but the ring model says %0d", expect_written, fits));
+    end
+    offered.push_back(list);
+    wait_idle();
+    dropped_expected += int'(list.dropped);
+    rejected_expected += int'(list.rejected);
+    if (fits) begin
+      for (int beat = 0; beat < beats; beat++) begin
+        logic [35:0] address;
+        address = 36'((ring_base >> 4) + 40'((ring_write + beat) % ring_beats));
+        if (!memory.exists(address) || memory[address] !== expected_beat(list, beat)) begin
+          fail($sformatf("tile %0d beat %0d at ring offset %0d wrong", list.tile, beat, (ring_write + beat) % ring_beats));
+        end
+        memory.delete(address);
+      end
+      ring_write = (ring_write + beats) % ring_beats;
+      written_expected++;
+    end else begin
+      discarded_expected++;
+    end
+    expect_register(RING_WRPTR, 32'(ring_write), "write pointer");
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] data;
+    logic [1:0]  response;
+    do begin
+      repeat (4) @(posedge core_clk);
+      register_read(STATUS, data, response);
+    end while (offered.size() != 0 || offering || data[2]);
+  endtask
+
+  task automatic check_counters(input string what);
+    expect_register(LISTS_WRITTEN, 32'(written_expected), {what, ": lists written"});
+    expect_register(LISTS_DISCARDED, 32'(discarded_expected), {what, ": lists discarded"});
+    expect_register(KEYS_DROPPED, 32'(dropped_expected), {what, ": keys dropped"});
+    expect_register(SAMPLES_REJECTED, 32'(rejected_expected), {what, ": samples rejected"});
+  endtask
+
+  task automatic set_ring(input logic [39:0] base, input int pages, input int read_pointer);
+    write_register(RING_BASE_LO, base[31:0]);
+    write_register(RING_BASE_HI, {24'd0, base[39:32]});
+    write_register(RING_SIZE, 32'(pages));
+    write_register(RING_RDPTR, 32'(read_pointer));
+    ring_base = base;
+    ring_pages = pages;
+    ring_read = read_pointer;
+  endtask
+
+  task automatic clear_model();
+    written_expected = 0;
+    discarded_expected = 0;
+    dropped_expected = 0;
+    rejected_expected = 0;
+  endtask
+
+  task automatic register_reset_pulse();
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    ring_on = 1'b0;
+    ring_base = '0;
+    ring_pages = 0;
+    ring_read = 0;
+    ring_write = 0;
+    clear_model();
+  endtask
+
+  initial begin
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          since_reset;
+    int          error_bursts;
+
+    // Both resets, and no transfer while the banks clear
+    $display("%0t: %s", $time, "Both resets, and no transfer while the banks clear");
+    repeat (20) @(posedge core_clk);
+    reg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    clear_model();
+    ring_on = 1'b0;
+    ring_write = 0;
+    since_reset = 0;
+    while (!s_axil_arready) begin
+      @(posedge core_clk);
+      since_reset++;
+    end
+    if (since_reset < 40) begin
+      fail($sformatf("slave ready %0d cycles after reset, before the bank clear ended", since_reset));
+    end
+    expect_register(STATUS, 32'd0, "status after the clear");
+
+    // Identification, defaults, strobes and the address map
+    $display("%0t: %s", $time, "Identification, defaults, strobes and the address map");
+    expect_register(ID, 32'h5654_4601, "identifier");
+    expect_register(LOD, 32'h00F0_0000, "LOD reset value");
+    register_write(LOD, 32'h1234_5678, 4'b0101, response);
+    expect_register(LOD, 32'h0034_0078, "LOD after a strobed write");
+    register_write(12'h040, 32'hFFFF_FFFF, 4'hF, response);
+    if (response != 2'd2) begin
+      fail("write outside the map not answered with SLVERR");
+    end
+    register_read(12'h7FC, data, response);
+    if (response != 2'd2) begin
+      fail("read outside the map not answered with SLVERR");
+    end
+    register_write(ID, 32'd0, 4'hF, response);
+    if (response != 2'd0) begin
+      fail("write to a read-only register not answered with OKAY");
+    end
+    expect_register(ID, 32'h5654_4601, "identifier after a write");
+    expect_register(RING_BASE_LO, 32'h0, "base after reset");
+    write_register(RING_BASE_LO, 32'hFFFF_FFFF);
+    expect_register(RING_BASE_LO, 32'hFFFF_F000, "base low bits");
+
+    // Disabled unit and zero ring size discard lists
+    $display("%0t: %s", $time, "Disabled unit and zero ring size discard lists");
+    set_ring(40'h12_3456_7000, 0, 0);
+    run_list(10, 1'b0);
+    write_register(CTRL, 32'd1);
+    ring_on = 1'b1;
+    run_list(10, 1'b0);
+    check_counters("discarded lists");
+
+    // Written lists: bursts split at 16-beat boundaries, 4 KB pages crossed, the ring end wrapped
+    $display("%0t: %s", $time, "Written lists: bursts split at 16-beat boundaries, 4 KB pages crossed, the ring end wrapped");
+    set_ring(40'h12_3456_7000, 2, 0);
+    run_list(0, 1'b1);
+    run_list(1, 1'b1);
+    run_list(37, 1'b1);
+    for (int list = 0; list < 7; list++) begin
+      run_list(128, 1'b1);
+    end
+    check_counters("written lists");
+
+    // A full ring discards, then a moved read pointer makes room and the list wraps
+    $display("%0t: %s", $time, "A full ring discards, then a moved read pointer makes room and the list wraps");
+    run_list(128, 1'b0);
+    run_list(9, 1'b1);
+    run_list(54, 1'b0);
+    run_list(52, 1'b1);
+    run_list(0, 1'b0);
+    write_register(RING_RDPTR, 32'(ring_write));
+    ring_read = ring_write;
+    run_list(128, 1'b1);
+    run_list(128, 1'b1);
+    check_counters("full ring");
+
+    // Counter clear and error responses
+    $display("%0t: %s", $time, "Counter clear and error responses");
+    write_register(LISTS_WRITTEN, 32'd0);
+    written_expected = 0;
+    error_next = 1'b1;
+    write_register(RING_RDPTR, 32'(ring_write));
+    ring_read = ring_write;
+    error_bursts = burst_count(ring_write, list_beats(20));
+    run_list(20, 1'b1);
+    error_next = 1'b0;
+    check_counters("clear and errors");
+    expect_register(AXI_ERRORS, 32'(error_bursts), "error responses");
+    write_register(AXI_ERRORS, 32'd0);
+    expect_register(AXI_ERRORS, 32'd0, "error count cleared");
+
+    // A ring write during a list: the list is written but not published
+    $display("%0t: %s", $time, "A ring write during a list: the list is written but not published");
+    hold_data = 1'b1;
+    offered.push_back(make_list(100));
+    repeat (60) @(posedge core_clk);
+    if (!offering || u_write_master.state != u_write_master.WRITE) begin
+      fail("list not in flight when the ring was written");
+    end
+    write_register(RING_SIZE, 32'd2);
+    hold_data = 1'b0;
+    wait_idle();
+    discarded_expected++;
+    expect_register(RING_WRPTR, 32'(ring_write), "pointer after a ring write mid-list");
+    expect_register(LISTS_DISCARDED, 32'(discarded_expected), "ring write mid-list");
+
+    // A register reset during a list: the list is finished, counted as discarded, and the pointer is cleared
+    $display("%0t: %s", $time, "A register reset during a list: the list is finished, counted as discarded, and the pointer is cleared");
+    hold_data = 1'b1;
+    offered.push_back(make_list(100));
+    repeat (60) @(posedge core_clk);
+    if (!offering || u_write_master.state != u_write_master.WRITE) begin
+      fail("list not in flight when the register reset came");
+    end
+    register_reset_pulse();
+    hold_data = 1'b0;
+    wait_idle();
+    expect_register(RING_WRPTR, 32'd0, "pointer after a register reset");
+    expect_register(LISTS_WRITTEN, 32'd0, "written after a register reset mid-list");
+    expect_register(LISTS_DISCARDED, 32'd1, "discarded after a register reset mid-list");
+    expect_register(CTRL, 32'd0, "enable after a register reset");
+    write_register(LISTS_DISCARDED, 32'd0);
+    write_register(KEYS_DROPPED, 32'd0);
+    write_register(SAMPLES_REJECTED, 32'd0);
+
+    // Preset: pending while a tile is open, then passed to the dedupe with its last value
+    $display("%0t: %s", $time, "Preset: pending while a tile is open, then passed to the dedupe with its last value");
+    stat_tile_open = 1'b1;
+    write_register(TILE_PRESET, 32'h0000_1234);
+    expect_register(STATUS, 32'hA, "preset pending behind an open tile");
+    write_register(TILE_PRESET, 32'h0007_FFFE);
+    repeat (20) @(posedge core_clk);
+    expect_register(TILE_COUNT, 32'h0, "tile count while the tile is open");
+    stat_tile_open = 1'b0;
+    repeat (20) @(posedge core_clk);
+    expect_register(TILE_COUNT, 32'h0007_FFFE, "tile count after the preset");
+    expect_register(TILE_PRESET, 32'h0007_FFFE, "preset read back");
+    expect_register(STATUS, 32'h0, "preset done");
+
+    // A register reset takes back a preset that is still waiting
+    $display("%0t: %s", $time, "A register reset takes back a preset that is still waiting");
+    stat_tile_open = 1'b1;
+    write_register(TILE_PRESET, 32'h0000_0055);
+    register_reset_pulse();
+    stat_tile_open = 1'b0;
+    repeat (20) @(posedge core_clk);
+    expect_register(TILE_COUNT, 32'h0007_FFFE, "tile count after a preset was reset");
+    expect_register(TILE_PRESET, 32'h0, "preset after a register reset");
+
+    // After a register reset the ring works again from offset 0
+    $display("%0t: %s", $time, "After a register reset the ring works again from offset 0");
+    write_register(CTRL, 32'd1);
+    ring_on = 1'b1;
+    set_ring(40'h00_8000_0000, 1, 0);
+    run_list(50, 1'b1);
+    check_counters("after a register reset");
+    if (beats_written == 0) begin
+      fail("no beats written");
+    end
+
+    if (errors == 0) begin
+      $display("PASS vtf_top_unit_tb");
+    end else begin
+      $display("FAIL vtf_top_unit_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(2ms);
+    $fatal(1, "time-out");
+  end
+
+endmodule
