@@ -369,8 +369,8 @@ entries is ``b = 1 + ceil(n/2)`` beats, 65 at most.
    That is the list's start.
 2. If the unit is disabled, the ring size is 0 or above 4096, or the list does not fit, the list is discarded and counted, and the half
    is freed at once. A list fits when ``b`` is at most ``ring beats - 1 - used``, where ``used`` is the distance from
-   ``RING_RDPTR`` to the master's next write offset. One beat always stays free, so equal pointers mean an empty ring.
-3. Otherwise the master reads the entries, one a cycle, and writes the list from its next write offset with the values it
+   ``RING_RDPTR`` to ``RING_WRPTR``. One beat always stays free, so equal pointers mean an empty ring.
+3. Otherwise the master reads the entries, one a cycle, and writes the list from ``RING_WRPTR`` with the values it
    sampled, whatever the registers do meanwhile. Bursts are INCR of at most 16 beats with one ID, up to four are
    outstanding, and none crosses a 4 KB boundary. The ring is a whole number of 4 KB pages, so its end is such a boundary
    too.
@@ -378,15 +378,13 @@ entries is ``b = 1 + ceil(n/2)`` beats, 65 at most.
    register reset or a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` came after the list's start, the
    pointer stays and the list is counted as discarded.
 
-The next list may start before the previous one has its last response, so the next write offset can run ahead of
-``RING_WRPTR``. A register reset or a ring reprogram comes after the start of every list in flight, so all of them are
-discarded together. The master then starts no new list until the last of them has its final response, and continues from
-``RING_WRPTR``, so old and new writes never overlap and the ring never shows a hole. An error response is counted and
-the list is still published.
+The master writes one list at a time and starts the next only after the last response of the one before, so
+``RING_WRPTR`` is always where the next list begins, and a list discarded after its start leaves no hole in the ring.
+The half is freed as soon as its entries have been read, so the dedupe can refill it while the responses come back. An
+error response is counted and the list is still published.
 
-For example, in a ring of one page (256 beats) with ``RING_RDPTR`` at 0 and the next write offset at 200, ``used`` is
-200 and 55 beats are free. A full list of 65 beats is discarded, and a list of 30 beats is written and moves the offset
-to 230.
+For example, in a ring of one page (256 beats) with ``RING_RDPTR`` at 0 and ``RING_WRPTR`` at 200, ``used`` is 200 and
+55 beats are free. A full list of 65 beats is discarded, and a list of 30 beats is written and moves the pointer to 230.
 
 A discarded list never stalls the block, so an unconfigured unit or a full ring loses lists but never stops the GPU.
 
@@ -776,6 +774,13 @@ A list half is busy for its fill, up to 128 writes, and then for its drain, up t
 cycle). That is 257 cycles against the 256 of two tiles (design review, R13). A run of tiles that each list more than
 about 126 keys therefore takes slightly more than 128 cycles a tile. We accept that, because such tiles are rare and the
 cost is under one cycle a tile.
+
+The write master adds a second limit. It holds each list until the fabric has answered its last burst, so a list of
+``n`` entries keeps it busy for about ``n + L + 8`` cycles, where ``L`` is the fabric's latency from the last write beat
+to its response and the 8 cover the fit check, the read latency and the last beat. The master keeps up with one tile
+every 128 cycles while that sum stays below 128, which with ``L`` = 40 allows lists of about 80 entries. Longer lists on
+a slow fabric lower the tile rate, and back-pressure reaches ``smp_ready`` through the list halves. This figure is an
+estimate until the sustained workload measures it.
 
 Pin counts
 ~~~~~~~~~~
