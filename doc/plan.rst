@@ -106,8 +106,8 @@ inside the limit of 14. We keep that cycle in reserve for the late change, which
 the spare byte of the record. The clamp operands already travel down the pipe as registers from L2 on, so the late
 change only replaces their source. The spare byte is written into the store from the start and left unread.
 
-With one pipe per lane, the two slots of a beat go through the same pipe one cycle apart, so the second slot's key
-appears in cycle 14. That meets the limit but leaves no stage for the late change, which is therefore planned against
+With one pipe per lane, the two slots of a beat go through the same pipe one cycle apart, and the lane sends their keys
+together in cycle 14. That meets the limit but leaves no stage for the late change, which is therefore planned against
 the two-pipe build.
 
 A multiply is given two stages. The plane evaluation fits in two because x and y have at most five significant bits, so
