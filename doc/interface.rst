@@ -32,7 +32,24 @@ A register reset returns every register to its reset value and ends any AXI4-Lit
 The lanes take the new LOD settings at the next tile start, and the write master finishes a list that it has started with
 the values that it sampled at the list's start, but does not publish its write pointer (see `Ring buffer`_).
 
-Both resets may be asserted together and in any order.
+Both resets may be asserted together and in any order. The AXI4-Lite ready outputs are registered, so they fall at the
+second ``reg_clk`` edge after ``core_rst_n`` falls; a write that completes before then takes effect. A register reset
+sends no response for a transfer that it ends, so the GPU's register master must be reset with ``reg_rst_n``.
+
+Scan
+----
+
+=========================== ===== ==================================================================================
+Port                        Dir   Description
+=========================== ===== ==================================================================================
+``scan_en``                 in    Shift enable, 0 in functional operation
+``scan_in[41:0]``           in    Chain inputs
+``scan_out[41:0]``          out   Chain outputs
+=========================== ===== ==================================================================================
+
+Chains 0 to 2 hold the top's ``core_clk`` registers and chain 3 its ``reg_clk`` registers. Chains 4 to 35 are the lanes'
+(eight per lane, lane 0 first), and chains 36 to 41 the dedupe's. No chain is longer than 2,000 flops, and none mixes the
+two clocks. In shift mode both clock ports carry the 100 MHz shift clock.
 
 Sample link
 -----------
@@ -126,7 +143,8 @@ The dedupe spreads keys over eight banks of 256 rows. A key ``k`` goes to bank `
 11-bit hash ``h = k[10:0] ^ k[21:11] ^ k[32:22] ^ k[43:33]``. In each bank the first key of a tile that reaches a row
 takes it, and later distinct keys of that tile on the same row take the bank's four victim entries. A key that finds its
 row taken and the victim entries full is looked up again in the next row of its bank (row + 1, modulo 256), and so on,
-until it finds itself or a free row. While such a retry is pending no other lookup issues. A retried key can be listed
+until it finds itself or a free row, or has come back to its first row, in which case it is dropped and counted at that
+sighting (possible only with more than 256 keys of one tile in one bank, long after the list is full). While such a retry is pending no other lookup issues. A retried key can be listed
 after keys of its own lane that issued up to 6 cycles after it; apart from that the list keeps each lane's sample order.
 
 The list is written to the ring as one header beat followed by the entries, two to a beat.
@@ -178,7 +196,7 @@ The ring is ``RING_SIZE`` pages of 4 KB at ``RING_BASE``, which is 4 KB aligned.
 A list of ``b`` beats is written at the beats from ``RING_WRPTR`` on, wrapping at the ring's end.
 
 * When a list is ready, the master samples ``CTRL.ENABLE``, ``RING_BASE``, ``RING_SIZE`` and ``RING_RDPTR``.
-* If the unit is disabled, the ring size is 0, or the list does not fit, the list is discarded and counted in
+* If the unit is disabled, the ring size is 0 or above 4096, a pointer lies outside the ring, or the list does not fit, the list is discarded and counted in
   ``LISTS_DISCARDED``. A list fits when ``b`` is at most the free space, ``ring beats - 1 - used``, where ``used`` is the
   distance from ``RING_RDPTR`` to the master's next write offset. One beat always stays free, so equal pointers mean empty.
 * Otherwise the list is written with the sampled values to the end, whatever the registers do meanwhile.
