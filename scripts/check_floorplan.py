@@ -730,7 +730,7 @@ def check_scan(report, design, macros):
                 found.append(("flop", instance))
             elif macros[master]["class"] == "BLOCK" and pin.startswith("scan_in"):
                 found.append(("block", instance))
-            elif PASS_THROUGH.match(master) and pin == "A" and depth < 8:
+            elif PASS_THROUGH.match(master) and pin == "A" and depth < 64:
                 out = pin_net.get((instance, "Y"))
                 if out:
                     found.extend(next_links(out, depth + 1))

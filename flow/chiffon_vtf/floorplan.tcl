@@ -1,0 +1,60 @@
+# chiffon_vtf floorplan: outline, partitions, pins, keep-outs, taps, grid and scan flops
+
+source flow/common/open.tcl
+source flow/common/settings.tcl
+source flow/common/outline.tcl
+
+# outline
+set margin [setting CORE_MARGIN]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# partitions
+foreach name [lsort [array names origin]] {
+  lassign $origin($name) x y orientation
+  if {[$block findInst $name] eq "NULL"} { error "partition $name is not in the netlist" }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# keep-outs over the partitions for top cells
+foreach name [lsort [array names origin]] {
+  set box [[$block findInst $name] getBBox]
+  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# south pins: sample link, record link and AXI4 master from west to east, each in bit order
+proc ordered_ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
+  }
+  return $names
+}
+
+# The samples enter under lane 0's inner end, the records under the spine and the AXI4 master beyond
+# it, under lane 1's inner end.
+set spine_left [expr {$lane_width + $spine_channel}]
+set spine_right [expr {$spine_left + $dedupe_width}]
+set sample_span [list [expr {$lane_width - [setting SAMPLE_PIN_SPAN]}] $lane_width]
+set record_span [list $spine_left $spine_right]
+set axi_span [list $east_left [expr {$east_left + [setting AXI_PIN_SPAN]}]]
+foreach {patterns span} [list \
+  {smp_valid smp_ready smp_last smp_data*} $sample_span \
+  {rec_valid rec_ready rec_last rec_data*} $record_span \
+  {m_axi_aw* m_axi_w* m_axi_b*} $axi_span] {
+  lassign $span left right
+  set_io_pin_constraint -pin_names [ordered_ports $patterns] -region bottom:$left-$right -group -order
+}
+
+# west pins: AXI4-Lite, clocks and resets, scan, from south to north, in the strip below lane 0
+set bottom [setting WEST_PIN_MARGIN]
+set top [expr {$partition_bottom - [setting WEST_PIN_MARGIN]}]
+set_io_pin_constraint -pin_names [ordered_ports {s_axil_* core_clk reg_clk core_rst_n reg_rst_n scan_en scan_in* scan_out*}] \
+  -region left:$bottom-$top -group -order
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
+
+source flow/chiffon_vtf/power.tcl
+source flow/common/scan_swap.tcl
+
+write_db $::env(OUTPUT)
