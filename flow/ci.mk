@@ -46,7 +46,7 @@ ci-floorplan: ci-flow check-floorplan-bad
 
 # equivalence of each level's last netlist with its RTL
 ci-equivalence: ci-flow
-	$(MAKE) $(foreach level,$(LEVELS),eqcheck-$(level))
+	$(MAKE) $(foreach level,$(LEVELS),equivalence-$(level))
 
 ci: $(foreach level,$(LEVELS),ci-design-$(level)) ci-flow $(foreach level,$(LEVELS),ci-early-$(level)) ci-figures \
 	ci-floorplan ci-equivalence
