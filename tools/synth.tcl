@@ -24,6 +24,10 @@ set_keep_registers
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Port budgets count from the mean clock arrival at the registers, so the clock tree is not charged to
+# the ports. A zero latency tells synthesis so.
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $out/stages
 
 # results
