@@ -44,7 +44,23 @@ ci-figures: ci-flow
 ci-floorplan: ci-flow check-floorplan-bad
 	@$(foreach level,$(LEVELS),$(call gate,floorplan_$(level),$(MAKE) -s check-$(level));)
 
-# equivalence of each level's last netlist with its RTL
+# equivalence of each level's last netlist with its RTL, the partitions' memories and the top's
+# partitions compared at their pins
+equivalence_rtl_vtf_lane = $(RTL)
+equivalence_libs_vtf_lane = $(vtf_lane_SS_LIBS) $(call macro_libs,$(vtf_lane_MACROS))
+equivalence_clocks_vtf_lane = core_clk
+equivalence_rtl_vtf_dedupe = $(RTL)
+equivalence_libs_vtf_dedupe = $(vtf_dedupe_SS_LIBS) $(call macro_libs,$(vtf_dedupe_MACROS))
+equivalence_clocks_vtf_dedupe = core_clk
+equivalence_rtl_chiffon_vtf = $(TOP_RTL)
+equivalence_libs_chiffon_vtf = $(TOP_SS_LIBS) $(TOP_ABSTRACT_LIBS)
+equivalence_clocks_chiffon_vtf = core_clk reg_clk
+level_dir = $(if $(filter $(TOP),$(1)),$(TOP_DIR),build/$(1))
+
+equivalence-%:
+	tools/equivalence.sh $* $(call level_dir,$*)/2_place.v $(call level_dir,$*)/synth/stages \
+		$(call level_dir,$*)/equivalence '$(equivalence_clocks_$*)' '$(equivalence_libs_$*)' $(equivalence_rtl_$*)
+
 ci-equivalence: ci-flow
 	$(MAKE) $(foreach level,$(LEVELS),equivalence-$(level))
 
