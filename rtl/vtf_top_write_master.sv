@@ -65,9 +65,10 @@ module vtf_top_write_master (
   localparam int QUEUE_DEPTH = 4;
   localparam int KEY_BITS = vtf_pkg::KEY_BITS;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     MEASURE,
+    WRAP,
     DECIDE,
     WRITE
   } state_t;
@@ -102,15 +103,16 @@ module vtf_top_write_master (
   // Fit check
   logic [20:0]  ring_beats;
   logic [6:0]   list_beats;
-  logic [20:0]  used_beats;
-  logic [20:0]  end_beat;
   logic         usable;
-  logic [20:0]  measured_used;
-  logic [20:0]  measured_end;
   logic         measured_usable;
-  logic [21:0]  demand;
+  logic         measured_behind;
+  logic [20:0]  measured_distance;
+  logic [20:0]  measured_end;
+  logic [15:0]  last_block;
+  logic         wrapped_usable;
+  logic [20:0]  wrapped_used;
+  logic [19:0]  wrapped_end;
   logic         fits;
-  logic [19:0]  end_pointer;
   logic [19:0]  list_end;
 
   // Entry reads
@@ -151,7 +153,7 @@ module vtf_top_write_master (
   logic [6:0]   beats_to_address;
   logic [4:0]   room_to_boundary;
   logic [4:0]   burst_beats;
-  logic [20:0]  burst_next;
+  logic [15:0]  next_block;
   logic         load_burst;
   logic [2:0]   bursts_open;
 
@@ -202,29 +204,33 @@ module vtf_top_write_master (
     end
   end
 
-  // Fit check, first step: ring length, used space and end of the list
+  // Fit check, first step: distance from the read pointer and end of the list, both before wrapping
   assign ring_beats = {sampled_size, 8'd0};
   assign list_beats = 7'd1 + 7'((9'(list_count) + 9'd1) >> 1);
   assign usable = sampled_enable && sampled_size != 13'd0 && sampled_size <= 13'd4096 &&
                   21'(start_pointer) < ring_beats && 21'(sampled_read) < ring_beats;
-  assign used_beats = start_pointer >= sampled_read ? 21'(start_pointer - sampled_read)
-                                                    : 21'(start_pointer) + ring_beats - 21'(sampled_read);
-  assign end_beat = 21'(start_pointer) + 21'(list_beats);
 
   always_ff @(posedge clk) begin
     measured_usable <= usable;
-    measured_used <= used_beats;
-    measured_end <= end_beat;
+    measured_behind <= start_pointer < sampled_read;
+    measured_distance <= 21'(start_pointer) - 21'(sampled_read);
+    measured_end <= 21'(start_pointer) + 21'(list_beats);
+    last_block <= 16'({sampled_size, 4'd0} - 17'd1);
   end
 
-  // Fit check, second step: one beat always stays free
-  assign demand = 22'(measured_used) + 22'(list_beats);
-  assign fits = measured_usable && demand < 22'(ring_beats);
-  assign end_pointer = measured_end >= ring_beats ? 20'(measured_end - ring_beats) : measured_end[19:0];
+  // Second step: wrap both at the ring's end
+  always_ff @(posedge clk) begin
+    wrapped_usable <= measured_usable;
+    wrapped_used <= measured_behind ? measured_distance + ring_beats : measured_distance;
+    wrapped_end <= measured_end >= ring_beats ? 20'(measured_end - ring_beats) : measured_end[19:0];
+  end
+
+  // Third step: one beat always stays free
+  assign fits = wrapped_usable && 22'(wrapped_used) + 22'(list_beats) < 22'(ring_beats);
 
   always_ff @(posedge clk) begin
     if (state == DECIDE) begin
-      list_end <= end_pointer;
+      list_end <= wrapped_end;
     end
   end
 
@@ -294,7 +300,8 @@ module vtf_top_write_master (
   assign room_to_boundary = 5'd16 - 5'(burst_pointer[3:0]);
   assign burst_beats = 5'(beats_to_address) < room_to_boundary && beats_to_address < 7'd16 ? 5'(beats_to_address)
                                                                                            : room_to_boundary;
-  assign burst_next = 21'(burst_pointer) + 21'(burst_beats);
+  // A burst that is not the list's last ends at a 16-beat boundary, so the next one starts on the next block
+  assign next_block = burst_pointer[19:4] == last_block ? 16'd0 : burst_pointer[19:4] + 16'd1;
   assign load_burst = state == WRITE && !m_axi_awvalid && beats_to_address != 7'd0 &&
                       bursts_open != 3'(vtf_pkg::AXI_MAX_OUTSTANDING);
 
@@ -384,6 +391,9 @@ module vtf_top_write_master (
           end
         end
         MEASURE: begin
+          state <= WRAP;
+        end
+        WRAP: begin
           state <= DECIDE;
         end
         DECIDE: begin
@@ -414,6 +424,9 @@ module vtf_top_write_master (
             list_discarded <= stale || ring_event;
           end
         end
+        default: begin
+          state <= IDLE;
+        end
       endcase
 
       // Entry reads
@@ -443,7 +456,7 @@ module vtf_top_write_master (
 
       // Address channel
       if (load_burst) begin
-        burst_pointer <= burst_next == ring_beats ? 20'd0 : burst_next[19:0];
+        burst_pointer <= {next_block, 4'd0};
         beats_to_address <= beats_to_address - 7'(burst_beats);
         m_axi_awvalid <= 1'b1;
       end else if (m_axi_awready) begin

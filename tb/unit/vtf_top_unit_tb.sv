@@ -1,8 +1,10 @@
-// Unit testbench of the top's register slave and write master
+// Unit testbench of the top's own logic
 //
 // The bench wires the slave, the registers, the core-clock control and the write master as the top does, and puts a list
 // model in place of the dedupe and a memory in place of the fabric. Each scenario offers lists, predicts from the ring
 // registers whether each is written or discarded, and checks the ring contents, the write pointer and the counters.
+// Beside it, random sample and record traffic runs through the link queues, the dispatcher and the setup broadcast into
+// four lane models, which check every slot, every record and the tile order of the shared store halves.
 `timescale 1ns / 1ps
 
 module vtf_top_unit_tb;
@@ -136,8 +138,8 @@ module vtf_top_unit_tb;
   logic [1:0]  m_axi_bresp = 2'd0;
   logic [3:0]  unused_lane_rst_n;
   logic        unused_dedupe_rst_n;
-  logic        unused_reset_samples;
-  logic        unused_reset_records;
+  logic        reset_samples;
+  logic        reset_records;
 
   vtf_top_reset u_reset (
     .core_clk(core_clk),
@@ -145,8 +147,8 @@ module vtf_top_unit_tb;
     .core_rst_n(core_rst_n),
     .reg_rst_n(reg_rst_n),
     .core_reset_west(core_reset_west),
-    .reset_samples(unused_reset_samples),
-    .reset_records(unused_reset_records),
+    .reset_samples(reset_samples),
+    .reset_records(reset_records),
     .reset_master(reset_master),
     .reset_control(reset_control),
     .lane_rst_n(unused_lane_rst_n),
@@ -488,6 +490,296 @@ module vtf_top_unit_tb;
       m_axi_awready <= $urandom_range(0, 99) < ready_percent;
       m_axi_wready <= !hold_data && $urandom_range(0, 99) < ready_percent;
     end
+  end
+
+  // Sample and record links, wired as in the top, with lane models that check the tile order
+  localparam int TILES = 24;
+
+  logic         smp_valid = 1'b0;
+  logic         smp_ready;
+  logic [255:0] smp_data = '0;
+  logic         smp_last = 1'b0;
+  logic         rec_valid = 1'b0;
+  logic         rec_ready;
+  logic [255:0] rec_data = '0;
+  logic         rec_last = 1'b0;
+  logic         sample_head_valid;
+  logic [256:0] sample_head;
+  logic         sample_take;
+  logic         record_head_valid;
+  logic [256:0] record_head;
+  logic         record_take;
+  logic         samples_allowed;
+  logic         records_allowed;
+  logic         sample_tile_done;
+  logic         record_tile_done;
+  logic         lanes_ready;
+  logic [3:0]   lane_ready;
+  logic [3:0]   dispatch_valid;
+  logic [3:0]   dispatch_last;
+  logic [255:0] dispatch_data;
+  logic [264:0] record_south;
+  logic [264:0] record_north;
+  logic [131:0] sample_north;
+  logic [264:0] record_lane [4];
+  logic [65:0]  sample_lane [4];
+
+  vtf_top_link_input #(
+    .WIDTH(257)
+  ) u_sample_input (
+    .clk(core_clk),
+    .reset(reset_samples),
+    .scan_en(1'b0),
+    .open(!core_busy && lanes_ready),
+    .port_valid(smp_valid),
+    .port_ready(smp_ready),
+    .port_data({smp_last, smp_data}),
+    .head_valid(sample_head_valid),
+    .head_data(sample_head),
+    .head_take(sample_take)
+  );
+
+  vtf_top_dispatch u_dispatch (
+    .clk(core_clk),
+    .reset(reset_samples),
+    .head_valid(sample_head_valid),
+    .head_data(sample_head),
+    .head_take(sample_take),
+    .samples_allowed(samples_allowed),
+    .sample_tile_done(sample_tile_done),
+    .lanes_ready(lanes_ready),
+    .lane_ready(lane_ready),
+    .lane_valid(dispatch_valid),
+    .lane_last(dispatch_last),
+    .lane_data(dispatch_data)
+  );
+
+  vtf_top_link_input #(
+    .WIDTH(257)
+  ) u_record_input (
+    .clk(core_clk),
+    .reset(reset_records),
+    .scan_en(1'b0),
+    .open(!core_busy),
+    .port_valid(rec_valid),
+    .port_ready(rec_ready),
+    .port_data({rec_last, rec_data}),
+    .head_valid(record_head_valid),
+    .head_data(record_head),
+    .head_take(record_take)
+  );
+
+  vtf_top_setup_broadcast u_broadcast (
+    .clk(core_clk),
+    .reset(reset_records),
+    .head_valid(record_head_valid),
+    .head_data(record_head),
+    .head_take(record_take),
+    .records_allowed(records_allowed),
+    .record_tile_done(record_tile_done),
+    .rec_valid(record_south[264]),
+    .rec_buffer(record_south[263]),
+    .rec_addr(record_south[262:257]),
+    .rec_last(record_south[256]),
+    .rec_data(record_south[255:0])
+  );
+
+  vtf_top_tile_order u_tile_order (
+    .clk(core_clk),
+    .reset(reset_records),
+    .record_tile_done(record_tile_done),
+    .sample_tile_done(sample_tile_done),
+    .samples_allowed(samples_allowed),
+    .records_allowed(records_allowed)
+  );
+
+  vtf_top_pipe_stage #(
+    .WIDTH(265)
+  ) u_record_stage (
+    .clk(core_clk),
+    .data_in(record_south),
+    .data_out(record_north)
+  );
+
+  vtf_top_pipe_stage #(
+    .WIDTH(132)
+  ) u_sample_stage (
+    .clk(core_clk),
+    .data_in({dispatch_valid[3:2], dispatch_last[3:2], dispatch_data[255:128]}),
+    .data_out(sample_north)
+  );
+
+  assign record_lane[0] = record_south;
+  assign record_lane[1] = record_south;
+  assign record_lane[2] = record_north;
+  assign record_lane[3] = record_north;
+  assign sample_lane[0] = {dispatch_valid[0], dispatch_last[0], dispatch_data[63:0]};
+  assign sample_lane[1] = {dispatch_valid[1], dispatch_last[1], dispatch_data[127:64]};
+  assign sample_lane[2] = {sample_north[131], sample_north[129], sample_north[63:0]};
+  assign sample_lane[3] = {sample_north[130], sample_north[128], sample_north[127:64]};
+
+  // Tile plan: beats and records of each tile, some with more than 64 records
+  int tile_beats [TILES];
+  int tile_records [TILES];
+  int cycle = 0;
+  bit links_done = 1'b0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  initial begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_beats[tile] = $urandom_range(1, 20);
+      tile_records[tile] = tile % 7 == 3 ? $urandom_range(65, 70) : $urandom_range(1, 64);
+    end
+  end
+
+  // Sources with random gaps
+  int sample_tile = 0;
+  int sample_beat = 0;
+  int record_tile = 0;
+  int record_index = 0;
+
+  function automatic logic [255:0] sample_beat_data(input int tile, input int beat);
+    logic [255:0] value;
+    for (int slot = 0; slot < 8; slot++) begin
+      value[32 * slot +: 32] = {8'(tile), 8'(beat), 8'(slot), 8'hA5};
+    end
+    return value;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      smp_valid <= 1'b0;
+      rec_valid <= 1'b0;
+    end else begin
+      if (smp_valid && smp_ready) begin
+        if (sample_beat + 1 == tile_beats[sample_tile]) begin
+          sample_tile = sample_tile + 1;
+          sample_beat = 0;
+        end else begin
+          sample_beat = sample_beat + 1;
+        end
+      end
+      if (rec_valid && rec_ready) begin
+        if (record_index + 1 == tile_records[record_tile]) begin
+          record_tile = record_tile + 1;
+          record_index = 0;
+        end else begin
+          record_index = record_index + 1;
+        end
+      end
+      smp_valid <= sample_tile < TILES && $urandom_range(0, 9) < 8;
+      smp_data <= sample_beat_data(sample_tile, sample_beat);
+      smp_last <= sample_tile < TILES && sample_beat + 1 == tile_beats[sample_tile];
+      rec_valid <= record_tile < TILES && $urandom_range(0, 9) < 8;
+      rec_data <= {192'(record_tile * 1000 + record_index), 32'(record_tile), 32'(record_index)};
+      rec_last <= record_tile < TILES && record_index + 1 == tile_records[record_tile];
+    end
+  end
+
+  // Lane models: each stores record tags per half and checks every beat against them
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_model
+    int  store_tile [2][64];
+    int  store_count [2];
+    int  seen_tile = 0;
+    int  seen_beat = 0;
+    int  record_done_cycle [TILES];
+    int  sample_done_cycle [TILES];
+    int  beats_while_low = 0;
+    int  last_beat_cycle = -2;
+    logic ready_model = 1'b1;
+
+    always @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        seen_tile = 0;
+        seen_beat = 0;
+        store_count[0] = 0;
+        store_count[1] = 0;
+        for (int tile = 0; tile < TILES; tile++) begin
+          record_done_cycle[tile] = -1;
+          sample_done_cycle[tile] = -1;
+        end
+      end else begin
+        if (record_lane[lane][264]) begin
+          int tile;
+          int index;
+          tile = int'(record_lane[lane][63:32]);
+          index = int'(record_lane[lane][31:0]);
+          if (int'(record_lane[lane][263]) != tile % 2 || int'(record_lane[lane][262:257]) != index || index > 63) begin
+            fail($sformatf("lane %0d: record %0d of tile %0d in half %0d at %0d", lane, index, tile,
+                           record_lane[lane][263], record_lane[lane][262:257]));
+          end
+          if (record_lane[lane][256] != (index == tile_records[tile] - 1 || index == 63)) begin
+            fail($sformatf("lane %0d: record %0d of tile %0d has the wrong last flag", lane, index, tile));
+          end
+          if (tile >= 2 && (sample_done_cycle[tile - 2] < 0 || cycle < sample_done_cycle[tile - 2] + 4)) begin
+            fail($sformatf("lane %0d: record of tile %0d before tile %0d's samples were read", lane, tile, tile - 2));
+          end
+          store_tile[tile % 2][index] = tile;
+          if (record_lane[lane][256]) begin
+            store_count[tile % 2] = index + 1;
+            record_done_cycle[tile] = cycle;
+          end
+        end
+
+        if (sample_lane[lane][65]) begin
+          if (vtf_pkg::PIPES_PER_LANE == 1 && cycle == last_beat_cycle + 1) begin
+            fail($sformatf("lane %0d: beats in two cycles in a row with one pipe a lane", lane));
+          end
+          last_beat_cycle = cycle;
+          if (sample_lane[lane][63:0] !== {sample_beat_data(seen_tile, seen_beat)[64 * lane + 32 +: 32],
+                                           sample_beat_data(seen_tile, seen_beat)[64 * lane +: 32]}) begin
+            fail($sformatf("lane %0d: beat %0d of tile %0d has the wrong slots", lane, seen_beat, seen_tile));
+          end
+          if (record_done_cycle[seen_tile] < 0 || cycle < record_done_cycle[seen_tile] + 4) begin
+            fail($sformatf("lane %0d: sample of tile %0d before its last record", lane, seen_tile));
+          end
+          if (store_count[seen_tile % 2] != (tile_records[seen_tile] > 64 ? 64 : tile_records[seen_tile])) begin
+            fail($sformatf("lane %0d: tile %0d reads %0d records", lane, seen_tile, store_count[seen_tile % 2]));
+          end
+          for (int index = 0; index < store_count[seen_tile % 2]; index++) begin
+            if (store_tile[seen_tile % 2][index] != seen_tile) begin
+              fail($sformatf("lane %0d: tile %0d reads record %0d of tile %0d", lane, seen_tile, index,
+                             store_tile[seen_tile % 2][index]));
+            end
+          end
+          if (sample_lane[lane][64] != (seen_beat + 1 == tile_beats[seen_tile])) begin
+            fail($sformatf("lane %0d: last flag wrong on beat %0d of tile %0d", lane, seen_beat, seen_tile));
+          end
+          if (sample_lane[lane][64]) begin
+            sample_done_cycle[seen_tile] = cycle;
+            seen_tile++;
+            seen_beat = 0;
+          end else begin
+            seen_beat++;
+          end
+        end
+
+        // Ready falls at random. The top answers within three cycles, so no more than three beats may follow.
+        if (!ready_model && sample_lane[lane][65]) begin
+          beats_while_low++;
+          if (beats_while_low > 3) begin
+            fail($sformatf("lane %0d: %0d beats after its ready fell", lane, beats_while_low));
+          end
+        end
+        if (ready_model && $urandom_range(0, 29) == 0) begin
+          ready_model <= 1'b0;
+          beats_while_low = 0;
+        end else if (!ready_model && $urandom_range(0, 7) == 0) begin
+          ready_model <= 1'b1;
+        end
+      end
+    end
+
+    assign lane_ready[lane] = ready_model;
+  end
+
+  initial begin
+    wait (g_lane_model[0].seen_tile == TILES && g_lane_model[1].seen_tile == TILES &&
+          g_lane_model[2].seen_tile == TILES && g_lane_model[3].seen_tile == TILES);
+    links_done = 1'b1;
   end
 
   // Register access: drive and sample at the falling edge, so that a handshake is judged on stable values
@@ -857,6 +1149,9 @@ module vtf_top_unit_tb;
     if (beats_written == 0) begin
       fail("no beats written");
     end
+
+    $display("%0t: %s", $time, "Sample and record links");
+    wait (links_done);
 
     if (errors == 0) begin
       $display("PASS vtf_top_unit_tb");
