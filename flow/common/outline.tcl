@@ -7,8 +7,12 @@ set strip_channel 2.16
 set row_channel 8.64
 set spine_channel 4.32
 
-set lane_width 200.016
-set lane_height 103.68
+# Sizes come from the first synthesis of each partition. A lane has 8,400 um2 of cells, 9,200 with scan
+# flops, and 6,224 um2 of setup stores. Its core of 225 x 117 um then starts at 59% with cells and macros
+# counted together, and reaches 61% after placement's repair, which leaves about 4 points for the clock
+# tree and hold buffers. The lanes' height sets the spine's, and the lane width makes the die 2:1.
+set lane_width 227.232
+set lane_height 118.8
 set dedupe_width 72.144
 set dedupe_height [expr {2 * $lane_height + $row_channel}]
 
