@@ -308,7 +308,6 @@ module vtf_top_write_master (
   always_ff @(posedge clk) begin
     if (load_burst) begin
       m_axi_awaddr <= {sampled_base + 28'(burst_pointer[19:8]), burst_pointer[7:0], 4'd0};
-      m_axi_awlen <= 8'(burst_beats - 5'd1);
     end
   end
 
@@ -362,6 +361,7 @@ module vtf_top_write_master (
       drain_read <= 1'b0;
       drain_done <= 1'b0;
       m_axi_awvalid <= 1'b0;
+      m_axi_awlen <= 8'd0;
       m_axi_wvalid <= 1'b0;
       m_axi_wlast <= 1'b0;
       list_written <= 1'b0;
@@ -459,6 +459,7 @@ module vtf_top_write_master (
         burst_pointer <= {next_block, 4'd0};
         beats_to_address <= beats_to_address - 7'(burst_beats);
         m_axi_awvalid <= 1'b1;
+        m_axi_awlen <= 8'(burst_beats - 5'd1);
       end else if (m_axi_awready) begin
         m_axi_awvalid <= 1'b0;
       end
