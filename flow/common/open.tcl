@@ -1,7 +1,15 @@
 # Views, design and constraints for one stage, named by the environment
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
-foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+# One corner, or the slow and fast corners together where a stage repairs hold. The memories have one
+# view, which serves both.
+if {[info exists ::env(FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty -corner slow $lib }
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] { read_liberty -corner fast $lib }
+} else {
+  foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+}
 
 if {[info exists ::env(NETLIST)]} {
   read_verilog $::env(NETLIST)

@@ -52,6 +52,16 @@ $$($(1)_DIR)/2_place.odb: $$($(1)_DIR)/place.stamp
 		CELL_LIBS='$$($(1)_SS_LIBS)' OUTPUT=$$@)
 place-$(1): $$($(1)_DIR)/2_place.odb
 
+# clock tree with setup and hold repair at the slow and fast corners
+$$($(1)_DIR)/cts.stamp: $$($(1)_DIR)/2_place.odb FORCE
+	@flow/common/stamp.sh $$@ $$< flow/common/cts.tcl flow/$(1)/settings.mk $(FLOW_SCRIPTS) constraints/$(1).func.sdc
+$$($(1)_DIR)/3_cts.odb: $$($(1)_DIR)/cts.stamp
+	@echo "clock tree: $(1)"
+	@$$(call run_pnr,flow/common/cts.tcl,$$($(1)_DIR)/logs/3_cts.log,$$($(1)_PNR_ENV) \
+		INPUT_DB=$$($(1)_DIR)/2_place.odb SDC=constraints/$(1).func.sdc \
+		CELL_LIBS='$$($(1)_SS_LIBS)' FAST_LIBS='$$(call corner_libs,$$($(1)_VT),FF)' OUTPUT=$$@)
+cts-$(1): $$($(1)_DIR)/3_cts.odb
+
 # abstracts: LEF, and Liberty at each corner in a session of its own
 $$($(1)_DIR)/abstract/$(1).sdc: constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
@@ -78,7 +88,7 @@ check-$(1): $$($(1)_DIR)/2_place.odb
 		$$(foreach lef,$(TECH_LEF) $$(call corner_lefs,$$($(1)_VT)) $$(call macro_lefs,$$($(1)_MACROS)),--lef $$(lef))
 
 $(1): abstract-$(1)
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) early-$(1) check-$(1) $(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) abstract-$(1) early-$(1) check-$(1) $(1)
 endef
 
 corner_name = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
