@@ -40,7 +40,6 @@ set axil_in [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wda
 set axil_out [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
     s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 set scan_in_ports [get_ports {scan_en scan_in[*]}]
-set chain_in_ports [get_ports scan_in[*]]
 set scan_out_ports [get_ports scan_out[*]]
 
 # Drivers and loads
@@ -92,7 +91,8 @@ set_input_delay {*}$core_outside -min 0 $scan_in_ports
 set_output_delay {*}$core_outside -max 370.35 $scan_out_ports
 set_output_delay {*}$core_outside -min 0 $scan_out_ports
 
-# With scan_en at 0 every scan flop takes its D input, so nothing is captured from scan_in, and nothing
-# outside captures scan_out, which the partitions' last chain flops drive straight. The shift mode times both.
-set_false_path -from $chain_in_ports
+# With scan_en at 0 the partitions' chain inputs feed only scan flops that take D, and nothing outside
+# captures scan_out, so neither carries data in this mode. The shift mode times both.
+set partition_chain_in [get_pins {u_lane*/scan_in[*] u_dedupe/scan_in[*]}]
+set_false_path -to $partition_chain_in
 set_false_path -to $scan_out_ports

@@ -56,10 +56,11 @@ equivalence_rtl_chiffon_vtf = $(TOP_RTL)
 equivalence_libs_chiffon_vtf = $(TOP_SS_LIBS) $(TOP_ABSTRACT_LIBS)
 equivalence_clocks_chiffon_vtf = core_clk reg_clk
 level_dir = $(if $(filter $(TOP),$(1)),$(TOP_DIR),build/$(1))
+equivalence_dir = $(or $(EQUIVALENCE_DIR),$(call level_dir,$(1)))/equivalence
 
 equivalence-%:
 	tools/equivalence.sh $* $(call level_dir,$*)/2_place.v $(call level_dir,$*)/synth/stages \
-		$(call level_dir,$*)/equivalence '$(equivalence_clocks_$*)' '$(equivalence_libs_$*)' $(equivalence_rtl_$*)
+		$(call equivalence_dir,$*) '$(equivalence_clocks_$*)' '$(equivalence_libs_$*)' $(equivalence_rtl_$*)
 
 ci-equivalence: ci-flow
 	$(MAKE) $(foreach level,$(LEVELS),equivalence-$(level))

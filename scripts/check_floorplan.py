@@ -14,7 +14,9 @@ from collections import defaultdict
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
-# Utilization at the start of placement is held to 62 % within this many points.
+# A partition starts placement at 62 % of its core, within this many points. The top's strip and channels
+# are sized by their east-west tracks, not by its cells, so its own rows are only held below the upper
+# bound, and the whole block's figure is reported beside them.
 UTILIZATION_TARGET = 62.0
 UTILIZATION_TOLERANCE = 4.0
 
@@ -420,31 +422,38 @@ def core_rect(design, sites, units):
 
 
 def check_utilization(report, level, design, macros, sites, parts, units):
-    core = core_rect(design, sites, units)
+    upper = UTILIZATION_TARGET + UTILIZATION_TOLERANCE
     if level == "chiffon_vtf":
-        die = design["die"]
-        area = (die[2] - die[0]) * (die[3] - die[1]) / units / units
+        rows = sum(area(row_rect(row, sites, units)) for row in design["rows"]) / units / units
+        if not rows:
+            raise CheckError("DEF has no rows")
         standard, _ = cell_area(design, macros, units)
+        die = area(design["die"]) / units / units
         inner = 0.0
         for component in design["components"].values():
             if macros[component["master"]]["class"] != "BLOCK":
                 continue
             if component["master"] not in parts:
                 raise CheckError(f"no placed DEF given for partition {component['master']}")
-            part = parts[component["master"]]
-            part_standard, part_macros = cell_area(part, macros, part["units"])
+            part_standard, part_macros = cell_area(parts[component["master"]], macros, units)
             inner += part_standard + part_macros
-        used = standard + inner
-        what = f"{used:.0f} um2 of cells and SRAMs at every level in a die of {area:.0f} um2"
-    else:
-        area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
-        standard, macro_area = cell_area(design, macros, units)
-        used = standard + macro_area
-        what = f"{used:.0f} um2 of cells and SRAMs in a core of {area:.0f} um2"
-    percent = 100.0 * used / area
+        own = 100.0 * standard / rows
+        block = 100.0 * (standard + inner) / die
+        report.result(own <= upper, "utilization",
+                      f"top cells {own:.1f} % of the top's rows ({standard:.0f} of {rows:.0f} um2), at most "
+                      f"{upper:.0f}; whole block {block:.1f} % of the die ({standard + inner:.0f} of {die:.0f} um2)")
+        return
+    core = core_rect(design, sites, units)
+    standard, macro_area = cell_area(design, macros, units)
+    used = standard + macro_area
+    percent = 100.0 * used / (area(core) / units / units)
     ok = abs(percent - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
-    report.result(ok, "utilization", f"{percent:.1f} % ({what}), target {UTILIZATION_TARGET:.0f} "
-                  f"+- {UTILIZATION_TOLERANCE:.0f}")
+    report.result(ok, "utilization", f"{percent:.1f} % ({used:.0f} um2 of cells and SRAMs in a core of "
+                  f"{area(core) / units / units:.0f} um2), target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
+
+
+def area(rect):
+    return (rect[2] - rect[0]) * (rect[3] - rect[1])
 
 
 def check_outline(report, design, units):

@@ -55,6 +55,20 @@ set_io_pin_constraint -pin_names [ordered_ports {s_axil_* core_clk reg_clk core_
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
 
 source flow/chiffon_vtf/power.tcl
+
+# routing keep-outs
+# Over the partitions the top routes on M7 alone. The placed partitions' abstracts block only the layers
+# that they already use, so the top blocks M1 to M6 itself, stopping short of the edges where the
+# partitions' pins are.
+set inset [um [setting PIN_CLEARANCE]]
+set tech [[ord::get_db] getTech]
+foreach name [lsort [array names origin]] {
+  set box [[$block findInst $name] getBBox]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $inset}] \
+      [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+  }
+}
 source flow/common/scan_swap.tcl
 
 write_db $::env(OUTPUT)

@@ -16,6 +16,7 @@ abstract_dir = $(or $(ABSTRACTS),$($(1)_DIR)/abstract)
 TOP_ABSTRACT_LEFS = $(foreach part,$(TOP_PARTITIONS),$(call abstract_dir,$(part))/$(part).lef)
 TOP_ABSTRACT_LIBS = $(foreach part,$(TOP_PARTITIONS),$(call abstract_dir,$(part))/$(part)_ss.lib)
 TOP_PART_DEFS := $(foreach part,$(TOP_PARTITIONS),$($(part)_DIR)/2_place.def)
+TOP_PART_LEFS = $(sort $(foreach part,$(TOP_PARTITIONS),$(call corner_lefs,$($(part)_VT)) $(call macro_lefs,$($(part)_MACROS))))
 
 TOP_PNR_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
 	CELL_LEFS='$(call corner_lefs,$(TOP_VT))' MACRO_LEFS='$(TOP_ABSTRACT_LEFS)' MACRO_LIBS='$(TOP_ABSTRACT_LIBS)' \
@@ -62,7 +63,7 @@ early-$(TOP): $(TOP_DIR)/2_place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/2_place.def
 check-$(TOP): $(TOP_DIR)/2_place.odb $(TOP_PART_DEFS)
 	python3 scripts/check_floorplan.py --level $(TOP) --def $(TOP_DIR)/2_place.def --settings flow/$(TOP)/settings.mk \
-		$(foreach lef,$(TECH_LEF) $(call corner_lefs,$(TOP_VT)) $(TOP_ABSTRACT_LEFS),--lef $(lef)) \
+		$(foreach lef,$(TECH_LEF) $(call corner_lefs,$(TOP_VT)) $(TOP_ABSTRACT_LEFS) $(TOP_PART_LEFS),--lef $(lef)) \
 		$(foreach part,$(TOP_PARTITIONS),--part $(part)=$($(part)_DIR)/2_place.def)
 
 # The check must fail on the bad floorplan in tests/cases/floorplan, with only the strip and grid passing.

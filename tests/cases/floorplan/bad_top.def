@@ -4,8 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN chiffon_vtf ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 400000 240000 ) ;
-ROW ROW_0 asap7sc7p5t 0 1080 N DO 7407 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 0 30240 FS DO 7407 BY 1 STEP 54 0 ;
+ROW ROW_0 asap7sc7p5t 100000 1080 N DO 20 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 12000 30240 FS DO 40 BY 1 STEP 54 0 ;
 COMPONENTS 10 ;
 - u_lane0 vtf_lane + FIXED ( 10000 20000 ) N ;
 - u_lane1 vtf_lane + FIXED ( 240000 20000 ) N ;
