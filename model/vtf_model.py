@@ -323,11 +323,12 @@ def tile_result(records, beats, lod_register=LOD_RESET):
     """Expected outcome of one tile.
 
     Returns a dict with the distinct keys in sample order (slot order within a beat), the rejected count,
-    the lanes that carry samples, the number of next-row retries for that order, and the keys that each lane
-    sends after its filter.
+    the lanes that carry samples, the number of next-row retries for that order, and the keys and rejected
+    count that each lane sends after its filter.
     """
     filters = [LaneFilter() for _ in range(4)]
     lane_keys = [[] for _ in range(4)]
+    lane_rejected = [0] * 4
     lanes_used = set()
     order = []
     seen = set()
@@ -340,6 +341,7 @@ def tile_result(records, beats, lod_register=LOD_RESET):
             lanes_used.add(slot_index // 2)
             if key == "rejected":
                 rejected += 1
+                lane_rejected[slot_index // 2] += 1
             elif key not in seen:
                 seen.add(key)
                 order.append(key)
@@ -355,6 +357,7 @@ def tile_result(records, beats, lod_register=LOD_RESET):
         "lanes": sorted(lanes_used),
         "retries": banks.retries,
         "lane_keys": lane_keys,
+        "lane_rejected": lane_rejected,
         "listed": min(len(order), LIST_ENTRIES),
         "dropped": max(0, len(order) - LIST_ENTRIES),
     }

@@ -98,6 +98,8 @@ class Cases:
         self.records = []
         self.beats = []
         self.keys = []
+        self.lane_keys = []
+        self.lanes = []
         self.tiles = []
         self.scenarios = []
 
@@ -112,6 +114,12 @@ class Cases:
             self.records.extend(records)
             self.beats.extend(beats)
             self.keys.extend(result["keys"])
+            lanes = 0
+            for lane in range(4):
+                stream = result["lane_keys"][lane]
+                lanes |= (len(self.lane_keys) | (len(stream) << 32) | (result["lane_rejected"][lane] << 48)) << (64 * lane)
+                self.lane_keys.extend(stream)
+            self.lanes.append(lanes)
         self.scenarios.append((name, first, len(tiles), lod))
 
     def write(self):
@@ -125,6 +133,8 @@ class Cases:
         dump("records.hex", self.records, 64)
         dump("beats.hex", self.beats, 64)
         dump("keys.hex", self.keys, 11)
+        dump("lane_keys.hex", self.lane_keys, 11)
+        dump("lanes.hex", self.lanes, 64)
         dump("tiles.hex", [sum(field << (32 * index) for index, field in enumerate(tile)) for tile in self.tiles], 64)
         dump("scenarios.hex", [first | (count << 32) | (lod << 64) for _, first, count, lod in self.scenarios], 24)
         with open(os.path.join(HERE, "vtf_cases.svh"), "w") as handle:
@@ -132,6 +142,7 @@ class Cases:
             handle.write(f"localparam int CASE_RECORDS = {len(self.records)};\n")
             handle.write(f"localparam int CASE_BEATS = {len(self.beats)};\n")
             handle.write(f"localparam int CASE_KEYS = {len(self.keys)};\n")
+            handle.write(f"localparam int CASE_LANE_KEYS = {len(self.lane_keys)};\n")
             handle.write(f"localparam int CASE_TILES = {len(self.tiles)};\n")
             handle.write(f"localparam int CASE_SCENARIOS = {len(self.scenarios)};\n")
             for index, (name, _, _, _) in enumerate(self.scenarios):

@@ -2,6 +2,7 @@
 localparam int CASE_RECORDS = 3480;
 localparam int CASE_BEATS = 6351;
 localparam int CASE_KEYS = 3549;
+localparam int CASE_LANE_KEYS = 8744;
 localparam int CASE_TILES = 115;
 localparam int CASE_SCENARIOS = 14;
 localparam int SCENARIO_WORKLOAD = 0;
