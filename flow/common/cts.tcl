@@ -3,8 +3,10 @@
 source flow/common/open.tcl
 source flow/common/settings.tcl
 
-# scan_en is free here as in placement, so that the scan links get their hold repair
+# scan_en is free here as in placement, so that the scan links get their hold repair, and its own setup
+# is left to the shift mode
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
 set_max_fanout [setting MAX_FANOUT] [current_design]
 
@@ -22,6 +24,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # repair

@@ -3,9 +3,11 @@
 source flow/common/open.tcl
 source flow/common/settings.tcl
 
-# The functional constraints hold scan_en at 0. The flow frees it, so that the scan links and the
-# scan_en tree are timed and repaired too; sign-off times each mode with its own case analysis.
+# The functional constraints hold scan_en at 0. The flow frees it, so that the scan links get their hold
+# repair; sign-off times each mode with its own case analysis. scan_en itself changes only under the
+# 10 ns shift clock, so its setup at the functional period would only mislead repair.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
 set_max_fanout [setting MAX_FANOUT] [current_design]
