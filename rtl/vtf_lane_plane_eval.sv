@@ -159,22 +159,23 @@ module vtf_lane_plane_eval (
     assign aligned[term] = (shift[term] >= 11'd25) ? 25'd0 : {mantissa_l2[term], 8'b0} >> shift[term][4:0];
   end
 
+  // A negative term is registered inverted; the missing ones are added in L4
   always_ff @(posedge clock_l3) begin
     for (int term = 0; term < 3; term++) begin
       sign_l3[term] <= sign_l2[term];
-      aligned_l3[term] <= aligned[term];
+      aligned_l3[term] <= sign_l2[term] ? ~aligned[term] : aligned[term];
     end
     largest_l3 <= largest_exponent;
   end
 
   // L4: signed sum and its magnitude, both signs formed at once
-  assign total = (sign_l3[0] ? ~{3'b000, aligned_l3[0]} : {3'b000, aligned_l3[0]})
-               + (sign_l3[1] ? ~{3'b000, aligned_l3[1]} : {3'b000, aligned_l3[1]})
-               + (sign_l3[2] ? ~{3'b000, aligned_l3[2]} : {3'b000, aligned_l3[2]})
+  assign total = {{3{sign_l3[0]}}, aligned_l3[0]}
+               + {{3{sign_l3[1]}}, aligned_l3[1]}
+               + {{3{sign_l3[2]}}, aligned_l3[2]}
                + {26'b0, 2'(sign_l3[0]) + 2'(sign_l3[1]) + 2'(sign_l3[2])};
-  assign negated_total = (sign_l3[0] ? {2'b00, aligned_l3[0]} : ~{2'b00, aligned_l3[0]})
-                       + (sign_l3[1] ? {2'b00, aligned_l3[1]} : ~{2'b00, aligned_l3[1]})
-                       + (sign_l3[2] ? {2'b00, aligned_l3[2]} : ~{2'b00, aligned_l3[2]})
+  assign negated_total = ~{{2{sign_l3[0]}}, aligned_l3[0]}
+                       + ~{{2{sign_l3[1]}}, aligned_l3[1]}
+                       + ~{{2{sign_l3[2]}}, aligned_l3[2]}
                        + {25'b0, 2'(!sign_l3[0]) + 2'(!sign_l3[1]) + 2'(!sign_l3[2])};
   assign negative = total[27];
 

@@ -1,7 +1,7 @@
 // Reciprocal W = 1/Q by table and linear interpolation, L6 and L7.
 // The top seven fraction bits of Q pick R[i] = floor((2^24 - 1) / (128 + i)) and the step to R[i+1], both
-// constant tables. L6 multiplies the step by the next nine fraction bits, and L7 subtracts the product,
-// shifted right by 9, from R[i].
+// constant tables. L6 multiplies the step by the upper and lower parts of the next nine fraction bits, and
+// L7 subtracts the product, shifted right by 9, from R[i].
 module vtf_lane_reciprocal (
   input  logic        clock_l6,
   input  logic        clock_l7,
@@ -19,8 +19,10 @@ module vtf_lane_reciprocal (
   logic [8:0]  fraction;
 
   logic [16:0] entry_l6;
-  logic [9:0]  correction_l6;
+  logic [14:0] upper_product_l6;
+  logic [13:0] lower_product_l6;
   logic [9:0]  exponent_l6;
+  logic [16:0] difference;
 
   for (genvar position = 0; position < 128; position++) begin : g_table
     assign entry[position] = 17'(NUMERATOR / (128 + position));
@@ -33,13 +35,16 @@ module vtf_lane_reciprocal (
   // L6
   always_ff @(posedge clock_l6) begin
     entry_l6 <= entry[index];
-    correction_l6 <= 10'(({9'b0, step[index]} * {10'b0, fraction}) >> 9);
+    upper_product_l6 <= {5'b0, step[index]} * {10'b0, fraction[8:4]};
+    lower_product_l6 <= {4'b0, step[index]} * {10'b0, fraction[3:0]};
     exponent_l6 <= ~q_exponent;
   end
 
-  // L7
+  // L7: R - floor(P / 512) is taken as floor((512 R + 511 - P) / 512), one sum for the two product parts
+  assign difference = 17'(({entry_l6, 9'h1FF} - {7'b0, upper_product_l6, 4'b0} - {12'b0, lower_product_l6}) >> 9);
+
   always_ff @(posedge clock_l7) begin
-    w_mantissa <= entry_l6 - {7'b0, correction_l6};
+    w_mantissa <= difference;
     w_exponent <= exponent_l6;
   end
 

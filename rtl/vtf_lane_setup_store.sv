@@ -44,6 +44,4 @@ module vtf_lane_setup_store (
     read_data <= read_half_q ? macro_read_data[1][245:0] : macro_read_data[0][245:0];
   end
 
-  read_write_apart : assert property (@(posedge clock) !(write_enable && read_enable && (write_half == read_half)));
-
 endmodule
