@@ -991,6 +991,7 @@ module vtf_top_unit_tb;
     logic [1:0]  response;
     int          since_reset;
     int          error_bursts;
+    logic        taken;
 
     // Both resets, and no transfer while the banks clear
     $display("%0t: %s", $time, "Both resets, and no transfer while the banks clear");
@@ -1032,6 +1033,45 @@ module vtf_top_unit_tb;
     expect_register(RING_BASE_LO, 32'h0, "base after reset");
     write_register(RING_BASE_LO, 32'hFFFF_FFFF);
     expect_register(RING_BASE_LO, 32'hFFFF_F000, "base low bits");
+
+    // A read accepted with a write sees the write, and data may come before its address
+    $display("%0t: %s", $time, "A read accepted with a write sees the write, and data may come before its address");
+    fork
+      write_register(RING_RDPTR, 32'h0001_2345);
+      begin
+        register_read(RING_RDPTR, data, response);
+        if (data != 32'h0001_2345) begin
+          fail($sformatf("read beside a write returned %h", data));
+        end
+      end
+    join
+    @(negedge reg_clk);
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = 32'h0000_0ABC;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b1;
+    do begin
+      taken = s_axil_wready;
+      @(negedge reg_clk);
+    end while (!taken);
+    s_axil_wvalid = 1'b0;
+    repeat (3) @(negedge reg_clk);
+    if (s_axil_bvalid) begin
+      fail("write answered before its address");
+    end
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = RING_RDPTR;
+    do begin
+      taken = s_axil_awready;
+      @(negedge reg_clk);
+    end while (!taken);
+    s_axil_awvalid = 1'b0;
+    while (!s_axil_bvalid) begin
+      @(negedge reg_clk);
+    end
+    @(negedge reg_clk);
+    s_axil_bready = 1'b0;
+    expect_register(RING_RDPTR, 32'h0000_0ABC, "data before address");
 
     // Disabled unit and zero ring size discard lists
     $display("%0t: %s", $time, "Disabled unit and zero ring size discard lists");
@@ -1152,6 +1192,27 @@ module vtf_top_unit_tb;
 
     $display("%0t: %s", $time, "Sample and record links");
     wait (links_done);
+
+    // A core reset during a list clears the master and the counters, and keeps the ring registers and pointer
+    $display("%0t: %s", $time, "A core reset during a list");
+    hold_data = 1'b1;
+    offered.push_back(make_list(100));
+    repeat (60) @(posedge core_clk);
+    if (!offering || u_write_master.state != u_write_master.WRITE) begin
+      fail("list not in flight when the core reset came");
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (16) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    hold_data = 1'b0;
+    clear_model();
+    repeat (100) @(posedge core_clk);
+    expect_register(RING_WRPTR, 32'(ring_write), "pointer after a core reset");
+    expect_register(CTRL, 32'd1, "enable after a core reset");
+    check_counters("after a core reset");
+    run_list(30, 1'b1);
+    check_counters("list after a core reset");
 
     if (errors == 0) begin
       $display("PASS vtf_top_unit_tb");
