@@ -17,12 +17,13 @@ set_max_fanout [setting MAX_FANOUT] [current_design]
 
 # north lanes' pipeline registers
 # The registers in front of each north lane stand in the channel between the lane rows, under the
-# inner half of that lane, where its inputs come in.
+# inner three quarters of that lane, where its inputs come in. Held to the inner half, they crowded the
+# channel's horizontal tracks (228 overflows at global routing against none).
 set channel_bottom [expr {$partition_bottom + $lane_height}]
 foreach lane {2 3} stage [setting NORTH_STAGES] {
   lassign $origin(u_lane$lane) x y orientation
-  set left [expr {$orientation eq "R0" ? $x + $lane_width / 2 : $x}]
-  set right [expr {$left + $lane_width / 2}]
+  set left [expr {$orientation eq "R0" ? $x + $lane_width / 4 : $x}]
+  set right [expr {$left + 3 * $lane_width / 4}]
   set region [odb::dbRegion_create $block "north_stage_$lane"]
   odb::dbBox_create $region [um $left] [um $channel_bottom] [um $right] [um $north_bottom]
   set group [odb::dbGroup_create $region "north_stage_$lane"]

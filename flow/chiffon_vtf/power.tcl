@@ -1,10 +1,15 @@
 # Taps and the top supply grid: M1 and M2 rails, M5 and M6 straps for the top's cells, M7 to M9 over the die
 
 # taps
-# The halo cuts the rows back from every partition, so that no cell stands against its edge.
-set halo [setting PARTITION_HALO]
+# The halo cuts the rows back from every partition, so that no cell stands against its edge. Across the
+# spine channels it removes the rows altogether: they carry only the key links, straight from register to
+# register, and a cell there could reach anything else only across the partitions, where the top has no
+# horizontal layer.
+set halo_x [expr {$spine_channel / 2}]
+set halo_y [setting PARTITION_HALO]
 set tap TAPCELL_ASAP7_75t_[setting CELL_FLAVOUR]
-tapcell -distance [setting TAP_DISTANCE] -tapcell_master $tap -endcap_master $tap -halo_width_x $halo -halo_width_y $halo
+tapcell -distance [setting TAP_DISTANCE] -tapcell_master $tap -endcap_master $tap -halo_width_x $halo_x \
+  -halo_width_y $halo_y
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -40,7 +45,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions: their M6 supply pins join the M7 straps above them
-define_pdn_grid -macro -name partitions -cells [setting PARTITIONS] -halo [list $halo $halo $halo $halo] \
+define_pdn_grid -macro -name partitions -cells [setting PARTITIONS] -halo [list $halo_x $halo_y $halo_x $halo_y] \
   -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
