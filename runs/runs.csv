@@ -2,3 +2,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 001,vtf_lane,place,17.2,0.0,,,,15886,61,first synthesis (58141 cells) on the 227.2 x 118.8 um outline
 002,vtf_lane,cts,-38.1,-17905.3,1.5,,,16617,63,scan_en setup timed at the functional period
 003,vtf_lane,cts,0.5,0.0,10.0,,,16493,63,scan_en setup left to the shift mode
+004,vtf_lane,route,6.6,0.0,6.5,0,0,16606,63,first detailed route; 36 gcell edges over the adjusted capacity only

@@ -18,7 +18,10 @@ if {[info exists ::env(NETLIST)]} {
   read_db $::env(INPUT_DB)
 }
 
+# Behind the clock tree, port budgets take their reference register as the constraints are read.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} { set ::clock_tree_built 1 }
 read_sdc $::env(SDC)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} { set_propagated_clock [all_clocks] }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)
 

@@ -62,6 +62,16 @@ $$($(1)_DIR)/3_cts.odb: $$($(1)_DIR)/cts.stamp
 		CELL_LIBS='$$($(1)_SS_LIBS)' FAST_LIBS='$$(call corner_libs,$$($(1)_VT),FF)' OUTPUT=$$@)
 cts-$(1): $$($(1)_DIR)/3_cts.odb
 
+# routing
+$$($(1)_DIR)/route.stamp: $$($(1)_DIR)/3_cts.odb FORCE
+	@flow/common/stamp.sh $$@ $$< flow/common/route.tcl flow/$(1)/settings.mk $(FLOW_SCRIPTS) constraints/$(1).func.sdc
+$$($(1)_DIR)/4_route.odb: $$($(1)_DIR)/route.stamp
+	@echo "routing: $(1)"
+	@$$(call run_pnr,flow/common/route.tcl,$$($(1)_DIR)/logs/4_route.log,$$($(1)_PNR_ENV) \
+		INPUT_DB=$$($(1)_DIR)/3_cts.odb SDC=constraints/$(1).func.sdc CLOCK_TREE_BUILT=1 \
+		CELL_LIBS='$$($(1)_SS_LIBS)' FAST_LIBS='$$(call corner_libs,$$($(1)_VT),FF)' OUTPUT=$$@)
+route-$(1): $$($(1)_DIR)/4_route.odb
+
 # abstracts: LEF, and Liberty at each corner in a session of its own
 $$($(1)_DIR)/abstract/$(1).sdc: constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
@@ -88,7 +98,7 @@ check-$(1): $$($(1)_DIR)/2_place.odb
 		$$(foreach lef,$(TECH_LEF) $$(call corner_lefs,$$($(1)_VT)) $$(call macro_lefs,$$($(1)_MACROS)),--lef $$(lef))
 
 $(1): abstract-$(1)
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) abstract-$(1) early-$(1) check-$(1) $(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) abstract-$(1) early-$(1) check-$(1) $(1)
 endef
 
 corner_name = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
