@@ -23,6 +23,15 @@ foreach name [lsort [array names origin]] {
   odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# The spine channels keep no rows beside the lanes (see the taps), and these blockages keep global
+# placement out of them too, or legalisation would carry its cells 100 um to the nearest row.
+foreach left [list $lane_width [expr {$lane_width + $spine_channel + $dedupe_width}]] {
+  set right [expr {$left + $spine_channel}]
+  foreach {bottom top} [list $partition_bottom [expr {$partition_bottom + $lane_height}] $north_bottom $die_height] {
+    odb::dbBlockage_create $block [um $left] [um $bottom] [um $right] [um $top]
+  }
+}
+
 # south pins: sample link, record link and AXI4 master from west to east, each in bit order
 proc ordered_ports {patterns} {
   set names {}

@@ -1,4 +1,4 @@
-# Placement of the top: channel registers, global placement, scan stitching, port buffers, repair
+# Placement of the top: global placement, scan stitching, port buffers, repair, channel registers
 
 source flow/common/open.tcl
 source flow/common/settings.tcl
@@ -10,33 +10,10 @@ unset_case_analysis [get_ports scan_en]
 
 # scan_en crosses the whole die from the west edge, and half a core period cannot carry it to the far
 # flops. Repair still buffers its tree for fanout and slew; its timing is the shift mode's, at 100 MHz.
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
 set_max_fanout [setting MAX_FANOUT] [current_design]
-
-# north lanes' pipeline registers
-# The registers in front of each north lane stand in the channel between the lane rows, under the
-# inner three quarters of that lane, where its inputs come in. Held to the inner half, they crowded the
-# channel's horizontal tracks (228 overflows at global routing against none).
-set channel_bottom [expr {$partition_bottom + $lane_height}]
-foreach lane {2 3} stage [setting NORTH_STAGES] {
-  lassign $origin(u_lane$lane) x y orientation
-  set left [expr {$orientation eq "R0" ? $x + $lane_width / 4 : $x}]
-  set right [expr {$left + 3 * $lane_width / 4}]
-  set region [odb::dbRegion_create $block "north_stage_$lane"]
-  odb::dbBox_create $region [um $left] [um $channel_bottom] [um $right] [um $north_bottom]
-  set group [odb::dbGroup_create $region "north_stage_$lane"]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string first "$stage." [string map {\\ ""} [$inst getName]]] == 0} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {!$members} { error "no instance of $stage found for the channel of lane $lane" }
-  puts "channel: $members cells of $stage under lane $lane"
-}
 
 # first placement, for the scan order
 global_placement -density [setting PLACE_DENSITY] -pad_left 1 -pad_right 1
@@ -50,11 +27,14 @@ global_placement -density [setting PLACE_DENSITY] -pad_left 1 -pad_right 1 -timi
 # repair and legalise
 estimate_parasitics -placement
 repair_design
+source flow/chiffon_vtf/channel.tcl
+move_into_channels
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement
+move_into_channels -check
 
 # results
 estimate_parasitics -placement
