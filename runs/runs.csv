@@ -3,3 +3,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 002,vtf_lane,cts,-38.1,-17905.3,1.5,,,16617,63,scan_en setup timed at the functional period
 003,vtf_lane,cts,0.5,0.0,10.0,,,16493,63,scan_en setup left to the shift mode
 004,vtf_lane,route,6.6,0.0,6.5,0,0,16606,63,first detailed route; 36 gcell edges over the adjusted capacity only
+005,chiffon_vtf,groute,-29.3,-78.7,,3551,,129164,90,trial on the lane's abstract and a stand-in dedupe; repair buffers in the spine channels
+005,chiffon_vtf,groute,42.1,0.0,,0,,129060,90,trial on the lane's abstract and a stand-in dedupe; no rows in the spine channels and no region for the channel registers
