@@ -1,9 +1,7 @@
 #!/usr/bin/env python3
 """Hold a placed level of Chiffon-VTF to the floorplan and scan targets of the plan.
 
-Reads the placed DEF, the LEF views it was placed with and the flow's settings (KEY=VALUE lines). Every line of
-the settings and every statement of the DEF sections that are read must parse, and every figure must be found,
-or the check fails.
+A settings line or a DEF statement that does not parse, or a figure that cannot be found, fails the check.
 """
 
 import argparse
@@ -275,7 +273,6 @@ def parse_pin(words):
 
 def parse_blockage(words):
     kind = words[1]
-    numbers = [float(v) for v in words if re.fullmatch(r"-?\d+(\.\d+)?", v)]
     rects = []
     if "RECT" in words:
         index = words.index("RECT")
@@ -283,8 +280,7 @@ def parse_blockage(words):
         rects.append(tuple(values[-4:]) if len(values) >= 4 else None)
     if not rects or rects[0] is None:
         raise CheckError(f"unparsed blockage: {' '.join(words[:10])}")
-    return {"kind": kind, "rect": normalize(rects[0]), "soft": "+ SOFT" in " ".join(words),
-            "numbers": numbers}
+    return {"kind": kind, "rect": normalize(rects[0]), "soft": "+ SOFT" in " ".join(words)}
 
 
 def parse_net(words):
@@ -391,7 +387,7 @@ def read_settings(path):
     return settings
 
 
-def cell_area(design, macros, units, include_macros=True):
+def cell_area(design, macros):
     standard = 0.0
     macro_area = 0.0
     for component in design["components"].values():
@@ -403,7 +399,7 @@ def cell_area(design, macros, units, include_macros=True):
             macro_area += width * height
         elif not PHYSICAL_ONLY.match(component["master"]) or component["master"].startswith("TAPCELL"):
             standard += width * height
-    return standard, macro_area if include_macros else 0.0
+    return standard, macro_area
 
 
 def row_rect(row, sites, units):
@@ -427,7 +423,7 @@ def check_utilization(report, level, design, macros, sites, parts, units):
         rows = sum(area(row_rect(row, sites, units)) for row in design["rows"]) / units / units
         if not rows:
             raise CheckError("DEF has no rows")
-        standard, _ = cell_area(design, macros, units)
+        standard, _ = cell_area(design, macros)
         die = area(design["die"]) / units / units
         inner = 0.0
         for component in design["components"].values():
@@ -435,7 +431,7 @@ def check_utilization(report, level, design, macros, sites, parts, units):
                 continue
             if component["master"] not in parts:
                 raise CheckError(f"no placed DEF given for partition {component['master']}")
-            part_standard, part_macros = cell_area(parts[component["master"]], macros, units)
+            part_standard, part_macros = cell_area(parts[component["master"]], macros)
             inner += part_standard + part_macros
         own = 100.0 * standard / rows
         block = 100.0 * (standard + inner) / die
@@ -444,7 +440,7 @@ def check_utilization(report, level, design, macros, sites, parts, units):
                       f"{upper:.0f}; whole block {block:.1f} % of the die ({standard + inner:.0f} of {die:.0f} um2)")
         return
     core = core_rect(design, sites, units)
-    standard, macro_area = cell_area(design, macros, units)
+    standard, macro_area = cell_area(design, macros)
     used = standard + macro_area
     percent = 100.0 * used / (area(core) / units / units)
     ok = abs(percent - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
@@ -505,7 +501,7 @@ def covers(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
-def check_pins(report, level, design, units):
+def check_pins(report, level, design):
     die = design["die"]
     rules = PIN_EDGES[level]
     wrong = []
@@ -838,7 +834,7 @@ def main():
     checks = [
         ("utilization", lambda: check_utilization(report, args.level, design, macros, sites, parts, units)),
         ("keep-outs", lambda: check_keepouts(report, design, macros, sites, units)),
-        ("pins", lambda: check_pins(report, args.level, design, units)),
+        ("pins", lambda: check_pins(report, args.level, design)),
         ("macro orientation", lambda: check_orientation(report, args.level, design, macros, units)),
         ("layers", lambda: check_layers(report, args.level, design, settings)),
         ("SLVT share", lambda: check_vt(report, design, macros)),
