@@ -58,6 +58,21 @@ $(TOP_DIR)/3_groute.odb: $(TOP_DIR)/2_place.odb flow/$(TOP)/groute.tcl
 	@grep -E '^congestion:' $(TOP_DIR)/logs/3_groute.log
 groute-$(TOP): $(TOP_DIR)/3_groute.odb
 
+# clock tree and routing, by the partitions' stage scripts, which take the top's settings
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/2_place.odb FORCE
+	@flow/common/stamp.sh $@ $< flow/common/cts.tcl $(TOP_SCRIPTS)
+$(TOP_DIR)/3_cts.odb: $(TOP_DIR)/cts.stamp
+	$(call run_pnr,flow/common/cts.tcl,$(TOP_DIR)/logs/3_cts.log,$(TOP_PNR_ENV) \
+		INPUT_DB=$(TOP_DIR)/2_place.odb FAST_LIBS='$(call corner_libs,$(TOP_VT),FF)' OUTPUT=$@)
+cts-$(TOP): $(TOP_DIR)/3_cts.odb
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/3_cts.odb FORCE
+	@flow/common/stamp.sh $@ $< flow/common/route.tcl $(TOP_SCRIPTS)
+$(TOP_DIR)/4_route.odb: $(TOP_DIR)/route.stamp
+	$(call run_pnr,flow/common/route.tcl,$(TOP_DIR)/logs/4_route.log,$(TOP_PNR_ENV) \
+		INPUT_DB=$(TOP_DIR)/3_cts.odb CLOCK_TREE_BUILT=1 FAST_LIBS='$(call corner_libs,$(TOP_VT),FF)' OUTPUT=$@)
+route-$(TOP): $(TOP_DIR)/4_route.odb
+
 # constraints and taps on the placed layout, and the floorplan check
 early-$(TOP): $(TOP_DIR)/2_place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/2_place.def
@@ -75,7 +90,7 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: the check fails on the bad floorplan as expected"
 
 $(TOP): groute-$(TOP)
-.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) groute-$(TOP) early-$(TOP) check-$(TOP) check-floorplan-bad $(TOP)
+.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) groute-$(TOP) cts-$(TOP) route-$(TOP) early-$(TOP) check-$(TOP) check-floorplan-bad $(TOP)
 
 # continuous integration
 include flow/ci.mk
