@@ -44,7 +44,8 @@ floorplan-$(TOP): $(TOP_DIR)/1_floorplan.odb
 
 # placement with the channel registers, scan stitching and repair
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/1_floorplan.odb FORCE
-	@flow/common/stamp.sh $@ $< flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl $(TOP_SCRIPTS) \
+	@flow/common/stamp.sh $@ $< flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/channel.tcl \
+		$(TOP_SCRIPTS) $(TOP_ABSTRACT_LIBS) \
 		$(call chain_count,TOP_CORE_SCAN_CHAINS) $(call chain_count,TOP_REG_SCAN_CHAINS)
 $(TOP_DIR)/2_place.odb: $(TOP_DIR)/place.stamp
 	$(call run_pnr,flow/$(TOP)/place.tcl,$(TOP_DIR)/logs/2_place.log,$(TOP_PNR_ENV) \
@@ -52,7 +53,7 @@ $(TOP_DIR)/2_place.odb: $(TOP_DIR)/place.stamp
 place-$(TOP): $(TOP_DIR)/2_place.odb
 
 # global routing and the strip's congestion
-$(TOP_DIR)/3_groute.odb: $(TOP_DIR)/2_place.odb flow/$(TOP)/groute.tcl
+$(TOP_DIR)/3_groute.odb: $(TOP_DIR)/2_place.odb flow/$(TOP)/groute.tcl $(TOP_SCRIPTS)
 	$(call run_pnr,flow/$(TOP)/groute.tcl,$(TOP_DIR)/logs/3_groute.log,$(TOP_PNR_ENV) \
 		INPUT_DB=$< OUTPUT=$@)
 	@grep -E '^congestion:' $(TOP_DIR)/logs/3_groute.log
