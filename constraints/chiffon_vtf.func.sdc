@@ -4,8 +4,8 @@
 create_clock -name core_clk -period 740.7 -waveform {0 370.35} [get_ports core_clk]
 
 # reg_clk
-# reg_clk is core_clk divided by two outside the block and shares its time origin, so every crossing between the two
-# is timed as a synchronous path of one core period. No clock groups and no multicycle paths.
+# reg_clk is core_clk divided by two outside the block and shares its time origin, so every crossing
+# between the two is timed as a synchronous path of one core period. No clock groups, no multicycle paths.
 create_clock -name reg_clk -period 1481.4 -waveform {0 740.7} [get_ports reg_clk]
 
 # Uncertainty

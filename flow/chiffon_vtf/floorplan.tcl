@@ -78,6 +78,7 @@ foreach name [lsort [array names origin]] {
       [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
   }
 }
+
 source flow/common/scan_swap.tcl
 
 write_db $::env(OUTPUT)
