@@ -41,6 +41,14 @@ ci-early-%:
 	$(MAKE) early-$* > $(CI_LOG)/early-$*.log 2>&1 || { tail -40 $(CI_LOG)/early-$*.log; false; }
 	@tail -1 $(CI_LOG)/early-$*.log
 
+# a routed partition: legal placement and macros, a supply grid in one piece, every net routed without a
+# short; the top is not routed yet
+ci-layout-%:
+	@mkdir -p $(CI_LOG)
+	signoff run signoff/$*.toml --only placement,macros,grid,routing > $(CI_LOG)/layout-$*.log 2>&1 \
+		|| { tail -40 $(CI_LOG)/layout-$*.log; false; }
+	@tail -1 $(CI_LOG)/layout-$*.log
+
 # the flow's own figures: slack and electrical violations at placement, a partition's routed slack and
 # router violations, the top's slack at global routing and its strip
 ci-figures-%:
@@ -83,7 +91,7 @@ ci-equivalence-%:
 # Every step runs, so that one run shows every failure. The partitions' flows run side by side. A level's
 # layout steps run only once its flow has passed, and the top's only once both partitions' have, and
 # count as failed otherwise.
-CI_LAYOUT_STEPS := ci-early ci-figures ci-floorplan ci-equivalence
+ci_layout_steps = ci-early ci-figures ci-floorplan $(if $(filter $(TOP),$(1)),,ci-layout) ci-equivalence
 ci:
 	@passed=0; failed=0; failures=; \
 	record() { if [ "$$2" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$1"; fi; }; \
@@ -92,11 +100,12 @@ ci:
 	for part in $(CI_PARTITIONS); do wait $$1; record ci-flow-$$part $$?; shift; done; \
 	if [[ "$$failures" == *ci-flow-* ]]; then echo "ci: ci-flow-$(TOP) not run, a partition's flow failed"; \
 	  record ci-flow-$(TOP) 1; else $(MAKE) --no-print-directory ci-flow-$(TOP); record ci-flow-$(TOP) $$?; fi; \
-	for level in $(LEVELS); do for step in $(CI_LAYOUT_STEPS); do \
-	  if [[ " $$failures " == *" ci-flow-$$level "* ]]; then echo "ci: $$step-$$level not run, its flow failed"; \
-	    record $$step-$$level 1; \
-	  else $(MAKE) --no-print-directory $$step-$$level; record $$step-$$level $$?; fi; \
-	done; done; \
+	for step in $(foreach level,$(LEVELS),$(addsuffix -$(level),$(call ci_layout_steps,$(level)))); do \
+	  level=$${step##*-}; \
+	  if [[ " $$failures " == *" ci-flow-$$level "* ]]; then echo "ci: $$step not run, its flow failed"; \
+	    record $$step 1; \
+	  else $(MAKE) --no-print-directory $$step; record $$step $$?; fi; \
+	done; \
 	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ "$$failed" = 0 ]
