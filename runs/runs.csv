@@ -5,3 +5,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 004,vtf_lane,route,6.6,0.0,6.5,0,0,16606,63,first detailed route; 36 gcell edges over the adjusted capacity only
 005,chiffon_vtf,groute,-29.3,-78.7,,3551,,129164,90,trial on the lane's abstract and a stand-in dedupe; repair buffers in the spine channels
 005,chiffon_vtf,groute,42.1,0.0,,0,,129060,90,trial on the lane's abstract and a stand-in dedupe; no rows in the spine channels and no region for the channel registers
+006,chiffon_vtf,cts,-163.1,-3240.1,-79.6,,,,,trial; the lane's placed abstract, whose clock pin drives 11000 flops
+006,chiffon_vtf,cts,8.3,0.0,-53.9,,,,,trial; the lane's clock-tree abstract; port registers clocked after the mean
