@@ -326,6 +326,12 @@ module chiffon_vtf_tb;
   longint b_due [$];
   bit b_error [$];
   int w_beat = 0;
+  bit trace_fabric = 1'b0;
+
+  initial begin
+    trace_fabric = $test$plusargs("trace_fabric");
+  end
+
   int outstanding = 0;
   int bursts_seen = 0;
   int beats_seen = 0;
@@ -374,6 +380,9 @@ module chiffon_vtf_tb;
       // address
       if (m_axi_awvalid && m_axi_awready) begin
         bursts_seen++;
+        if (trace_fabric) begin
+          $display("AW %h len %0d at cycle %0d", m_axi_awaddr, m_axi_awlen, cycle);
+        end
         outstanding++;
         if (outstanding > AXI_MAX_OUTSTANDING) begin
           fail($sformatf("%0d bursts outstanding", outstanding));
@@ -400,6 +409,9 @@ module chiffon_vtf_tb;
       // data
       if (m_axi_wvalid && m_axi_wready) begin
         beats_seen++;
+        if (trace_fabric) begin
+          $display("W %h last %0d at cycle %0d", m_axi_wdata, m_axi_wlast, cycle);
+        end
         if (m_axi_wstrb != 16'hFFFF) begin
           fail($sformatf("WSTRB %h", m_axi_wstrb));
         end
@@ -459,7 +471,7 @@ module chiffon_vtf_tb;
   // Register master on reg_clk
   int axil_order = 0;
 
-  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
+  task automatic register_write_body(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
     bit address_done = 1'b0;
     bit data_done = 1'b0;
     int order = axil_order % 3;
@@ -505,7 +517,7 @@ module chiffon_vtf_tb;
     end
   endtask
 
-  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic register_read_body(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     data = '0;
     response = 2'd3;
     @(posedge reg_clk);
@@ -529,6 +541,44 @@ module chiffon_vtf_tb;
         return;
       end
     end
+  endtask
+
+  // Every access goes through one process, so that the simulator builds the handshake code once.
+  logic [11:0] register_address = '0;
+  logic [31:0] register_data = '0;
+  logic [31:0] register_read_data = '0;
+  logic [1:0] register_response = '0;
+  bit register_is_write = 1'b0;
+  bit register_pending = 1'b0;
+
+  initial begin
+    forever begin
+      wait (register_pending);
+      if (register_is_write) begin
+        register_write_body(register_address, register_data, register_response);
+      end else begin
+        register_read_body(register_address, register_read_data, register_response);
+      end
+      register_pending = 1'b0;
+    end
+  end
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
+    register_address = address;
+    register_data = data;
+    register_is_write = 1'b1;
+    register_pending = 1'b1;
+    wait (!register_pending);
+    response = register_response;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    register_address = address;
+    register_is_write = 1'b0;
+    register_pending = 1'b1;
+    wait (!register_pending);
+    data = register_read_data;
+    response = register_response;
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
@@ -740,7 +790,7 @@ module chiffon_vtf_tb;
     end
   endtask
 
-  task automatic service_ring();
+  task automatic service_ring_body();
     logic [31:0] pointer;
     int ring_beats_total = ring_pages * 256;
     read_register(REG_RING_WRPTR, pointer);
@@ -772,15 +822,16 @@ module chiffon_vtf_tb;
       end
     end
     if (quiet < 3) begin
-      fail("the unit did not go idle");
+      fail($sformatf("the unit did not go idle: links %0d, %0d bursts outstanding, STATUS %h", links_idle(), outstanding,
+                     status));
     end
   endtask
 
   // Wait until every expected list has been read from the ring; optional ones left at idle were discarded.
-  task automatic drain_lists(input int limit);
+  task automatic drain_lists_body(input int limit);
     int rounds = 0;
     while (rounds < limit) begin
-      service_ring();
+      service_ring_body();
       if (expected.size() == 0 || (links_idle() && expected.size() > 0 && all_optional())) begin
         break;
       end
@@ -788,7 +839,7 @@ module chiffon_vtf_tb;
       rounds++;
     end
     wait_status_idle(200);
-    service_ring();
+    service_ring_body();
     while (expected.size() > 0) begin
       if (!expected[0].optional) begin
         fail($sformatf("no list for tile %0d (vector %0d)", expected[0].number, expected[0].tile));
@@ -810,7 +861,7 @@ module chiffon_vtf_tb;
   task automatic run_scenario(input int scenario);
     set_lod_for(scenario);
     send_scenario(scenario);
-    drain_lists(4000);
+    drain_lists(400);
   endtask
 
   task automatic expect_counter(input logic [11:0] address, input longint expected_value, input string what);
@@ -832,7 +883,7 @@ module chiffon_vtf_tb;
     lists_missing = 0;
   endtask
 
-  task automatic check_counters(input string what);
+  task automatic check_counters_body(input string what);
     int written = lists_checked;
     int discarded = lists_missing;
     expect_counter(REG_LISTS_WRITTEN, written, {what, ": LISTS_WRITTEN"});
@@ -855,6 +906,47 @@ module chiffon_vtf_tb;
     end
     expected.delete();
     next_tile_number = 0;
+  endtask
+
+  // Ring reading, list waiting and counter checks also run in one process of their own
+  localparam int OPERATION_SERVICE = 0;
+  localparam int OPERATION_DRAIN = 1;
+  localparam int OPERATION_COUNTERS = 2;
+  int operation_code = 0;
+  int operation_limit = 0;
+  string operation_text = "";
+  bit operation_pending = 1'b0;
+
+  initial begin
+    forever begin
+      wait (operation_pending);
+      case (operation_code)
+        OPERATION_SERVICE: service_ring_body();
+        OPERATION_DRAIN: drain_lists_body(operation_limit);
+        default: check_counters_body(operation_text);
+      endcase
+      operation_pending = 1'b0;
+    end
+  end
+
+  task automatic service_ring();
+    operation_code = OPERATION_SERVICE;
+    operation_pending = 1'b1;
+    wait (!operation_pending);
+  endtask
+
+  task automatic drain_lists(input int limit);
+    operation_code = OPERATION_DRAIN;
+    operation_limit = limit;
+    operation_pending = 1'b1;
+    wait (!operation_pending);
+  endtask
+
+  task automatic check_counters(input string what);
+    operation_code = OPERATION_COUNTERS;
+    operation_text = what;
+    operation_pending = 1'b1;
+    wait (!operation_pending);
   endtask
 
   // Bring-up after both resets
@@ -887,7 +979,7 @@ module chiffon_vtf_tb;
       wait_cycles(256);
       service_ring();
     end
-    drain_lists(2000);
+    drain_lists(300);
     check_counters("workload");
     first_steady = 4;
     if (tile_starts.size() != count) begin
@@ -1012,7 +1104,7 @@ module chiffon_vtf_tb;
     for (int index = 0; index < 3; index++) begin
       send_tile(int'(case_scenarios[SCENARIO_ONE_PAGE][31:0]) + index);
     end
-    drain_lists(4000);
+    drain_lists(400);
     check_counters("slow fabric");
     aw_ready_percent = 100;
     w_ready_percent = 100;
@@ -1061,7 +1153,7 @@ module chiffon_vtf_tb;
     for (int index = 0; index < 4; index++) begin
       send_tile(int'(case_scenarios[SCENARIO_REPEAT][31:0]) + index);
     end
-    drain_lists(4000);
+    drain_lists(400);
     if (preset_floating) begin
       expect_register(REG_TILE_COUNT, 32'(preset_value), "TILE_COUNT with the preset applied after the last tile");
       preset_floating = 1'b0;
@@ -1107,7 +1199,7 @@ module chiffon_vtf_tb;
     for (int index = 4; index < 8; index++) begin
       send_tile(workload_first + index);
     end
-    drain_lists(2000);
+    drain_lists(300);
     check_counters("re-enabled");
 
     // ring reprogrammed during a list write: that list is not published
@@ -1124,7 +1216,7 @@ module chiffon_vtf_tb;
     for (int index = 9; index < 12; index++) begin
       send_tile(workload_first + index);
     end
-    drain_lists(2000);
+    drain_lists(300);
     check_counters("after the reprogram");
 
     // register reset during a list write: not published, registers at reset values, tiles keep flowing
@@ -1241,7 +1333,7 @@ module chiffon_vtf_tb;
     clear_counters();
     expect_register(REG_LOD, 32'h0040_1018, "LOD written during the core reset");
     send_scenario(SCENARIO_LOD_BIAS);
-    drain_lists(2000);
+    drain_lists(300);
     check_counters("register write during the core reset");
 
     // a tile waiting on both links in the first cycle after the reset
