@@ -10,7 +10,7 @@ package vtf_pkg;
 
   // Scan chains at each level
   parameter int LANE_SCAN_CHAINS = 8;
-  parameter int DEDUPE_SCAN_CHAINS = 6;
+  parameter int DEDUPE_SCAN_CHAINS = 10;
   parameter int TOP_CORE_SCAN_CHAINS = 3;
   parameter int TOP_REG_SCAN_CHAINS = 1;
   parameter int TOP_OWN_SCAN_CHAINS = TOP_CORE_SCAN_CHAINS + TOP_REG_SCAN_CHAINS;
