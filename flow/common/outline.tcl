@@ -7,13 +7,15 @@ set strip_channel 2.16
 set row_channel 8.64
 set spine_channel 4.32
 
-# Sizes come from the first synthesis of each partition. A lane has 8,400 um2 of cells, 9,200 with scan
-# flops, and 6,224 um2 of setup stores. Its core of 225 x 117 um then starts at 59% with cells and macros
-# counted together, and reaches 61% after placement's repair, which leaves about 4 points for the clock
-# tree and hold buffers. The lanes' height sets the spine's, and the lane width makes the die 2:1.
-set lane_width 227.232
-set lane_height 118.8
-set dedupe_width 72.144
+# Sizes come from the first synthesis of each partition, with cells and macros counted together against
+# the core, as the floorplan check counts them. A lane has 8,400 um2 of cells, 9,200 with scan flops, and
+# 6,224 um2 of setup stores. The dedupe has 7,700 um2 of cells, 8,900 with scan flops, and 6,340 um2 of
+# banks and lists. Cores of 26,200 um2 for each start at 59 and 58%, and repair, the clock tree and hold
+# buffers take them to about 63%. The dedupe keeps 2 points for the pipeline stages its issue logic still
+# needs. The lane height then makes the die 2:1.
+set lane_width 219.024
+set lane_height 123.12
+set dedupe_width 105.84
 set dedupe_height [expr {2 * $lane_height + $row_channel}]
 
 set die_width [expr {2 * $lane_width + 2 * $spine_channel + $dedupe_width}]

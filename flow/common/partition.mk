@@ -11,9 +11,11 @@ RTL := $(sort $(wildcard rtl/*.sv))
 define partition
 $(1)_DIR := build/$(1)
 $(1)_VT := $$(call setting,$(1),VT)
+$(1)_SYNTH_VT := $$(call setting,$(1),SYNTH_VT)
 $(1)_MACROS := $$(call setting,$(1),MACROS)
 $(1)_CHAINS := $$(call chain_count,$(2))
 $(1)_SS_LIBS := $$(call corner_libs,$$($(1)_VT),SS)
+$(1)_SYNTH_LIBS := $$(call corner_libs,$$($(1)_SYNTH_VT),SS)
 $(1)_PNR_ENV = DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
 	CELL_LEFS='$$(call corner_lefs,$$($(1)_VT))' MACRO_LEFS='$$(call macro_lefs,$$($(1)_MACROS))' \
 	MACRO_LIBS='$$(call macro_libs,$$($(1)_MACROS))' PNR_DONT_USE='$(SYNTH_DONT_USE)' \
@@ -21,12 +23,12 @@ $(1)_PNR_ENV = DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
 
 # synthesis
 $$($(1)_DIR)/synth.stamp: FORCE
-	@flow/common/stamp.sh $$@ $(RTL) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk $$($(1)_SS_LIBS) $$($(1)_VT)
+	@flow/common/stamp.sh $$@ $(RTL) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk $$($(1)_SYNTH_LIBS)
 $$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/synth.stamp
 	@mkdir -p $$(@D)
 	@echo "synthesis: $(1)"
-	@$$(call run_synth,$(1),$$(@D),$(RTL),constraints/$(1).func.sdc,$$($(1)_SS_LIBS),$$(call macro_libs,$$($(1)_MACROS)))
-	@$$(call run_counts,$(1),$$@,$$($(1)_SS_LIBS),$$(call macro_libs,$$($(1)_MACROS)),$$(@D)/counts.txt)
+	@$$(call run_synth,$(1),$$(@D),$(RTL),constraints/$(1).func.sdc,$$($(1)_SYNTH_LIBS),$$(call macro_libs,$$($(1)_MACROS)))
+	@$$(call run_counts,$(1),$$@,$$($(1)_SYNTH_LIBS),$$(call macro_libs,$$($(1)_MACROS)),$$(@D)/counts.txt)
 synth-$(1): $$($(1)_DIR)/synth/synth.v
 
 # floorplan, macros, pins, grid and scan flops

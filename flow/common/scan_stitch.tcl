@@ -1,6 +1,7 @@
 # Scan chains by location, after the first global placement
 # The flops are cut into vertical strips of equal count, one chain to a strip, and each strip is walked in
-# bands of BAND um, alternating direction, so that every link is short. One clock (core_clk) serves the
+# bands of 5.4 um, alternating direction, so that every link is short. The walk runs from north to south,
+# so that each chain ends near the scan outputs on the south edge, whose path is timed in both modes. One clock (core_clk) serves the
 # whole level, so no chain needs a lockup latch.
 
 set chains $::env(SCAN_CHAINS)
@@ -24,7 +25,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order {}
   foreach flop $strip { lappend order [list {*}$flop [expr {[lindex $flop 2] / $band}]] }
   set walk {}
-  foreach row [lsort -unique -integer [lmap flop $order { lindex $flop 3 }]] {
+  foreach row [lsort -unique -integer -decreasing [lmap flop $order { lindex $flop 3 }]] {
     set members [lsearch -all -inline -index 3 -integer $order $row]
     set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
     lappend walk {*}[lmap flop [lsort -integer $direction -index 1 $members] { lindex $flop 0 }]

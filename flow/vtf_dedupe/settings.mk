@@ -1,7 +1,9 @@
 # vtf_dedupe flow settings (um unless named)
 
 MACROS = fakeram_256x64 fakeram7_128x64
-VT = LVT
+# Synthesis maps to LVT alone; the layout's repair may also take the flavours in VT.
+SYNTH_VT = LVT
+VT = LVT SLVT
 CELL_FLAVOUR = L
 
 CORE_MARGIN_X = 1.08

@@ -1,6 +1,8 @@
 # vtf_lane flow settings (um unless named)
 
 MACROS = fakeram7_64x256
+# Synthesis maps to LVT alone; the layout's repair may also take the flavours in VT.
+SYNTH_VT = LVT
 VT = LVT
 CELL_FLAVOUR = L
 
