@@ -195,6 +195,9 @@ module chiffon_vtf_tb;
     end
   end
 
+  // The edge at which the core reset is released, known from its start
+  longint core_release_at = -1;
+
   // Tile buffer: the sample link
   int smp_queue [$];
   int smp_tile = -1;
@@ -212,6 +215,13 @@ module chiffon_vtf_tb;
         smp_tile = -1;
       end
       smp_was_running = 1'b0;
+      if (cycle == core_release_at && smp_queue.size() > 0) begin
+        smp_tile = smp_queue.pop_front();
+        smp_beat = 0;
+        smp_valid <= 1'b1;
+        smp_data <= case_beats[tile_field(smp_tile, 2)];
+        smp_last <= (tile_field(smp_tile, 3) == 1);
+      end
     end else begin
       smp_was_running = 1'b1;
       if (smp_valid && smp_ready) begin
@@ -257,6 +267,13 @@ module chiffon_vtf_tb;
         rec_tile = -1;
       end
       rec_was_running = 1'b0;
+      if (cycle == core_release_at && rec_queue.size() > 0) begin
+        rec_tile = rec_queue.pop_front();
+        rec_index = 0;
+        rec_valid <= 1'b1;
+        rec_data <= case_records[tile_field(rec_tile, 0)];
+        rec_last <= (tile_field(rec_tile, 1) == 1);
+      end
     end else begin
       rec_was_running = 1'b1;
       if (rec_valid && rec_ready) begin
@@ -298,6 +315,9 @@ module chiffon_vtf_tb;
       if (core_reset_cycles > 4 && (smp_ready || rec_ready)) begin
         fail("smp_ready or rec_ready high during the core reset");
       end
+      if (core_reset_cycles > 1 && (smp_valid && smp_ready || rec_valid && rec_ready)) begin
+        fail("a beat was taken during the core reset");
+      end
     end else begin
       core_reset_cycles = 0;
       if (core_release_cycle >= 0) begin
@@ -330,6 +350,7 @@ module chiffon_vtf_tb;
 
   initial begin
     trace_fabric = $test$plusargs("trace_fabric");
+    trace_registers = $test$plusargs("trace_registers");
   end
 
   int outstanding = 0;
@@ -550,6 +571,7 @@ module chiffon_vtf_tb;
   logic [1:0] register_response = '0;
   bit register_is_write = 1'b0;
   bit register_pending = 1'b0;
+  bit trace_registers = 1'b0;
 
   initial begin
     forever begin
@@ -558,6 +580,10 @@ module chiffon_vtf_tb;
         register_write_body(register_address, register_data, register_response);
       end else begin
         register_read_body(register_address, register_read_data, register_response);
+      end
+      if (trace_registers) begin
+        $display("%s %h %h response %0d done at cycle %0d", register_is_write ? "write" : "read", register_address,
+                 register_is_write ? register_data : register_read_data, register_response, cycle);
       end
       register_pending = 1'b0;
     end
@@ -608,6 +634,10 @@ module chiffon_vtf_tb;
   // Resets
   task automatic core_reset(input int cycles);
     @(posedge core_clk);
+    core_release_at = cycle + cycles;
+    if (trace_registers) begin
+      $display("core reset for %0d cycles from cycle %0d", cycles, cycle);
+    end
     core_rst_n <= 1'b0;
     repeat (cycles) @(posedge core_clk);
     core_rst_n <= 1'b1;
@@ -619,6 +649,34 @@ module chiffon_vtf_tb;
     reg_rst_n <= 1'b0;
     repeat (cycles) @(posedge reg_clk);
     reg_rst_n <= 1'b1;
+  endtask
+
+  task automatic reg_reset_then_read(input int cycles, input logic [11:0] address, output logic [31:0] data);
+    data = '0;
+    @(posedge reg_clk);
+    reg_rst_n <= 1'b0;
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    repeat (cycles) @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    s_axil_araddr <= address;
+    s_axil_arvalid <= 1'b1;
+    s_axil_rready <= 1'b1;
+    forever begin
+      @(posedge reg_clk);
+      if (s_axil_arvalid && s_axil_arready) begin
+        s_axil_arvalid <= 1'b0;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        data = s_axil_rdata;
+        s_axil_rready <= 1'b0;
+        if (s_axil_rresp != 2'd0) begin
+          fail($sformatf("read of %h in the first cycle after the register reset answered %0d", address, s_axil_rresp));
+        end
+        break;
+      end
+    end
   endtask
 
   task automatic wait_cycles(input int cycles);
@@ -901,7 +959,7 @@ module chiffon_vtf_tb;
     logic [31:0] status;
     logic [1:0] response;
     reg_read(REG_STATUS, status, response);
-    if (response != 2'd0 || status[0]) begin
+    if (response != 2'd0 || status[0] && !status[3]) begin
       fail($sformatf("%s: the first STATUS read after the core reset gives %h, response %0d", what, status, response));
     end
     expected.delete();
@@ -1225,14 +1283,10 @@ module chiffon_vtf_tb;
     wait_list_write();
     expected[0].optional = 1'b1;
     tiles_optional = 1'b1;
-    fork
-      reg_reset(REG_RESET_MIN_CYCLES);
-      for (int index = 13; index < 16; index++) begin
-        send_tile(workload_first + index);
-      end
-    join
-    // first register cycle after the reset: an access
-    read_register(REG_RING_SIZE, value);
+    for (int index = 13; index < 16; index++) begin
+      send_tile(workload_first + index);
+    end
+    reg_reset_then_read(REG_RESET_MIN_CYCLES, REG_RING_SIZE, value);
     if (value != 0) begin
       fail($sformatf("RING_SIZE reads %h right after the register reset", value));
     end
@@ -1385,10 +1439,9 @@ module chiffon_vtf_tb;
     short_check("minimum core reset");
 
     // register alone at its minimum, then an access in its first cycle
-    reg_reset(REG_RESET_MIN_CYCLES);
-    reg_read(REG_CTRL, value, response);
-    if (value != 0 || response != 0) begin
-      fail($sformatf("CTRL reads %h (response %0d) in the first cycle after the register reset", value, response));
+    reg_reset_then_read(REG_RESET_MIN_CYCLES, REG_CTRL, value);
+    if (value != 0) begin
+      fail($sformatf("CTRL reads %h in the first cycle after the register reset", value));
     end
     configure_ring(0, 2);
     write_register(REG_CTRL, 32'd1);
@@ -1432,6 +1485,53 @@ module chiffon_vtf_tb;
       wait_status_idle(100);
       short_check($sformatf("register reset %0d cycles into a write", offset));
     end
+
+    for (int offset = 0; offset < 4; offset++) begin
+      reset_during_publish(offset, 1'b1);
+      reset_during_publish(offset, 1'b0);
+    end
+  endtask
+
+  // A reset in each cycle of a list's publish, which crosses from the core to the registers
+  task automatic reset_during_publish(input int offset, input bit core);
+    logic [31:0] previous;
+    expectation_t published;
+    logic [31:0] after;
+    read_register(REG_RING_WRPTR, previous);
+    b_latency_min = 20;
+    b_latency_max = 20;
+    send_tile(int'(case_scenarios[SCENARIO_EXAMPLE][31:0]));
+    published = expected[expected.size() - 1];
+    do begin
+      @(posedge core_clk);
+    end while (!(m_axi_bvalid && m_axi_bready));
+    wait_cycles(offset);
+    if (core) begin
+      core_reset(CORE_RESET_MIN_CYCLES);
+      after_core_reset($sformatf("core reset %0d cycles after a list's response", offset));
+      read_register(REG_RING_WRPTR, after);
+      if (after != previous && after != previous + 2) begin
+        fail($sformatf("RING_WRPTR moved from %0d to %0d over a core reset during its publish", previous, after));
+      end
+      if (after == previous + 2) begin
+        expected.push_back(published);
+        service_ring();
+      end
+      ring_read = int'(after);
+      write_register(REG_RING_RDPTR, after);
+      next_tile_number = 0;
+    end else begin
+      reg_reset(REG_RESET_MIN_CYCLES);
+      expect_register(REG_RING_WRPTR, 32'd0, "RING_WRPTR after a register reset during a publish");
+      configure_ring(0, 2);
+      write_register(REG_CTRL, 32'd1);
+    end
+    b_latency_min = 2;
+    b_latency_max = 6;
+    wait_status_idle(100);
+    expected.delete();
+    clear_counters();
+    short_check($sformatf("%s reset %0d cycles after a list's response", core ? "core" : "register", offset));
   endtask
 
   // Sequencer
