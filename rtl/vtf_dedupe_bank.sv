@@ -221,16 +221,21 @@ module vtf_dedupe_bank
     end
   end
 
+  // One register of key, row and lane serves the write, the first sighting and the retry
+  logic [1:0] write_lane;
+
   always_ff @(posedge clk) begin
     write_row <= d5_row;
     write_key <= d5_key;
+    write_lane <= d5_lane;
     written_row <= write_row;
     written_key <= write_key;
-    first_key <= d5_key;
-    first_lane <= d5_lane;
-    retry_key <= d5_key;
-    retry_row <= d5_row + 8'd1;
-    retry_lane <= d5_lane;
   end
+
+  assign first_key = write_key;
+  assign first_lane = write_lane;
+  assign retry_key = write_key;
+  assign retry_row = write_row + 8'd1;
+  assign retry_lane = write_lane;
 
 endmodule

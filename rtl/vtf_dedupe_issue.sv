@@ -96,67 +96,94 @@ module vtf_dedupe_issue
   logic [BANKS-1:0][2:0]                 reservation;
   logic [1:0]                            first_lane;
 
-  // Issue decision
-  logic [BANKS-1:0]                      bank_taken;
+  // Issue decision. The first candidate of each bank in round-robin order takes the bank, and a later
+  // candidate with the same key merges with it. This is the sequential rule, written flat for timing.
+  logic [LANES-1:0][LANES-1:0]           earlier;
+  logic [LANES-1:0][LANES-1:0]           same_bank;
+  logic [LANES-1:0]                      candidate;
   logic [LANES-1:0]                      lane_issue;
+  logic [LANES-1:0]                      lane_merge;
+  logic [BANKS-1:0]                      bank_taken;
   logic [BANKS-1:0][LANES-1:0]           bank_lane;
   logic [1:0]                            next_first_lane;
-  logic                                  leader_found;
-  logic [1:0]                            lane;
-  logic                                  merged;
   logic                                  key_issue_ok;
+  logic [LANES-1:0]                      lane_open;
 
   assign key_issue_ok = tile_ready && append_room && !retry_pending;
 
   always_comb begin
-    retry_take = '0;
-    bank_taken = '0;
-    lane_issue = '0;
-    bank_lane = '0;
-    head_pop = '0;
-    marker_pop = '0;
-    next_first_lane = first_lane;
-    leader_found = 1'b0;
-    lane = 2'd0;
-    merged = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int m = 0; m < LANES; m++) begin
+        earlier[m][l] = 2'(m - int'(first_lane)) < 2'(l - int'(first_lane));
+        same_bank[m][l] = head_bank[m] == head_bank[l];
+      end
+    end
+  end
 
-    // A pending retry issues alone
-    if (retry_pending) begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (retry_count[b] != 3'd0 && !reservation[b][2] && bank_taken == '0) begin
-          retry_take[b] = 1'b1;
-          bank_taken[b] = 1'b1;
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      candidate[l] = head_valid[l] && !head_marker[l] && !marker_taken[l] && key_issue_ok
+                     && !reservation[head_bank[l]][2];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_issue[l] = candidate[l];
+      for (int m = 0; m < LANES; m++) begin
+        if (earlier[m][l] && candidate[m] && same_bank[m][l]) begin
+          lane_issue[l] = 1'b0;
         end
       end
     end
-
-    // Lane heads in round-robin order
-    for (int n = 0; n < LANES; n++) begin
-      lane = first_lane + 2'(n);
-      if (head_valid[lane] && tile_ready && !marker_taken[lane]) begin
-        if (head_marker[lane]) begin
-          marker_pop[lane] = 1'b1;
-          head_pop[lane] = 1'b1;
-        end else if (key_issue_ok) begin
-          merged = 1'b0;
-          for (int m = 0; m < LANES; m++) begin
-            if (lane_issue[m] && equal[lane][m]) begin
-              merged = 1'b1;
-            end
-          end
-          if (merged) begin
-            head_pop[lane] = 1'b1;
-          end else if (!bank_taken[head_bank[lane]] && !reservation[head_bank[lane]][2]) begin
-            bank_taken[head_bank[lane]] = 1'b1;
-            bank_lane[head_bank[lane]][lane] = 1'b1;
-            lane_issue[lane] = 1'b1;
-            head_pop[lane] = 1'b1;
-            if (!leader_found) begin
-              leader_found = 1'b1;
-              next_first_lane = lane + 2'd1;
-            end
-          end
+    for (int l = 0; l < LANES; l++) begin
+      lane_merge[l] = 1'b0;
+      for (int m = 0; m < LANES; m++) begin
+        if (earlier[m][l] && lane_issue[m] && equal[m][l] && candidate[l]) begin
+          lane_merge[l] = 1'b1;
         end
+      end
+    end
+  end
+
+  // Markers and pops
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_open[l] = head_valid[l] && tile_ready && !marker_taken[l];
+      marker_pop[l] = lane_open[l] && head_marker[l];
+      head_pop[l] = marker_pop[l] || lane_issue[l] || lane_merge[l];
+    end
+  end
+
+  // A pending retry issues alone, from the lowest bank whose read cycle is free
+  always_comb begin
+    retry_take = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (retry_pending && retry_count[b] != 3'd0 && !reservation[b][2]) begin
+        retry_take = '0;
+        retry_take[b] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    bank_lane = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        bank_lane[b][l] = lane_issue[l] && head_bank[l] == 3'(b);
+      end
+    end
+    bank_taken = retry_take;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_lane[b] != '0) begin
+        bank_taken[b] = 1'b1;
+      end
+    end
+  end
+
+  // The next cycle starts after the first lane in order that issued
+  always_comb begin
+    next_first_lane = first_lane;
+    for (int n = LANES - 1; n >= 0; n--) begin
+      if (lane_issue[2'(int'(first_lane) + n)]) begin
+        next_first_lane = 2'(int'(first_lane) + n + 1);
       end
     end
   end
