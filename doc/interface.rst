@@ -43,12 +43,12 @@ Scan
 Port                        Dir   Description
 =========================== ===== ==================================================================================
 ``scan_en``                 in    Shift enable, 0 in functional operation
-``scan_in[41:0]``           in    Chain inputs
-``scan_out[41:0]``          out   Chain outputs
+``scan_in[45:0]``           in    Chain inputs
+``scan_out[45:0]``          out   Chain outputs
 =========================== ===== ==================================================================================
 
 Chains 0 to 2 hold the top's ``core_clk`` registers and chain 3 its ``reg_clk`` registers. Chains 4 to 35 are the lanes'
-(eight per lane, lane 0 first), and chains 36 to 41 the dedupe's. No chain is longer than 2,000 flops, and none mixes the
+(eight per lane, lane 0 first), and chains 36 to 45 the dedupe's. No chain is longer than 2,000 flops, and none mixes the
 two clocks. In shift mode both clock ports carry the 100 MHz shift clock.
 
 Sample link
@@ -136,15 +136,16 @@ A tile's list holds each distinct key of the tile once, in arrival order, up to 
 sample order: slot order within a beat and beat order within the tile. Keys from different lanes may be interleaved in
 any order. A key that appears in several lanes is listed at the position of one of its sightings.
 
-Only a key beyond the 128th distinct key of a tile is lost. It is still entered in its bank, so it is counted once, in
-the tile's header as a dropped key and in ``KEYS_DROPPED``.
+Only a key beyond the 128th distinct key of a tile is lost. It is counted in the tile's header as a dropped key and in
+``KEYS_DROPPED``. It is entered in its bank when it finds a free row or victim entry, and then counted once; otherwise
+each sighting counts.
 
 The dedupe spreads keys over eight banks of 256 rows. A key ``k`` goes to bank ``h[2:0]`` and row ``h[10:3]`` of the
 11-bit hash ``h = k[10:0] ^ k[21:11] ^ k[32:22] ^ k[43:33]``. In each bank the first key of a tile that reaches a row
 takes it, and later distinct keys of that tile on the same row take the bank's four victim entries. A key that finds its
 row taken and the victim entries full is looked up again in the next row of its bank (row + 1, modulo 256), and so on,
-until it finds itself or a free row, or has come back to its first row, in which case it is dropped and counted at that
-sighting (possible only with more than 256 keys of one tile in one bank, long after the list is full). While such a retry is pending no other lookup issues. A retried key can be listed
+until it finds itself or a free row. Once the tile has 128 entries, such a key is dropped and counted without a retry and
+without entering the bank, so each of its later sightings is counted again. While such a retry is pending no other lookup issues. A retried key can be listed
 after keys of its own lane that issued up to 6 cycles after it; apart from that the list keeps each lane's sample order.
 
 The list is written to the ring as one header beat followed by the entries, two to a beat.
@@ -270,10 +271,18 @@ The LOD fields are taken by the lanes at the start of each tile, so a write duri
 ``TILE_COUNT`` is cleared by a core reset. It advances by one when a tile closes, and its low 19 bits are the tile epoch.
 At a wrap of those bits, and after a core reset, the banks are cleared before the next tile's keys are accepted.
 
+``RING_WRPTR`` is cleared by a register reset alone; a core reset and a ring reprogram leave it. Any write clears an RC
+counter, whatever its strobes, and any write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` counts as a ring
+reprogram. ``KEYS_DROPPED`` and ``SAMPLES_REJECTED`` add each list's header fields when the master takes the list, whether
+it is written or discarded. The master takes one list at a time and starts the next after the last write response of
+the one before. It sends a write address or data beat at most every second cycle, which matches the drain rate of one
+entry a cycle. Read data returns two register cycles after the read address is accepted.
+
 A write to ``TILE_PRESET`` sets ``PRESET_PENDING``. The preset is applied in the first cycle in which no tile is open and
 no list is draining; then ``TILE_COUNT`` takes the written value, every bank is cleared, and ``PRESET_PENDING`` falls.
 A second write before that replaces the value. Keys of the next tile wait for the clear. A register reset clears a
-pending preset.
+preset that the top still holds; one already handed to the dedupe is applied. A pending preset survives a core
+reset and is applied after that reset's bank clear.
 
 Partition ports
 ---------------
@@ -327,8 +336,8 @@ Port                           Dir   Description
 ============================== ===== ===========================================================================
 ``core_clk``, ``core_rst_n``   in    Clock and registered core reset
 ``scan_en``                    in    Scan shift enable
-``scan_in[5:0]``               in    Scan chain inputs
-``scan_out[5:0]``              out   Scan chain outputs
+``scan_in[9:0]``               in    Scan chain inputs
+``scan_out[9:0]``              out   Scan chain outputs
 ``key_valid[3:0]``             in    Per lane, as the lane's ``key_`` port
 ``key_ready[3:0]``             out   Room for at least 6 more beats, per lane
 ``key_mask[7:0]``              in    Lane ``i`` in bits ``2i+1:2i``
@@ -345,7 +354,7 @@ Port                           Dir   Description
 ``drain_read``                 in    Read strobe for one entry
 ``drain_addr[6:0]``            in    Entry to read
 ``drain_data[63:0]``           out   Entry, 3 cycles after ``drain_read`` at the ports
-``drain_done``                 in    Pulse: the half is free
+``drain_done``                 in    Pulse: the half is free; ``drain_valid`` may stay high for one more cycle with the old half
 ``stat_tile_count[31:0]``      out   ``TILE_COUNT``
 ``stat_tile_open``             out
 ``stat_busy``                  out   Core reset or bank clear under way
