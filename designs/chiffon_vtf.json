@@ -4,6 +4,13 @@
     "rtl/vtf_pkg.sv",
     "rtl/chiffon_vtf.sv",
     "rtl/vtf_clock_gate.sv",
+    "rtl/vtf_dedupe.sv",
+    "rtl/vtf_dedupe_append.sv",
+    "rtl/vtf_dedupe_bank.sv",
+    "rtl/vtf_dedupe_issue.sv",
+    "rtl/vtf_dedupe_lane_queue.sv",
+    "rtl/vtf_dedupe_list.sv",
+    "rtl/vtf_dedupe_tile.sv",
     "rtl/vtf_fp_decode.sv",
     "rtl/vtf_fp_leading_zeros.sv",
     "rtl/vtf_fp_multiply.sv",

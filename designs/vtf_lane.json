@@ -38,6 +38,13 @@
     "top": "chiffon_vtf_tb",
     "files": [
       "rtl/chiffon_vtf.sv",
+      "rtl/vtf_dedupe.sv",
+      "rtl/vtf_dedupe_append.sv",
+      "rtl/vtf_dedupe_bank.sv",
+      "rtl/vtf_dedupe_issue.sv",
+      "rtl/vtf_dedupe_lane_queue.sv",
+      "rtl/vtf_dedupe_list.sv",
+      "rtl/vtf_dedupe_tile.sv",
       "rtl/vtf_sram_128x64.sv",
       "rtl/vtf_sram_256x64.sv",
       "rtl/vtf_top_axil_slave.sv",
@@ -51,6 +58,8 @@
       "rtl/vtf_top_setup_broadcast.sv",
       "rtl/vtf_top_tile_order.sv",
       "rtl/vtf_top_write_master.sv",
+      "sim/fakeram_256x64.sv",
+      "sim/fakeram7_128x64.sv",
       "tb/chiffon_vtf_tb.sv"
     ],
     "inc": [
