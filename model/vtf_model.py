@@ -298,21 +298,27 @@ class Banks:
         self.victims = {bank: [] for bank in range(8)}
         self.retries = 0
 
-    def lookup(self, key):
-        """Return True for a first sighting of the key in this tile."""
+    def lookup(self, key, list_full=False):
+        """Look a key up: 'new' for a first sighting entered in its bank, 'hit', or 'lost'.
+
+        A key that finds its row taken and the victim table full is retried in the next rows, unless the
+        tile already has a full list, in which case it is dropped without entering the bank ('lost').
+        """
         bank, row = bank_hash(key)
         retried = False
         for step in range(BANK_ROWS):
             place = (bank, (row + step) % BANK_ROWS)
             holder = self.rows.get(place)
             if holder == key or key in self.victims[bank]:
-                return False
+                return "hit"
             if holder is None:
                 self.rows[place] = key
-                return True
+                return "new"
             if len(self.victims[bank]) < VICTIM_ENTRIES:
                 self.victims[bank].append(key)
-                return True
+                return "new"
+            if list_full:
+                return "lost"
             if not retried:
                 self.retries += 1
                 retried = True
@@ -323,8 +329,9 @@ def tile_result(records, beats, lod_register=LOD_RESET):
     """Expected outcome of one tile.
 
     Returns a dict with the distinct keys in sample order (slot order within a beat), the rejected count,
-    the lanes that carry samples, the number of next-row retries for that order, and the keys and rejected
-    count that each lane sends after its filter.
+    the lanes that carry samples, the keys and rejected count that each lane sends after its filter, the
+    list and dropped count for one arrival order (exact for a tile on one lane), whether the dropped count
+    is exact, and the number of next-row retries.
     """
     filters = [LaneFilter() for _ in range(4)]
     lane_keys = [[] for _ in range(4)]
@@ -348,9 +355,21 @@ def tile_result(records, beats, lod_register=LOD_RESET):
         for lane in range(4):
             pair = [key if isinstance(key, int) else None for key in keys[2 * lane:2 * lane + 2]]
             lane_keys[lane].extend(filters[lane].beat(pair[0], pair[1]))
+    # The dedupe sees one lane's filtered keys in order; with several lanes only the set is fixed.
+    single = len(lanes_used) <= 1
+    arrivals = lane_keys[min(lanes_used)] if single and lanes_used else order
     banks = Banks()
-    for key in order:
-        banks.lookup(key)
+    listed = []
+    dropped = 0
+    dropped_exact = True
+    for key in arrivals:
+        outcome = banks.lookup(key, len(listed) >= LIST_ENTRIES)
+        if outcome == "new" and len(listed) < LIST_ENTRIES:
+            listed.append(key)
+        elif outcome != "hit":
+            dropped += 1
+            if outcome == "lost" and not single:
+                dropped_exact = False
     return {
         "keys": order,
         "rejected": rejected,
@@ -358,8 +377,9 @@ def tile_result(records, beats, lod_register=LOD_RESET):
         "retries": banks.retries,
         "lane_keys": lane_keys,
         "lane_rejected": lane_rejected,
-        "listed": min(len(order), LIST_ENTRIES),
-        "dropped": max(0, len(order) - LIST_ENTRIES),
+        "listed": listed,
+        "dropped": dropped,
+        "dropped_exact": dropped_exact,
     }
 
 
@@ -453,8 +473,10 @@ def self_test():
     assert lane.beat(1, 1) == [1] and lane.beat(2, 1) == [2]
     banks = Banks()
     colliding = [key for key in range(1 << 20) if bank_hash(key << 24) == (0, 0)][:7]
-    assert all(banks.lookup(key << 24) for key in colliding) and banks.retries == 2
-    assert not any(banks.lookup(key << 24) for key in colliding)
+    assert all(banks.lookup(key << 24) == "new" for key in colliding) and banks.retries == 2
+    assert all(banks.lookup(key << 24) == "hit" for key in colliding)
+    full = Banks()
+    assert [full.lookup(key << 24, True) for key in colliding] == ["new"] * 5 + ["lost"] * 2
     return True
 
 

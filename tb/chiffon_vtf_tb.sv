@@ -701,6 +701,7 @@ module chiffon_vtf_tb;
   int lists_total = 0;
   longint rejected_sum = 0;
   longint dropped_sum = 0;
+  bit dropped_unknown = 1'b0;
 
   task automatic send_tile(input int tile);
     expectation_t entry;
@@ -712,9 +713,7 @@ module chiffon_vtf_tb;
     rec_queue.push_back(tile);
     smp_queue.push_back(tile);
     rejected_sum += tile_field(tile, 6);
-    if (tile_field(tile, 5) > LIST_ENTRIES) begin
-      dropped_sum += tile_field(tile, 5) - LIST_ENTRIES;
-    end
+    dropped_sum += tile_field(tile, 7) >> 16;
   endtask
 
   task automatic send_scenario(input int scenario);
@@ -778,6 +777,7 @@ module chiffon_vtf_tb;
       end else if (entry.optional) begin
         void'(expected.pop_front());
         lists_missing++;
+        dropped_unknown |= !(tile_field(entry.tile, 7) & 2);
       end else begin
         fail($sformatf("list of tile %0d where tile %0d (vector %0d) was expected", number, entry.number, entry.tile));
         void'(expected.pop_front());
@@ -802,8 +802,18 @@ module chiffon_vtf_tb;
     if (rejected != tile_field(tile, 6)) begin
       fail($sformatf("tile %0d: %0d samples rejected, expected %0d", number, rejected, tile_field(tile, 6)));
     end
-    if (entries > LIST_ENTRIES || entries + dropped != distinct || (distinct <= LIST_ENTRIES && dropped != 0)) begin
-      fail($sformatf("tile %0d: %0d entries and %0d dropped, expected %0d distinct keys", number, entries, dropped, distinct));
+    // A key beyond the 128th that finds its row and victim entries taken is counted at each sighting, so the
+    // dropped count is known exactly only where the model could follow the arrival order.
+    if (tile_field(tile, 7) & 2) begin
+      if (entries != (distinct < LIST_ENTRIES ? distinct : LIST_ENTRIES) || dropped != tile_field(tile, 7) >> 16) begin
+        fail($sformatf("tile %0d: %0d entries and %0d dropped, expected %0d distinct keys and %0d dropped", number,
+                       entries, dropped, distinct, tile_field(tile, 7) >> 16));
+      end
+    end else begin
+      if (entries != (distinct < LIST_ENTRIES ? distinct : LIST_ENTRIES) || entries + dropped < distinct) begin
+        fail($sformatf("tile %0d: %0d entries and %0d dropped, expected %0d distinct keys", number, entries, dropped, distinct));
+      end
+      dropped_sum += dropped - (tile_field(tile, 7) >> 16);
     end
     if (entries > LIST_ENTRIES) begin
       entries = LIST_ENTRIES;
@@ -903,6 +913,7 @@ module chiffon_vtf_tb;
         fail($sformatf("no list for tile %0d (vector %0d)", expected[0].number, expected[0].tile));
       end
       lists_missing++;
+      dropped_unknown |= !(tile_field(expected[0].tile, 7) & 2);
       void'(expected.pop_front());
     end
   endtask
@@ -937,6 +948,7 @@ module chiffon_vtf_tb;
     end
     rejected_sum = 0;
     dropped_sum = 0;
+    dropped_unknown = 1'b0;
     lists_checked = 0;
     lists_missing = 0;
   endtask
@@ -946,10 +958,15 @@ module chiffon_vtf_tb;
     int discarded = lists_missing;
     expect_counter(REG_LISTS_WRITTEN, written, {what, ": LISTS_WRITTEN"});
     expect_counter(REG_LISTS_DISCARDED, discarded, {what, ": LISTS_DISCARDED"});
-    expect_counter(REG_KEYS_DROPPED, dropped_sum, {what, ": KEYS_DROPPED"});
+    if (dropped_unknown) begin
+      write_register(REG_KEYS_DROPPED, 32'd0);
+    end else begin
+      expect_counter(REG_KEYS_DROPPED, dropped_sum, {what, ": KEYS_DROPPED"});
+    end
     expect_counter(REG_SAMPLES_REJECTED, rejected_sum, {what, ": SAMPLES_REJECTED"});
     rejected_sum = 0;
     dropped_sum = 0;
+    dropped_unknown = 1'b0;
     lists_checked = 0;
     lists_missing = 0;
   endtask
