@@ -7,3 +7,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 005,chiffon_vtf,groute,42.1,0.0,,0,,129060,90,trial on the lane's abstract and a stand-in dedupe; no rows in the spine channels and no region for the channel registers
 006,chiffon_vtf,cts,-163.1,-3240.1,-79.6,,,,,trial; the lane's placed abstract, whose clock pin drives 11000 flops
 006,chiffon_vtf,cts,8.3,0.0,-53.9,,,,,trial; the lane's clock-tree abstract; port registers clocked after the mean
+007,vtf_dedupe,place,-126.6,-77074.2,,,,15871,65,first synthesis (43580 cells) in LVT on a 101.1 um spine; issue stage 27 gates deep
+008,vtf_dedupe,place,20.3,0.0,,,,15825,60,SLVT open to repair (15.3% of cells) on the 105.8 um spine
+009,vtf_dedupe,place,45.4,0.0,,,,15447,59,issue decision written flat (43594 cells); 10.0% SLVT
+009,vtf_dedupe,cts,31.2,0.0,9.8,,,16264,62,tree 260 to 329 ps; 7600 hold buffers
+010,vtf_lane,place,17.0,0.0,,,,15919,61,lane on the 219.0 x 123.1 um outline
+010,vtf_lane,cts,16.7,0.0,10.0,,,17136,65,tree 256 to 278 ps; 6700 hold buffers

@@ -1,4 +1,4 @@
-# Abstract of a placed partition for the top: LEF, and Liberty at the one corner loaded in this session
+# Abstract of a partition for the top: LEF, and Liberty at the one corner loaded in this session
 # The constraints come without set_driving_cell, since a timing model would otherwise count the driver of
 # the clock port into every arc.
 

@@ -1,4 +1,4 @@
-# Flow of one hardened partition, from synthesis to its placed abstract:
+# Flow of one hardened partition, from synthesis through routing, and its abstract for the top:
 #   $(eval $(call partition,NAME,CHAIN_PARAMETER))
 # Every stage depends on a stamp of its inputs' content (stamp.sh), so it is redone only when that changes.
 
@@ -74,21 +74,22 @@ $$($(1)_DIR)/4_route.odb: $$($(1)_DIR)/route.stamp
 		CELL_LIBS='$$($(1)_SS_LIBS)' FAST_LIBS='$$(call corner_libs,$$($(1)_VT),FF)' OUTPUT=$$@)
 route-$(1): $$($(1)_DIR)/4_route.odb
 
-# abstracts: LEF, and Liberty at each corner in a session of its own
+# abstracts: LEF, and Liberty at each corner in a session of its own, from the clock-tree stage so that
+# the timing views carry the partition's insertion delay (ABSTRACT_STAGE=place gives them from placement)
 $$($(1)_DIR)/abstract/$(1).sdc: constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
 	@grep -v set_driving_cell $$< > $$@
-$$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/2_place.odb $$($(1)_DIR)/abstract/$(1).sdc FORCE
-	@flow/common/stamp.sh $$@ $$^ flow/common/abstract.tcl
+$$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/$$(abstract_db) $$($(1)_DIR)/abstract/$(1).sdc FORCE
+	@flow/common/stamp.sh $$@ $$(filter-out FORCE,$$^) flow/common/abstract.tcl
 $$($(1)_DIR)/abstract/$(1)_ss.lib: $$($(1)_DIR)/abstract.stamp
 	@echo "abstract: $(1) ss"
-	@$$(call run_pnr,flow/common/abstract.tcl,$$($(1)_DIR)/logs/3_abstract_ss.log,$$($(1)_PNR_ENV) \
-		INPUT_DB=$$($(1)_DIR)/2_place.odb SDC=$$($(1)_DIR)/abstract/$(1).sdc CORNER=ss \
+	@$$(call run_pnr,flow/common/abstract.tcl,$$($(1)_DIR)/logs/5_abstract_ss.log,$$($(1)_PNR_ENV) $$(abstract_env) \
+		INPUT_DB=$$($(1)_DIR)/$$(abstract_db) SDC=$$($(1)_DIR)/abstract/$(1).sdc CORNER=ss \
 		CELL_LIBS='$$($(1)_SS_LIBS)' OUTPUT_LIB=$$@ OUTPUT_LEF=$$(@D)/$(1).lef)
 $$($(1)_DIR)/abstract/$(1)_%.lib: $$($(1)_DIR)/abstract.stamp
 	@echo "abstract: $(1) $$*"
-	@$$(call run_pnr,flow/common/abstract.tcl,$$($(1)_DIR)/logs/3_abstract_$$*.log,$$($(1)_PNR_ENV) \
-		INPUT_DB=$$($(1)_DIR)/2_place.odb SDC=$$($(1)_DIR)/abstract/$(1).sdc CORNER=$$* \
+	@$$(call run_pnr,flow/common/abstract.tcl,$$($(1)_DIR)/logs/5_abstract_$$*.log,$$($(1)_PNR_ENV) $$(abstract_env) \
+		INPUT_DB=$$($(1)_DIR)/$$(abstract_db) SDC=$$($(1)_DIR)/abstract/$(1).sdc CORNER=$$* \
 		CELL_LIBS='$$(call corner_libs,$$($(1)_VT),$$(call corner_name,$$*))' OUTPUT_LIB=$$@)
 abstract-$(1): $$(foreach corner,ss tt ff,$$($(1)_DIR)/abstract/$(1)_$$(corner).lib)
 
@@ -103,4 +104,7 @@ $(1): abstract-$(1)
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) abstract-$(1) early-$(1) check-$(1) $(1)
 endef
 
+ABSTRACT_STAGE ?= cts
+abstract_db = $(if $(filter place,$(ABSTRACT_STAGE)),2_place.odb,3_cts.odb)
+abstract_env = $(if $(filter place,$(ABSTRACT_STAGE)),,CLOCK_TREE_BUILT=1)
 corner_name = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
