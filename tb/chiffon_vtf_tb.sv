@@ -501,7 +501,7 @@ module chiffon_vtf_tb;
     @(posedge reg_clk);
     s_axil_awaddr <= address;
     s_axil_wdata <= data;
-    s_axil_wstrb <= 4'hF;
+    s_axil_wstrb <= register_strobe;
     s_axil_awvalid <= (order != 2);
     s_axil_wvalid <= (order != 1);
     s_axil_bready <= 1'b1;
@@ -571,6 +571,7 @@ module chiffon_vtf_tb;
   logic [1:0] register_response = '0;
   bit register_is_write = 1'b0;
   bit register_pending = 1'b0;
+  logic [3:0] register_strobe = 4'hF;
   bit trace_registers = 1'b0;
 
   initial begin
@@ -1084,8 +1085,88 @@ module chiffon_vtf_tb;
     end
   endtask
 
+  // Register map: reset values, byte strobes, read-only registers and addresses outside the map
+  task automatic case_registers();
+    logic [31:0] value;
+    logic [1:0] response;
+    expect_register(REG_STATUS, 32'd0, "STATUS when idle");
+    expect_register(REG_RING_SIZE, 32'd0, "RING_SIZE written 0");
+    expect_register(REG_RING_RDPTR, 32'd0, "RING_RDPTR written 0");
+    expect_register(REG_TILE_PRESET, 32'd0, "TILE_PRESET after reset");
+    for (int address = REG_LISTS_WRITTEN; address <= REG_AXI_ERRORS; address += 4) begin
+      expect_register(12'(address), 32'd0, "counter after reset");
+    end
+
+    // full words, with the unused bits dropped
+    write_register(REG_RING_BASE_LO, 32'hFFFF_FFFF);
+    expect_register(REG_RING_BASE_LO, 32'hFFFF_F000, "RING_BASE_LO low bits");
+    write_register(REG_RING_BASE_HI, 32'hFFFF_FFFF);
+    expect_register(REG_RING_BASE_HI, 32'h0000_00FF, "RING_BASE_HI");
+    write_register(REG_RING_RDPTR, 32'hFFFF_FFFF);
+    expect_register(REG_RING_RDPTR, 32'h000F_FFFF, "RING_RDPTR");
+    write_register(REG_RING_SIZE, 32'hFFFF_FFFF);
+    expect_register(REG_RING_SIZE, 32'h0000_1FFF, "RING_SIZE");
+
+    // one byte at a time
+    for (int lane = 0; lane < 4; lane++) begin
+      register_strobe = 4'(1 << lane);
+      write_register(REG_RING_BASE_LO, 32'h0000_0000);
+      write_register(REG_RING_RDPTR, 32'h0000_0000);
+      write_register(REG_LOD, 32'h5A5A_5A5A);
+      write_register(REG_TILE_PRESET, 32'h0000_0000);
+    end
+    register_strobe = 4'hF;
+    expect_register(REG_RING_BASE_LO, 32'h0000_0000, "RING_BASE_LO by bytes");
+    expect_register(REG_RING_RDPTR, 32'h0000_0000, "RING_RDPTR by bytes");
+    expect_register(REG_LOD, 32'h005A_5A5A, "LOD by bytes");
+    register_strobe = 4'b0101;
+    write_register(REG_TILE_PRESET, 32'h1234_5678);
+    register_strobe = 4'hF;
+    expect_register(REG_TILE_PRESET, 32'h0034_0078, "TILE_PRESET by bytes");
+    register_strobe = 4'b0010;
+    write_register(REG_RING_SIZE, 32'h0000_0000);
+    write_register(REG_CTRL, 32'h0000_0001);
+    register_strobe = 4'hF;
+    expect_register(REG_RING_SIZE, 32'h0000_00FF, "RING_SIZE by bytes");
+    expect_register(REG_CTRL, 32'h0000_0000, "CTRL written without its byte");
+    wait_status_idle(50);
+    write_register(REG_LOD, 32'h00F0_0000);
+    write_register(REG_RING_BASE_HI, 32'd0);
+    write_register(REG_RING_SIZE, 32'd0);
+
+    // read-only registers ignore writes
+    write_register(REG_ID, 32'h0);
+    write_register(REG_RING_WRPTR, 32'h0000_0055);
+    write_register(REG_TILE_COUNT, 32'h0000_0077);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_ID, 32'h5654_4601, "ID after a write");
+    expect_register(REG_RING_WRPTR, 32'd0, "RING_WRPTR after a write");
+    expect_register(REG_TILE_COUNT, 32'h0034_0078, "TILE_COUNT after the byte-wise preset and a write");
+
+    // outside the map
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], 32'hFFFF_FFFF, response);
+      if (response != 2'd2) begin
+        fail($sformatf("write to %h outside the map answered %0d", unmapped[index], response));
+      end
+      reg_read(unmapped[index], value, response);
+      if (response != 2'd2) begin
+        fail($sformatf("read of %h outside the map answered %0d", unmapped[index], response));
+      end
+    end
+    expect_register(REG_CTRL, 32'd0, "CTRL after writes outside the map");
+    preset_when_idle(0);
+  endtask
+
+  logic [11:0] unmapped [3] = '{12'h040, 12'h800, 12'hFFC};
+
   task automatic case_basic();
     start_unit(4);
+    write_register(REG_CTRL, 32'd0);
+    configure_ring(0, 0);
+    case_registers();
+    configure_ring(0, 4);
+    write_register(REG_CTRL, 32'd1);
     run_scenario(SCENARIO_EXAMPLE);
     case_latency();
     run_scenario(SCENARIO_LANES);
@@ -1443,6 +1524,12 @@ module chiffon_vtf_tb;
     after_core_reset("minimum resets together");
     expect_register(REG_TILE_COUNT, 32'd0, "TILE_COUNT after the minimum resets");
     expect_register(REG_CTRL, 32'd0, "CTRL after the minimum resets");
+    expect_register(REG_RING_BASE_LO, 32'd0, "RING_BASE_LO after the minimum resets");
+    expect_register(REG_RING_BASE_HI, 32'd0, "RING_BASE_HI after the minimum resets");
+    expect_register(REG_RING_SIZE, 32'd0, "RING_SIZE after the minimum resets");
+    expect_register(REG_RING_RDPTR, 32'd0, "RING_RDPTR after the minimum resets");
+    expect_register(REG_LOD, 32'h00F0_0000, "LOD after the minimum resets");
+    expect_register(REG_TILE_PRESET, 32'd0, "TILE_PRESET after the minimum resets");
     expect_register(REG_RING_WRPTR, 32'd0, "RING_WRPTR after the minimum resets");
     configure_ring(0, 2);
     write_register(REG_CTRL, 32'd1);
