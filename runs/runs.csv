@@ -13,3 +13,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 009,vtf_dedupe,cts,31.2,0.0,9.8,,,16264,62,tree 260 to 329 ps; 7600 hold buffers
 010,vtf_lane,place,17.0,0.0,,,,15919,61,lane on the 219.0 x 123.1 um outline
 010,vtf_lane,cts,16.7,0.0,10.0,,,17136,65,tree 256 to 278 ps; 6700 hold buffers
+010,vtf_lane,route,16.3,0.0,8.5,0,0,17205,66,route on the 219.0 x 123.1 um outline
+011,vtf_dedupe,route,19.6,0.0,8.6,0,0,16377,63,first route; fillers of both flavours

@@ -32,8 +32,13 @@ report_tns -digits 1
 # detailed route
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::env(REPORTS)/route_drc.rpt \
   -verbose 0
-filler_placement [list FILLERxp5_ASAP7_75t_[setting CELL_FLAVOUR] FILLER_ASAP7_75t_[setting CELL_FLAVOUR] \
-  DECAPx1_ASAP7_75t_[setting CELL_FLAVOUR] DECAPx2_ASAP7_75t_[setting CELL_FLAVOUR]]
+
+# Every threshold flavour in the layout needs its own fillers, which carry its implant.
+set fillers {}
+foreach flavour [lmap vt [setting VT] { string map {VT {}} $vt }] {
+  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement
 
