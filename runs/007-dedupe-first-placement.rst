@@ -15,7 +15,7 @@ and lists, so the outline was derived again from both partitions (run 001 has th
 placed timing in LVT (run 007, on a 101.1 um spine) missed by 127 ps on the issue stage, D0 to D1:
 
 =================================================================== ===== ======= ======
-Start to end (register groups)                                      Paths Worst   Gates
+Start to end (register groups)                                      Paths Worst   Cells
 =================================================================== ===== ======= ======
 ``u_issue.first_lane[*]`` to ``g_lane[*].u_queue.key_ready``          3   -126.6  27
 ``g_lane[*].u_queue.head_key[*]`` to ``u_tile.tile_number[*]``       32   -121.0  24
@@ -23,7 +23,7 @@ Start to end (register groups)                                      Paths Worst 
 ``u_issue.first_lane[*]`` to ``u_issue.d2_key[*]``                  241   -117.3  27
 ``g_lane[*].u_queue.head_key[*]`` to ``u_issue.d2_key[*]``          111   -108.8  23
 ``u_tile.fill_half`` to ``u_tile.rejected[*]``                        9   -101.9  27
-``g_bank[*].u_bank.first_valid`` to ``u_append.g_entry[*]``         385    -59.4  18
+``g_bank[*].u_bank.first_valid`` to ``u_append.g_entry[*]``         385    -59.4  19
 =================================================================== ===== ======= ======
 
 Each path runs from the rotating priority and the four queue heads through the equal-key merge and the
@@ -47,4 +47,6 @@ Utilization, cells and macros  65%      60%      59%      62%
 
 The floorplan check passed every item on run 009's placed DEF, and sign-off's early check passed lock,
 placement (taps), constrained, exceptions and sdc on it. The tree's skew (69 ps) is wider than the lane's
-(22 ps) and has not been held against sign-off's port-register check yet. Routing of the dedupe was not run.
+(22 ps) and has not been held against sign-off's port-register check yet. Run 011 routed the dedupe with
+no router violation at +19.6 ps setup and +8.6 ps hold on extracted parasitics, once fillers of both flavours
+were placed.
