@@ -44,9 +44,11 @@ def plausible_words(rng, log2_width):
 
     # now and then a zero exponent with a fraction, or a not-a-number
     if rng.random() < 0.05:
-        words[rng.randrange(9)] = (rng.getrandbits(1) << 23) | rng.getrandbits(16)
+        index = rng.randrange(9)
+        words[index] = (rng.getrandbits(1) << 23) | rng.getrandbits(16)
     if rng.random() < 0.03:
-        words[rng.randrange(9)] = (rng.getrandbits(1) << 23) | (127 << 16) | rng.getrandbits(16)
+        index = rng.randrange(9)
+        words[index] = (rng.getrandbits(1) << 23) | (127 << 16) | rng.getrandbits(16)
     return words
 
 

@@ -1,0 +1,209 @@
+# Project checks beside sign-off, each with the bad input that it must fail on
+
+include tools/checks.mk
+
+CHECKS_DIR := build/checks
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+KIT_SEQ_MODEL := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(KIT_MODELS)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+	$(KIT_SEQ_MODEL) $(KIT_MODELS)/empty.v
+CHECK_RTL := rtl/vtf_pkg.sv $(filter-out rtl/vtf_pkg.sv,$(RTL))
+MEMORY_MODELS := $(wildcard sim/fakeram*.sv)
+
+# the kit's cell models under the design's suffixes, made here and never committed
+$(CHECKS_DIR)/cells.v: scripts/scan_shift/cell_models.py
+	@mkdir -p $(@D)
+	python3 $< --suffix L --suffix SL --output $@ $(KIT_CELL_MODELS)
+$(CHECKS_DIR)/icg.v: scripts/scan_shift/cell_models.py
+	@mkdir -p $(@D)
+	python3 $< --suffix L --cell ICGx2_ --output $@ $(KIT_SEQ_MODEL)
+
+# unit testbenches in Verilator
+UNIT_DIR := $(CHECKS_DIR)/unit
+UNIT_SEED ?= 1
+unit_pass_lane := ^1 passed, 0 failed$$
+unit_pass_dedupe := ^PASS$$
+unit_pass_top := ^PASS vtf_top_unit_tb$$
+unit_options_lane = +stimulus=$(UNIT_DIR)/lane/stimulus.txt +expected=$(UNIT_DIR)/lane/expected.txt +seed=$(UNIT_SEED)
+unit_options_dedupe = +seed=$(UNIT_SEED) +tiles=200
+unit_options_top = +seed=$(UNIT_SEED)
+
+$(UNIT_DIR)/%/sim: $(CHECKS_DIR)/icg.v $(CHECK_RTL) $(MEMORY_MODELS) tb/unit/vtf_%_unit_tb.sv
+	@mkdir -p $(@D)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 -j $(THREADS) \
+		--top-module vtf_$*_unit_tb --Mdir $(@D)/obj -o ../sim $^ > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; false; }
+
+$(UNIT_DIR)/lane/stimulus.txt: tests/cases/lane_unit/generate.py model/vtf_model.py
+	@mkdir -p $(@D)
+	python3 $< --seed $(UNIT_SEED) --tiles 200 $@ $(@D)/expected.txt
+
+unit-lane: $(UNIT_DIR)/lane/stimulus.txt
+unit-lane unit-dedupe unit-top: unit-%: $(UNIT_DIR)/%/sim
+	@$< $(unit_options_$*) > $(UNIT_DIR)/$*/run.log 2>&1 && grep -qE '$(unit_pass_$*)' $(UNIT_DIR)/$*/run.log \
+		&& ! grep -q '%Error' $(UNIT_DIR)/$*/run.log || { tail -20 $(UNIT_DIR)/$*/run.log; echo "unit-$*: FAIL"; false; }
+	@echo "unit-$*: passed"
+unit: unit-lane unit-dedupe unit-top
+
+# The lane bench must fail on an expected file whose first key beat has its keys changed.
+unit-lane-bad: $(UNIT_DIR)/lane/sim $(UNIT_DIR)/lane/stimulus.txt
+	@python3 -c "import sys; lines = open(sys.argv[1]).read().split('\n'); fields = lines[1].split(); \
+		fields[2:4] = ['%011x' % (int(key, 16) ^ 1) for key in fields[2:4]]; lines[1] = ' '.join(fields); \
+		open(sys.argv[2], 'w').write('\n'.join(lines))" $(UNIT_DIR)/lane/expected.txt $(UNIT_DIR)/lane/expected_bad.txt
+	@! cmp -s $(UNIT_DIR)/lane/expected.txt $(UNIT_DIR)/lane/expected_bad.txt || { echo "unit-lane-bad: nothing changed"; false; }
+	@$< $(subst expected.txt,expected_bad.txt,$(unit_options_lane)) > $(UNIT_DIR)/lane/bad.log 2>&1; \
+		if grep -qE '$(unit_pass_lane)' $(UNIT_DIR)/lane/bad.log; then echo "unit-lane-bad: the bench passed a wrong key"; false; fi
+	@grep -m 2 -E '^ERROR|failed' $(UNIT_DIR)/lane/bad.log
+	@echo "unit-lane-bad: the bench fails on the changed keys as expected"
+
+# no unknown control output after reset, on the RTL of the whole block
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+xcheck_files = $(CHECKS_DIR)/icg.v $(1) $(MEMORY_MODELS) scripts/xcheck/xcheck_tb.sv
+
+xcheck: $(CHECKS_DIR)/icg.v
+	@mkdir -p $(XCHECK_DIR)
+	@$(call run_xcheck,$(XCHECK_DIR)/run.log,$(call xcheck_files,$(CHECK_RTL))) && grep -q '^xcheck: PASS' $(XCHECK_DIR)/run.log \
+		|| { tail -25 $(XCHECK_DIR)/run.log; echo "xcheck: FAIL"; false; }
+	@grep -E '^xcheck: [0-9]+ cycles' $(XCHECK_DIR)/run.log
+
+# The check must fail on a copy of the RTL whose AXI4-Lite slave leaves address_held out of its reset.
+XCHECK_BAD_LINE := ^      address_held <= 1'b0;$$
+xcheck-bad: $(CHECKS_DIR)/icg.v
+	@rm -rf $(XCHECK_DIR)/bad && mkdir -p $(XCHECK_DIR)/bad && cp $(CHECK_RTL) $(XCHECK_DIR)/bad/
+	@[ "$$(grep -c "$(XCHECK_BAD_LINE)" rtl/vtf_top_axil_slave.sv)" = 1 ] || { echo "xcheck-bad: the reset line to remove is not in rtl/vtf_top_axil_slave.sv"; false; }
+	@sed -i "/$(XCHECK_BAD_LINE)/d" $(XCHECK_DIR)/bad/vtf_top_axil_slave.sv
+	@if $(call run_xcheck,$(XCHECK_DIR)/bad.log,$(call xcheck_files,$(addprefix $(XCHECK_DIR)/bad/,$(notdir $(CHECK_RTL))))); then \
+		echo "xcheck-bad: the check passed without the reset"; false; fi
+	@grep -q '^xcheck: cycle [0-9]*: s_axil_.* is ' $(XCHECK_DIR)/bad.log || { tail -10 $(XCHECK_DIR)/bad.log; echo "xcheck-bad: failed for another reason"; false; }
+	@grep -m 2 '^xcheck: cycle' $(XCHECK_DIR)/bad.log
+	@echo "xcheck-bad: the check fails without the reset as expected"
+
+# scan shift through every chain of each level's last netlist
+SCAN_DIR := $(CHECKS_DIR)/scan_shift
+repeat = $(shell awk 'BEGIN { for (i = 0; i < $(2); i++) printf "$(1)" }')
+last_netlist_in = $(firstword $(shell ls -t $(1)/4_route.v $(1)/2_place.v 2>/dev/null) $(1)/2_place.v)
+LANE_COUNT := $(call chain_count,LANES)
+TOP_CORE_CHAINS := $(call chain_count,TOP_CORE_SCAN_CHAINS)
+TOP_REG_CHAINS := $(call chain_count,TOP_REG_SCAN_CHAINS)
+TOP_PARTITION_CHAINS := $(shell echo $$(( $(LANE_COUNT) * $(vtf_lane_CHAINS) + $(vtf_dedupe_CHAINS) )))
+
+scan_netlists_vtf_lane = $(call last_netlist_in,$(vtf_lane_DIR))
+scan_netlists_vtf_dedupe = $(call last_netlist_in,$(vtf_dedupe_DIR))
+scan_netlists_chiffon_vtf = $(call last_netlist_in,$(TOP_DIR)) $(scan_netlists_vtf_lane) $(scan_netlists_vtf_dedupe)
+scan_copies_vtf_lane = 1
+scan_copies_vtf_dedupe = 1
+scan_copies_chiffon_vtf = 1 $(LANE_COUNT) 1
+scan_macros_vtf_lane = sim/fakeram7_64x256.sv
+scan_macros_vtf_dedupe = sim/fakeram7_128x64.sv sim/fakeram_256x64.sv
+scan_macros_chiffon_vtf = $(MEMORY_MODELS)
+scan_chains_vtf_lane = $(vtf_lane_CHAINS)
+scan_chains_vtf_dedupe = $(vtf_dedupe_CHAINS)
+scan_chains_chiffon_vtf = $(shell echo $$(( $(TOP_CORE_CHAINS) + $(TOP_REG_CHAINS) + $(TOP_PARTITION_CHAINS) )))
+
+# Each run names its clock and, chain 0 first, the chains that must shift on it.
+scan_runs_vtf_lane = core_clk:$(call repeat,1,$(vtf_lane_CHAINS))
+scan_runs_vtf_dedupe = core_clk:$(call repeat,1,$(vtf_dedupe_CHAINS))
+scan_runs_chiffon_vtf = \
+	core_clk:$(call repeat,1,$(TOP_CORE_CHAINS))$(call repeat,0,$(TOP_REG_CHAINS))$(call repeat,1,$(TOP_PARTITION_CHAINS)) \
+	reg_clk:$(call repeat,0,$(TOP_CORE_CHAINS))$(call repeat,1,$(TOP_REG_CHAINS))$(call repeat,0,$(TOP_PARTITION_CHAINS))
+
+# Every flop must sit on a chain: the lengths add up to the flops of the netlists, each counted once an instance.
+scan-shift-vtf_lane scan-shift-vtf_dedupe scan-shift-chiffon_vtf: scan-shift-%: $(CHECKS_DIR)/cells.v FORCE
+	@rm -rf $(SCAN_DIR)/$* && mkdir -p $(SCAN_DIR)/$*
+	@for netlist in $(scan_netlists_$*); do \
+		[ -f $$netlist ] || { echo "scan-shift-$*: FAIL: $$netlist is missing, so the flow has not placed that level"; exit 1; }; done
+	@echo "scan-shift-$*: $(scan_netlists_$*)"
+	@for run in $(scan_runs_$*); do \
+		clock=$${run%%:*}; expect=$${run#*:}; log=$(SCAN_DIR)/$*/$$clock.log; \
+		$(call run_scan_shift,$$log,$(scan_chains_$*),$*,$(filter chiffon_vtf,$*),$(CHECKS_DIR)/cells.v \
+			$(scan_macros_$*) $(scan_netlists_$*) scripts/scan_shift/scan_shift_tb.sv,$$clock,$$expect) \
+			&& grep -q '^scan_shift: PASS' $$log || { grep -v ', ok$$' $$log | tail -20; echo "scan-shift-$*: FAIL"; exit 1; }; \
+		grep '^scan_shift: .* chains shifted' $$log; done
+	@set -- $(scan_copies_$*); flops=0; for netlist in $(scan_netlists_$*); do \
+		flops=$$(( flops + $$1 * $$(grep -cE '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7' $$netlist) )); shift; done; \
+	chained=$$(cat $(SCAN_DIR)/$*/*.log | awk '/^scan_shift: chain/ && !/idle/ { sum += $$7 } END { print sum + 0 }'); \
+	echo "scan-shift-$*: $$chained flops on chains, $$flops flops in the netlists"; \
+	[ "$$chained" = "$$flops" ] || { echo "scan-shift-$*: FAIL: some flops are on no chain"; exit 1; }
+	@echo "scan-shift-$*: passed"
+scan-shift: scan-shift-vtf_lane scan-shift-vtf_dedupe scan-shift-chiffon_vtf
+
+# The check must fail on tests/cases/checks/scan_broken.v at chains 1, 2 and 3 alone.
+scan-shift-bad: $(CHECKS_DIR)/cells.v
+	@mkdir -p $(SCAN_DIR)
+	@if $(call run_scan_shift,$(SCAN_DIR)/bad.log,4,scan_broken,reg,$(CHECKS_DIR)/cells.v tests/cases/checks/scan_broken.v \
+		scripts/scan_shift/scan_shift_tb.sv,core_clk,1111); then echo "scan-shift-bad: the check passed the broken chains"; false; fi
+	@grep '^scan_shift: chain' $(SCAN_DIR)/bad.log
+	@grep -q '^scan_shift: 3 chains shifted on core_clk, longest 2001 flops, 3 failed' $(SCAN_DIR)/bad.log \
+		&& grep -q 'chain 0 on core_clk: length 4, ok' $(SCAN_DIR)/bad.log || { echo "scan-shift-bad: not the expected failures"; false; }
+	@echo "scan-shift-bad: the check fails on the broken chains as expected"
+
+# flat timing across the levels, each level from its last layout
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+flat_dir_vtf_lane = $(vtf_lane_DIR)
+flat_dir_vtf_dedupe = $(vtf_dedupe_DIR)
+flat_dir_chiffon_vtf = $(TOP_DIR)
+flat_env_vtf_lane = $(vtf_lane_PNR_ENV) CELL_LIBS='$(vtf_lane_SS_LIBS)' SDC=constraints/vtf_lane.func.sdc
+flat_env_vtf_dedupe = $(vtf_dedupe_PNR_ENV) CELL_LIBS='$(vtf_dedupe_SS_LIBS)' SDC=constraints/vtf_dedupe.func.sdc
+flat_env_chiffon_vtf = $(TOP_PNR_ENV)
+FLAT_VT := LVT SLVT
+flat_libs = $(call corner_libs,$(FLAT_VT),$(if $(filter slow,$(1)),SS,FF)) $(call macro_libs,$(vtf_lane_MACROS) $(vtf_dedupe_MACROS))
+
+# A level's netlist and parasitics come from its newest layout (route, clock tree or placement) and are
+# written again only when that changes.
+flat-parasitics-vtf_lane flat-parasitics-vtf_dedupe flat-parasitics-chiffon_vtf: flat-parasitics-%: FORCE
+	@mkdir -p $(FLAT_DIR)/$*
+	@db=$$(ls -t $(flat_dir_$*)/4_route.odb $(flat_dir_$*)/3_cts.odb $(flat_dir_$*)/2_place.odb 2>/dev/null | head -1); \
+	[ -n "$$db" ] || { echo "flat-timing: FAIL: $(flat_dir_$*) holds no layout of $*"; exit 1; }; \
+	stage=$$(basename $$db .odb | sed 's/^[0-9]_//'); \
+	if [ $(FLAT_DIR)/$*/$*.spef -nt $$db ] && [ "$$(cat $(FLAT_DIR)/$*/stage 2>/dev/null)" = "$$db" ]; then \
+		echo "flat-timing: $* from $$db, as before"; exit 0; fi; \
+	rm -f $(FLAT_DIR)/$*/stage; echo "flat-timing: $* from $$db"; \
+	$(call run_pnr,scripts/flat_timing/parasitics.tcl,$(FLAT_DIR)/$*/parasitics.log,$(flat_env_$*) \
+		INPUT_DB=$$db STAGE=$$stage $$([ $$stage = place ] || echo CLOCK_TREE_BUILT=1) \
+		OUTPUT_SPEF=$(FLAT_DIR)/$*/$*.spef OUTPUT_NETLIST=$(FLAT_DIR)/$*/$*.v) && echo $$db > $(FLAT_DIR)/$*/stage
+
+flat_timing_env = TOP=$(TOP) LIBS='$(call flat_libs,$(2))' PENDING=signoff/pending MODE=$(1) CORNER=$(2) \
+	NETLISTS='$(foreach level,vtf_lane vtf_dedupe chiffon_vtf,$(FLAT_DIR)/$(level)/$(level).v)' \
+	PARTITION_SPEFS='$(foreach part,vtf_lane vtf_dedupe,$(part) $(FLAT_DIR)/$(part)/$(part).spef)' \
+	TOP_SPEF=$(FLAT_DIR)/chiffon_vtf/chiffon_vtf.spef SDC=constraints/$(TOP).$(1).sdc REPORTS=$(FLAT_DIR)/$(1)_$(2)
+
+# $(call flat_run,MODE,CORNER): one session, whose misses are added to the shell's failed
+flat_run = mkdir -p $(FLAT_DIR)/$(1)_$(2); \
+	$(call run_pnr,scripts/flat_timing/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2)/flat_timing.log, \
+		$(call flat_timing_env,$(1),$(2)) CLOCK_TREE_BUILT=$$tree) > /dev/null || failed="$$failed $(1)_$(2)"; \
+	grep -h '^flat_timing: \(flat_\|FAIL\)' $(FLAT_DIR)/$(1)_$(2)/flat_timing.log;
+
+# One session a mode and corner. Clocks are propagated once the top has its tree.
+flat-timing: flat-parasitics-vtf_lane flat-parasitics-vtf_dedupe flat-parasitics-chiffon_vtf
+	@grep -H . $(FLAT_DIR)/*/stage
+	@tree=$$(grep -qE '(3_cts|4_route)\.odb$$' $(FLAT_DIR)/chiffon_vtf/stage && echo 1 || echo 0); failed=; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)))) \
+	[ -z "$$failed" ] || { echo "flat-timing: FAIL in$$failed"; exit 1; }
+	@echo "flat-timing: passed"
+
+# The check must fail on the lane alone with its clock at 100 ps, and pass once signoff/pending lists the misses.
+FLAT_BAD_ENV = TOP=vtf_lane LIBS='$(call flat_libs,slow)' MODE=func CORNER=slow NETLISTS=$(FLAT_DIR)/vtf_lane/vtf_lane.v \
+	PARTITION_SPEFS= TOP_SPEF=$(FLAT_DIR)/vtf_lane/vtf_lane.spef SDC=$(FLAT_DIR)/bad/vtf_lane.sdc
+flat-timing-bad: flat-parasitics-vtf_lane
+	@mkdir -p $(FLAT_DIR)/bad/unlisted $(FLAT_DIR)/bad/listed
+	@sed 's/-period 740.7/-period 100/' constraints/vtf_lane.func.sdc > $(FLAT_DIR)/bad/vtf_lane.sdc
+	@grep -q 'period 100 ' $(FLAT_DIR)/bad/vtf_lane.sdc || { echo "flat-timing-bad: no clock period to change"; false; }
+	@printf 'flat_setup_func_slow made-up miss of this bad input\nflat_hold_func_slow made-up miss of this bad input\n' \
+		> $(FLAT_DIR)/bad/pending
+	@tree=$$(grep -qE '(3_cts|4_route)\.odb$$' $(FLAT_DIR)/vtf_lane/stage && echo 1 || echo 0); \
+	if $(call run_pnr,scripts/flat_timing/flat_timing.tcl,$(FLAT_DIR)/bad/unlisted/flat_timing.log,$(FLAT_BAD_ENV) \
+		CLOCK_TREE_BUILT=$$tree PENDING=/dev/null REPORTS=$(FLAT_DIR)/bad/unlisted); then \
+		echo "flat-timing-bad: negative slack passed"; false; fi; \
+	grep -h '^flat_timing: \(flat_\|FAIL\)' $(FLAT_DIR)/bad/unlisted/flat_timing.log; \
+	$(call run_pnr,scripts/flat_timing/flat_timing.tcl,$(FLAT_DIR)/bad/listed/flat_timing.log,$(FLAT_BAD_ENV) \
+		CLOCK_TREE_BUILT=$$tree PENDING=$(FLAT_DIR)/bad/pending REPORTS=$(FLAT_DIR)/bad/listed) \
+		|| { echo "flat-timing-bad: a listed miss still failed"; false; }; \
+	grep -h '^flat_timing: flat_' $(FLAT_DIR)/bad/listed/flat_timing.log
+	@echo "flat-timing-bad: the check fails on negative slack and passes once it is listed, as expected"
+
+checks-bad: unit-lane-bad xcheck-bad scan-shift-bad flat-timing-bad
+checks: unit xcheck scan-shift flat-timing
+
+.PHONY: unit unit-lane unit-dedupe unit-top unit-lane-bad xcheck xcheck-bad scan-shift scan-shift-bad flat-timing \
+	flat-timing-bad checks checks-bad
