@@ -20,6 +20,8 @@ partitions: vtf_lane vtf_dedupe
 
 # The top's flow builds on the partitions' abstracts.
 -include flow/chiffon_vtf/top.mk
+include flow/checks.mk
+-include model/murphi/model.mk
 
 # lint, against empty models of the kit cells that the RTL instantiates
 build/lint/cells.sv:
