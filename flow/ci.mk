@@ -80,7 +80,7 @@ equivalence_rtl_chiffon_vtf = $(TOP_RTL)
 equivalence_libs_chiffon_vtf = $(TOP_SS_LIBS) $(TOP_ABSTRACT_LIBS)
 equivalence_clocks_chiffon_vtf = core_clk reg_clk
 equivalence_dir = $(or $(EQUIVALENCE_DIR),$(call level_dir,$(1)))/equivalence
-last_netlist = $(if $(filter $(TOP),$(1)),$(TOP_DIR)/2_place.v,build/$(1)/4_route.v)
+last_netlist = $(if $(filter $(TOP),$(1)),$(TOP_DIR)/3_groute.v,build/$(1)/4_route.v)
 
 equivalence-%:
 	tools/equivalence.sh $* $(call last_netlist,$*) $(call level_dir,$*)/synth/stages \

@@ -528,4 +528,15 @@ sources.VDD = [
   ["M9", 517.5, 217.5],
   ["M9", 517.5, 242.5],
   ["M9", 517.5, 267.5],
+  ["M9", 542.5, 17.5],
+  ["M9", 542.5, 42.5],
+  ["M9", 542.5, 67.5],
+  ["M9", 542.5, 92.5],
+  ["M9", 542.5, 117.5],
+  ["M9", 542.5, 142.5],
+  ["M9", 542.5, 167.5],
+  ["M9", 542.5, 192.5],
+  ["M9", 542.5, 217.5],
+  ["M9", 542.5, 242.5],
+  ["M9", 542.5, 267.5],
 ]

@@ -11,10 +11,17 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_heigh
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # partitions
+# They stand against the die's edges, outside the core, whose margin keeps the rows' rails clear of the
+# top's pins; so they are placed directly rather than by the macro placer, which keeps to the core.
 foreach name [lsort [array names origin]] {
   lassign $origin($name) x y orientation
-  if {[$block findInst $name] eq "NULL"} { error "partition $name is not in the netlist" }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "partition $name is not in the netlist" }
+  $inst setOrient $orientation
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] != [um $x] || [$box yMin] != [um $y]} { error "partition $name is not at its outline" }
 }
 
 # keep-outs over the partitions for top cells

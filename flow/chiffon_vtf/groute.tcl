@@ -4,11 +4,18 @@ source flow/common/open.tcl
 source flow/common/settings.tcl
 source flow/common/outline.tcl
 
+# global route and repair on its parasitics
 # The router writes the report only where it overflows, so an old one must not stand.
 set report $::env(REPORTS)/congestion.rpt
 file delete -force $report
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
-global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $report
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -verbose -congestion_report_file $report
 
 # overflow in the strip
 # The strip carries every east-west top wire, since the partitions leave the top only M7 above them.
@@ -58,5 +65,8 @@ foreach cut $cuts {
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_design_area
 
 write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+write_verilog [file rootname $::env(OUTPUT)].v

@@ -59,11 +59,11 @@ $(TOP_DIR)/3_groute.odb: $(TOP_DIR)/2_place.odb flow/$(TOP)/groute.tcl $(TOP_SCR
 	@grep -E '^congestion:' $(TOP_DIR)/logs/3_groute.log
 groute-$(TOP): $(TOP_DIR)/3_groute.odb
 
-# clock tree and routing, by the partitions' stage scripts, which take the top's settings
+# clock trees, and routing by the partitions' stage script, which takes the top's settings
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/2_place.odb FORCE
-	@flow/common/stamp.sh $@ $< flow/common/cts.tcl $(TOP_SCRIPTS)
+	@flow/common/stamp.sh $@ $< flow/$(TOP)/cts.tcl $(TOP_SCRIPTS) $(TOP_ABSTRACT_LIBS)
 $(TOP_DIR)/3_cts.odb: $(TOP_DIR)/cts.stamp
-	$(call run_pnr,flow/common/cts.tcl,$(TOP_DIR)/logs/3_cts.log,$(TOP_PNR_ENV) \
+	$(call run_pnr,flow/$(TOP)/cts.tcl,$(TOP_DIR)/logs/3_cts.log,$(TOP_PNR_ENV) \
 		INPUT_DB=$(TOP_DIR)/2_place.odb FAST_LIBS='$(call corner_libs,$(TOP_VT),FF)' OUTPUT=$@)
 cts-$(TOP): $(TOP_DIR)/3_cts.odb
 
