@@ -15,3 +15,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 010,vtf_lane,cts,16.7,0.0,10.0,,,17136,65,tree 256 to 278 ps; 6700 hold buffers
 010,vtf_lane,route,16.3,0.0,8.5,0,0,17205,66,route on the 219.0 x 123.1 um outline
 011,vtf_dedupe,route,19.6,0.0,8.6,0,0,16377,63,first route; fillers of both flavours
+012,chiffon_vtf,groute,67.6,0.0,,0,,138717,92,both partitions' placed abstracts; repair at global routing (-23.7 before)
