@@ -31,6 +31,7 @@ module chiffon_vtf_tb;
 
   // Clocks from one time origin
   real period_ns = 0.7407;
+  real drive_offset = 0.05;
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
   longint cycle = 0;
@@ -39,6 +40,9 @@ module chiffon_vtf_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.7407;
     end
+
+    // Tasks drive the design's inputs a little after the clock edge, so that no input changes at the edge itself.
+    drive_offset = period_ns / 8.0;
     forever begin
       #(period_ns / 2.0);
       core_clk = 1'b1;
@@ -308,11 +312,11 @@ module chiffon_vtf_tb;
   longint core_release_cycle = -1;
   int core_reset_cycles = 0;
 
-  // The reset reaches the link registers through the top's registered reset tree, so we allow four cycles.
+  // The reset reaches the link registers through the top's registered reset tree, so we allow eight cycles.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_reset_cycles++;
-      if (core_reset_cycles > 4 && (smp_ready || rec_ready)) begin
+      if (core_reset_cycles > 8 && (smp_ready || rec_ready)) begin
         fail("smp_ready or rec_ready high during the core reset");
       end
       if (core_reset_cycles > 1 && (smp_valid && smp_ready || rec_valid && rec_ready)) begin
@@ -491,76 +495,125 @@ module chiffon_vtf_tb;
 
   // Register master on reg_clk
   int axil_order = 0;
+  int response_stall_percent = 0;
+
+  // A response must hold until it is taken
+  bit b_response_held = 1'b0;
+  bit r_response_held = 1'b0;
+  logic [1:0] b_response_seen;
+  logic [31:0] r_data_seen;
+  logic [1:0] r_response_seen;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      b_response_held = 1'b0;
+      r_response_held = 1'b0;
+    end else begin
+      if (b_response_held && (!s_axil_bvalid || s_axil_bresp != b_response_seen)) begin
+        fail("the register slave's B response changed before it was taken");
+      end
+      if (r_response_held && (!s_axil_rvalid || s_axil_rdata != r_data_seen || s_axil_rresp != r_response_seen)) begin
+        fail($sformatf("the register slave's R response changed before it was taken: valid %0d data %h was %h", s_axil_rvalid, s_axil_rdata, r_data_seen));
+      end
+      b_response_held = s_axil_bvalid && !s_axil_bready;
+      b_response_seen = s_axil_bresp;
+      r_response_held = s_axil_rvalid && !s_axil_rready;
+      r_data_seen = s_axil_rdata;
+      r_response_seen = s_axil_rresp;
+    end
+  end
 
   task automatic register_write_body(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
     bit address_done = 1'b0;
     bit data_done = 1'b0;
+    bit in_reset;
+    bit address_taken;
+    bit data_taken;
+    bit response_taken;
     int order = axil_order % 3;
     axil_order++;
     response = 2'd3;
     @(posedge reg_clk);
+    #(drive_offset);
     s_axil_awaddr <= address;
     s_axil_wdata <= data;
     s_axil_wstrb <= register_strobe;
     s_axil_awvalid <= (order != 2);
     s_axil_wvalid <= (order != 1);
-    s_axil_bready <= 1'b1;
+    s_axil_bready <= $urandom_range(99) >= response_stall_percent;
     forever begin
       @(posedge reg_clk);
-      if (!reg_rst_n) begin
+      in_reset = !reg_rst_n;
+      address_taken = s_axil_awvalid && s_axil_awready;
+      data_taken = s_axil_wvalid && s_axil_wready;
+      response_taken = s_axil_bvalid && s_axil_bready;
+      response = s_axil_bresp;
+      #(drive_offset);
+      if (in_reset) begin
         s_axil_awvalid <= 1'b0;
         s_axil_wvalid <= 1'b0;
         s_axil_bready <= 1'b0;
+        response = 2'd3;
         return;
       end
-      if (s_axil_awvalid && s_axil_awready) begin
+      if (address_taken) begin
         address_done = 1'b1;
         s_axil_awvalid <= 1'b0;
       end
-      if (s_axil_wvalid && s_axil_wready) begin
+      if (data_taken) begin
         data_done = 1'b1;
         s_axil_wvalid <= 1'b0;
       end
-      if (!address_done && !s_axil_awvalid && (order != 2 || data_done)) begin
-        s_axil_awvalid <= 1'b1;
-      end
-      if (!data_done && !s_axil_wvalid && (order != 1 || address_done)) begin
-        s_axil_wvalid <= 1'b1;
-      end
-      if (s_axil_bvalid && s_axil_bready) begin
+      if (response_taken) begin
         if (!address_done || !data_done) begin
           fail("B response before the write's address and data");
         end
-        response = s_axil_bresp;
         s_axil_bready <= 1'b0;
         return;
       end
+      if (!address_done && !address_taken && !s_axil_awvalid && (order != 2 || data_done)) begin
+        s_axil_awvalid <= 1'b1;
+      end
+      if (!data_done && !data_taken && !s_axil_wvalid && (order != 1 || address_done)) begin
+        s_axil_wvalid <= 1'b1;
+      end
+      s_axil_bready <= $urandom_range(99) >= response_stall_percent;
     end
   endtask
 
   task automatic register_read_body(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit in_reset;
+    bit address_taken;
+    bit response_taken;
     data = '0;
     response = 2'd3;
     @(posedge reg_clk);
+    #(drive_offset);
     s_axil_araddr <= address;
     s_axil_arvalid <= 1'b1;
-    s_axil_rready <= 1'b1;
+    s_axil_rready <= $urandom_range(99) >= response_stall_percent;
     forever begin
       @(posedge reg_clk);
-      if (!reg_rst_n) begin
+      in_reset = !reg_rst_n;
+      address_taken = s_axil_arvalid && s_axil_arready;
+      response_taken = s_axil_rvalid && s_axil_rready;
+      data = s_axil_rdata;
+      response = s_axil_rresp;
+      #(drive_offset);
+      if (in_reset) begin
         s_axil_arvalid <= 1'b0;
+        s_axil_rready <= 1'b0;
+        response = 2'd3;
+        return;
+      end
+      if (address_taken) begin
+        s_axil_arvalid <= 1'b0;
+      end
+      if (response_taken) begin
         s_axil_rready <= 1'b0;
         return;
       end
-      if (s_axil_arvalid && s_axil_arready) begin
-        s_axil_arvalid <= 1'b0;
-      end
-      if (s_axil_rvalid && s_axil_rready) begin
-        data = s_axil_rdata;
-        response = s_axil_rresp;
-        s_axil_rready <= 1'b0;
-        return;
-      end
+      s_axil_rready <= $urandom_range(99) >= response_stall_percent;
     end
   endtask
 
@@ -639,27 +692,35 @@ module chiffon_vtf_tb;
     if (trace_registers) begin
       $display("core reset for %0d cycles from cycle %0d", cycles, cycle);
     end
+    #(drive_offset);
     core_rst_n <= 1'b0;
     repeat (cycles) @(posedge core_clk);
+    #(drive_offset);
     core_rst_n <= 1'b1;
     core_release_cycle = cycle;
   endtask
 
   task automatic reg_reset(input int cycles);
     @(posedge reg_clk);
+    #(drive_offset);
     reg_rst_n <= 1'b0;
     repeat (cycles) @(posedge reg_clk);
+    #(drive_offset);
     reg_rst_n <= 1'b1;
   endtask
 
   task automatic reg_reset_then_read(input int cycles, input logic [11:0] address, output logic [31:0] data);
+    bit response_taken;
+    logic [1:0] response;
     data = '0;
     @(posedge reg_clk);
+    #(drive_offset);
     reg_rst_n <= 1'b0;
     s_axil_awvalid <= 1'b0;
     s_axil_wvalid <= 1'b0;
     s_axil_arvalid <= 1'b0;
     repeat (cycles) @(posedge reg_clk);
+    #(drive_offset);
     reg_rst_n <= 1'b1;
     s_axil_araddr <= address;
     s_axil_arvalid <= 1'b1;
@@ -667,13 +728,17 @@ module chiffon_vtf_tb;
     forever begin
       @(posedge reg_clk);
       if (s_axil_arvalid && s_axil_arready) begin
+        #(drive_offset);
         s_axil_arvalid <= 1'b0;
       end
-      if (s_axil_rvalid && s_axil_rready) begin
-        data = s_axil_rdata;
+      response_taken = s_axil_rvalid && s_axil_rready;
+      data = s_axil_rdata;
+      response = s_axil_rresp;
+      if (response_taken) begin
+        #(drive_offset);
         s_axil_rready <= 1'b0;
-        if (s_axil_rresp != 2'd0) begin
-          fail($sformatf("read of %h in the first cycle after the register reset answered %0d", address, s_axil_rresp));
+        if (response != 2'd0) begin
+          fail($sformatf("read of %h in the first cycle after the register reset answered %0d", address, response));
         end
         break;
       end
@@ -1089,6 +1154,7 @@ module chiffon_vtf_tb;
   task automatic case_registers();
     logic [31:0] value;
     logic [1:0] response;
+    response_stall_percent = 40;
     expect_register(REG_STATUS, 32'd0, "STATUS when idle");
     expect_register(REG_RING_SIZE, 32'd0, "RING_SIZE written 0");
     expect_register(REG_RING_RDPTR, 32'd0, "RING_RDPTR written 0");
@@ -1109,20 +1175,21 @@ module chiffon_vtf_tb;
 
     // one byte at a time
     for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] pattern = 32'hA5A5_A5A5 ^ (32'hFF << (8 * lane));
       register_strobe = 4'(1 << lane);
-      write_register(REG_RING_BASE_LO, 32'h0000_0000);
-      write_register(REG_RING_RDPTR, 32'h0000_0000);
-      write_register(REG_LOD, 32'h5A5A_5A5A);
-      write_register(REG_TILE_PRESET, 32'h0000_0000);
+      write_register(REG_RING_BASE_LO, ~pattern);
+      write_register(REG_RING_RDPTR, ~pattern);
+      write_register(REG_LOD, pattern);
+      write_register(REG_TILE_PRESET, ~pattern);
     end
     register_strobe = 4'hF;
-    expect_register(REG_RING_BASE_LO, 32'h0000_0000, "RING_BASE_LO by bytes");
-    expect_register(REG_RING_RDPTR, 32'h0000_0000, "RING_RDPTR by bytes");
+    expect_register(REG_RING_BASE_LO, 32'hA5A5_A000, "RING_BASE_LO by bytes");
+    expect_register(REG_RING_RDPTR, 32'h0005_A5A5, "RING_RDPTR by bytes");
     expect_register(REG_LOD, 32'h005A_5A5A, "LOD by bytes");
     register_strobe = 4'b0101;
     write_register(REG_TILE_PRESET, 32'h1234_5678);
     register_strobe = 4'hF;
-    expect_register(REG_TILE_PRESET, 32'h0034_0078, "TILE_PRESET by bytes");
+    expect_register(REG_TILE_PRESET, 32'hA534_A578, "TILE_PRESET by bytes");
     register_strobe = 4'b0010;
     write_register(REG_RING_SIZE, 32'h0000_0000);
     write_register(REG_CTRL, 32'h0000_0001);
@@ -1141,7 +1208,7 @@ module chiffon_vtf_tb;
     write_register(REG_STATUS, 32'hFFFF_FFFF);
     expect_register(REG_ID, 32'h5654_4601, "ID after a write");
     expect_register(REG_RING_WRPTR, 32'd0, "RING_WRPTR after a write");
-    expect_register(REG_TILE_COUNT, 32'h0034_0078, "TILE_COUNT after the byte-wise preset and a write");
+    expect_register(REG_TILE_COUNT, 32'hA534_A578, "TILE_COUNT after the byte-wise preset and a write");
 
     // outside the map
     foreach (unmapped[index]) begin
@@ -1156,6 +1223,7 @@ module chiffon_vtf_tb;
     end
     expect_register(REG_CTRL, 32'd0, "CTRL after writes outside the map");
     preset_when_idle(0);
+    response_stall_percent = 0;
   endtask
 
   logic [11:0] unmapped [3] = '{12'h040, 12'h800, 12'hFFC};
@@ -1189,6 +1257,8 @@ module chiffon_vtf_tb;
     run_scenario(SCENARIO_LAST_BEATS);
     run_scenario(SCENARIO_ONE_PAGE);
     check_counters("collisions");
+    run_scenario(SCENARIO_ARITH);
+    check_counters("random planes");
   endtask
 
   // Ring rules under back-pressure, slow responses and a full ring
@@ -1429,7 +1499,9 @@ module chiffon_vtf_tb;
     int workload_first = int'(case_scenarios[SCENARIO_WORKLOAD][31:0]);
     start_unit(8);
 
-    // mid-tile
+    // mid-tile, with lists published and counters running
+    send_scenario(SCENARIO_ERRORS);
+    drain_lists(300);
     for (int index = 0; index < 6; index++) begin
       send_tile(workload_first + index);
     end

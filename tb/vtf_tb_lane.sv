@@ -12,6 +12,7 @@ module vtf_tb_lane;
 
   // Clock
   real period_ns = 0.7407;
+  real drive_offset = 0.05;
   logic core_clk = 1'b0;
   longint cycle = 0;
 
@@ -19,6 +20,9 @@ module vtf_tb_lane;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.7407;
     end
+
+    // Tasks drive the lane's inputs a little after the clock edge, so that no input changes at the edge itself.
+    drive_offset = period_ns / 8.0;
     forever begin
       #(period_ns / 2.0);
       core_clk = 1'b1;
@@ -175,6 +179,7 @@ module vtf_tb_lane;
     int count = tile_field(tile, 1) > PRIMS_PER_TILE ? PRIMS_PER_TILE : tile_field(tile, 1);
     for (int index = 0; index < count; index++) begin
       @(posedge core_clk);
+      #(drive_offset);
       rec_valid <= 1'b1;
       rec_buffer <= 1'(half);
       rec_addr <= 6'(index);
@@ -182,6 +187,7 @@ module vtf_tb_lane;
       rec_data <= case_records[tile_field(tile, 0) + index];
     end
     @(posedge core_clk);
+    #(drive_offset);
     rec_valid <= 1'b0;
     rec_data <= {8{$urandom}};
   endtask
@@ -192,8 +198,11 @@ module vtf_tb_lane;
     int index = 0;
     first_cycle = -1;
     while (index < count) begin
+      bit send;
       @(posedge core_clk);
-      if (ready_copy && (PIPES_PER_LANE == 2 || !smp_valid)) begin
+      send = ready_copy && (PIPES_PER_LANE == 2 || !smp_valid);
+      #(drive_offset);
+      if (send) begin
         smp_valid <= 1'b1;
         smp_data <= case_beats[tile_field(tile, 2) + index][64*lane +: 64];
         smp_last <= (index == count - 1);
@@ -207,6 +216,7 @@ module vtf_tb_lane;
       end
     end
     @(posedge core_clk);
+    #(drive_offset);
     smp_valid <= 1'b0;
     smp_last <= 1'b0;
     half = 1 - half;
@@ -261,6 +271,8 @@ module vtf_tb_lane;
     int first = int'(case_scenarios[scenario][31:0]);
     int count = int'(case_scenarios[scenario][63:32]);
     logic [31:0] lod = case_scenarios[scenario][95:64];
+    @(posedge core_clk);
+    #(drive_offset);
     cfg_lod_bias <= lod[7:0];
     cfg_lod_min <= lod[15:8];
     cfg_lod_max <= lod[23:16];
@@ -275,6 +287,7 @@ module vtf_tb_lane;
       test = "lane";
     end
     repeat (CORE_RESET_MIN_CYCLES) @(posedge core_clk);
+    #(drive_offset);
     core_rst_n <= 1'b1;
     repeat (8) @(posedge core_clk);
 

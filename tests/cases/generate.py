@@ -319,6 +319,25 @@ def build():
         short.append((records, [sum(model.make_slot(slot, 0, slot % count) << (32 * slot) for slot in range(8))]))
     cases.scenario("short", short)
 
+    # random planes with large repeating coordinates, so that the low mantissa bits reach the page numbers
+    def random_record(local):
+        def coefficient(low, high):
+            return local.choice((1, -1)) * 2.0 ** local.uniform(low, high)
+        last_level = local.choice((0, 0, 15, local.randrange(16)))
+        return plane_record(local.randrange(1 << 16), 15, coefficient(3, 8), coefficient(-4, 2), coefficient(3, 8),
+                            coefficient(-4, 2), q0=2.0 ** local.uniform(-2, 2), qx=coefficient(-9, -5),
+                            qy=coefficient(-9, -5), last_level=last_level, clamp_u=local.randrange(8) == 0,
+                            cross=coefficient(-5, 1))
+
+    def random_tile(seed):
+        local = random.Random(seed)
+        records = [random_record(local) for _ in range(64)]
+        beats = [sum(model.make_slot(local.randrange(32), local.randrange(32), local.randrange(64)) << (32 * slot)
+                     for slot in range(8)) for _ in range(15)]
+        return records, beats
+
+    cases.scenario("arith", [random_tile(seed) for seed in range(12)], lod=0x00F00005)
+
     # the same keys in every tile, so that a stale epoch would hide them
     repeat_records = [constant_record(0x5000 + index) for index in range(20)]
     repeat_beats = [sum(model.make_slot(slot, beat, (beat * 8 + slot) % 20) << (32 * slot) for slot in range(8))
