@@ -495,7 +495,7 @@ module chiffon_vtf_tb;
 
   // Register master on reg_clk
   int axil_order = 0;
-  int response_stall_percent = 0;
+  int response_stall_percent = 30;
 
   // A response must hold until it is taken
   bit b_response_held = 1'b0;
@@ -1223,7 +1223,7 @@ module chiffon_vtf_tb;
     end
     expect_register(REG_CTRL, 32'd0, "CTRL after writes outside the map");
     preset_when_idle(0);
-    response_stall_percent = 0;
+    response_stall_percent = 30;
   endtask
 
   logic [11:0] unmapped [3] = '{12'h040, 12'h800, 12'hFFC};
@@ -1242,6 +1242,20 @@ module chiffon_vtf_tb;
     run_scenario(SCENARIO_LOD_BIAS);
     run_scenario(SCENARIO_LOD_NEGATIVE);
     check_counters("basic");
+
+    // records that trickle in behind waiting samples, then samples that trickle behind records
+    rec_gap_percent = 70;
+    run_scenario(SCENARIO_RECORD_RACE);
+    rec_gap_percent = 0;
+    smp_gap_percent = 60;
+    run_scenario(SCENARIO_RECORD_RACE);
+    set_lod_for(SCENARIO_WORKLOAD);
+    for (int index = 0; index < 4; index++) begin
+      send_tile(int'(case_scenarios[SCENARIO_WORKLOAD][31:0]) + index);
+    end
+    drain_lists(300);
+    smp_gap_percent = 0;
+    check_counters("link gaps");
     if (ordered_checked < 9) begin
       fail($sformatf("only %0d lists were checked in sample order", ordered_checked));
     end

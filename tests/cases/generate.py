@@ -338,6 +338,15 @@ def build():
 
     cases.scenario("arith", [random_tile(seed) for seed in range(12)], lod=0x00F00005)
 
+    # samples that wait for their tile's last record, which they read first
+    race = []
+    for tile in range(6):
+        records = [constant_record(0x6000 + 8 * tile + index) for index in range(8)]
+        beats = [sum(model.make_slot(slot, beat, 7) << (32 * slot) for slot in range(8)) for beat in range(2)]
+        beats += [sum(model.make_slot(slot, beat, (slot + beat) % 8) << (32 * slot) for slot in range(8)) for beat in range(2, 4)]
+        race.append((records, beats))
+    cases.scenario("record_race", race)
+
     # the same keys in every tile, so that a stale epoch would hide them
     repeat_records = [constant_record(0x5000 + index) for index in range(20)]
     repeat_beats = [sum(model.make_slot(slot, beat, (beat * 8 + slot) % 20) << (32 * slot) for slot in range(8))
