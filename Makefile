@@ -1,7 +1,9 @@
-# Chiffon-VTF build: synthesis, floorplan, placement and abstracts of every level
+# Chiffon-VTF build: every level from synthesis to GDS, the abstracts for the top and the hand-off views
 #
-#   make vtf_lane             synthesis to placed abstract of the lane partition (and vtf_dedupe alike)
-#   make synth-vtf_lane       one stage: synth, floorplan, place, abstract
+#   make vtf_lane             the lane partition to its GDS and its abstract (and vtf_dedupe alike)
+#   make synth-vtf_lane       one stage: synth, floorplan, place, cts, route, final, gds, abstract
+#   make views                hand-off views of every level in build/LEVEL/views (views-vtf_lane for one)
+#   make pictures             pictures of the final layouts in doc/
 #   make early-vtf_lane       sign-off's early check of constraints and taps on the placed layout
 #   make check-vtf_lane       the floorplan and scan check on the placed layout
 #   make lint                 the RTL of every level
@@ -10,6 +12,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := partitions
 
 include tools/tools.mk
+include tools/open.mk
 include flow/common/kit.mk
 include flow/common/partition.mk
 
@@ -32,5 +35,10 @@ lint: build/lint/cells.sv
 
 LINT_TOPS ?= vtf_lane vtf_dedupe $(if $(wildcard rtl/chiffon_vtf.sv),chiffon_vtf)
 
+# hand-off views and pictures; the top's flow adds its level to VIEW_LEVELS
+VIEW_LEVELS += vtf_lane vtf_dedupe
+views: $(addprefix views-,$(VIEW_LEVELS))
+pictures: $(addprefix picture-,$(VIEW_LEVELS))
+
 FORCE:
-.PHONY: partitions lint FORCE
+.PHONY: partitions lint views pictures FORCE

@@ -12,6 +12,10 @@ corner_libs = $(foreach vt,$(1),$(call cell_libs,$(vt),$(2)))
 cell_lef = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(1))_1x_220121a.lef
 corner_lefs = $(foreach vt,$(1),$(call cell_lef,$(vt)))
 
+cell_gds = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(1))_220121a.gds
+corner_gds = $(foreach vt,$(1),$(call cell_gds,$(vt)))
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 macro_lefs = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
 macro_libs = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
 

@@ -1,4 +1,4 @@
-# Flow of one hardened partition, from synthesis through routing, and its abstract for the top:
+# Flow of one hardened partition, from synthesis to GDS and hand-off views, and its abstract for the top:
 #   $(eval $(call partition,NAME,CHAIN_PARAMETER))
 # Every stage depends on a stamp of its inputs' content (stamp.sh), so it is redone only when that changes.
 
@@ -74,6 +74,58 @@ $$($(1)_DIR)/4_route.odb: $$($(1)_DIR)/route.stamp
 		CELL_LIBS='$$($(1)_SS_LIBS)' FAST_LIBS='$$(call corner_libs,$$($(1)_VT),FF)' OUTPUT=$$@)
 route-$(1): $$($(1)_DIR)/4_route.odb
 
+# final layout: fill, database, DEF and netlist
+$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/4_route.odb FORCE
+	@flow/common/stamp.sh $$@ $$< flow/common/final.tcl flow/$(1)/settings.mk $(FLOW_SCRIPTS) constraints/$(1).func.sdc
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/final.stamp
+	@echo "final: $(1)"
+	@$$(call run_pnr,flow/common/final.tcl,$$($(1)_DIR)/logs/6_final.log,$$($(1)_PNR_ENV) \
+		INPUT_DB=$$($(1)_DIR)/4_route.odb SDC=constraints/$(1).func.sdc CLOCK_TREE_BUILT=1 \
+		CELL_LIBS='$$($(1)_SS_LIBS)' OUTPUT=$$@)
+final-$(1): $$($(1)_DIR)/6_final.odb
+
+# GDS: the final DEF with the kit's cells; the memories, which have no layout, stay empty cells
+$$($(1)_DIR)/gds.stamp: $$($(1)_DIR)/6_final.odb FORCE
+	@flow/common/stamp.sh $$@ $$($(1)_DIR)/6_final.def flow/common/gds.py $(KLAYOUT_TECH) $$(call corner_gds,$$($(1)_VT))
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/gds.stamp
+	@echo "gds: $(1)"
+	@$$(call run_gds,$$($(1)_DIR)/6_final.def,$$@,$(TECH_LEF) $$(call corner_lefs,$$($(1)_VT)) \
+		$$(call macro_lefs,$$($(1)_MACROS)),$$(call corner_gds,$$($(1)_VT)),$$($(1)_MACROS),$$($(1)_DIR)/logs/6_gds.log)
+gds-$(1): $$($(1)_DIR)/6_final.gds
+
+# picture of the final layout, for the documents
+doc/$(1).png: $$($(1)_DIR)/6_final.odb
+	@echo "picture: $(1)"
+	@$$(call run_picture,flow/common/picture.tcl,$$($(1)_DIR)/logs/6_picture.log,$$($(1)_PNR_ENV) \
+		INPUT_DEF=$$($(1)_DIR)/6_final.def OUTPUT=$$@)
+picture-$(1): doc/$(1).png
+
+# hand-off views from the final layout: SPEF and resolved constraints of both modes, Liberty at each corner
+# from the constraints without set_driving_cell, LEF, netlist and GDS
+$(1)_VIEWS := $$($(1)_DIR)/views
+$(1)_VIEW_ENV = $$($(1)_PNR_ENV) INPUT_DB=$$($(1)_DIR)/6_final.odb CLOCK_TREE_BUILT=1
+$$($(1)_VIEWS)/$(1).spef: $$($(1)_DIR)/6_final.odb flow/common/views.tcl
+	@mkdir -p $$(@D)
+	@echo "views: $(1) parasitics and constraints"
+	@$$(call run_pnr,flow/common/views.tcl,$$($(1)_DIR)/logs/7_views_func.log,$$($(1)_VIEW_ENV) \
+		SDC=constraints/$(1).func.sdc CELL_LIBS='$$($(1)_SS_LIBS)' OUTPUT_SPEF=$$@ OUTPUT_SDC=$$(@D)/$(1).func.sdc)
+	@$$(call run_pnr,flow/common/views.tcl,$$($(1)_DIR)/logs/7_views_shift.log,$$($(1)_VIEW_ENV) \
+		SDC=constraints/$(1).shift.sdc CELL_LIBS='$$($(1)_SS_LIBS)' OUTPUT_SDC=$$(@D)/$(1).shift.sdc)
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_VIEWS)/$(1).spef $$($(1)_DIR)/abstract/$(1).sdc
+	@echo "views: $(1) $$*"
+	@$$(call run_pnr,flow/common/views.tcl,$$($(1)_DIR)/logs/7_views_$$*.log,$$($(1)_VIEW_ENV) \
+		SDC=$$($(1)_DIR)/abstract/$(1).sdc CORNER=$$* INPUT_SPEF=$$< \
+		CELL_LIBS='$$(call corner_libs,$$($(1)_VT),$$(call corner_name,$$*))' OUTPUT_LIB=$$@ \
+		$$(if $$(filter ss,$$*),OUTPUT_LEF=$$(@D)/$(1).lef))
+$$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEWS)/$(1)_ss.lib
+$$($(1)_VIEWS)/$(1).v: $$($(1)_DIR)/6_final.odb
+	@mkdir -p $$(@D)
+	@cp $$($(1)_DIR)/6_final.v $$@
+$$($(1)_VIEWS)/$(1).gds: $$($(1)_DIR)/6_final.gds
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+views-$(1): $$(foreach view,$(1).gds $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).v $(1).spef,$$($(1)_VIEWS)/$$(view))
+
 # abstracts: LEF, and Liberty at each corner in a session of its own, from the clock-tree stage so that
 # the timing views carry the partition's insertion delay (ABSTRACT_STAGE=place gives them from placement)
 $$($(1)_DIR)/abstract/$(1).sdc: constraints/$(1).func.sdc
@@ -100,8 +152,9 @@ check-$(1): $$($(1)_DIR)/2_place.odb
 	python3 scripts/check_floorplan.py --level $(1) --def $$($(1)_DIR)/2_place.def --settings flow/$(1)/settings.mk \
 		$$(foreach lef,$(TECH_LEF) $$(call corner_lefs,$$($(1)_VT)) $$(call macro_lefs,$$($(1)_MACROS)),--lef $$(lef))
 
-$(1): abstract-$(1)
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) abstract-$(1) early-$(1) check-$(1) $(1)
+$(1): abstract-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1) views-$(1) \
+	abstract-$(1) early-$(1) check-$(1) $(1)
 endef
 
 ABSTRACT_STAGE ?= cts

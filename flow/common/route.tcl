@@ -1,4 +1,4 @@
-# Routing of a partition: global route, repair on its parasitics, detailed route and fill
+# Routing of a partition: global route, repair on its parasitics and detailed route
 
 source flow/common/open.tcl
 source flow/common/settings.tcl
@@ -33,14 +33,9 @@ report_tns -digits 1
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::env(REPORTS)/route_drc.rpt \
   -verbose 0
 
-# Every threshold flavour in the layout needs its own fillers, which carry its implant.
-set fillers {}
-foreach flavour [lmap vt [setting VT] { string map {VT {}} $vt }] {
-  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
-check_placement
+# The database is written before extraction, which drops the router's patches.
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
 
 # results on extracted parasitics
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -48,7 +43,3 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
-
-write_db $::env(OUTPUT)
-write_def [file rootname $::env(OUTPUT)].def
-write_verilog [file rootname $::env(OUTPUT)].v
