@@ -206,8 +206,9 @@ module vtf_tb_lane;
         smp_valid <= 1'b1;
         smp_data <= case_beats[tile_field(tile, 2) + index][64*lane +: 64];
         smp_last <= (index == count - 1);
+        // the counter has already advanced at this edge, so the beat's port cycle is one less
         if (first_cycle < 0) begin
-          first_cycle = cycle;
+          first_cycle = cycle - 1;
         end
         index++;
       end else begin

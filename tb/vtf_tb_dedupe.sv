@@ -1,0 +1,782 @@
+// Dedupe partition testbench: lists, headers, presets, resets and the lookup latency of vtf_dedupe
+`timescale 1ns / 1ps
+
+module vtf_tb_dedupe;
+
+  import vtf_pkg::*;
+
+  localparam int LOOKUP_LIMIT = 7;
+  localparam int KEY_SLACK = 6;
+
+  // Clock
+  real period_ns = 0.7407;
+  real drive_offset = 0.05;
+  logic core_clk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.7407;
+    end
+    drive_offset = period_ns / 8.0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Design ports
+  logic core_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [DEDUPE_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [DEDUPE_SCAN_CHAINS-1:0] scan_out;
+  logic [LANES-1:0] key_valid = '0;
+  logic [LANES-1:0] key_ready;
+  logic [2*LANES-1:0] key_mask = '0;
+  logic [88*LANES-1:0] key_data = '0;
+  logic [LANES-1:0] key_last = '0;
+  logic cfg_preset_valid = 1'b0;
+  logic [31:0] cfg_preset_count = '0;
+  logic drain_valid;
+  logic drain_half;
+  logic [31:0] drain_tile;
+  logic [7:0] drain_count;
+  logic [15:0] drain_dropped;
+  logic [15:0] drain_rejected;
+  logic drain_read = 1'b0;
+  logic [6:0] drain_addr = '0;
+  logic [63:0] drain_data;
+  logic drain_done = 1'b0;
+  logic [31:0] stat_tile_count;
+  logic stat_tile_open;
+  logic stat_busy;
+  logic stat_preset_pending;
+
+  vtf_dedupe dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .key_valid(key_valid),
+    .key_ready(key_ready),
+    .key_mask(key_mask),
+    .key_data(key_data),
+    .key_last(key_last),
+    .cfg_preset_valid(cfg_preset_valid),
+    .cfg_preset_count(cfg_preset_count),
+    .drain_valid(drain_valid),
+    .drain_half(drain_half),
+    .drain_tile(drain_tile),
+    .drain_count(drain_count),
+    .drain_dropped(drain_dropped),
+    .drain_rejected(drain_rejected),
+    .drain_read(drain_read),
+    .drain_addr(drain_addr),
+    .drain_data(drain_data),
+    .drain_done(drain_done),
+    .stat_tile_count(stat_tile_count),
+    .stat_tile_open(stat_tile_open),
+    .stat_busy(stat_busy),
+    .stat_preset_pending(stat_preset_pending)
+  );
+
+  // Failures and watchdog
+  int errors = 0;
+  string test_name = "";
+
+  task automatic fail(string text);
+    errors++;
+    $display("ERROR [%s] cycle %0d: %s", test_name, cycle, text);
+    if (errors >= 40) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (cycle > 200000) begin
+      $display("ERROR [%s] watchdog at cycle %0d", test_name, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Keys by bank and row: the interface's hash folds the key into 11 bits, bank in 2:0 and row in 10:3
+  function automatic logic [10:0] key_hash(logic [43:0] key);
+    return key[10:0] ^ key[21:11] ^ key[32:22] ^ key[43:33];
+  endfunction
+
+  function automatic logic [43:0] key_at(int bank, int row, logic [32:0] upper);
+    logic [43:0] key;
+    key = {upper, 11'd0};
+    key[10:0] = key_hash(key) ^ 11'({row[7:0], bank[2:0]});
+    return key;
+  endfunction
+
+  function automatic logic [43:0] random_key();
+    return {$urandom, 12'($urandom)};
+  endfunction
+
+  // Lane senders, as a lane drives its key port: a beat leaves only while the registered copy of ready is high
+  typedef struct {
+    bit last;
+    logic [1:0] mask;
+    logic [87:0] data;
+  } beat_t;
+
+  beat_t lane_beats [LANES][$];
+  int gap_percent = 0;
+  longint first_beat_cycle = -1;
+  bit ready_copy [LANES];
+  int ready_low [LANES];
+
+  always @(posedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!core_rst_n) begin
+        lane_beats[lane].delete();
+        key_valid[lane] <= 1'b0;
+        ready_low[lane] = 0;
+      end else begin
+        if (key_valid[lane] && ready_low[lane] > KEY_SLACK - 1) begin
+          fail($sformatf("lane %0d sent %0d cycles after key_ready fell", lane, ready_low[lane]));
+        end
+        ready_low[lane] = key_ready[lane] ? 0 : ready_low[lane] + 1;
+        if (key_ready[lane] && lane_beats[lane].size() > 0 && $urandom_range(99) >= gap_percent) begin
+          beat_t beat;
+          beat = lane_beats[lane].pop_front();
+          key_valid[lane] <= 1'b1;
+          key_last[lane] <= beat.last;
+          key_mask[2*lane +: 2] <= beat.mask;
+          key_data[88*lane +: 88] <= beat.data;
+          if (first_beat_cycle < 0) begin
+            first_beat_cycle = cycle;
+          end
+        end else begin
+          key_valid[lane] <= 1'b0;
+          key_last[lane] <= 1'($urandom);
+          key_mask[2*lane +: 2] <= 2'($urandom);
+          key_data[88*lane +: 88] <= {3{$urandom}};
+        end
+      end
+    end
+  end
+
+  function automatic bit lanes_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_beats[lane].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return key_valid == '0;
+  endfunction
+
+  // Expected lists, in tile order
+  typedef struct {
+    logic [43:0] keys [$];
+    int lanes [$];
+    int rejected;
+    int dropped;
+    bit ordered;
+    bit optional;
+  } tile_t;
+
+  tile_t expected [$];
+  longint next_number = 0;
+  bit preset_floating = 1'b0;
+  longint preset_value = 0;
+  int lists_checked = 0;
+
+  // A tile of lane key streams: stream[i] is lane i's keys in sample order, packed two to a beat where pair is set
+  task automatic send_tile(input logic [43:0] stream [LANES][$], input bit pair, input bit ordered, input int rejected_base);
+    tile_t tile;
+    logic [43:0] seen [$];
+    int rejected = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int index = 0;
+      while (index < stream[lane].size()) begin
+        beat_t beat;
+        beat.last = 1'b0;
+        beat.data = {3{$urandom}};
+        if (pair && index + 1 < stream[lane].size() && $urandom_range(1)) begin
+          beat.mask = 2'b11;
+          beat.data = {stream[lane][index + 1], stream[lane][index]};
+          index += 2;
+        end else if ($urandom_range(1)) begin
+          beat.mask = 2'b10;
+          beat.data[87:44] = stream[lane][index];
+          index++;
+        end else begin
+          beat.mask = 2'b01;
+          beat.data[43:0] = stream[lane][index];
+          index++;
+        end
+        lane_beats[lane].push_back(beat);
+      end
+      begin
+        beat_t marker;
+        int count = rejected_base + lane;
+        marker.last = 1'b1;
+        marker.mask = 2'b00;
+        marker.data = {3{$urandom}};
+        marker.data[15:0] = 16'(count);
+        rejected += count;
+        lane_beats[lane].push_back(marker);
+      end
+    end
+
+    // distinct keys, each with the first lane that holds it
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (stream[lane][index]) begin
+        bit known = 1'b0;
+        foreach (seen[other]) begin
+          if (seen[other] == stream[lane][index]) begin
+            known = 1'b1;
+          end
+        end
+        if (!known) begin
+          seen.push_back(stream[lane][index]);
+          tile.keys.push_back(stream[lane][index]);
+          tile.lanes.push_back(lane);
+        end
+      end
+    end
+    tile.rejected = rejected & 16'hFFFF;
+    tile.dropped = seen.size() > LIST_ENTRIES ? seen.size() - LIST_ENTRIES : 0;
+    tile.ordered = ordered;
+    tile.optional = 1'b0;
+    expected.push_back(tile);
+  endtask
+
+  // Drain side, as the top's write master reads a closed half
+  int done_wait_max = 0;
+  int read_gap_percent = 0;
+  bit expect_half = 1'b0;
+  longint drain_seen_cycle = -1;
+  bit reset_seen = 1'b0;
+  logic [63:0] read_data [128];
+  logic [2:0] read_pipe = '0;
+  logic [2:0][6:0] address_pipe;
+
+  // drain data is on the port three cycles after its read
+  always @(posedge core_clk) begin
+    if (read_pipe[2]) begin
+      read_data[address_pipe[2]] = drain_data;
+    end
+    read_pipe <= {read_pipe[1:0], drain_read};
+    if (!core_rst_n) begin
+      reset_seen = 1'b1;
+    end
+    address_pipe <= {address_pipe[1:0], drain_addr};
+  end
+
+  task automatic check_list(input longint number, input int count, input int dropped, input int rejected);
+    tile_t tile;
+    logic [43:0] listed [$];
+    if (expected.size() == 0) begin
+      fail($sformatf("list of tile %0d with no tile sent", number));
+      return;
+    end
+    tile = expected.pop_front();
+    lists_checked++;
+    if (preset_floating && number == preset_value) begin
+      next_number = number;
+      preset_floating = 1'b0;
+    end
+    if (number != (next_number & 64'hFFFF_FFFF)) begin
+      fail($sformatf("list numbered %0d, expected %0d", number, next_number & 64'hFFFF_FFFF));
+    end
+    next_number = number + 1;
+    if (rejected != tile.rejected) begin
+      fail($sformatf("tile %0d: %0d rejected in the header, expected %0d", number, rejected, tile.rejected));
+    end
+    if (count != (tile.keys.size() < LIST_ENTRIES ? tile.keys.size() : LIST_ENTRIES) || dropped != tile.dropped) begin
+      fail($sformatf("tile %0d: %0d entries and %0d dropped, expected %0d distinct keys", number, count, dropped,
+                     tile.keys.size()));
+    end
+    for (int index = 0; index < count; index++) begin
+      if (read_data[index][63:44] != 20'd0) begin
+        fail($sformatf("tile %0d entry %0d has bits 63:44 set: %h", number, index, read_data[index]));
+      end
+      listed.push_back(read_data[index][43:0]);
+    end
+    foreach (listed[index]) begin
+      bit known = 1'b0;
+      for (int other = 0; other < index; other++) begin
+        if (listed[other] == listed[index]) begin
+          fail($sformatf("tile %0d lists key %h twice", number, listed[index]));
+        end
+      end
+      foreach (tile.keys[key]) begin
+        if (tile.keys[key] == listed[index]) begin
+          known = 1'b1;
+        end
+      end
+      if (!known) begin
+        fail($sformatf("tile %0d lists key %h, which it was not sent", number, listed[index]));
+      end
+    end
+
+    // each lane's keys in sample order, where every key was sent by one lane
+    if (tile.ordered && count == tile.keys.size()) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int position = 0;
+        foreach (listed[index]) begin
+          for (int key = 0; key < tile.keys.size(); key++) begin
+            if (tile.keys[key] == listed[index] && tile.lanes[key] == lane) begin
+              while (position < tile.keys.size() && tile.lanes[position] != lane) begin
+                position++;
+              end
+              if (position >= tile.keys.size() || tile.keys[position] != listed[index]) begin
+                fail($sformatf("tile %0d: key %h of lane %0d is out of sample order", number, listed[index], lane));
+              end
+              position++;
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    forever begin
+      longint number;
+      int count;
+      int dropped;
+      int rejected;
+      @(posedge core_clk);
+      if (core_rst_n && drain_valid) begin
+        reset_seen = 1'b0;
+        if (drain_half != expect_half) begin
+          fail($sformatf("list offered in half %0d, expected %0d", drain_half, expect_half));
+        end
+        drain_seen_cycle = cycle;
+        number = longint'(drain_tile);
+        count = int'(drain_count);
+        dropped = int'(drain_dropped);
+        rejected = int'(drain_rejected);
+        for (int index = 0; index < count; index++) begin
+          while ($urandom_range(99) < read_gap_percent) begin
+            #(drive_offset);
+            drain_read <= 1'b0;
+            drain_addr <= 7'($urandom);
+            @(posedge core_clk);
+          end
+          #(drive_offset);
+          drain_read <= 1'b1;
+          drain_addr <= 7'(index);
+          @(posedge core_clk);
+        end
+        #(drive_offset);
+        drain_read <= 1'b0;
+        repeat (4 + $urandom_range(done_wait_max)) @(posedge core_clk);
+
+        // a core reset during the read ends the list
+        if (reset_seen) begin
+          continue;
+        end
+        if (!drain_valid || drain_half != expect_half) begin
+          fail("drain_valid fell or changed half before drain_done");
+        end
+        check_list(number, count, dropped, rejected);
+        #(drive_offset);
+        drain_done <= 1'b1;
+        @(posedge core_clk);
+        #(drive_offset);
+        drain_done <= 1'b0;
+        expect_half = !expect_half;
+        @(posedge core_clk);
+      end
+    end
+  end
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_lists(input int limit);
+    int waited = 0;
+    while ((expected.size() > 0 || !lanes_idle()) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (expected.size() > 0) begin
+      fail($sformatf("%0d lists missing after %0d cycles", expected.size(), limit));
+      expected.delete();
+    end
+  endtask
+
+  // Resets and clears
+  task automatic core_reset(input int cycles);
+    @(posedge core_clk);
+    #(drive_offset);
+    core_rst_n <= 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(drive_offset);
+    core_rst_n <= 1'b1;
+  endtask
+
+  task automatic wait_clear(input string what);
+    int waited = 0;
+    @(posedge core_clk);
+    while (stat_busy && waited < CLEAR_CYCLES + 16) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (stat_busy) begin
+      fail($sformatf("%s: the bank clear took more than %0d cycles", what, CLEAR_CYCLES + 16));
+    end
+  endtask
+
+  task automatic preset(input longint value);
+    @(posedge core_clk);
+    #(drive_offset);
+    cfg_preset_valid <= 1'b1;
+    cfg_preset_count <= 32'(value);
+    @(posedge core_clk);
+    #(drive_offset);
+    cfg_preset_valid <= 1'b0;
+    cfg_preset_count <= 32'($urandom);
+  endtask
+
+  task automatic preset_when_idle(input longint value);
+    preset(value);
+    wait_cycles(4);
+    wait_clear("preset");
+    if (stat_tile_count != 32'(value) || stat_preset_pending) begin
+      fail($sformatf("tile count %0d after a preset to %0d, pending %0d", stat_tile_count, value, stat_preset_pending));
+    end
+    next_number = value;
+  endtask
+
+  task automatic start(input string what);
+    expected.delete();
+    next_number = 0;
+    expect_half = 1'b0;
+    core_reset(CORE_RESET_MIN_CYCLES);
+    wait_cycles(2);
+    if (!stat_busy) begin
+      fail($sformatf("%s: no bank clear after the core reset", what));
+    end
+    wait_clear(what);
+    if (stat_tile_count != 0 || stat_tile_open || stat_preset_pending || drain_valid) begin
+      fail($sformatf("%s: tile count %0d open %0d pending %0d drain %0d after the reset", what, stat_tile_count,
+                     stat_tile_open, stat_preset_pending, drain_valid));
+    end
+  endtask
+
+  // Tile makers
+  logic [43:0] stream [LANES][$];
+
+  task automatic clear_stream();
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream[lane].delete();
+    end
+  endtask
+
+  // distinct keys spread over the lanes, or a pool that every lane draws from
+  task automatic random_tile(input int keys, input int pool, input bit pair);
+    logic [43:0] shared [$];
+    clear_stream();
+    for (int index = 0; index < pool; index++) begin
+      shared.push_back(random_key());
+    end
+    for (int index = 0; index < keys; index++) begin
+      int lane = $urandom_range(LANES - 1);
+      stream[lane].push_back(pool > 0 ? shared[$urandom_range(pool - 1)] : random_key());
+    end
+    send_tile(stream, pair, pool == 0, $urandom_range(300));
+  endtask
+
+  // keys that share one bank row, each in one lane, optionally sent again from the other lanes
+  task automatic row_tile(input int bank, input int row, input int keys, input bit again);
+    logic [43:0] row_keys [$];
+    clear_stream();
+    for (int index = 0; index < keys; index++) begin
+      row_keys.push_back(key_at(bank, row, {$urandom, 1'b1}));
+      stream[index % LANES].push_back(row_keys[index]);
+    end
+    if (again) begin
+      foreach (row_keys[index]) begin
+        stream[(index + 1) % LANES].push_back(row_keys[index]);
+        stream[(index + 2) % LANES].push_back(row_keys[index]);
+      end
+    end
+    send_tile(stream, 1'b1, keys <= 1 + VICTIM_ENTRIES && !again, 0);
+  endtask
+
+  // Lookup latency: one key alone, with every lane's marker at the port in the same cycle as the key's beat or just
+  // after it. The tile closes once the key has been appended, so the drain offer shows when the append happened.
+  // A tile of markers alone gives the close and offer delay without a lookup, and the difference is the lookup's
+  // time beyond the marker's single issue cycle.
+  int lookup_worst = 0;
+
+  task automatic lone_tile(input int key_lane, input logic [43:0] key, output longint offer);
+    tile_t tile;
+    beat_t beat;
+    wait_cycles(4);
+    tile.rejected = 0;
+    tile.dropped = 0;
+    tile.ordered = 1'b1;
+    tile.optional = 1'b0;
+    if (key_lane >= 0) begin
+      tile.keys.push_back(key);
+      tile.lanes.push_back(key_lane);
+      beat.last = 1'b0;
+      beat.mask = 2'b01;
+      beat.data = {44'd0, key};
+      lane_beats[key_lane].push_back(beat);
+    end
+    beat.last = 1'b1;
+    beat.mask = 2'b00;
+    beat.data = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_beats[lane].push_back(beat);
+    end
+    expected.push_back(tile);
+    first_beat_cycle = -1;
+    drain_seen_cycle = -1;
+    for (int waited = 0; drain_seen_cycle < 0 && waited < 100; waited++) begin
+      @(posedge core_clk);
+    end
+    offer = drain_seen_cycle - 1 - first_beat_cycle;
+    wait_lists(200);
+  endtask
+
+  task automatic case_latency();
+    longint marker_offer;
+    longint key_offer;
+    longint lookup;
+    start("latency");
+    lone_tile(-1, '0, marker_offer);
+    $display("FIGURE dedupe_marker_to_offer_cycles %0d", marker_offer);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank += 3) begin
+        lone_tile(lane, key_at(bank, $urandom_range(255), {$urandom, 1'b0}), key_offer);
+        lookup = key_offer - marker_offer + 1;
+        if (lookup > lookup_worst) begin
+          lookup_worst = int'(lookup);
+        end
+        if (lookup > LOOKUP_LIMIT) begin
+          fail($sformatf("lane %0d bank %0d: lookup takes %0d cycles (offer after %0d), limit %0d", lane, bank, lookup,
+                         key_offer, LOOKUP_LIMIT));
+        end
+      end
+    end
+    $display("FIGURE dedupe_lookup_cycles %0d", lookup_worst);
+  endtask
+
+  // Random tiles with repeats across lanes, link gaps and a slow drain
+  task automatic case_random();
+    start("random");
+    for (int round = 0; round < 3; round++) begin
+      gap_percent = 30 * round;
+      done_wait_max = 40 * round;
+      read_gap_percent = 20 * round;
+      for (int tile = 0; tile < 6; tile++) begin
+        random_tile($urandom_range(1, 60), tile % 2 ? 0 : $urandom_range(1, 24), 1'b1);
+      end
+      random_tile(0, 0, 1'b0);
+      random_tile(1, 0, 1'b0);
+      wait_lists(8000);
+    end
+    gap_percent = 0;
+    done_wait_max = 0;
+    read_gap_percent = 0;
+
+    // one page seen by all four lanes in the same beats, as neighbouring samples give it
+    for (int tile = 0; tile < 4; tile++) begin
+      logic [43:0] page = random_key();
+      clear_stream();
+      for (int index = 0; index < 12; index++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          stream[lane].push_back(index % 3 == 0 ? page : random_key());
+        end
+      end
+      send_tile(stream, 1'b1, 1'b0, tile);
+    end
+    wait_lists(4000);
+  endtask
+
+  // Keys on one row: forwarding, victim entries, retries in the next rows and repeats from other lanes
+  task automatic case_collisions();
+    start("collisions");
+    foreach (row_sizes[index]) begin
+      row_tile(index % BANKS, $urandom_range(255), row_sizes[index], 1'b0);
+      row_tile((index + 3) % BANKS, 255, row_sizes[index], 1'b1);
+    end
+    wait_lists(8000);
+
+    // two rows of one bank filled to their victim entries, then keys that probe past both
+    clear_stream();
+    for (int index = 0; index < 14; index++) begin
+      stream[index % LANES].push_back(key_at(2, index < 7 ? 40 : 41, {$urandom, 1'b1}));
+    end
+    send_tile(stream, 1'b0, 1'b0, 0);
+    wait_lists(2000);
+
+    // the same keys again in the next tile hit nothing left from the old epoch
+    for (int round = 0; round < 3; round++) begin
+      send_tile(stream, 1'b1, 1'b0, round);
+    end
+    wait_lists(2000);
+  endtask
+
+  int row_sizes [8] = '{2, 4, 5, 6, 7, 9, 12, 20};
+
+  // More distinct keys than a list holds
+  task automatic case_full();
+    start("full");
+    random_tile(LIST_ENTRIES + 40, 0, 1'b1);
+    random_tile(LIST_ENTRIES, 0, 1'b1);
+    random_tile(LIST_ENTRIES + 1, 0, 1'b0);
+    wait_lists(8000);
+
+    // a full list's dropped keys sent again: they entered their banks, so each is counted once
+    clear_stream();
+    for (int index = 0; index < LIST_ENTRIES + 8; index++) begin
+      stream[index % LANES].push_back(random_key());
+    end
+    for (int index = 0; index < 8; index++) begin
+      stream[index % LANES].push_back(stream[(LIST_ENTRIES + index) % LANES][(LIST_ENTRIES + index) / LANES]);
+    end
+    send_tile(stream, 1'b1, 1'b0, 0);
+    wait_lists(4000);
+  endtask
+
+  // Tile-count presets, the epoch wrap and a preset while tiles are open and draining
+  task automatic repeat_tiles(input int tiles);
+    for (int tile = 0; tile < tiles; tile++) begin
+      send_tile(stream, 1'b1, 1'b1, tile);
+    end
+    wait_lists(4000);
+  endtask
+
+  task automatic case_epoch();
+    start("epoch");
+    clear_stream();
+    for (int index = 0; index < 24; index++) begin
+      stream[index % LANES].push_back(random_key());
+    end
+    repeat_tiles(3);
+    preset_when_idle(32'h0007_FFFE);
+    repeat_tiles(4);
+    if (stat_tile_count != 32'h0008_0002) begin
+      fail($sformatf("tile count %h after the wrap", stat_tile_count));
+    end
+    preset_when_idle(32'd1);
+    repeat_tiles(3);
+    preset_when_idle(32'hFFFF_FFFE);
+    repeat_tiles(4);
+
+    // a preset while a tile is open and the drain is slow takes effect between tiles, once both halves are free
+    done_wait_max = 120;
+    for (int tile = 0; tile < 4; tile++) begin
+      random_tile(20, 8, 1'b1);
+    end
+    while (!stat_tile_open) begin
+      @(posedge core_clk);
+    end
+    preset_value = 32'h0000_1001;
+    preset_floating = 1'b1;
+    preset(preset_value);
+    wait_cycles(4);
+    if (!stat_preset_pending) begin
+      fail("no preset pending while a tile is open");
+    end
+    wait_lists(8000);
+    done_wait_max = 0;
+    wait_clear("preset after the drain");
+    if (preset_floating) begin
+      if (stat_tile_count != 32'(preset_value)) begin
+        fail($sformatf("tile count %h after a preset held behind the drain", stat_tile_count));
+      end
+      next_number = preset_value;
+      preset_floating = 1'b0;
+    end
+    repeat_tiles(2);
+  endtask
+
+  // Core resets in mid-tile and mid-drain, and a tile in the first cycles after the clear
+  task automatic case_reset();
+    start("reset");
+    done_wait_max = 200;
+    for (int tile = 0; tile < 5; tile++) begin
+      random_tile(40, 0, 1'b1);
+    end
+    wait_cycles(150);
+    fork
+      core_reset(CORE_RESET_MIN_CYCLES);
+      begin
+        wait_cycles(4);
+        while (!core_rst_n) begin
+          if (key_ready != '0 || drain_valid) begin
+            fail($sformatf("key_ready %b drain_valid %0d during the core reset", key_ready, drain_valid));
+          end
+          @(posedge core_clk);
+        end
+      end
+    join
+    expected.delete();
+    next_number = 0;
+    expect_half = 1'b0;
+    done_wait_max = 0;
+    wait_clear("reset in mid-tile");
+    random_tile(30, 0, 1'b1);
+    random_tile(50, 10, 1'b1);
+    wait_lists(4000);
+
+    // the reset again while a half waits for its drain
+    done_wait_max = 400;
+    random_tile(60, 0, 1'b1);
+    while (drain_seen_cycle < 0 || expected.size() == 0) begin
+      @(posedge core_clk);
+    end
+    drain_seen_cycle = -1;
+    while (drain_seen_cycle < 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(20);
+    start("reset in mid-drain");
+    done_wait_max = 0;
+    random_tile(10, 0, 1'b0);
+    wait_lists(2000);
+  endtask
+
+  // Sequencer
+  initial begin
+    string test;
+    int seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "random";
+    end
+    test_name = test;
+    case (test)
+      "latency": case_latency();
+      "random": case_random();
+      "collisions": case_collisions();
+      "full": case_full();
+      "epoch": case_epoch();
+      "reset": case_reset();
+      default: fail({"unknown test ", test});
+    endcase
+    $display("checked %0d lists in %0d cycles", lists_checked, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
