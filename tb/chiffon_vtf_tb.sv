@@ -1196,6 +1196,14 @@ module chiffon_vtf_tb;
     register_strobe = 4'hF;
     expect_register(REG_RING_SIZE, 32'h0000_00FF, "RING_SIZE by bytes");
     expect_register(REG_CTRL, 32'h0000_0000, "CTRL written without its byte");
+    write_register(REG_RING_SIZE, 32'h0000_1234);
+    register_strobe = 4'b0001;
+    write_register(REG_RING_SIZE, 32'h0000_1F56);
+    register_strobe = 4'b1110;
+    write_register(REG_RING_BASE_HI, 32'h0000_0000);
+    register_strobe = 4'hF;
+    expect_register(REG_RING_SIZE, 32'h0000_1256, "RING_SIZE written without its high byte");
+    expect_register(REG_RING_BASE_HI, 32'h0000_00FF, "RING_BASE_HI written without its byte");
     wait_status_idle(50);
     write_register(REG_LOD, 32'h00F0_0000);
     write_register(REG_RING_BASE_HI, 32'd0);
@@ -1273,6 +1281,10 @@ module chiffon_vtf_tb;
     check_counters("collisions");
     run_scenario(SCENARIO_ARITH);
     check_counters("random planes");
+    run_scenario(SCENARIO_CANCEL);
+    run_scenario(SCENARIO_EXACT);
+    run_scenario(SCENARIO_EXPONENTS);
+    check_counters("cancelling planes, exact sums and small exponents");
   endtask
 
   // Ring rules under back-pressure, slow responses and a full ring

@@ -306,6 +306,9 @@ module vtf_tb_lane;
       run_scenario(SCENARIO_OUTSIDE, lane);
       run_scenario(SCENARIO_LOD_BIAS, lane);
       run_scenario(SCENARIO_LOD_NEGATIVE, lane);
+      run_scenario(SCENARIO_CANCEL, lane);
+      run_scenario(SCENARIO_EXACT, lane);
+      run_scenario(SCENARIO_EXPONENTS, lane);
       run_scenario(SCENARIO_COLLIDE, lane);
     end
     key_ready_percent = 100;

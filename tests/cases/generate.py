@@ -33,6 +33,44 @@ def fp24_of(value):
     return (sign << 23) | (field << 16) | (fraction & 0xFFFF)
 
 
+def word_of(number):
+    """The 24-bit record coefficient of a nonzero internal number."""
+    sign, exponent, mantissa = number
+    return (sign << 23) | ((exponent + 63) << 16) | (mantissa & 0xFFFF)
+
+
+def aligned_sum(terms):
+    """The plane's signed sum as the RTL forms it: every nonzero term aligned to the largest, with 8 guard bits."""
+    present = [term for term in terms if term is not model.ZERO]
+    largest = max(term[1] for term in present)
+    total = 0
+    for sign, exponent, mantissa in present:
+        shift = largest - exponent
+        aligned = 0 if shift >= 25 else (mantissa << 8) >> shift
+        total += -aligned if sign else aligned
+    return total
+
+
+def cancelling_plane(local, x, y, size, lead):
+    """Plane words A, B and C of about 2^size whose sum at (x, y) cancels to a positive value with its leading one at
+    bit `lead` of the 27-bit sum, so that the normalization shifts by 26 - lead."""
+    while True:
+        a = fp24_of(local.choice((1, -1)) * 2.0 ** (size - 5) * local.uniform(1.0, 2.0))
+        b = fp24_of(local.choice((1, -1)) * 2.0 ** (size - 5) * local.uniform(1.0, 2.0))
+        products = [model.multiply(model.fp24(a), model.coordinate(x)), model.multiply(model.fp24(b), model.coordinate(y))]
+        partial = model.add(*products)
+        if partial is model.ZERO:
+            continue
+        nearest = word_of(model.negate(partial))
+        for step in range(-64, 65):
+            c = nearest + step
+            if (c >> 16) != (nearest >> 16):
+                continue
+            total = aligned_sum(products + [model.fp24(c)])
+            if total > 0 and total.bit_length() - 1 == lead:
+                return a, b, c
+
+
 ONE = fp24_of(1.0)
 NAN = 127 << 16
 
@@ -352,6 +390,85 @@ def build():
     repeat_beats = [sum(model.make_slot(slot, beat, (beat * 8 + slot) % 20) << (32 * slot) for slot in range(8))
                     for beat in range(3)]
     cases.scenario("repeat", [(repeat_records, repeat_beats)] * 4)
+
+    # planes that cancel at their sample, so that the sum keeps only its low bits: in Q with U and V following it,
+    # then in U and in V with Q at one; the LOD clamp at level 0 keeps W in every page number
+    def cancel_tile(local, plane_of, leads):
+        records = []
+        beats = [0] * len(leads)
+        for depth, lead in enumerate(leads):
+            for slot in range(8):
+                x, y = local.randrange(1, 32), local.randrange(1, 32)
+                plane = plane_of[depth]
+                words = cancelling_plane(local, x, y, local.randrange(2, 12), lead)
+                if plane == "q":
+                    q_value = model.add(model.multiply(model.fp24(words[0]), model.coordinate(x)),
+                                        model.multiply(model.fp24(words[1]), model.coordinate(y)), model.fp24(words[2]))
+                    q_scale = q_value[2] / 65536.0 * 2.0 ** q_value[1]
+                    coefficients = [0, 0, fp24_of(local.uniform(0.05, 0.95) * q_scale),
+                                    0, 0, fp24_of(local.uniform(0.05, 0.95) * q_scale), *words]
+                elif plane == "u":
+                    coefficients = [*words, 0, 0, fp24_of(local.uniform(0.05, 0.95)), 0, 0, ONE]
+                else:
+                    coefficients = [0, 0, fp24_of(local.uniform(0.05, 0.95)), *words, 0, 0, ONE]
+                records.append(model.make_record(coefficients, local.randrange(1 << 16), 15, 15, 15,
+                                                 clamp_u=local.randrange(2), clamp_v=local.randrange(2)))
+                beats[depth] |= model.make_slot(x, y, len(records) - 1) << (32 * slot)
+        return records, beats
+
+    local = random.Random(7)
+    cases.scenario("cancel", [cancel_tile(local, ["q"] * 8, [12, 11, 10, 9, 8, 12, 11, 10]),
+                              cancel_tile(local, ["u"] * 4 + ["v"] * 4, [12, 11, 10, 9, 12, 11, 10, 9])], lod=0x00000000)
+
+    # U and V planes whose sum is exactly a page boundary, with the negative term in each position, and W exactly one
+    # (a Q mantissa of all ones has a reciprocal of exactly 1.0): a sum one unit low in its last guard bit falls into
+    # the page below
+    q_for_unit_w = (62 << 16) | 0xFFFF
+
+    def exact_tile(local):
+        records = []
+        beats = [0] * 6
+        for case in range(6):
+            plane, negative = case // 3, case % 3
+            for slot in range(8):
+                x, y = local.randrange(1, 32), local.randrange(1, 32)
+                if negative == 2:
+                    x, y = local.randrange(17, 32), local.randrange(17, 32)
+                target = local.choice((0.25, 0.5, 0.75))
+                a = (-1 if negative == 0 else 1) * 2.0 ** -6
+                b = (-1 if negative == 1 else 1) * 2.0 ** -6
+                c = target - a * x - b * y
+                words = [fp24_of(a), fp24_of(b), fp24_of(c)]
+                other = [0, 0, fp24_of(local.uniform(0.05, 0.95))]
+                coefficients = (words + other if plane == 0 else other + words) + [0, 0, q_for_unit_w]
+                records.append(model.make_record(coefficients, local.randrange(1 << 16), 15, 15, 15))
+                beats[case] |= model.make_slot(x, y, len(records) - 1) << (32 * slot)
+        return records, beats
+
+    cases.scenario("exact", [exact_tile(local)], lod=0x00000000)
+
+    # a derivative factor with one bit set in its exponent field, alone in the LOD: Q = 2^-k is chosen so that the
+    # level lands near 4, and the factor's plane term is shifted out of the sum
+    exponent_fields = (1, 2, 4, 8, 16, 32, 64)
+
+    def exponent_tile(local, first_beat):
+        records = []
+        beats = [0] * 6
+        for beat in range(6):
+            for slot in range(8):
+                combination = (4 * (first_beat + beat) + slot // 2) % 42
+                factor, field = combination % 6, exponent_fields[combination // 6]
+                k = -15 - (field - 63) + (2 if factor >= 4 else 4)
+                q = fp24_of(2.0 ** -k)
+                coefficients = [0, 0, fp24_of(local.uniform(0.05, 0.95) * 2.0 ** -k),
+                                0, 0, fp24_of(local.uniform(0.05, 0.95) * 2.0 ** -k), 0, 0, q]
+                coefficients[[0, 1, 3, 4, 6, 7][factor]] = (local.randrange(2) << 23) | (field << 16) | local.randrange(1 << 16)
+                x, y = local.randrange(1, 32), local.randrange(1, 32)
+                records.append(model.make_record(coefficients, local.randrange(1 << 16), 15, 15, 15))
+                beats[beat] |= model.make_slot(x, y, len(records) - 1) << (32 * slot)
+        return records, beats
+
+    cases.scenario("exponents", [exponent_tile(local, 0), exponent_tile(local, 6)])
 
     return cases
 
