@@ -3,13 +3,17 @@ Chiffon-VTF design review
 
 The plan was reviewed before any design work, by working concrete cases through it against the requirements. A first
 review found R1 to R13, and a second review of the revised plan found S1 to S5. Each row gives the failing case, its
-severity, the fix now in the plan or the interface specification (or why there is none), and the test or run that will
-show it. Tests are runs of the top-level testbench with ``+test=NAME``. None of these tests or runs exists yet, so every
-entry in the last column is planned.
+severity, the fix now in the plan or the interface specification (or why there is none), and the test or run that
+shows it.
+
+A test named ``+test=NAME`` is a run of the top-level testbench, and the scenario in parentheses is its set of tiles in
+``tests/cases``. The lane bench (``tb/vtf_tb_lane.sv``) and the dedupe bench (``tb/vtf_tb_dedupe.sv``) are the
+partitions' own testbenches, and a run record is a file in ``runs/``. Where a test or run does not exist yet, or has
+not passed yet, the entry says planned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 32 20
+   :widths: 5 33 8 30 24
 
    * - Case
      - Failing case
@@ -21,106 +25,117 @@ entry in the last column is planned.
        64 primitives on 12 to 16 textures took 145 to 180 cycles.
      - Serious
      - Equal keys among the four lane heads become one lookup, and a blocked lane waits while the others issue.
-     - ``+test=sustained`` with many small primitives on several textures, ``tile_cycles`` at most 128 (planned)
+     - ``+test=workload`` (36 tiles of 64 small primitives on 12 textures) prints ``tile_cycles`` and fails above 128.
+       ``+test=errors`` (one_page) puts every beat's eight samples on one page. The dedupe bench's ``+test=random``
+       sends one page from all four lanes in the same beats.
    * - R2
      - Keys A and B of a tile shared a row. B replaced A, and A was listed twice.
      - Serious
      - A row holding a current-tile key is never replaced. The newcomer goes into a four-entry victim table of its
        bank.
-     - ``+test=row_collisions`` with two, four and five keys on a row, and the bank pipeline model in ``make model``
-       (planned)
+     - ``+test=errors`` (collide: two, four, five and six keys on one row, then nine keys over two rows from all
+       lanes), the dedupe bench's ``+test=collisions`` (2 to 20 keys on one row), and the bank pipeline model in
+       ``make model``
    * - R3
      - The tile closed with first sightings still queued, and a small append queue overflowed after beats of eight new
        keys.
      - Serious
      - The append queue holds 64, issue stops below 48 free, and a tile closes only after the queue's last write.
-     - ``+test=last_beat_new_pages`` (planned)
+     - ``+test=errors`` (last_beats: eight beats of eight new pages in eight banks, then the same tile cut to its last
+       three beats), with each list and header checked
    * - R4
      - Under drain back-pressure the keys of tile n+2 appended into the half that still drained tile n.
      - Serious
      - A tile's keys are accepted only once its half has drained or been discarded.
-     - ``+test=drain_backpressure`` with slow write responses and short tiles, and ``+test=ring_full`` (planned)
+     - ``+test=fabric`` (40 short tiles with AW and W ready at 20 to 40% and responses after 20 to 120 cycles, then
+       a full ring held for 14 tiles), and the dedupe bench's ``+test=random`` with the drain held up to 80 cycles
    * - R5
      - A core reset alone in mid-tile left the setup unit mid-stream, and later tiles used the wrong records.
      - Serious
      - The tile buffer and the setup unit are reset with ``core_rst_n``, so both links restart at a tile boundary.
-     - ``+test=core_reset_mid_tile`` (planned)
+     - ``+test=core_reset``, first case: a core reset 300 cycles into six workload tiles, then checked lists
    * - R6
      - A core reset alone in mid-burst left the fabric owing responses, and AXI4-Lite accepted a write that was then
        lost.
      - Serious
      - The fabric stop's AXI4 port is reset with ``core_rst_n``, and the slave accepts nothing during a core reset and
        the bank clear.
-     - ``+test=core_reset_mid_burst`` and ``+test=axil_during_core_reset`` (planned)
+     - ``+test=core_reset``: a core reset with two bursts outstanding, and a LOD write issued during a core reset,
+       which must wait and then take effect
    * - R7
      - A preset of the tile count to a used epoch gave stale hits, and an even preset sent the next tile into the
        draining half.
      - Serious
      - The halves alternate by a toggle, and a preset applies only while no tile is open or draining, followed by a
        bank clear.
-     - ``+test=tile_preset`` with a preset below the wrap, the wrap and a preset back to a used count (planned)
+     - ``+test=epoch`` (repeat: the same keys in every tile, across a preset below the wrap, the wrap, a preset back
+       to a used count and one written while lists drain) and the dedupe bench's ``+test=epoch``
    * - R8
      - An outline sized at 62% of the synthesized area rose to about 65% after scan insertion.
      - Serious
      - The outline is fixed at RTL freeze from the area after scan insertion, with an allowance for hold buffers.
-     - The floorplan check's utilization at the start of placement, at every level (planned)
+     - The floorplan check on the placed design of each level: runs 001 (lane, 61%), 007 (dedupe, 59 to 62%) and
+       012 (top)
    * - R9
      - A lane's clock tree of about 300 ps, timed from the clock port, took more than half the period before any wire.
      - Serious
      - Budgets count from the mean clock arrival at the port registers, which sit within 30 ps of it, and the top's
        tree is balanced to the partitions.
-     - Sign-off's port and clock checks at every level, and the flat timing across the levels (planned)
+     - Run 006 (a trial top clock tree on the lane's abstract). Sign-off's port and clock checks on the routed levels
+       and the flat timing across them are planned.
    * - R10
      - A 14 um south strip had to carry 450 to 500 east-west wires on about 500 tracks.
      - Serious
      - The lanes take their inputs at their inner end and the strip grows to about 20 um (about 630 free tracks for
        about 460 wires).
-     - The top's global routing, with no overflow in the strip's congestion map (planned)
+     - Run 012: the top's global routing on both partitions' abstracts, with no overflow in the strip
    * - R11
      - Counted from port to port, the pipe took 14 cycles, and an output FIFO stage made 15.
      - Minor
      - Key forming and the filter share the last stage, and the output register is the FIFO's head (13 cycles).
-     - A testbench assertion of at most 14 cycles from ``smp_`` to ``key_`` in every run, with the measured figure
-       reported (planned)
+     - The lane bench, which prints ``lane_latency_cycles`` (13) for a lone sample in each slot pair and fails above
+       14
    * - R12
      - With one queue per pipe, lane beats (A, B), (A dropped, C), (D, C dropped) were listed A, B, D, C.
      - Minor
      - One queue per lane, two keys wide, in sample order.
-     - ``+test=lane_order`` (planned)
+     - ``+test=basic`` (lanes: one lane at a time with the list checked in sample order, and this case itself), and
+       the dedupe bench's ``+test=random``, which checks each lane's order
    * - R13
      - A list half's fill (128) and drain (129) take 257 cycles against the 256 of two tiles.
      - Minor
      - None. It only slows runs of tiles that each list more than about 126 keys, and the plan states it.
-     - ``+test=full_lists`` reports the tile rate (planned)
+     - ``+test=errors`` (full_list) checks lists of 128, 129 and 200 keys. A run that reports the tile rate of such
+       tiles is planned.
    * - S1
      - Six keys of a tile on one bank row. The sixth found the victim table full and was dropped although the list had
        room.
      - Serious
      - The key is looked up again in the next row of its bank until it finds itself or a free row (interface
        specification, Tile lists).
-     - ``+test=row_collisions`` with six and more keys on a row, and the bank pipeline model (planned)
+     - ``+test=errors`` (collide: six keys on one row), the dedupe bench's ``+test=collisions`` (6 to 20 keys on one
+       row, and two full rows of one bank), and the bank pipeline model
    * - S2
      - A register reset or a disable during a list write had no defined outcome.
      - Serious
      - Enable, base, size and pointers are sampled at the list's start and the list is finished with them. A register
        reset or a ring reprogram after the start suppresses the pointer update (interface specification, Ring buffer).
-     - ``+test=reg_reset_mid_list`` and ``+test=ring_reprogram_mid_list`` (planned)
+     - ``+test=control``: disabled lists, a ring reprogram and a register reset each during a list write
    * - S3
      - Ring-full behaviour was undefined, and one reading of it hung the GPU.
      - Serious
      - A list starts only if it fits with one beat kept free, and is otherwise discarded and counted. The write pointer
        is published after the list's last response.
-     - ``+test=ring_full`` (planned)
+     - ``+test=fabric``: 14 workload tiles into a ring of 256 beats that is not read, then the ring read and wrapped
    * - S4
      - Page keys were undefined for texture coordinates outside 0 to 1.
      - Serious
      - A clamp or repeat bit for each axis in the descriptor, applied before the page numbers (plan, Pipe arithmetic,
        step 7).
-     - ``+test=address_modes`` with coordinates outside 0 to 1 on both axes, checked against the reference model
-       (planned)
+     - ``+test=basic`` (outside: coordinates from -3 to 3 in both address modes), checked against the reference model
    * - S5
      - The top's IR-drop run left out the partitions' current.
      - Serious
-     - The top's IR run loads each partition's supply pins with its full power from the sustained workload, SRAMs
+     - The top's IR-drop run loads each partition's supply pins with its full power from the sustained workload, SRAMs
        included.
-     - The top's IR-drop check in the first full sign-off pass (planned)
+     - The top's IR-drop check in the first full sign-off of the top (planned)
