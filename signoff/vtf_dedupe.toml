@@ -17,9 +17,11 @@ sdc = ["constraints/vtf_dedupe.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
 
 # Partition ports: half the period for each side of every boundary, counted from the mean clock arrival
 [[timing.port]]
@@ -37,6 +39,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# The partition is tested where it stands in the top's bench, so its power is that of the top's workload.
+[power]
+workload = "test=workload"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -17,6 +17,7 @@ sdc = ["constraints/vtf_lane.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
 
 # Partition ports: half the period for each side of every boundary, counted from the mean clock arrival
 [[timing.port]]
@@ -34,6 +35,19 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# Bits 30:16 of each sample slot are zero on the link, and the lane reads only the slot's fields and valid bit.
+[[allow]]
+what = "unread_input"
+names = [
+  "smp_data[16]", "smp_data[17]", "smp_data[18]", "smp_data[19]", "smp_data[20]", "smp_data[21]", "smp_data[22]", "smp_data[23]", "smp_data[24]", "smp_data[25]", "smp_data[26]", "smp_data[27]", "smp_data[28]", "smp_data[29]", "smp_data[30]",
+  "smp_data[48]", "smp_data[49]", "smp_data[50]", "smp_data[51]", "smp_data[52]", "smp_data[53]", "smp_data[54]", "smp_data[55]", "smp_data[56]", "smp_data[57]", "smp_data[58]", "smp_data[59]", "smp_data[60]", "smp_data[61]", "smp_data[62]",
+]
+reason = "bits 30:16 of each sample slot are zero by the link's format and carry nothing"
+
+# The partition is tested where it stands in the top's bench, so its power is that of the top's workload.
+[power]
+workload = "test=workload"
 
 [[inserted]]
 hold = { scan_en = 0 }
