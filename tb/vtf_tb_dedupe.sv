@@ -256,6 +256,7 @@ module vtf_tb_dedupe;
 
   // Drain side, as the top's write master reads a closed half
   int done_wait_max = 0;
+  bit drain_hold = 1'b0;
   int read_gap_percent = 0;
   bit expect_half = 1'b0;
   longint drain_seen_cycle = -1;
@@ -376,6 +377,9 @@ module vtf_tb_dedupe;
         #(drive_offset);
         drain_read <= 1'b0;
         repeat (4 + $urandom_range(done_wait_max)) @(posedge core_clk);
+        while (drain_hold && !reset_seen) begin
+          @(posedge core_clk);
+        end
 
         // a core reset during the read ends the list
         if (reset_seen) begin
@@ -511,10 +515,10 @@ module vtf_tb_dedupe;
     send_tile(stream, 1'b1, keys <= 1 + VICTIM_ENTRIES && !again, 0);
   endtask
 
-  // Lookup latency: one key alone, with every lane's marker at the port in the same cycle as the key's beat or just
-  // after it. The tile closes once the key has been appended, so the drain offer shows when the append happened.
-  // A tile of markers alone gives the close and offer delay without a lookup, and the difference is the lookup's
-  // time beyond the marker's single issue cycle.
+  // Lookup latency, seen at the drain port. A lone key, with every lane's marker right behind it, closes its tile in
+  // the cycle after its list write, which follows its append at D6. A tile of markers alone closes in the cycle after
+  // the markers issue at D1. Both start at D0 in the same cycle after their first beat, so D0 to D6 is the difference
+  // of the two offers plus one.
   int lookup_worst = 0;
 
   task automatic lone_tile(input int key_lane, input logic [43:0] key, output longint offer);
@@ -605,6 +609,8 @@ module vtf_tb_dedupe;
   endtask
 
   // Keys on one row: forwarding, victim entries, retries in the next rows and repeats from other lanes
+  int row_sizes [8] = '{2, 4, 5, 6, 7, 9, 12, 20};
+
   task automatic case_collisions();
     start("collisions");
     foreach (row_sizes[index]) begin
@@ -627,8 +633,6 @@ module vtf_tb_dedupe;
     end
     wait_lists(2000);
   endtask
-
-  int row_sizes [8] = '{2, 4, 5, 6, 7, 9, 12, 20};
 
   // More distinct keys than a list holds
   task automatic case_full();
@@ -701,6 +705,31 @@ module vtf_tb_dedupe;
       preset_floating = 1'b0;
     end
     repeat_tiles(2);
+
+    // a preset written while a list waits for its drain is held until that drain ends, and the next tile's keys wait
+    // for it and for the bank clear behind it
+    drain_hold = 1'b1;
+    random_tile(10, 0, 1'b1);
+    while (!(drain_valid && drain_tile == 32'(next_number))) begin
+      @(posedge core_clk);
+    end
+    preset_value = 32'h0000_2002;
+    preset_floating = 1'b1;
+    preset(preset_value);
+    wait_cycles(8);
+    random_tile(10, 0, 1'b1);
+    wait_cycles(300);
+    if (!stat_preset_pending || stat_busy || stat_tile_open) begin
+      fail($sformatf("preset pending %0d, clear %0d, tile open %0d with a list still waiting for its drain",
+                     stat_preset_pending, stat_busy, stat_tile_open));
+    end
+    drain_hold = 1'b0;
+    wait_lists(2000);
+    if (preset_floating) begin
+      fail("the tile behind the held drain did not take the preset number");
+      preset_floating = 1'b0;
+    end
+    repeat_tiles(1);
   endtask
 
   // Core resets in mid-tile and mid-drain, and a tile in the first cycles after the clear
