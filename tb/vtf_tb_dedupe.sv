@@ -231,13 +231,17 @@ module vtf_tb_dedupe;
       end
     end
 
-    // distinct keys, each with the first lane that holds it
+    // distinct keys, each with the first lane that holds it; the lane order is checked only where no key is shared
+    tile.ordered = ordered;
     for (int lane = 0; lane < LANES; lane++) begin
       foreach (stream[lane][index]) begin
         bit known = 1'b0;
         foreach (seen[other]) begin
           if (seen[other] == stream[lane][index]) begin
             known = 1'b1;
+            if (tile.lanes[other] != lane) begin
+              tile.ordered = 1'b0;
+            end
           end
         end
         if (!known) begin
@@ -249,7 +253,6 @@ module vtf_tb_dedupe;
     end
     tile.rejected = rejected & 16'hFFFF;
     tile.dropped = seen.size() > LIST_ENTRIES ? seen.size() - LIST_ENTRIES : 0;
-    tile.ordered = ordered;
     tile.optional = 1'b0;
     expected.push_back(tile);
   endtask
