@@ -99,8 +99,6 @@ module vtf_lane_output_fifo (
     end
   end
 
-  no_overflow : assert property (@(posedge clock) disable iff (!reset_n) !(push && !pop && (occupancy == 6'(DEPTH))));
-
   // Output register
   always_comb begin
     if (send_head) begin

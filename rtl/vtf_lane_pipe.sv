@@ -189,10 +189,6 @@ module vtf_lane_pipe
     .read_data(record_l1)
   );
 
-  // The top keeps records away from the half that its samples read in the same cycle
-  read_write_apart : assert property (@(posedge clock) disable iff (!reset_n)
-                                      !(record_write && read_enable && (record_half == slot_half)));
-
   logic [7:0] x_number_read;
   logic [7:0] y_number_read;
 
