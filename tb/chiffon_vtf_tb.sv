@@ -1284,7 +1284,9 @@ module chiffon_vtf_tb;
     run_scenario(SCENARIO_CANCEL);
     run_scenario(SCENARIO_EXACT);
     run_scenario(SCENARIO_EXPONENTS);
-    check_counters("cancelling planes, exact sums and small exponents");
+    run_scenario(SCENARIO_SPREAD);
+    run_scenario(SCENARIO_FACTORS);
+    check_counters("cancelling planes, exact sums, small exponents and factor bits");
   endtask
 
   // Ring rules under back-pressure, slow responses and a full ring

@@ -167,9 +167,13 @@ module vtf_tb_lane;
     end
   end
 
-  // Sample and record drivers, as the top drives them
+  int ready_percent [LANES] = '{100, 60, 20, 5};
+
+  // Sample and record drivers, as the top drives them. The LOD settings hold the tile's values with its first beat
+  // and change at random after it, since the lane must take them at the tile's start.
   logic ready_copy = 1'b0;
   int half = 0;
+  logic [23:0] tile_lod = 24'hF0_00_00;
 
   always @(posedge core_clk) begin
     ready_copy <= smp_ready;
@@ -203,6 +207,7 @@ module vtf_tb_lane;
       send = ready_copy && (PIPES_PER_LANE == 2 || !smp_valid);
       #(drive_offset);
       if (send) begin
+        {cfg_lod_max, cfg_lod_min, cfg_lod_bias} <= index == 0 ? tile_lod : 24'($urandom);
         smp_valid <= 1'b1;
         smp_data <= case_beats[tile_field(tile, 2) + index][64*lane +: 64];
         smp_last <= (index == count - 1);
@@ -272,11 +277,7 @@ module vtf_tb_lane;
     int first = int'(case_scenarios[scenario][31:0]);
     int count = int'(case_scenarios[scenario][63:32]);
     logic [31:0] lod = case_scenarios[scenario][95:64];
-    @(posedge core_clk);
-    #(drive_offset);
-    cfg_lod_bias <= lod[7:0];
-    cfg_lod_min <= lod[15:8];
-    cfg_lod_max <= lod[23:16];
+    tile_lod = lod[23:0];
     for (int index = 0; index < count; index++) begin
       run_tile(first + index, lane, 1'b0);
     end
@@ -298,9 +299,9 @@ module vtf_tb_lane;
     end
     run_tile(int'(case_scenarios[SCENARIO_EXAMPLE][31:0]), 0, 1'b1);
 
-    // key streams against the model's filter, with the dedupe side pushing back
+    // key streams against the model's filter, with the dedupe side pushing back hard enough to fill the output FIFO
     for (int lane = 0; lane < LANES; lane++) begin
-      key_ready_percent = lane == 0 ? 100 : 60;
+      key_ready_percent = ready_percent[lane];
       run_scenario(SCENARIO_LANES, lane);
       run_scenario(SCENARIO_ERRORS, lane);
       run_scenario(SCENARIO_OUTSIDE, lane);
@@ -309,9 +310,12 @@ module vtf_tb_lane;
       run_scenario(SCENARIO_CANCEL, lane);
       run_scenario(SCENARIO_EXACT, lane);
       run_scenario(SCENARIO_EXPONENTS, lane);
+      run_scenario(SCENARIO_SPREAD, lane);
+      run_scenario(SCENARIO_FACTORS, lane);
       run_scenario(SCENARIO_COLLIDE, lane);
     end
     key_ready_percent = 100;
+    tile_lod = 24'hF0_00_00;
     for (int tile = 0; tile < 4; tile++) begin
       run_tile(int'(case_scenarios[SCENARIO_WORKLOAD][31:0]) + tile, tile, 1'b0);
     end

@@ -470,6 +470,69 @@ def build():
 
     cases.scenario("exponents", [exponent_tile(local, 0), exponent_tile(local, 6)])
 
+    # a plane term 2^-33 to 2^-40 of the largest, which must align to nothing, in each position of each plane
+    def spread_tile(local):
+        records = []
+        beats = [0] * 8
+        for beat in range(8):
+            for slot in range(8):
+                combination = (8 * beat + slot) % 18
+                plane, small = combination // 6, combination % 3
+                large = (small + 1 + (combination // 3) % 2) % 3
+                x, y = local.randrange(1, 32), local.randrange(1, 32)
+                size = 1.0 if plane == 2 else local.uniform(0.2, 0.8)
+                values = [0.0, 0.0, 0.0]
+                values[large] = size
+                values[small] = local.choice((1, -1)) * size * 2.0 ** -local.randrange(33, 41)
+                words = [fp24_of(values[0] / x), fp24_of(values[1] / y), fp24_of(values[2])]
+                q = [0, 0, ONE]
+                planes = [[0, 0, fp24_of(local.uniform(0.05, 0.95))], [0, 0, fp24_of(local.uniform(0.05, 0.95))], q]
+                planes[plane] = words
+                records.append(model.make_record(planes[0] + planes[1] + planes[2], local.randrange(1 << 16), 15, 15, 15))
+                beats[beat] |= model.make_slot(x, y, len(records) - 1) << (32 * slot)
+        return records, beats
+
+    cases.scenario("spread", [spread_tile(local)], lod=0x00000000)
+
+    # derivative factors whose fraction bits reach the mip level. The sample sits on the factor's zero axis, so that
+    # only the derivative reads the factor, and a bit is kept where clearing it moves the level. Factors with a zero
+    # exponent field and every fraction bit set come last: read as anything but zero, they would lift the level from
+    # 0, since Q = 2^-62 makes W^2 = 2^124.
+    def factor_tile(local):
+        records = []
+        samples = []
+        for factor in range(6):
+            for bit in range(15, -1, -1):
+                for _ in range(200):
+                    x, y = (0, local.randrange(1, 32)) if factor % 2 == 0 else (local.randrange(1, 32), 0)
+                    coefficients = [0, 0, fp24_of(local.uniform(0.05, 0.95) * 0.01), 0, 0,
+                                    fp24_of(local.uniform(0.05, 0.95) * 0.01), 0, 0, fp24_of(local.uniform(0.005, 0.02))]
+                    word = (local.randrange(2) << 23) | (local.randrange(40, 70) << 16) | local.randrange(1 << 16) | (1 << bit)
+                    coefficients[[0, 1, 3, 4, 6, 7][factor]] = word
+                    record = model.make_record(coefficients, local.randrange(1 << 16), 12, 12, 12)
+                    cleared = model.make_record([c ^ (1 << bit) if c == word else c for c in coefficients],
+                                                (record >> 216) & 0xFFFF, 12, 12, 12)
+                    try:
+                        if model.sample_key(record, x, y) != model.sample_key(cleared, x, y):
+                            records.append(record)
+                            samples.append((x, y))
+                            break
+                    except model.Rejected:
+                        pass
+        for factor in range(6):
+            coefficients = [0, 0, (1 << 16) | 0x4000, 0, 0, (1 << 16) | 0x2000, 0, 0, (1 << 16)]
+            coefficients[[0, 1, 3, 4, 6, 7][factor]] = (local.randrange(2) << 23) | 0xFFFF
+            records.append(model.make_record(coefficients, local.randrange(1 << 16), 15, 15, 15))
+            samples.append((local.randrange(1, 32), local.randrange(1, 32)))
+        records = records[:64]
+        beats = []
+        for start in range(0, len(records), 8):
+            beats.append(sum(model.make_slot(*samples[index], index) << (32 * (index - start))
+                             for index in range(start, min(start + 8, len(records)))))
+        return records, beats
+
+    cases.scenario("factors", [factor_tile(local)])
+
     return cases
 
 
