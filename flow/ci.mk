@@ -22,10 +22,11 @@ no_negative = { slack=$$(sed -n 's/^worst slack $(2) //p' $(1) | tail -1); \
 no_markers = { count=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(1) | tail -1); \
 	echo "$${count:-missing} router violations in $(1)"; [ "$$count" = 0 ]; }
 
-# sources: design.json, the RTL's portable forms and the benches
+# sources: design.json, the RTL's portable forms, the benches and the mutants, two cores a level, since the
+# three levels run beside the partitions' flows
 ci-design-%:
 	@mkdir -p $(CI_LOG)
-	signoff run signoff/$*.toml --only lock,design,bench > $(CI_LOG)/design-$*.log 2>&1 \
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 2 --out build/signoff/$*.design > $(CI_LOG)/design-$*.log 2>&1 \
 		|| { tail -40 $(CI_LOG)/design-$*.log; false; }
 	@tail -1 $(CI_LOG)/design-$*.log
 
@@ -95,7 +96,7 @@ ci_layout_steps = ci-early ci-figures ci-floorplan $(if $(filter $(TOP),$(1)),,c
 ci:
 	@passed=0; failed=0; failures=; \
 	record() { if [ "$$2" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$1"; fi; }; \
-	for level in $(LEVELS); do $(MAKE) --no-print-directory ci-design-$$level; record ci-design-$$level $$?; done; \
+	designs=; for level in $(LEVELS); do $(MAKE) --no-print-directory ci-design-$$level & designs="$$designs $$!"; done; \
 	set --; for part in $(CI_PARTITIONS); do $(MAKE) --no-print-directory ci-flow-$$part & set -- "$$@" $$!; done; \
 	for part in $(CI_PARTITIONS); do wait $$1; record ci-flow-$$part $$?; shift; done; \
 	if [[ "$$failures" == *ci-flow-* ]]; then echo "ci: ci-flow-$(TOP) not run, a partition's flow failed"; \
@@ -106,6 +107,7 @@ ci:
 	    record $$step 1; \
 	  else $(MAKE) --no-print-directory $$step; record $$step $$?; fi; \
 	done; \
+	set -- $$designs; for level in $(LEVELS); do wait $$1; record ci-design-$$level $$?; shift; done; \
 	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ "$$failed" = 0 ]
