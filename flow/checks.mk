@@ -207,3 +207,24 @@ checks: unit xcheck scan-shift flat-timing
 
 .PHONY: unit unit-lane unit-dedupe unit-top unit-lane-bad xcheck xcheck-bad scan-shift scan-shift-bad flat-timing \
 	flat-timing-bad checks checks-bad
+
+# partition benches at their own ports: lane latency (at most 14) and dedupe lookup (at most 7)
+PARTITION_BENCH_DIR := $(CHECKS_DIR)/partition
+bench_runs_lane := +test=lane
+bench_runs_dedupe := +test=latency +test=random +test=collisions +test=full +test=epoch +test=reset
+
+$(PARTITION_BENCH_DIR)/%/sim: $(CHECKS_DIR)/icg.v $(CHECK_RTL) $(MEMORY_MODELS) tb/vtf_tb_%.sv
+	@mkdir -p $(@D)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 -j $(THREADS) \
+		-Itests/cases --top-module vtf_tb_$* --Mdir $(@D)/obj -o ../sim $^ > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; false; }
+
+bench-lane bench-dedupe: bench-%: $(PARTITION_BENCH_DIR)/%/sim
+	@for run in $(bench_runs_$*); do \
+	  $< $$run > $(PARTITION_BENCH_DIR)/$*/run.log 2>&1; \
+	  if ! grep -qx 'BENCH PASS' $(PARTITION_BENCH_DIR)/$*/run.log || grep -qE 'BENCH FAIL|%Error' $(PARTITION_BENCH_DIR)/$*/run.log; then \
+	    tail -20 $(PARTITION_BENCH_DIR)/$*/run.log; echo "bench-$* $$run: FAIL"; exit 1; fi; \
+	  grep -h '^FIGURE' $(PARTITION_BENCH_DIR)/$*/run.log | sort -u | sed "s/^/bench-$* $$run: /"; \
+	done
+	@echo "bench-$*: passed"
+partition-benches: bench-lane bench-dedupe
+.PHONY: bench-lane bench-dedupe partition-benches

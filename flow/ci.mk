@@ -107,6 +107,7 @@ ci:
 	    record $$step 1; \
 	  else $(MAKE) --no-print-directory $$step; record $$step $$?; fi; \
 	done; \
+	$(MAKE) --no-print-directory partition-benches; record partition-benches $$?; \
 	set -- $$designs; for level in $(LEVELS); do wait $$1; record ci-design-$$level $$?; shift; done; \
 	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
 	echo "ci: $$passed passed, $$failed failed"; \
