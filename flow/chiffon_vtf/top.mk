@@ -95,3 +95,11 @@ $(TOP): groute-$(TOP)
 
 # continuous integration
 include flow/ci.mk
+
+# picture of the top after global routing, for the documents
+doc/$(TOP).png: $(TOP_DIR)/3_groute.odb flow/common/picture.tcl
+	@echo "picture: $(TOP)"
+	@$(call run_picture,flow/common/picture.tcl,$(TOP_DIR)/logs/3_picture.log,$(TOP_PNR_ENV) \
+		INPUT_DEF=$(TOP_DIR)/3_groute.def OUTPUT=$@)
+picture-$(TOP): doc/$(TOP).png
+.PHONY: picture-$(TOP)
