@@ -16,3 +16,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 010,vtf_lane,route,16.3,0.0,8.5,0,0,17205,66,route on the 219.0 x 123.1 um outline
 011,vtf_dedupe,route,19.6,0.0,8.6,0,0,16377,63,first route; fillers of both flavours
 012,chiffon_vtf,groute,67.6,0.0,,0,,138717,92,both partitions' placed abstracts; repair at global routing (-23.7 before)
+013,vtf_lane,signoff,18.9,0.0,7.9,0,0,26966,61,whole sign-off run: timing DRC LVS pass; bench items failed on stale vectors (since fixed); IR not reached
+014,vtf_dedupe,signoff,35.7,0.0,6.1,0,0,26976,63,whole sign-off run: timing DRC LVS pass; IR 1.74% over 1.0%; mutants 25 of 30; gate-level runs stopped on a lane assertion (since removed)
