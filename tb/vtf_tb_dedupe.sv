@@ -630,6 +630,20 @@ module vtf_tb_dedupe;
     send_tile(stream, 1'b0, 1'b0, 0);
     wait_lists(2000);
 
+    // one lane's keys on one row, well past its victim entries, and then the same keys again: every repeat must
+    // find its key, in the row, a victim entry or a row that a retry took
+    for (int round = 0; round < 2; round++) begin
+      clear_stream();
+      for (int index = 0; index < 13; index++) begin
+        stream[1 + round].push_back(key_at(4 + 3 * round, 1 + 4 * round, {$urandom, 1'b1}));
+      end
+      for (int index = 0; index < 13; index++) begin
+        stream[1 + round].push_back(stream[1 + round][index]);
+      end
+      send_tile(stream, 1'b1, 1'b0, round);
+    end
+    wait_lists(2000);
+
     // the same keys again in the next tile hit nothing left from the old epoch
     for (int round = 0; round < 3; round++) begin
       send_tile(stream, 1'b1, 1'b0, round);
