@@ -632,15 +632,15 @@ module vtf_tb_dedupe;
 
     // one lane's keys on one row, well past its victim entries, and then the same keys again: every repeat must
     // find its key, in the row, a victim entry or a row that a retry took
-    for (int round = 0; round < 2; round++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
       clear_stream();
       for (int index = 0; index < 13; index++) begin
-        stream[1 + round].push_back(key_at(4 + 3 * round, 1 + 4 * round, {$urandom, 1'b1}));
+        stream[bank % LANES].push_back(key_at(bank, 1 + 4 * (bank % 2), {$urandom, 1'b1}));
       end
       for (int index = 0; index < 13; index++) begin
-        stream[1 + round].push_back(stream[1 + round][index]);
+        stream[bank % LANES].push_back(stream[bank % LANES][index]);
       end
-      send_tile(stream, 1'b1, 1'b0, round);
+      send_tile(stream, 1'b1, 1'b0, bank);
     end
     wait_lists(2000);
 

@@ -476,7 +476,7 @@ def build():
         beats = [0] * 8
         for beat in range(8):
             for slot in range(8):
-                combination = (8 * beat + slot) % 18
+                combination = (4 * beat + slot // 2 + 9 * (slot % 2)) % 18
                 plane, small = combination // 6, combination % 3
                 large = (small + 1 + (combination // 3) % 2) % 3
                 x, y = local.randrange(1, 32), local.randrange(1, 32)
