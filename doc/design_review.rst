@@ -114,7 +114,8 @@ not passed yet, the entry says planned.
      - The key is looked up again in the next row of its bank until it finds itself or a free row (interface
        specification, Tile lists).
      - ``+test=errors`` (collide: six keys on one row), the dedupe bench's ``+test=collisions`` (6 to 20 keys on one
-       row, and two full rows of one bank), and the bank pipeline model
+       row, two full rows of one bank, and in every bank thirteen keys of one row sent twice), and the bank pipeline
+       model
    * - S2
      - A register reset or a disable during a list write had no defined outcome.
      - Serious
