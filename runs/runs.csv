@@ -18,3 +18,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 012,chiffon_vtf,groute,67.6,0.0,,0,,138717,92,both partitions' placed abstracts; repair at global routing (-23.7 before)
 013,vtf_lane,signoff,18.9,0.0,7.9,0,0,26966,61,whole sign-off run: timing DRC LVS pass; bench items failed on stale vectors (since fixed); IR not reached
 014,vtf_dedupe,signoff,35.7,0.0,6.1,0,0,26976,63,whole sign-off run: timing DRC LVS pass; IR 1.74% over 1.0%; mutants 25 of 30; gate-level runs stopped on a lane assertion (since removed)
+015,vtf_lane,signoff,12.3,0.0,5.9,0,0,26966,64,whole sign-off run on 5.4 um straps: SIGNOFF PASS; IR 0.54% VDD 0.49% VSS
+015,vtf_dedupe,signoff,20.1,0.0,8.3,0,0,26976,63,5.4 um straps; routing DRC power gate-level runs pass; IR VSS 1.32% over 1.0%; mutants 25 of 30; slack from the flow

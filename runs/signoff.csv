@@ -1,0 +1,35 @@
+name,figure,value
+vtf_dedupe,bench_lane0_sample_to_list_cycles,43
+vtf_dedupe,bench_lane1_sample_to_list_cycles,43
+vtf_dedupe,bench_lane2_sample_to_list_cycles,44
+vtf_dedupe,bench_lane3_sample_to_list_cycles,44
+vtf_dedupe,bench_tile_cycles,128
+vtf_dedupe,cell_area_um2,9875.72
+vtf_dedupe,core_area_um2,26202
+vtf_dedupe,die_area_um2,26976.5
+vtf_dedupe,excepted_endpoints,0
+vtf_dedupe,exceptions,2
+vtf_dedupe,hold_slack_ns,0.006134
+vtf_dedupe,period_ns,0.7407
+vtf_dedupe,power_mw,80.3138
+vtf_dedupe,setup_slack_ns,0.035745
+vtf_dedupe,synth_cells,43584
+vtf_dedupe,timed_endpoints,64014
+vtf_dedupe,wire_length_um,480902
+vtf_lane,bench_lane0_sample_to_list_cycles,43
+vtf_lane,bench_lane1_sample_to_list_cycles,43
+vtf_lane,bench_lane2_sample_to_list_cycles,44
+vtf_lane,bench_lane3_sample_to_list_cycles,44
+vtf_lane,bench_tile_cycles,128
+vtf_lane,cell_area_um2,10498.2
+vtf_lane,core_area_um2,26231.9
+vtf_lane,die_area_um2,26966.2
+vtf_lane,excepted_endpoints,0
+vtf_lane,exceptions,2
+vtf_lane,hold_slack_ns,0.005949
+vtf_lane,period_ns,0.7407
+vtf_lane,power_mw,71.9013
+vtf_lane,setup_slack_ns,0.012283
+vtf_lane,synth_cells,57741
+vtf_lane,timed_endpoints,45418
+vtf_lane,wire_length_um,427503
