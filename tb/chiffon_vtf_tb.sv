@@ -1278,6 +1278,7 @@ module chiffon_vtf_tb;
     run_scenario(SCENARIO_COLLIDE);
     run_scenario(SCENARIO_LAST_BEATS);
     run_scenario(SCENARIO_ONE_PAGE);
+    run_scenario(SCENARIO_LONG_ROWS);
     check_counters("collisions");
     run_scenario(SCENARIO_ARITH);
     check_counters("random planes");

@@ -533,6 +533,17 @@ def build():
 
     cases.scenario("factors", [factor_tile(local)])
 
+    # in each bank, thirteen keys of one row from one lane and then the same keys again: the row, its four victim
+    # entries and eight retries into the next rows, and every repeat must find its key
+    long_rows = []
+    for bank in range(8):
+        row = 1 + 4 * (bank % 2)
+        records = [constant_record(texture_on_row(rng, bank, row, taken)) for _ in range(13)]
+        samples = [(index, bank, index) for index in range(13)] * 2
+        pairs = [(samples[index], samples[index + 1]) for index in range(0, 26, 2)]
+        long_rows.append((records, lane_beats(bank % 4, pairs)))
+    cases.scenario("long_rows", long_rows)
+
     return cases
 
 
