@@ -113,7 +113,8 @@ not passed yet, the entry says planned.
      - Serious
      - The key is looked up again in the next row of its bank until it finds itself or a free row (interface
        specification, Tile lists).
-     - ``+test=errors`` (collide: six keys on one row), the dedupe bench's ``+test=collisions`` (6 to 20 keys on one
+     - ``+test=errors`` (collide: six keys on one row, and long_rows: thirteen keys of one row sent twice, in every
+       bank), the dedupe bench's ``+test=collisions`` (6 to 20 keys on one
        row, two full rows of one bank, and in every bank thirteen keys of one row sent twice), and the bank pipeline
        model
    * - S2
