@@ -51,6 +51,10 @@ clock_list=$(printf "'%s', " $clocks)
   echo "clock: [${clock_list%, }]"
   if [ "$(wc -w <<< "$clocks")" -gt 1 ]; then echo "control_rule: off"; fi
   echo "constants: {scan_en: 0}"
+  if [ -n "${EQUIVALENCE_RESETS:-}" ]; then
+    echo "reset: {$(printf '%s: 0, ' $EQUIVALENCE_RESETS | sed 's/, $//')}"
+    echo "reset_cycles: 8"
+  fi
   echo "hints: ['in/stages']"
   echo "budget_wall_s: 1800"
   echo "threads: 4"
