@@ -80,7 +80,7 @@ xcheck-bad: $(CHECKS_DIR)/icg.v
 # scan shift through every chain of each level's last netlist
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
 repeat = $(shell awk 'BEGIN { for (i = 0; i < $(2); i++) printf "$(1)" }')
-last_netlist_in = $(firstword $(shell ls -t $(1)/4_route.v $(1)/2_place.v 2>/dev/null) $(1)/2_place.v)
+last_netlist_in = $(firstword $(shell ls -t $(1)/6_final.v $(1)/4_route.v $(1)/2_place.v 2>/dev/null) $(1)/2_place.v)
 LANE_COUNT := $(call chain_count,LANES)
 TOP_CORE_CHAINS := $(call chain_count,TOP_CORE_SCAN_CHAINS)
 TOP_REG_CHAINS := $(call chain_count,TOP_REG_SCAN_CHAINS)

@@ -81,13 +81,14 @@ equivalence_rtl_chiffon_vtf = $(TOP_RTL)
 equivalence_libs_chiffon_vtf = $(TOP_SS_LIBS) $(TOP_ABSTRACT_LIBS)
 equivalence_clocks_chiffon_vtf = core_clk reg_clk
 equivalence_dir = $(or $(EQUIVALENCE_DIR),$(call level_dir,$(1)))/equivalence
-last_netlist = $(if $(filter $(TOP),$(1)),$(TOP_DIR)/3_groute.v,build/$(1)/4_route.v)
+last_netlist = $(if $(filter $(TOP),$(1)),$(TOP_DIR)/3_groute.v,build/$(1)/6_final.v)
 
+equivalence_resets_vtf_dedupe = core_rst_n
 equivalence-%:
-	tools/equivalence.sh $* $(call last_netlist,$*) $(call level_dir,$*)/synth/stages \
+	EQUIVALENCE_RESETS='$(equivalence_resets_$*)' tools/equivalence.sh $* $(call last_netlist,$*) $(call level_dir,$*)/synth/stages \
 		$(call equivalence_dir,$*) '$(equivalence_clocks_$*)' '$(equivalence_libs_$*)' $(equivalence_rtl_$*)
 ci-equivalence-%:
-	@$(MAKE) --no-print-directory equivalence-$*
+	@$(call gate,equivalence_$*,$(MAKE) --no-print-directory equivalence-$*)
 
 # Every step runs, so that one run shows every failure. The partitions' flows run side by side. A level's
 # layout steps run only once its flow has passed, and the top's only once both partitions' have, and
