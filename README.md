@@ -36,7 +36,7 @@ Figures come from commit `b940f74` and the runs named in the last column (record
 | Channels between partitions | at most 10 um | 4.32 and 8.64 um | `flow/common/outline.tcl` |
 | Mutants | 26 of 30, 14 of 20 control | top 28/30, 19/20; lane 28/30, 19/20; dedupe 26/30, 18/20 | CI trial on commit `3ef5a46` |
 | Coverage | 90% lines and branches | top 100% / 99.6%; lane 100% / 99.3%; dedupe 100% / 100% | sign-off `--only coverage` |
-| Equivalence, last netlist to RTL | proved | lane and top proved; dedupe open (see below) | CI |
+| Equivalence, last netlist to RTL | proved | lane and top proved; dedupe undecided (listed) | CI |
 
 The SRAM timing and power rest on the kit's typical-only fakeram views with a 10% derate, so every figure that
 involves an SRAM is an estimate.
@@ -49,8 +49,8 @@ Open:
 
 - The dedupe's static VSS drop is 1.32% against 1.0% (`signoff/pending`), and its whole sign-off run has not been
   repeated on the 5.4 um grid.
-- The dedupe's equivalence proof of the final netlist against the RTL ended undecided in one CI trial; the job now
-  names the core reset. Where it stays undecided, it is listed in `signoff/pending`.
+- The dedupe's equivalence proof of the final netlist against the RTL is undecided, with and without the core reset
+  named, and is listed in `signoff/pending`. The lane's and the top's netlists are proved equal to the RTL.
 - The top is placed and globally routed only. Its clock tree, detailed routing, GDS merge with the partitions, whole
   sign-off run, IR run with the partitions' power, and the flat timing across the levels (`make flat-timing`) have not
   been run. The RTL is not frozen yet.
