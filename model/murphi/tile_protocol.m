@@ -87,7 +87,7 @@ var
   done_half: half_t;
 
 
--- Helpers
+-- Functions
 
 -- Lane 0 sends two keys in the first tile, every other tile and lane one, to keep the state
 -- space small.
