@@ -39,6 +39,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin [setting ECO_SETUP_MARGIN] -skip_pin_swap
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]
+# The hold repair pads the input paths (record link, register chain scan input) and takes them below the
+# setup margin; a second setup repair on global-route estimates wins it back by sizing alone. With buffering
+# allowed there, a new buffer broke the slew limit at sign-off, and a slew repair after it took 4,210 cells.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin [setting ECO_SETUP_MARGIN] -skip_pin_swap -skip_buffering
 detailed_placement
 check_placement
 set after [placement_record]
