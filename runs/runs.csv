@@ -33,4 +33,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 021,chiffon_vtf,eco,10.6,0.0,26.4,0,0,,,trial: second setup repair after hold repair; sign-off timing groups only: setup +10.6 ps; one slew miss 322 ps; not kept
 022,vtf_lane,signoff,12.3,0.0,5.9,0,0,26966,64,whole run on the frozen RTL: SIGNOFF PASS; figures as run 018
 023,chiffon_vtf,eco,7.7,0.0,8.3,0,0,,,second setup repair by sizing alone after hold repair; sign-off timing and electrical groups only: setup +7.7 ps hold +8.3 ps; kept
-023,chiffon_vtf,ir,,,,,,,,sign-off 1.6d static IR alone: 1.65% VDD 1.34% VSS; tool rows removed
+023,chiffon_vtf,ir,,,,,,,,sign-off 1.6d static IR alone: 1.65%/1.34% with no partition run present (partitions at 0.0 mW); 4.31%/4.89% with the lane's run (lane current at one centre node); tool rows kept
