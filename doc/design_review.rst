@@ -140,6 +140,6 @@ not passed yet, the entry says planned.
      - Serious
      - The top's IR-drop run loads each partition's supply pins with its full power from the sustained workload, SRAMs
        included.
-     - Runs 019 and 021: sign-off loads each partition with its own run's power, but draws it at one node in the
-       partition's centre, so its figure stays open; ``make ir-share`` gives the top's own cells and the partitions'
-       own drops
+     - Runs 019, 021, 023 and 024: sign-off loads each partition with its own run's power (a lane 71.9 mW), but
+       draws it at one node in the partition's centre, also at version 1.6d, so its figure stays open;
+       ``make ir-share`` gives the top's own cells and the partitions' own drops

@@ -34,3 +34,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 022,vtf_lane,signoff,12.3,0.0,5.9,0,0,26966,64,whole run on the frozen RTL: SIGNOFF PASS; figures as run 018
 023,chiffon_vtf,eco,7.7,0.0,8.3,0,0,,,second setup repair by sizing alone after hold repair; sign-off timing and electrical groups only: setup +7.7 ps hold +8.3 ps; kept
 023,chiffon_vtf,ir,,,,,,,,sign-off 1.6d static IR alone: 1.65%/1.34% with no partition run present (partitions at 0.0 mW); 4.31%/4.89% with the lane's run (lane current at one centre node); tool rows kept
+024,vtf_lane,signoff,12.3,0.0,5.9,0,0,26966,64,make signoff on a rebuilt build folder: SIGNOFF PASS; figures as run 022
+024,vtf_dedupe,signoff,16.1,0.0,8.3,0,0,26976,62,make signoff on a rebuilt build folder: SIGNOFF PASS; figures as run 020
+024,chiffon_vtf,signoff,7.7,0.0,8.3,0,0,153360,,make signoff with the ECO stage's second setup repair by sizing: SIGNOFF OPEN (only the IR tool rows); DRC LVS pass; flat -4.0 ps listed

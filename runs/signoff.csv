@@ -4,18 +4,18 @@ chiffon_vtf,bench_lane1_sample_to_list_cycles,43
 chiffon_vtf,bench_lane2_sample_to_list_cycles,44
 chiffon_vtf,bench_lane3_sample_to_list_cycles,44
 chiffon_vtf,bench_tile_cycles,128
-chiffon_vtf,cell_area_um2,4618.99
+chiffon_vtf,cell_area_um2,4632.68
 chiffon_vtf,core_area_um2,83661.4
 chiffon_vtf,die_area_um2,153360
 chiffon_vtf,excepted_endpoints,88
 chiffon_vtf,exceptions,4
-chiffon_vtf,hold_slack_ns,0.008524
+chiffon_vtf,hold_slack_ns,0.008328
 chiffon_vtf,period_ns,0.7407
-chiffon_vtf,power_mw,384.835
-chiffon_vtf,setup_slack_ns,-0.007836
+chiffon_vtf,power_mw,384.872
+chiffon_vtf,setup_slack_ns,0.007681
 chiffon_vtf,synth_cells,13395
 chiffon_vtf,timed_endpoints,27380
-chiffon_vtf,wire_length_um,454756
+chiffon_vtf,wire_length_um,455692
 vtf_dedupe,bench_lane0_sample_to_list_cycles,43
 vtf_dedupe,bench_lane1_sample_to_list_cycles,43
 vtf_dedupe,bench_lane2_sample_to_list_cycles,44

@@ -15,7 +15,8 @@ derived sizes), `doc/interface.rst` (ports, formats and registers), `doc/integra
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`), on layouts that commit `8033a04` builds.
+Figures come from the runs named in the last column (records in `runs/`), on layouts that commit `df52953` builds
+(later commits change none of the layouts' inputs).
 The RTL is frozen at commit `a595747` (see Status).
 
 | Target | Specification | Measured | Run |
@@ -23,57 +24,57 @@ The RTL is frozen at commit `a595747` (see Status).
 | Throughput | at most 128 cycles a tile | 128 (`FIGURE tile_cycles`) | top testbench, `+test=workload` |
 | Lane latency, sample to key | at most 14 cycles | 13 | lane bench, `make bench-lane` |
 | Dedupe lookup | at most 7 cycles | 7 | dedupe bench, `make bench-dedupe` |
-| Cells, all levels | about 280,000 | 287,919 synthesized (4 x 57,741 + 43,560 + 13,395) | sign-off runs 020, 021, 022 |
+| Cells, all levels | about 280,000 | 287,919 synthesized (4 x 57,741 + 43,560 + 13,395); sign-off counts 286,365 at all levels | synthesis counts and sign-off run 024 |
 | SRAMs | 26 | 26 | |
 | Die | 2:1, long side south | 552.528 x 277.56 um (153,360 um2), 1.99:1, frozen | floorplan check |
 | Starting utilization | 62% | lane 60.4%, dedupe 58.9%, top rows 23.9% (whole die 53.6%) | floorplan check |
-| Lane, sign-off | SIGNOFF PASS | PASS: setup +12.3 ps, hold +5.9 ps | run 022 |
-| Dedupe, sign-off | SIGNOFF PASS | PASS: setup +16.1 ps, hold +8.3 ps | run 020 |
-| Top, sign-off | SIGNOFF PASS | FAIL: setup -7.8 ps on 18 input paths (listed), hold +8.5 ps, DRC and LVS pass, IR open (tool); the lane's run then predated the RTL fix | run 021 |
-| Flat timing across the levels | no negative slack | setup -7.1 ps (slow, listed), hold +5.5 ps | `make flat-timing` on the run 021 layouts |
-| Static IR drop, partitions | 1.0% each | lane 0.54% VDD, 0.49% VSS; dedupe 0.46%, 0.49% | runs 020, 022 |
-| Static IR drop, top | 2.0% | top cells 1.75% VDD, 1.80% VSS; sign-off's figure open (listed, see Status) | `make ir-share` on run 021 |
+| Lane, sign-off | SIGNOFF PASS | PASS: setup +12.3 ps, hold +5.9 ps | run 024 (as run 022) |
+| Dedupe, sign-off | SIGNOFF PASS | PASS: setup +16.1 ps, hold +8.3 ps | run 024 (as run 020) |
+| Top, sign-off | SIGNOFF PASS | OPEN: 28 checks pass (setup +7.7 ps, hold +8.3 ps, DRC, LVS, clocks, levels); only the static IR rows stay open, listed with reasons that start with 'tool:' | run 024 |
+| Flat timing across the levels | no negative slack | setup -4.0 ps inside the mirrored lanes 1 and 3 (slow, listed), hold +5.5 ps | `make flat-timing` on the run 024 layouts |
+| Static IR drop, partitions | 1.0% each | lane 0.54% VDD, 0.49% VSS; dedupe 0.46%, 0.49% | run 024 |
+| Static IR drop, top | 2.0% | top cells 1.70% VDD, 1.80% VSS (sums with a partition 2.24%, 2.29% of 3.0%); sign-off's figure open (tool, see Status) | `make ir-share` on run 024 |
 | SLVT share | at most 28% | lane 0%, dedupe 10%, top 0% | floorplan check |
 | Scan chains | at most 2,000 flops, one clock | lane 8 x 1,376; dedupe 10 x 1,549; top 3 x 1,877 core + 1 x 218 reg | `make scan-shift`, floorplan check |
 | Channels between partitions | at most 10 um | 4.32 and 8.64 um | floorplan check |
-| Mutants | 85% of all, 70% of control | top 28/30, 19/20; lane 29/30, 20/20; dedupe 28/30, 19/20 | runs 020, 021, 022 |
-| Coverage | 90% lines and branches | top 100% / 99.6%; lane 100% / 99.3%; dedupe 100% / 100% | runs 020, 021, 022 |
-| Equivalence, last netlist to RTL | proved | proved at all three levels | `make equivalence-LEVEL`, CI |
+| Mutants | 85% of all, 70% of control | top 28/30, 19/20; lane 29/30, 20/20; dedupe 28/30, 19/20 | run 024 |
+| Coverage | 90% lines and branches | top 100% / 99.6%; lane 100% / 99.3%; dedupe 100% / 100% | run 024 |
+| Equivalence, last netlist to RTL | proved | proved at all three levels | `make equivalence-LEVEL` in run 024, CI |
 
 The SRAM timing and power rest on the kit's typical-only fakeram views with a 10% derate, so every figure that
 involves an SRAM is an estimate.
 
 ## Status
 
-Signed off (SIGNOFF PASS in a whole run of the sign-off command): the lane partition (run 022) and the dedupe
-partition (run 020), both on the frozen RTL. Both reached GDS, and their hand-off views are built by `make views`.
+Signed off (SIGNOFF PASS in a whole run of the sign-off command): the lane partition and the dedupe partition,
+both on the frozen RTL (run 024, with the same figures as runs 022 and 020). Both reached GDS, and their
+hand-off views are built by `make views`.
 
 The RTL is frozen at commit `a595747`, the last RTL change (the dedupe's issue order, run 020). The outline is
 frozen with it at 552.528 x 277.56 um (plan, Frozen outline). From here an RTL change needs a reason from a report,
 a review finding or a failing test.
 
-The top is routed, merged with its partitions into one GDS and run whole (run 021), with the verdict SIGNOFF
-FAIL. It failed on the setup miss below and on the check of the levels, because the lane's run then counted the
-dedupe's issue stage from before the fix (the lane was run again since, run 022). DRC, LVS, structure, clocks,
-electrical, power, gate-level runs, coverage and mutants passed. The top has not been run whole again since.
+The top is routed, merged with its partitions into one GDS and run whole (run 024), with the verdict SIGNOFF
+OPEN: 28 checks pass, among them slack (setup +7.7 ps, hold +8.3 ps), DRC, LVS, clocks, electrical, power,
+gate-level runs, coverage, mutants and the check of the levels, and only the two static IR rows are open. The
+setup miss of run 021 on the input paths is closed by the ECO stage's second setup repair, which may only resize
+cells (run 023). The top is not signed off while those rows are open.
 
 Open, each listed in `signoff/pending`:
 
-- Top setup: -7.8 ps at the slow corner on 18 input paths (the record link and the register chain's scan input),
-  which carry the hold buffers for their input hold at the fast corner. The flow's ECO stage reads +5.6 ps on its
-  own extraction against its 15 ps margin. A second setup repair after the hold repair was tried on a copy
-  and reached +10.6 ps at sign-off, but left one slew miss (322 ps against 320 ps), so it is not in the flow
-  (run 021).
-- Top static IR drop: the sign-off command draws each partition's whole current at one node in the partition's
-  centre, which reads 4.31% (VDD) and 4.89% (VSS) at the north lanes' centres. The reason starts with 'tool:'. In
-  its place `make ir-share` reads the same run's voltages: the top's own cells drop 1.75% and 1.80% against the top's
-  2.0%, the partitions 0.54% / 0.49% (lane) and 0.46% / 0.49% (dedupe) against 1.0%, and the sums 2.30% and 2.29%
-  against 3.0%. The drop in the top's grid at the partitions' pins is measured by neither.
+- Top static IR drop (reasons start with 'tool:'): the sign-off command, version 1.6d too, draws each lane's
+  whole current (71.9 mW, from the lane's own run) at one node in the lane's centre, which reads 4.31% (VDD) and
+  4.89% (VSS) at the north lanes' centres against 2.0%. Where a partition's own run is absent, it gives that
+  partition no current and says nothing (run 023). In its place `make ir-share` reads the same run's voltages:
+  the top's own cells drop 1.70% and 1.80% against the top's 2.0%, the partitions 0.54% / 0.49% (lane) and
+  0.46% / 0.49% (dedupe) against 1.0%, and the sums 2.24% and 2.29% against 3.0%. The drop in the top's grid at
+  the partitions' pins is measured by neither.
 - Flat timing across the levels (`make flat-timing`, slow and fast corner, both modes, every level's final netlist
-  and extracted parasitics): -7.1 ps at the slow corner in the functional mode, on the top's record inputs, whose
-  budget flat timing counts from a mean arrival that includes the partitions' chain flops, and -4.0 ps inside the
-  mirrored lanes 1 and 3, on the path that binds the lane alone at +12.3 ps. Hold and the shift mode have no
-  negative slack.
+  and extracted parasitics): -4.0 ps at the slow corner in the functional mode, inside the mirrored lanes 1 and 3
+  only, on a path that reads +15.2 ps in lanes 0 and 2 with the same netlist and parasitics. The difference lies
+  in three full-adder carry arcs that the router's timer, which the check uses, times as switching together with
+  a second input carrying the same signal; a probe session without that joint timing read +15.5 ps in every lane
+  (run 023). The lane alone signs off at +12.3 ps. Hold and the shift mode have no negative slack.
 
 The project's own checks, each seen to fail on its bad input (`make checks checks-bad`): scan shift through all 46
 chains of the top with its partitions (65,361 flops) and through every partition's chains, the four-state X check
