@@ -38,3 +38,6 @@ top's only open items are the two IR rows that start with 'tool:' (run 023): the
 lane's whole current at one node in its centre. The top's own cells read 1.70% (VDD) and 1.80% (VSS) of drop in
 the same run (``make ir-share``), against the top's share of 2.0%. The flat timing miss inside the mirrored
 lanes is the one of run 023.
+
+A clean clone of commit ``8410785``, built by its CI at four threads into its own folder, wrote the same final
+DEF as this build folder at all three levels (byte for byte), and its CI passed: 22 passed, 0 failed, 1,723 s.

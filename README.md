@@ -16,7 +16,8 @@ derived sizes), `doc/interface.rst` (ports, formats and registers), `doc/integra
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), on layouts that commit `df52953` builds
-(later commits change none of the layouts' inputs).
+(later commits change none of the layouts' inputs; a clean clone's CI build of `8410785` wrote the same final DEF
+at every level).
 The RTL is frozen at commit `a595747` (see Status).
 
 | Target | Specification | Measured | Run |
