@@ -87,3 +87,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 128.0
+
+# outline frozen with the RTL: 552.528 x 277.56 um, 2:1, long side south
+[[goal]]
+figure = "die_area_um2"
+max = 153360.0

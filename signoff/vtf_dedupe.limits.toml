@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# outline frozen with the RTL: 105.84 x 254.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 26976.5

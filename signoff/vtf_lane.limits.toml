@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# outline frozen with the RTL: 219.024 x 123.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 26966.3

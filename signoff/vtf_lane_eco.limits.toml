@@ -1,0 +1,32 @@
+# Chiffon-VTF lane partition after the late change (per-primitive mip clamp): the same targets as the frozen lane
+kind = "block"
+kit = "asap7"
+cells = 120000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_64x256 = 2.0
+
+# clocks
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+# outline frozen with the RTL: 219.024 x 123.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 26966.3

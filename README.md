@@ -84,8 +84,7 @@ channels, pin edges and order, SLVT share and chain lengths.
 
 Known weaknesses, not answered yet: the write master takes one list at a time, so tiles that list more than about
 80 keys under a slow fabric take more than 128 cycles (no run measures it); a register reset cannot cancel a preset
-already handed to the dedupe (specified as applied); the locked limits give planned cells of 120,000 (lane), 50,000
-(dedupe) and 30,000 (top), twice the plan's figures, which nothing fails on. The late change (per-primitive mip clamp
+already handed to the dedupe (specified as applied). The late change (per-primitive mip clamp
 from the record's spare byte) has not been started.
 
 ## Building and testing
