@@ -29,7 +29,7 @@ set_propagated_clock [all_clocks]
 
 # repair
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
 detailed_placement
 check_placement

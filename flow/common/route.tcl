@@ -18,7 +18,7 @@ set_global_routing_layer_adjustment $bottom-$top [setting ROUTING_ADJUSTMENT]
 global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
 global_route -start_incremental
 detailed_placement

@@ -3,7 +3,7 @@
 MACROS = fakeram7_64x256
 # Synthesis maps to LVT alone; the layout's repair may also take the flavours in VT.
 SYNTH_VT = LVT
-VT = LVT
+VT = LVT SLVT
 CELL_FLAVOUR = L
 
 CORE_MARGIN_X = 1.08
@@ -23,3 +23,6 @@ ROUTING_ADJUSTMENT = 0.25
 PLACE_DENSITY = 0.70
 MAX_FANOUT = 24
 HOLD_MARGIN = 10
+# Setup margin for the flat timing of the whole block, whose joint-input timing made some adder carry arcs up to
+# 19 ps slower in two of the four lane instances than in the lane alone.
+SETUP_MARGIN = 25
