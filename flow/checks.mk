@@ -202,8 +202,8 @@ flat-timing-bad: flat-parasitics-vtf_lane
 	grep -h '^flat_timing: flat_' $(FLAT_DIR)/bad/listed/flat_timing.log
 	@echo "flat-timing-bad: the check fails on negative slack and passes once it is listed, as expected"
 
-checks-bad: unit-lane-bad xcheck-bad scan-shift-bad flat-timing-bad ir-share-bad
-checks: unit xcheck scan-shift flat-timing ir-share
+checks-bad: unit-lane-bad xcheck-bad scan-shift-bad flat-timing-bad ir-top-bad
+checks: unit xcheck scan-shift flat-timing ir-top
 
 .PHONY: unit unit-lane unit-dedupe unit-top unit-lane-bad xcheck xcheck-bad scan-shift scan-shift-bad flat-timing \
 	flat-timing-bad checks checks-bad
@@ -229,21 +229,32 @@ bench-lane bench-dedupe: bench-%: $(PARTITION_BENCH_DIR)/%/sim
 partition-benches: bench-lane bench-dedupe
 .PHONY: bench-lane bench-dedupe partition-benches
 
-# IR share of each level from the levels' whole sign-off runs: a partition's own drop, the top's over its
-# own cells, and their sum
-IR_SHARE_TOP_SKIP := u_lane0,u_lane1,u_lane2,u_lane3,u_dedupe
-ir_share = python3 scripts/ir_share/ir_share.py --level vtf_lane=$(1)/vtf_lane=1.0 --level vtf_dedupe=$(1)/vtf_dedupe=1.0 \
-	--level chiffon_vtf=$(1)/chiffon_vtf=2.0=$(IR_SHARE_TOP_SKIP) --total 3.0
-ir-share:
-	@$(call ir_share,$(or $(IR_RUNS),build/signoff))
+# Static drop of the top's grid under the whole block's current: each partition's own run gives the current
+# on its M6 pins, the top's run its cells' power, and the grid is fed at sign-off's M9 points. It needs
+# NumPy and SciPy in Debian's python3.
+IR_DIR := $(CHECKS_DIR)/ir_top
+IR_PYTHON ?= /usr/bin/python3
+IR_RUNS ?= build/signoff
+IR_TOP_DEF ?= $(TOP_DIR)/6_final.def
+ir_top = $(IR_PYTHON) scripts/ir_top/ir_top.py --def $(1) --config signoff/$(TOP).toml --top-run $(IR_RUNS)/$(TOP) \
+	$(foreach part,vtf_lane vtf_dedupe,--partition $(part)=build/$(part)/views/$(part).lef=$(IR_RUNS)/$(part)) \
+	$(foreach lef,$(call corner_lefs,LVT RVT SLVT),--cell-lef $(lef)) --top-limit 2.0 --total-limit 3.0 --pins $(2)
 
-# The check must fail on tests/cases/checks/ir_share, whose top cell drops 20 mV (2.86%) on VDD alone.
-ir-share-bad:
-	@mkdir -p $(CHECKS_DIR)
-	@if $(call ir_share,tests/cases/checks/ir_share) > $(CHECKS_DIR)/ir_share_bad.txt; then \
-		cat $(CHECKS_DIR)/ir_share_bad.txt; echo "ir-share-bad: the check passed the bad drop"; false; fi
-	@grep -q '^ir_share: 2 failed$$' $(CHECKS_DIR)/ir_share_bad.txt && grep -q 'FAIL chiffon_vtf VDD 20.00 mV' $(CHECKS_DIR)/ir_share_bad.txt \
-		|| { cat $(CHECKS_DIR)/ir_share_bad.txt; echo "ir-share-bad: not the expected failures"; false; }
-	@grep FAIL $(CHECKS_DIR)/ir_share_bad.txt
-	@echo "ir-share-bad: the check fails on the bad drop as expected"
-.PHONY: ir-share ir-share-bad
+ir-top:
+	@mkdir -p $(IR_DIR)
+	@$(call ir_top,$(IR_TOP_DEF),$(IR_DIR)/pins.tsv) > $(IR_DIR)/run.log 2>&1; status=$$?; \
+		grep -E '^ir_top: (pass|FAIL|ERROR|PASS)' $(IR_DIR)/run.log || tail -5 $(IR_DIR)/run.log; exit $$status
+
+# The check must fail on the top's DEF with three of every four M8 straps of each net taken out, both on the
+# top's grid and at the partitions' pins.
+ir-top-bad:
+	@mkdir -p $(IR_DIR)
+	@$(IR_PYTHON) scripts/ir_top/thin_straps.py --layer M8 --keep 4 $(IR_TOP_DEF) $(IR_DIR)/thin_m8.def
+	@if $(call ir_top,$(IR_DIR)/thin_m8.def,$(IR_DIR)/bad_pins.tsv) > $(IR_DIR)/bad.log 2>&1; then \
+		grep '^ir_top:' $(IR_DIR)/bad.log; echo "ir-top-bad: the check passed the thinned grid"; false; fi
+	@! grep -q '^ir_top: ERROR' $(IR_DIR)/bad.log && grep -q '^ir_top: FAIL top VDD' $(IR_DIR)/bad.log \
+		&& grep -qE '^ir_top: FAIL u_(lane|dedupe)[0-9]* V(DD|SS) .* own = ' $(IR_DIR)/bad.log \
+		|| { tail -20 $(IR_DIR)/bad.log; echo "ir-top-bad: not the expected failures"; false; }
+	@grep -E '^ir_top: FAIL' $(IR_DIR)/bad.log
+	@echo "ir-top-bad: the check fails on the thinned grid as expected"
+.PHONY: ir-top ir-top-bad

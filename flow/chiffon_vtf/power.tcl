@@ -23,16 +23,23 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch [setting STRAP_PITCH] -offset 1.2
+# The M5 straps stand at half STRAP_PITCH, 5.4 um as in the partitions. The M1 and M2 rails carry a
+# cell's current sideways to the nearest M2 to M5 stack, and at 10.8 um that took most of the strip's drop.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch [expr {[setting STRAP_PITCH] / 2}] -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch [setting M6_STRAP_PITCH] -offset 1.2
 
 # top straps
-# VDD and VSS alternate every half pitch on M7, M8 and M9, and the GPU's grid feeds the M9 straps every
-# FEED_PITCH in both directions.
+# VDD and VSS alternate every half pitch on M7 and M9, and the GPU's grid feeds the M9 straps every
+# FEED_PITCH in both directions. M7 can be no wider than 0.544 um, so M8, which carries no signals, gets a
+# second set of straps a quarter pitch above the first, starting with VDD. That shortens the run down M7 to
+# the partitions' pins and the strip, and every feed point still sits on an M8 strap of its own net (the
+# order is VSS, VDD, VDD, VSS).
 set feed [setting FEED_PITCH]
 set m7_pitch [setting M7_STRAP_PITCH]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$feed / 2 - 1.6}] -pitch $feed -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$feed / 2 - 1.6}] -pitch $feed \
+  -offset [expr {5.0 + $feed / 4}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$feed / 2 - 1.6}] -pitch $feed -offset 5.0
 
 # The cut pitches keep pdngen's via arrays on V6 and V8 apart by the deck's spacing, which its default
