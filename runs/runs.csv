@@ -39,3 +39,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 024,chiffon_vtf,signoff,7.7,0.0,8.3,0,0,153360,,make signoff with the ECO stage's second setup repair by sizing: SIGNOFF OPEN (only the IR tool rows); DRC LVS pass; flat -4.0 ps listed
 025,vtf_lane,final,40.2,0.0,23.3,,0,,63,setup repair with 25 ps in hand and SLVT allowed (18.6% of instances); flat func slow +16.2 ps in every lane (was -4.0 in lanes 1 and 3)
 025,vtf_lane,signoff,46.9,0.0,6.6,0,0,26966,,whole sign-off on the rebuilt lane: all checks pass but the record of run 024's figures; 71.0 mW
+027,chiffon_vtf,final,19.4,0.0,12.0,0,0,153360,,constraints read again on each set of parasitics; hold repaired once more only in the ECO stage; 11129 hold buffers (was 14109); sign-off slack group +18.0 / +11.7 ps

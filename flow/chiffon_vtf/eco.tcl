@@ -14,9 +14,19 @@ set top [setting MAX_ROUTING_LAYER]
 set_routing_layers -signal $bottom-$top -clock [setting MIN_CLOCK_LAYER]-$top
 set_global_routing_layer_adjustment $bottom-$top [setting ROUTING_ADJUSTMENT]
 
+# The port budgets take their reference register as the constraints are read, so they are read again
+# on each new set of parasitics.
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+
 # slack as routed
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
+read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -31,19 +41,19 @@ proc placement_record {} {
 }
 
 # repair
-# The setup margin covers the gap to sign-off's own extraction, which read 0.9 ps where this stage read
-# 9.0 ps with a margin of 5. The hold margin leaves room for flat timing, which reads hold inside the
-# partitions a few ps worse than their views do.
+# With the constraints read on the extracted wires, the final stage reads eight of sign-off's ten worst
+# ends within 1 ps. Port paths can read up to 6 ps better here, since sign-off takes the budgets' reference
+# register for each corner alone. Paths between the two clocks' trees read more: the router's extraction
+# makes the core_clk tree about 3% faster than sign-off's while reg_clk's buffer chain barely moves, and
+# scan_in[3] into u_axil_slave.read_index[3] reads 11 ps better here. The setup margin covers that. The
+# hold margin covers what the router's second pass moves: at 8 ps one input path ended at 1.1 ps.
 set before [placement_record]
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin [setting ECO_SETUP_MARGIN] -skip_pin_swap
-repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]
-# The hold repair pads the input paths (record link, register chain scan input) and takes them below the
-# setup margin; a second setup repair on global-route estimates wins it back by sizing alone. With buffering
-# allowed there, a new buffer broke the slew limit at sign-off, and a slew repair after it took 4,210 cells.
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin [setting ECO_SETUP_MARGIN] -skip_pin_swap -skip_buffering
+repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+# No setup repair follows. On global-route estimates it read -63.5 ps where the extraction had read
+# +18.7 ps before the hold repair, and its sizing sped up hold buffers.
 detailed_placement
 check_placement
 set after [placement_record]
@@ -80,6 +90,7 @@ write_def [file rootname $::env(OUTPUT)].def
 
 # results on extracted parasitics
 extract_parasitics -for_timing -ext_model_file $rules
+read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -19,8 +19,11 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASA
   [file rootname $::env(OUTPUT)].v
 
 # results on extracted parasitics
-# scan_en is held at 0 here, as sign-off's functional mode holds it.
+# scan_en is held at 0 here, as sign-off's functional mode holds it. The constraints are read again on the
+# extracted wires, as sign-off reads them, so that the port budgets count from the same reference register.
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
     set worst ""

@@ -8,6 +8,13 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_max_fanout [setting MAX_FANOUT] [current_design]
 
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+
 # layers
 set bottom [setting MIN_ROUTING_LAYER]
 set top [setting MAX_ROUTING_LAYER]
@@ -17,13 +24,19 @@ set_global_routing_layer_adjustment $bottom-$top [setting ROUTING_ADJUSTMENT]
 # global route
 global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
 estimate_parasitics -global_routing
+
+# The port budgets take their reference register as the constraints are read, so they are read again
+# once the wires have values. Read before any parasitics, they counted from a register 34 ps early.
+read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# repair on the global routes
+# setup repair on the global routes
+# Hold is left to the ECO stage, on extracted wires. On these estimates the core_clk tree sits later
+# against reg_clk and the partitions' pins than it does once routed, and hold repair here added 5,530
+# buffers, most of them on paths that ended 60 to 140 ps past their margin.
 repair_timing -setup -repair_tns 100 -setup_margin [setting ROUTE_SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_after_repair.rpt
@@ -44,6 +57,7 @@ write_def [file rootname $::env(OUTPUT)].def
 
 # results on extracted parasitics
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
