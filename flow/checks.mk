@@ -227,7 +227,21 @@ bench-lane bench-dedupe: bench-%: $(PARTITION_BENCH_DIR)/%/sim
 	done
 	@echo "bench-$*: passed"
 partition-benches: bench-lane bench-dedupe
-.PHONY: bench-lane bench-dedupe partition-benches
+
+# Each bad input of the lane bench breaks one rule of the top and must stop on the assertion that guards it.
+bench_bad_lane := store_clash:read_write_apart fifo_overrun:no_overflow
+
+bench-lane-bad: $(PARTITION_BENCH_DIR)/lane/sim
+	@for run in $(bench_bad_lane); do \
+	  test=$${run%%:*}; assertion=$${run#*:}; log=$(PARTITION_BENCH_DIR)/lane/$$test.log; \
+	  if $< +test=$$test > $$log 2>&1; then tail -5 $$log; echo "bench-lane-bad: +test=$$test ended without an assertion"; exit 1; fi; \
+	  grep -q "Assertion failed in .*\.$$assertion:" $$log \
+	    || { tail -10 $$log; echo "bench-lane-bad: +test=$$test did not stop on $$assertion"; exit 1; }; \
+	  grep -m 1 "Assertion failed" $$log | sed "s/^/bench-lane-bad +test=$$test: /"; \
+	done
+	@echo "bench-lane-bad: the bench stops on both assertions as expected"
+checks-bad: bench-lane-bad
+.PHONY: bench-lane bench-dedupe partition-benches bench-lane-bad
 
 # Static drop of the top's grid under the whole block's current: each partition's own run gives the current
 # on its M6 pins, the top's run its cells' power, and the grid is fed at sign-off's M9 points. It needs

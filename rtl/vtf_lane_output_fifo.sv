@@ -99,6 +99,20 @@ module vtf_lane_output_fifo (
     end
   end
 
+`ifndef SYNTHESIS
+  // Held off until reset_n has been low once, as the registered reset is random before the core reset arrives
+  bit reset_seen = 1'b0;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+                                 !(push && !pop && (occupancy == 6'(DEPTH))));
+`endif
+
   // Output register
   always_comb begin
     if (send_head) begin

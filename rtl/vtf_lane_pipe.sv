@@ -189,6 +189,22 @@ module vtf_lane_pipe
     .read_data(record_l1)
   );
 
+`ifndef SYNTHESIS
+  // The registered reset is random until the core reset has crossed the reset tree, so the check also waits
+  // for reset_n to have been low once. The flag is a register, so the block is left out of synthesis.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The top keeps records away from the half that its samples read in the same cycle
+  read_write_apart : assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+                                      !(record_write && read_enable && (record_half == slot_half)));
+`endif
+
   logic [7:0] x_number_read;
   logic [7:0] y_number_read;
 

@@ -793,6 +793,15 @@ module vtf_tb_dedupe;
     done_wait_max = 0;
     random_tile(10, 0, 1'b0);
     wait_lists(2000);
+
+    // the reset while one bank sends keys of a full row back to issue, at several points of the tile
+    for (int offset = 12; offset < 60; offset += 6) begin
+      row_tile(2, 40, 20, 1'b1);
+      wait_cycles(offset);
+      start($sformatf("reset %0d cycles into retries", offset));
+      random_tile(10, 0, 1'b0);
+      wait_lists(2000);
+    end
   endtask
 
   // Sequencer

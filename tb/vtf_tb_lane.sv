@@ -283,6 +283,133 @@ module vtf_tb_lane;
     end
   endtask
 
+  // The top's sender at the longest round trip that the link allows, against a stalled key port. The credit must let
+  // exactly the FIFO's 32 entries in, and every key must leave in order once the port opens.
+  localparam int SAMPLE_ROUND_TRIP = 6;
+  localparam int OUTPUT_FIFO_ENTRIES = 32;
+
+  task automatic fill_to_credit();
+    int tile = int'(case_scenarios[SCENARIO_SINGLE][31:0]);
+    int first = int'(case_lanes[tile][31:0]);
+    int count = int'(case_lanes[tile][47:32]);
+    int rejected = int'(case_lanes[tile][63:48]);
+    int sent = 0;
+    int idle = 0;
+    int waited = 0;
+    logic ready_line [$];
+    key_ready_percent = 0;
+    load_records(tile);
+    half = 1 - half;
+    load_records(tile);
+    half = 1 - half;
+    received.delete();
+    marker_rejected.delete();
+
+    // one-beat tiles while the delayed copy of smp_ready is high
+    repeat (SAMPLE_ROUND_TRIP - 1) ready_line.push_back(1'b0);
+    while (idle < 40) begin
+      bit send;
+      @(posedge core_clk);
+      ready_line.push_back(smp_ready);
+      send = ready_line.pop_front() && (PIPES_PER_LANE == 2 || !smp_valid);
+      #(drive_offset);
+      smp_valid <= send;
+      smp_last <= send;
+      if (send) begin
+        {cfg_lod_max, cfg_lod_min, cfg_lod_bias} <= tile_lod;
+        smp_data <= case_beats[tile_field(tile, 2)][63:0];
+        sent++;
+        half = 1 - half;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+    end
+    $display("FIGURE lane_beats_taken_stalled %0d", sent);
+    if (sent > OUTPUT_FIFO_ENTRIES || (PIPES_PER_LANE == 2 && sent != OUTPUT_FIFO_ENTRIES)) begin
+      fail($sformatf("the credit took %0d beats with key_ready low, expected %0d", sent, OUTPUT_FIFO_ENTRIES));
+    end
+
+    // every key and marker once the port opens
+    key_ready_percent = 100;
+    while (marker_rejected.size() < sent && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (marker_rejected.size() != sent || received.size() != sent * count) begin
+      fail($sformatf("%0d markers and %0d keys after the stall, expected %0d and %0d", marker_rejected.size(),
+                     received.size(), sent, sent * count));
+    end
+    for (int index = 0; index < received.size(); index++) begin
+      if (received[index] != case_lane_keys[first + index % count]) begin
+        fail($sformatf("key %0d after the stall is %h, expected %h", index, received[index],
+                       case_lane_keys[first + index % count]));
+        break;
+      end
+    end
+    foreach (marker_rejected[index]) begin
+      if (marker_rejected[index] != rejected) begin
+        fail($sformatf("marker %0d after the stall counts %0d rejected, expected %0d", index, marker_rejected[index],
+                       rejected));
+        break;
+      end
+    end
+  endtask
+
+  // Bad inputs for the lane's own assertions. Each breaks one rule of the top and must stop on the assertion
+  // named; returning here means that nothing fired.
+  task automatic clash_store_halves();
+    int tile = int'(case_scenarios[SCENARIO_SINGLE][31:0]);
+    load_records(tile);
+    @(posedge core_clk);
+    #(drive_offset);
+    smp_valid <= 1'b1;
+    smp_data <= case_beats[tile_field(tile, 2)][63:0];
+    smp_last <= 1'b1;
+    rec_valid <= 1'b1;
+    rec_buffer <= 1'(half);
+    rec_addr <= 6'd0;
+    rec_last <= 1'b0;
+    rec_data <= case_records[tile_field(tile, 0)];
+    @(posedge core_clk);
+    #(drive_offset);
+    smp_valid <= 1'b0;
+    smp_last <= 1'b0;
+    rec_valid <= 1'b0;
+    repeat (20) @(posedge core_clk);
+    fail("a record went into the half being read without read_write_apart stopping the run");
+  endtask
+
+  task automatic overrun_output_fifo();
+    int tile = int'(case_scenarios[SCENARIO_SINGLE][31:0]);
+    key_ready_percent = 0;
+    load_records(tile);
+    half = 1;
+    load_records(tile);
+    half = 0;
+    repeat (8) @(posedge core_clk);
+
+    // one-beat tiles past the credit, each a FIFO entry
+    for (int beat = 0; beat < 48; beat++) begin
+      @(posedge core_clk);
+      #(drive_offset);
+      smp_valid <= 1'b1;
+      smp_data <= case_beats[tile_field(tile, 2)][63:0];
+      smp_last <= 1'b1;
+      if (PIPES_PER_LANE == 1) begin
+        @(posedge core_clk);
+        #(drive_offset);
+        smp_valid <= 1'b0;
+      end
+    end
+    @(posedge core_clk);
+    #(drive_offset);
+    smp_valid <= 1'b0;
+    smp_last <= 1'b0;
+    repeat (40) @(posedge core_clk);
+    fail("48 entries went into the 32-entry FIFO without no_overflow stopping the run");
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -292,6 +419,16 @@ module vtf_tb_lane;
     #(drive_offset);
     core_rst_n <= 1'b1;
     repeat (8) @(posedge core_clk);
+
+    if (test != "lane") begin
+      case (test)
+        "store_clash": clash_store_halves();
+        "fifo_overrun": overrun_output_fifo();
+        default: fail({"unknown test ", test});
+      endcase
+      $display("BENCH FAIL");
+      $finish;
+    end
 
     // latency of a lone sample in each slot pair
     for (int lane = 0; lane < LANES; lane++) begin
@@ -319,6 +456,7 @@ module vtf_tb_lane;
     for (int tile = 0; tile < 4; tile++) begin
       run_tile(int'(case_scenarios[SCENARIO_WORKLOAD][31:0]) + tile, tile, 1'b0);
     end
+    fill_to_credit();
 
     $display("lane bench done in %0d cycles", cycle);
     if (errors == 0) begin
