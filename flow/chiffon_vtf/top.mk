@@ -69,7 +69,7 @@ $(TOP_DIR)/3_groute.odb: $(TOP_DIR)/2_place.odb flow/$(TOP)/groute.tcl $(TOP_SCR
 groute-$(TOP): $(TOP_DIR)/3_groute.odb
 
 # clock trees against the partitions' insertion delay, with setup and hold repair at the slow and fast corners
-$(TOP_DIR)/cts.stamp: $(TOP_DIR)/2_place.odb FORCE
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/2_place.odb $(TOP_FAST_MACRO_LIBS) FORCE
 	@flow/common/stamp.sh $@ $< flow/$(TOP)/cts.tcl $(TOP_SCRIPTS) $(TOP_STAMP_LIBS)
 $(TOP_DIR)/3_cts.odb: $(TOP_DIR)/cts.stamp
 	@echo "clock tree: $(TOP)"
