@@ -40,3 +40,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 025,vtf_lane,final,40.2,0.0,23.3,,0,,63,setup repair with 25 ps in hand and SLVT allowed (18.6% of instances); flat func slow +16.2 ps in every lane (was -4.0 in lanes 1 and 3)
 025,vtf_lane,signoff,46.9,0.0,6.6,0,0,26966,,whole sign-off on the rebuilt lane: all checks pass but the record of run 024's figures; 71.0 mW
 027,chiffon_vtf,final,19.4,0.0,12.0,0,0,153360,,constraints read again on each set of parasitics; hold repaired once more only in the ECO stage; 11129 hold buffers (was 14109); sign-off slack group +18.0 / +11.7 ps
+028,vtf_lane,signoff,,,,,,,,bench coverage and mutants only: assertions back; 29/30 and 20/20 mutants; the survivor #12 equivalent under legal inputs
+028,vtf_dedupe,signoff,,,,,,,,bench coverage and mutants only: 29/30 and 19/20 mutants; survivors #24 and #101 equivalent under legal inputs
