@@ -9,16 +9,16 @@ cells), and lint passes at all three levels, also with the assertions' code read
 
 Each assertion stops a bad input (``make bench-lane-bad``), and neither fires in a normal run:
 
-========================================================== ==================================================
-run                                                        result
-========================================================== ==================================================
-lane bench ``+test=store_clash`` (record into the read half)  ``read_write_apart`` fails, in both simulators
-lane bench ``+test=fifo_overrun`` (48 tiles past the credit)  ``no_overflow`` fails, in both simulators
-``bench-lane-bad`` on the RTL without the assertions       fails: ``+test=store_clash ended without an assertion``
-lane bench, random start, seeds 1 to 8                     pass, no assertion
-top bench ``reset_lengths``, random start, 21 seeds        pass, no assertion
-the same 21 seeds, assertions held off by reset_n alone    seeds 2, 4 and 10 fail at 0 to 1 ns, as before
-========================================================== ==================================================
+============================================================ =======================================================
+run                                                          result
+============================================================ =======================================================
+lane bench ``+test=store_clash`` (record into the read half) ``read_write_apart`` fails, in both simulators
+lane bench ``+test=fifo_overrun`` (48 tiles past the credit) ``no_overflow`` fails, in both simulators
+``bench-lane-bad`` on the RTL without the assertions         fails: ``+test=store_clash ended without an assertion``
+lane bench, random start, seeds 1 to 8                       pass, no assertion
+top bench ``reset_lengths``, random start, 21 seeds          pass, no assertion
+the same 21 seeds, assertions held off by reset_n alone      seeds 2, 4 and 10 fail at 0 to 1 ns, as before
+============================================================ =======================================================
 
 Four mutants survived in run 024's partition runs. Each was built by hand and run in lockstep against the
 design on the partition's own bench and unit bench, comparing every output every cycle and counting the cycles
@@ -47,12 +47,12 @@ equivalent to the design. This rests on the reasons below and on those lockstep 
 
 Sign-off's bench, coverage and mutant groups on the new benches (``--only bench,coverage,mutants``, two jobs):
 
-============ ======== ============================================ ========================= ===============
-level        benches  coverage, lines / branches                   mutants, all              mutants, control
-============ ======== ============================================ ========================= ===============
-vtf_lane     12 / 12  340 / 340, 146 / 147 (run 024: 332, 142/143) 29 / 30 (#12)             20 / 20
-vtf_dedupe   12 / 12  424 / 424, 147 / 147                         29 / 30 (#24)             19 / 20 (#101)
-============ ======== ============================================ ========================= ===============
+========== ======= ============================================ ============= ================
+level      benches coverage, lines / branches                   mutants, all  mutants, control
+========== ======= ============================================ ============= ================
+vtf_lane   12 / 12 340 / 340, 146 / 147 (run 024: 332, 142/143) 29 / 30 (#12) 20 / 20
+vtf_dedupe 12 / 12 424 / 424, 147 / 147                         29 / 30 (#24) 19 / 20 (#101)
+========== ======= ============================================ ============= ================
 
 Weaknesses found on the way: the sample credit leaves no margin (at the 6-cycle round trip the FIFO reaches
 exactly 32 entries, and a 7-cycle round trip would overflow, which ``no_overflow`` now catches in every run); the
