@@ -77,6 +77,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=workload_late",
       "+test=basic",
       "+test=errors",
       "+test=fabric",

@@ -54,14 +54,14 @@ two clocks. In shift mode both clock ports carry the 100 MHz shift clock.
 Sample link
 -----------
 
-================== ===== ===============================================================
-Port               Dir   Description
-================== ===== ===============================================================
-``smp_valid``      in    Beat valid
-``smp_ready``      out   Beat accepted when high with ``smp_valid``
-``smp_data[255:0]`` in   Eight sample slots, slot ``s`` in bits ``32s+31:32s``
-``smp_last``       in    Last beat of the tile
-================== ===== ===============================================================
+=================== ===== ===============================================================
+Port                Dir   Description
+=================== ===== ===============================================================
+``smp_valid``       in    Beat valid
+``smp_ready``       out   Beat accepted when high with ``smp_valid``
+``smp_data[255:0]`` in    Eight sample slots, slot ``s`` in bits ``32s+31:32s``
+``smp_last``        in    Last beat of the tile
+=================== ===== ===============================================================
 
 =========== ======== ======================================================================
 Slot bits   Field    Meaning
@@ -190,6 +190,29 @@ a 4 KB boundary. At most four bursts are outstanding (address accepted, response
 sent before or after its address. An error response (``bresp`` not 0) is counted in ``AXI_ERRORS``; the list is still
 published.
 
+Fabric requirements
+-------------------
+
+The unit takes one tile every 128 cycles only while the fabric keeps up with the write master. It does so when both of
+these hold:
+
+* ``m_axi_awready`` and ``m_axi_wready`` are high whenever the master offers an address or a beat, so that every
+  transfer is taken in the cycle in which it is offered.
+* Every write response (``m_axi_bvalid``) comes at most 100 cycles after the later of the burst's address and its last
+  beat.
+
+With such a fabric the rate holds for tiles of up to 96 distinct keys, whose lists take up to 49 beats. The master
+sends the beats of one list at a time, at most one every second cycle, but it takes the next list as soon as the
+addresses and beats of the one before are out, while that list still waits for its responses. A burst holds one of the
+four outstanding places from its address until its response. Once the places are the limit, an address goes out when a
+place frees, by then after its beats, and holds the place for about 104 cycles. The four places therefore carry four
+bursts a tile (4 x 104 of 4 x 128 cycles), and a list of 49 beats never needs more than four, whatever its ring offset.
+For example, a list of 49 beats that starts at offset 15 is sent as bursts of 1, 16, 16 and 16 beats.
+
+Tiles with more keys take longer than 128 cycles. Full lists of 128 keys take 158 cycles a tile under this fabric, and
+134 with one that answers at once, which is the rate of the lanes and the dedupe for such tiles. A slower fabric lowers
+the rate further, and the back-pressure reaches ``smp_ready`` through the list halves.
+
 Ring buffer
 -----------
 
@@ -197,13 +220,17 @@ The ring is ``RING_SIZE`` pages of 4 KB at ``RING_BASE``, which is 4 KB aligned.
 A list of ``b`` beats is written at the beats from ``RING_WRPTR`` on, wrapping at the ring's end.
 
 * When a list is ready, the master samples ``CTRL.ENABLE``, ``RING_BASE``, ``RING_SIZE`` and ``RING_RDPTR``.
-* If the unit is disabled, the ring size is 0 or above 4096, a pointer lies outside the ring, or the list does not fit, the list is discarded and counted in
-  ``LISTS_DISCARDED``. A list fits when ``b`` is at most the free space, ``ring beats - 1 - used``, where ``used`` is the
-  distance from ``RING_RDPTR`` to the master's next write offset. One beat always stays free, so equal pointers mean empty.
+* If the unit is disabled, the ring size is 0 or above 4096, a pointer lies outside the ring, or the list does not fit,
+  the list is discarded and counted in ``LISTS_DISCARDED``. A list fits when ``b`` is at most the free space,
+  ``ring beats - 1 - used``, where ``used`` is the distance from ``RING_RDPTR`` to the master's next write offset. That
+  offset is the end of the newest list that still waits for its responses and has not been spoiled (see below), and
+  ``RING_WRPTR`` when there is none. One beat always stays free, so equal pointers mean empty.
 * Otherwise the list is written with the sampled values to the end, whatever the registers do meanwhile.
-* After the last write response of the list, ``RING_WRPTR`` advances past it and ``LISTS_WRITTEN`` counts it, unless a
-  register reset or a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` came after the list's start. Such a list
-  is counted in ``LISTS_DISCARDED`` instead.
+* After the last write response of the list, and of every list before it, ``RING_WRPTR`` advances past it and
+  ``LISTS_WRITTEN`` counts it, unless a register reset or a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE``
+  came after the list's start. Such a list is counted in ``LISTS_DISCARDED`` instead, and so is every list that is
+  still waiting for its responses at that time. The next list starts at ``RING_WRPTR``, so discarded lists leave no
+  hole in the ring.
 
 A discarded list never stalls the block, so an unconfigured unit or a full ring loses lists and never stops the GPU.
 Software reads the ring from ``RING_RDPTR`` up to ``RING_WRPTR`` and then writes ``RING_RDPTR``.
@@ -274,8 +301,9 @@ At a wrap of those bits, and after a core reset, the banks are cleared before th
 ``RING_WRPTR`` is cleared by a register reset alone; a core reset and a ring reprogram leave it. Any write clears an RC
 counter, whatever its strobes, and any write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` counts as a ring
 reprogram. ``KEYS_DROPPED`` and ``SAMPLES_REJECTED`` add each list's header fields when the master takes the list, whether
-it is written or discarded. The master takes one list at a time and starts the next after the last write response of
-the one before. It sends a write address or data beat at most every second cycle, which matches the drain rate of one
+it is written or discarded. The master writes one list at a time and takes the next once the addresses and beats of the
+one before are out, and up to four lists can wait for their responses. ``STATUS.DRAINING`` is high while a list is
+offered, being written or waiting for a response. It sends a write address or data beat at most every second cycle, which matches the drain rate of one
 entry a cycle. Read data returns two register cycles after the read address is accepted.
 
 A write to ``TILE_PRESET`` sets ``PRESET_PENDING``. The preset is applied in the first cycle in which no tile is open and

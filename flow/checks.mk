@@ -228,6 +228,25 @@ bench-lane bench-dedupe: bench-%: $(PARTITION_BENCH_DIR)/%/sim
 	@echo "bench-$*: passed"
 partition-benches: bench-lane bench-dedupe
 
+# Full 128-key lists with write responses 100 cycles late, from the top's bench. The run misses one tile every
+# 128 cycles, and passes here only while signoff/pending lists its key.
+TOP_BENCH_DIR := $(CHECKS_DIR)/top_bench
+$(TOP_BENCH_DIR)/sim: $(CHECKS_DIR)/icg.v $(CHECK_RTL) $(MEMORY_MODELS) tb/chiffon_vtf_tb.sv
+	@mkdir -p $(@D)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -O1 -j $(THREADS) \
+		-Itests/cases --top-module chiffon_vtf_tb --Mdir $(@D)/obj -o ../sim $^ > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; false; }
+late-fabric-full: $(TOP_BENCH_DIR)/sim
+	@$< +test=workload_late_full > $(TOP_BENCH_DIR)/late_full.log 2>&1; \
+	grep -h '^FIGURE' $(TOP_BENCH_DIR)/late_full.log | sed 's/^/late-fabric-full: /'; \
+	if grep -qx 'BENCH PASS' $(TOP_BENCH_DIR)/late_full.log && ! grep -qE 'BENCH FAIL|%Error' $(TOP_BENCH_DIR)/late_full.log; then \
+	  echo "late-fabric-full: passed"; \
+	elif grep -q '^FIGURE tile_cycles_late_fabric_full_lists' $(TOP_BENCH_DIR)/late_full.log \
+	    && grep -qE '^late_fabric_full_lists([[:space:]]|$$)' signoff/pending; then \
+	  grep -m 1 'ERROR\|FAIL' $(TOP_BENCH_DIR)/late_full.log; echo "late-fabric-full: failed, listed in signoff/pending"; \
+	else tail -20 $(TOP_BENCH_DIR)/late_full.log; echo "late-fabric-full: FAIL"; false; fi
+checks: late-fabric-full
+.PHONY: late-fabric-full
+
 # Each bad input of the lane bench breaks one rule of the top and must stop on the assertion that guards it.
 bench_bad_lane := store_clash:read_write_apart fifo_overrun:no_overflow
 

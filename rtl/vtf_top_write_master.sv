@@ -2,8 +2,9 @@
 //
 // When the dedupe offers a closed list half, we sample the ring registers and either write the list to the ring or
 // discard it at once. A written list is read from the dedupe one entry a cycle, paired into beats behind its header and
-// sent in INCR bursts that end at every 16-beat boundary, so no burst crosses 4 KB. The write pointer moves on after
-// the list's last response, unless a ring write or a register reset came after the list's start.
+// sent in INCR bursts that end at every 16-beat boundary, so no burst crosses 4 KB. Once a list's beats and addresses
+// are out we take the next one, and up to four lists wait for their responses in a queue. The write pointer moves past
+// a list after its last response, in list order, unless a ring write or a register reset came after the list's start.
 module vtf_top_write_master (
   input  logic         clk,
   input  logic         reset,
@@ -63,6 +64,7 @@ module vtf_top_write_master (
   // Reads are tracked from the read register to the data register: the dedupe's latency plus one register on each side
   localparam int READ_STAGES = DRAIN_LATENCY + 2;
   localparam int QUEUE_DEPTH = 4;
+  localparam int LISTS = 4;
   localparam int KEY_BITS = vtf_pkg::KEY_BITS;
 
   typedef enum logic [2:0] {
@@ -86,7 +88,6 @@ module vtf_top_write_master (
 
   // Sampled at the list's start
   logic         last_half;
-  logic         half_known;
   logic [31:0]  list_tile;
   logic [7:0]   list_count;
   logic [15:0]  list_dropped;
@@ -96,6 +97,8 @@ module vtf_top_write_master (
   logic [12:0]  sampled_size;
   logic [19:0]  sampled_read;
   logic [19:0]  start_pointer;
+  logic [19:0]  next_pointer;
+  logic         chained;
   logic         ring_toggle_seen;
   logic         ring_event;
   logic         stale;
@@ -113,7 +116,6 @@ module vtf_top_write_master (
   logic [20:0]  wrapped_used;
   logic [19:0]  wrapped_end;
   logic         fits;
-  logic [19:0]  list_end;
 
   // Entry reads
   logic                   header_pending;
@@ -162,7 +164,21 @@ module vtf_top_write_master (
   logic         response_taken;
   logic [1:0]   response_code;
   logic         response;
-  logic         finished;
+  logic         sent;
+
+  // Lists and bursts waiting for responses
+  logic [3:0]   burst_last;
+  logic [1:0]   burst_head;
+  logic [1:0]   burst_tail;
+  logic [19:0]  flight_end [LISTS];
+  logic [LISTS-1:0] flight_stale;
+  logic [1:0]   flight_head;
+  logic [1:0]   flight_tail;
+  logic [2:0]   flight_count;
+  logic         flight_push;
+  logic         list_complete;
+  logic         publish;
+  logic         late_discard;
 
   // Dedupe port registers
   always_ff @(posedge clk) begin
@@ -189,7 +205,8 @@ module vtf_top_write_master (
 
   assign ring_event = ring_toggle != ring_toggle_seen || register_reset;
 
-  // List start
+  // List start. While unspoiled lists are in flight the next list goes on from the end of the last one, otherwise it
+  // starts at the published pointer.
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       list_tile <= offer_tile;
@@ -200,7 +217,7 @@ module vtf_top_write_master (
       sampled_base <= ring_base_page;
       sampled_size <= ring_size;
       sampled_read <= ring_read_pointer;
-      start_pointer <= ring_write_pointer;
+      start_pointer <= chained && !ring_event ? next_pointer : ring_write_pointer;
     end
   end
 
@@ -227,12 +244,6 @@ module vtf_top_write_master (
 
   // Third step: one beat always stays free
   assign fits = wrapped_usable && 22'(wrapped_used) + 22'(list_beats) < 22'(ring_beats);
-
-  always_ff @(posedge clk) begin
-    if (state == DECIDE) begin
-      list_end <= wrapped_end;
-    end
-  end
 
   // Entry reads, one a cycle, while the beat queue has room for the beat that the entry starts
   assign reserve = (issue_read && !next_entry[0]) || header_pending;
@@ -308,6 +319,7 @@ module vtf_top_write_master (
   always_ff @(posedge clk) begin
     if (load_burst) begin
       m_axi_awaddr <= {sampled_base + 28'(burst_pointer[19:8]), burst_pointer[7:0], 4'd0};
+      m_axi_awlen <= 8'(burst_beats - 5'd1);
     end
   end
 
@@ -333,16 +345,78 @@ module vtf_top_write_master (
 
   assign response = response_valid && response_taken;
 
-  // The list is over once every entry is read and every burst has its response
-  assign finished = state == WRITE && done_sent && beats_to_address == 7'd0 && !m_axi_awvalid &&
-                    bursts_open == 3'd0 && beats_to_send == 7'd0 && !m_axi_wvalid;
+  // The list leaves the write state once every entry is read and every beat and address is out
+  assign sent = state == WRITE && done_sent && beats_to_address == 7'd0 && !m_axi_awvalid && beats_to_send == 7'd0 &&
+                !m_axi_wvalid;
+
+  // A list joins the queue in its first write cycle. Responses come back in burst order, so the last burst of the
+  // oldest list completes that list.
+  assign flight_push = state == WRITE && header_pending;
+  assign list_complete = response && burst_last[burst_head];
+  assign publish = list_complete && !flight_stale[flight_head];
+  assign late_discard = list_complete && !publish;
+
+  always_ff @(posedge clk) begin
+    if (load_burst) begin
+      burst_last[burst_tail] <= beats_to_address == 7'(burst_beats);
+    end
+    if (flight_push) begin
+      flight_end[flight_tail] <= wrapped_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      burst_head <= 2'd0;
+      burst_tail <= 2'd0;
+      flight_head <= 2'd0;
+      flight_tail <= 2'd0;
+      flight_count <= 3'd0;
+      flight_stale <= '0;
+      chained <= 1'b0;
+    end else begin
+      if (load_burst) begin
+        burst_tail <= burst_tail + 2'd1;
+      end
+      if (response) begin
+        burst_head <= burst_head + 2'd1;
+      end
+
+      if (flight_push) begin
+        flight_tail <= flight_tail + 2'd1;
+      end
+      if (list_complete) begin
+        flight_head <= flight_head + 2'd1;
+      end
+      flight_count <= flight_count + 3'(flight_push) - 3'(list_complete);
+
+      for (int i = 0; i < LISTS; i++) begin
+        if (ring_event) begin
+          flight_stale[i] <= 1'b1;
+        end else if (flight_push && flight_tail == 2'(i)) begin
+          flight_stale[i] <= stale;
+        end
+      end
+
+      if (ring_event) begin
+        chained <= 1'b0;
+      end else if (flight_push && !stale) begin
+        chained <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flight_push) begin
+      next_pointer <= wrapped_end;
+    end
+  end
 
   // Control
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      half_known <= 1'b0;
-      last_half <= 1'b0;
+      last_half <= 1'b1;
       stale <= 1'b0;
       header_pending <= 1'b0;
       next_entry <= 8'd0;
@@ -361,7 +435,6 @@ module vtf_top_write_master (
       drain_read <= 1'b0;
       drain_done <= 1'b0;
       m_axi_awvalid <= 1'b0;
-      m_axi_awlen <= 8'd0;
       m_axi_wvalid <= 1'b0;
       m_axi_wlast <= 1'b0;
       list_written <= 1'b0;
@@ -371,20 +444,20 @@ module vtf_top_write_master (
     end else begin
       drain_read <= issue_read;
       drain_done <= 1'b0;
-      list_written <= 1'b0;
-      list_discarded <= 1'b0;
       list_header <= 1'b0;
       response_error <= response && response_code != 2'd0;
+      list_written <= publish;
+      list_discarded <= late_discard;
 
       if (ring_event) begin
         stale <= 1'b1;
       end
 
       case (state)
+        // The dedupe drains half 0 first after a core reset, and the halves alternate
         IDLE: begin
-          if (offer_valid && (!half_known || offer_half != last_half)) begin
+          if (offer_valid && offer_half != last_half) begin
             state <= MEASURE;
-            half_known <= 1'b1;
             last_half <= offer_half;
             stale <= 1'b0;
             list_header <= 1'b1;
@@ -397,7 +470,7 @@ module vtf_top_write_master (
           state <= DECIDE;
         end
         DECIDE: begin
-          if (fits) begin
+          if (fits && flight_count != 3'(LISTS)) begin
             state <= WRITE;
             header_pending <= 1'b1;
             next_entry <= 8'd0;
@@ -406,7 +479,8 @@ module vtf_top_write_master (
             beats_to_send <= list_beats;
             burst_pointer <= start_pointer;
             beats_to_address <= list_beats;
-          end else begin
+          // A spoiled list completing in this cycle takes the discard event, so a list that does not fit waits a cycle
+          end else if (!fits && !late_discard) begin
             state <= IDLE;
             drain_done <= 1'b1;
             list_discarded <= 1'b1;
@@ -418,10 +492,8 @@ module vtf_top_write_master (
             drain_done <= 1'b1;
             done_sent <= 1'b1;
           end
-          if (finished) begin
+          if (sent) begin
             state <= IDLE;
-            list_written <= !stale && !ring_event;
-            list_discarded <= stale || ring_event;
           end
         end
         default: begin
@@ -459,7 +531,6 @@ module vtf_top_write_master (
         burst_pointer <= {next_block, 4'd0};
         beats_to_address <= beats_to_address - 7'(burst_beats);
         m_axi_awvalid <= 1'b1;
-        m_axi_awlen <= 8'(burst_beats - 5'd1);
       end else if (m_axi_awready) begin
         m_axi_awvalid <= 1'b0;
       end
@@ -471,8 +542,8 @@ module vtf_top_write_master (
   always_ff @(posedge clk) begin
     if (register_reset) begin
       ring_write_pointer <= 20'd0;
-    end else if (finished && !stale && !ring_event && !reset) begin
-      ring_write_pointer <= list_end;
+    end else if (publish && !reset) begin
+      ring_write_pointer <= flight_end[flight_head];
     end
   end
 
@@ -482,6 +553,6 @@ module vtf_top_write_master (
     header_rejected <= offer_rejected;
   end
 
-  assign list_active = offer_valid || state != IDLE;
+  assign list_active = offer_valid || state != IDLE || flight_count != 3'd0;
 
 endmodule

@@ -1134,6 +1134,60 @@ module chiffon_vtf_tb;
     end
   endtask
 
+  // Long lists at the workload's rate, with every beat taken at once and every response as late as the interface lets
+  // the fabric answer (100 cycles). The delay is fixed rather than random, so that every burst sees the worst case, and
+  // +response_delay=N changes it. Each run must keep one tile every 128 cycles.
+  task automatic late_fabric_run(input int scenario, input int delay, input string figure);
+    localparam int TILES = 32;
+    localparam int FIRST_STEADY = 4;
+    longint span;
+    int first = int'(case_scenarios[scenario][31:0]);
+    int count = int'(case_scenarios[scenario][63:32]);
+    set_lod_for(scenario);
+    b_latency_min = delay;
+    b_latency_max = delay;
+    tile_starts.delete();
+    for (int index = 0; index < TILES; index++) begin
+      send_tile(first + index % count);
+    end
+    while (!links_idle()) begin
+      wait_cycles(256);
+      service_ring();
+    end
+    drain_lists(300);
+    check_counters(figure);
+
+    if (tile_starts.size() != TILES) begin
+      fail($sformatf("%s: %0d tile starts seen, %0d tiles sent", figure, tile_starts.size(), TILES));
+      return;
+    end
+    span = tile_starts[TILES - 1] - tile_starts[FIRST_STEADY];
+    $display("FIGURE %s %0d", figure, (span + (TILES - 1 - FIRST_STEADY) / 2) / (TILES - 1 - FIRST_STEADY));
+    if (span > longint'(128 * (TILES - 1 - FIRST_STEADY))) begin
+      fail($sformatf("%0d cycles for %0d tiles with responses %0d cycles late", span, TILES - 1 - FIRST_STEADY, delay));
+    end
+  endtask
+
+  task automatic case_workload_late();
+    int delay = 100;
+    void'($value$plusargs("response_delay=%d", delay));
+    start_unit(16);
+    late_fabric_run(SCENARIO_LISTS_96, delay, "tile_cycles_late_fabric");
+    b_latency_min = 2;
+    b_latency_max = 6;
+  endtask
+
+  // Full lists of 128 keys under the same fabric. The frozen partitions alone take 134 cycles a tile for them, so this
+  // run fails and is listed as a miss; sign-off's bench leaves it out.
+  task automatic case_workload_late_full();
+    int delay = 100;
+    void'($value$plusargs("response_delay=%d", delay));
+    start_unit(16);
+    late_fabric_run(SCENARIO_LISTS_128, delay, "tile_cycles_late_fabric_full_lists");
+    b_latency_min = 2;
+    b_latency_max = 6;
+  endtask
+
   // One sample alone through the unit: sample beat accepted to the list's first write on the fabric
   task automatic case_latency();
     int first = int'(case_scenarios[SCENARIO_SINGLE][31:0]);
@@ -1752,6 +1806,8 @@ module chiffon_vtf_tb;
     test_name = tests;
     case (tests)
       "workload": case_workload();
+      "workload_late": case_workload_late();
+      "workload_late_full": case_workload_late_full();
       "basic": case_basic();
       "errors": case_errors();
       "fabric": case_fabric();

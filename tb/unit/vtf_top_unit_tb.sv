@@ -405,6 +405,8 @@ module vtf_top_unit_tb;
   int           ready_percent = 60;
   logic         hold_data = 1'b0;
   logic         error_next = 1'b0;
+  int           error_responses = 0;
+  int           response_wait = 0;
   int           beats_written = 0;
   int           bursts_open = 0;
   logic [39:0]  address_queue [$];
@@ -470,8 +472,13 @@ module vtf_top_unit_tb;
             fail($sformatf("wlast wrong in beat %0d of a %0d-beat burst", beat, length));
           end
         end
-        response_delay.push_back($urandom_range(1, 12));
-        response_code.push_back(error_next ? 2'd2 : 2'd0);
+        response_delay.push_back(response_wait != 0 ? response_wait : $urandom_range(1, 12));
+        if (error_responses != 0) begin
+          response_code.push_back(error_responses % 2 ? 2'd2 : 2'd3);
+          error_responses--;
+        end else begin
+          response_code.push_back(error_next ? 2'd2 : 2'd0);
+        end
       end
 
       if (m_axi_bvalid && m_axi_bready) begin
@@ -490,6 +497,73 @@ module vtf_top_unit_tb;
       m_axi_awready <= $urandom_range(0, 99) < ready_percent;
       m_axi_wready <= !hold_data && $urandom_range(0, 99) < ready_percent;
     end
+  end
+
+  // Publish order. While order_check is set, every move of the write pointer must go to the end of the oldest list
+  // still waiting, once all of that list's responses are in, and within a few cycles of the last one. Responses and
+  // addresses are numbered in one sequence, since every burst gets one response in order.
+  typedef struct {
+    int end_offset;
+    int start_at;
+    int complete_at;
+  } waiting_t;
+
+  waiting_t    publish_queue [$];
+  logic        order_check = 1'b0;
+  int          addresses_seen = 0;
+  int          responses_seen = 0;
+  int          responses_expected = 0;
+  int          complete_cycle = -1;
+  int          most_in_flight = 0;
+  logic [19:0] pointer_seen = '0;
+
+  always @(posedge core_clk) begin
+    int in_flight;
+    if (m_axi_awvalid && m_axi_awready) begin
+      addresses_seen++;
+    end
+    if (m_axi_bvalid && m_axi_bready) begin
+      responses_seen++;
+    end
+    if (order_check) begin
+      if (ring_write_pointer !== pointer_seen) begin
+        if (publish_queue.size() == 0) begin
+          fail($sformatf("write pointer moved to %0d with no list waiting", ring_write_pointer));
+        end else begin
+          if (responses_seen < publish_queue[0].complete_at) begin
+            fail($sformatf("write pointer moved to %0d after %0d responses, before the list's last (%0d)",
+                           ring_write_pointer, responses_seen, publish_queue[0].complete_at));
+          end
+          if (int'(ring_write_pointer) != publish_queue[0].end_offset) begin
+            fail($sformatf("write pointer moved to %0d, the oldest waiting list ends at %0d", ring_write_pointer,
+                           publish_queue[0].end_offset));
+          end
+          void'(publish_queue.pop_front());
+          complete_cycle = -1;
+        end
+      end
+      if (publish_queue.size() != 0 && responses_seen >= publish_queue[0].complete_at) begin
+        if (complete_cycle < 0) begin
+          complete_cycle = cycle;
+        end else if (cycle - complete_cycle > 6) begin
+          fail($sformatf("list ending at %0d not published 6 cycles after its last response",
+                         publish_queue[0].end_offset));
+          complete_cycle = cycle;
+        end
+      end
+
+      // a list is in flight from its first address until it is published
+      in_flight = 0;
+      foreach (publish_queue[index]) begin
+        if (addresses_seen > publish_queue[index].start_at) begin
+          in_flight++;
+        end
+      end
+      if (in_flight > most_in_flight) begin
+        most_in_flight = in_flight;
+      end
+    end
+    pointer_seen <= ring_write_pointer;
   end
 
   // Sample and record links, wired as in the top, with lane models that check the tile order
@@ -940,6 +1014,69 @@ module vtf_top_unit_tb;
     expect_register(RING_WRPTR, 32'(ring_write), "write pointer");
   endtask
 
+  // Offers several lists at once, so that their responses overlap, and checks them as run_list does. A list's fit is
+  // judged from the end of the lists before it, which are still waiting for their responses.
+  task automatic run_lists(input int counts [$]);
+    list_t list [$];
+    int    start [$];
+    int    write_offset;
+    int    ring_beats;
+    ring_beats = ring_pages * 256;
+    write_offset = ring_write;
+    responses_expected = responses_seen;
+    foreach (counts[index]) begin
+      int beats;
+      int used;
+      list.push_back(make_list(counts[index]));
+      beats = list_beats(counts[index]);
+      used = ring_beats == 0 ? 0 : (write_offset - ring_read + ring_beats) % ring_beats;
+      if (ring_on && ring_pages > 0 && ring_pages <= 4096 && beats <= ring_beats - 1 - used) begin
+        waiting_t waiting;
+        start.push_back(write_offset);
+        waiting.start_at = responses_expected;
+        responses_expected += burst_count(write_offset, beats);
+        write_offset = (write_offset + beats) % ring_beats;
+        waiting.end_offset = write_offset;
+        waiting.complete_at = responses_expected;
+        publish_queue.push_back(waiting);
+        written_expected++;
+      end else begin
+        start.push_back(-1);
+        discarded_expected++;
+      end
+      dropped_expected += int'(list[index].dropped);
+      rejected_expected += int'(list[index].rejected);
+      offered.push_back(list[index]);
+    end
+    wait_idle();
+    foreach (list[index]) begin
+      for (int beat = 0; start[index] >= 0 && beat < list_beats(list[index].count); beat++) begin
+        logic [35:0] address;
+        address = 36'((ring_base >> 4) + 40'((start[index] + beat) % ring_beats));
+        if (!memory.exists(address) || memory[address] !== expected_beat(list[index], beat)) begin
+          fail($sformatf("tile %0d beat %0d at ring offset %0d wrong", list[index].tile, beat,
+                         (start[index] + beat) % ring_beats));
+        end
+        memory.delete(address);
+      end
+    end
+    if (publish_queue.size() != 0) begin
+      fail($sformatf("%0d lists not published", publish_queue.size()));
+      publish_queue.delete();
+    end
+    ring_write = write_offset;
+    expect_register(RING_WRPTR, 32'(ring_write), "write pointer after lists in flight together");
+  endtask
+
+  // Offers two lists and waits until both wait for responses, with the second one's addresses out
+  task automatic two_lists_waiting(input int first, input int second);
+    offered.push_back(make_list(first));
+    offered.push_back(make_list(second));
+    while (u_write_master.flight_count != 3'd2 || u_write_master.state != u_write_master.IDLE) begin
+      @(posedge core_clk);
+    end
+  endtask
+
   task automatic wait_idle();
     logic [31:0] data;
     logic [1:0]  response;
@@ -991,6 +1128,7 @@ module vtf_top_unit_tb;
     logic [1:0]  response;
     int          since_reset;
     int          error_bursts;
+    int          first_errors;
     logic        taken;
 
     // Both resets, and no transfer while the banks clear
@@ -1190,6 +1328,164 @@ module vtf_top_unit_tb;
       fail("no beats written");
     end
 
+    // Lists in flight together: the pointer follows the lists in order, each after its own last response
+    $display("%0t: %s", $time, "Lists in flight together: the pointer follows the lists in order");
+    write_register(RING_RDPTR, 32'(ring_write));
+    ring_read = ring_write;
+    response_wait = 150;
+    order_check = 1'b1;
+    most_in_flight = 0;
+    run_lists('{40, 100, 7, 0, 128});
+    if (most_in_flight < 2) begin
+      fail($sformatf("at most %0d list in flight at once", most_in_flight));
+    end
+    check_counters("lists in flight together");
+
+    // Error responses to one list while the next is in flight: both are published and every error counted
+    $display("%0t: %s", $time, "Error responses to one list while the next is in flight");
+    write_register(RING_RDPTR, 32'(ring_write));
+    ring_read = ring_write;
+    write_register(AXI_ERRORS, 32'd0);
+    first_errors = burst_count(ring_write, list_beats(60));
+    error_responses = first_errors;
+    most_in_flight = 0;
+    run_lists('{60, 30});
+    if (most_in_flight < 2) begin
+      fail($sformatf("at most %0d list in flight during the error responses", most_in_flight));
+    end
+    expect_register(AXI_ERRORS, 32'(first_errors), "error responses with a later list in flight");
+    write_register(AXI_ERRORS, 32'd0);
+    check_counters("error responses with a later list in flight");
+    order_check = 1'b0;
+
+    // A ring write with two lists waiting: neither is published, and the next list starts at the pointer
+    $display("%0t: %s", $time, "A ring write with two lists waiting");
+    write_register(RING_RDPTR, 32'(ring_write));
+    ring_read = ring_write;
+    response_wait = 300;
+    two_lists_waiting(50, 20);
+    write_register(RING_SIZE, 32'(ring_pages));
+    wait_idle();
+    discarded_expected += 2;
+    dropped_expected = 0;
+    rejected_expected = 0;
+    write_register(KEYS_DROPPED, 32'd0);
+    write_register(SAMPLES_REJECTED, 32'd0);
+    expect_register(RING_WRPTR, 32'(ring_write), "pointer after a ring write with two lists waiting");
+    response_wait = 0;
+    run_list(30, 1'b1);
+    check_counters("ring write with two lists waiting");
+
+    // A register reset with two lists waiting: both discarded, and the ring starts again from offset 0
+    $display("%0t: %s", $time, "A register reset with two lists waiting");
+    write_register(RING_RDPTR, 32'(ring_write));
+    ring_read = ring_write;
+    response_wait = 300;
+    two_lists_waiting(50, 20);
+    register_reset_pulse();
+    wait_idle();
+    expect_register(RING_WRPTR, 32'd0, "pointer after a register reset with two lists waiting");
+    expect_register(LISTS_DISCARDED, 32'd2, "discarded after a register reset with two lists waiting");
+    write_register(LISTS_DISCARDED, 32'd0);
+    write_register(KEYS_DROPPED, 32'd0);
+    write_register(SAMPLES_REJECTED, 32'd0);
+    response_wait = 0;
+    write_register(CTRL, 32'd1);
+    ring_on = 1'b1;
+    set_ring(40'h00_8000_0000, 1, 0);
+    run_list(30, 1'b1);
+    check_counters("register reset with two lists waiting");
+
+    // A list discarded at its start in the cycle that a spoiled list gets its last response: both are counted. The
+    // second list is offered a little earlier each round, so that one round makes the two meet.
+    $display("%0t: %s", $time, "A list discarded as a spoiled list completes");
+    for (int address = LISTS_WRITTEN; address <= SAMPLES_REJECTED; address += 4) begin
+      write_register(12'(address), 32'd0);
+    end
+    clear_model();
+    ready_percent = 100;
+    response_wait = 40;
+    for (int offset = 0; offset < 12; offset++) begin
+      list_t spoiled;
+      list_t refused;
+      write_register(RING_RDPTR, 32'(ring_write));
+      ring_read = ring_write;
+      spoiled = make_list(10);
+      refused = make_list(10);
+      offered.push_back(spoiled);
+      while (u_write_master.flight_count != 3'd1 || u_write_master.state != u_write_master.IDLE) begin
+        @(posedge core_clk);
+      end
+      write_register(RING_SIZE, 32'd0);
+      while (response_delay.size() == 0 || response_delay[0] > offset) begin
+        @(posedge core_clk);
+      end
+      offered.push_back(refused);
+      wait_idle();
+      discarded_expected += 2;
+      dropped_expected += int'(spoiled.dropped) + int'(refused.dropped);
+      rejected_expected += int'(spoiled.rejected) + int'(refused.rejected);
+      expect_register(LISTS_DISCARDED, 32'(discarded_expected),
+                      $sformatf("discarded with the second list offered %0d cycles ahead", offset));
+      write_register(RING_SIZE, 32'(ring_pages));
+    end
+    ready_percent = 60;
+    response_wait = 0;
+    expect_register(RING_WRPTR, 32'(ring_write), "pointer after the spoiled lists");
+    check_counters("spoiled lists");
+
+    // A ring write that lands as a list starts behind a waiting one. The waiting list is spoiled. The new one is either
+    // spoiled too or written at the pointer, never behind the spoiled list, and so is the list after it. Each round
+    // offers the new list a cycle later.
+    $display("%0t: %s", $time, "A ring write as a list starts behind a waiting one");
+    ready_percent = 100;
+    for (int delay = 0; delay < 24; delay++) begin
+      list_t waiting;
+      list_t starting;
+      int    start_offset;
+      write_register(RING_RDPTR, 32'(ring_write));
+      ring_read = ring_write;
+      for (int address = LISTS_WRITTEN; address <= LISTS_DISCARDED; address += 4) begin
+        write_register(12'(address), 32'd0);
+      end
+      waiting = make_list(10);
+      starting = make_list(20);
+      response_wait = 200;
+      offered.push_back(waiting);
+      while (u_write_master.flight_count != 3'd1 || u_write_master.state != u_write_master.IDLE) begin
+        @(posedge core_clk);
+      end
+      response_wait = 0;
+      fork
+        write_register(RING_SIZE, 32'(ring_pages));
+        begin
+          repeat (delay) @(posedge core_clk);
+          offered.push_back(starting);
+        end
+      join
+      wait_idle();
+      register_read(LISTS_WRITTEN, data, response);
+      expect_register(LISTS_DISCARDED, 32'd2 - data, $sformatf("discarded with the ring write %0d cycles in", delay));
+      start_offset = ring_write;
+      if (data == 32'd1) begin
+        for (int beat = 0; beat < list_beats(20); beat++) begin
+          logic [35:0] address;
+          address = 36'((ring_base >> 4) + 40'((start_offset + beat) % (ring_pages * 256)));
+          if (memory[address] !== expected_beat(starting, beat)) begin
+            fail($sformatf("list started %0d cycles into a ring write: beat %0d not at the pointer", delay, beat));
+          end
+        end
+        ring_write = (start_offset + list_beats(20)) % (ring_pages * 256);
+      end
+      expect_register(RING_WRPTR, 32'(ring_write), $sformatf("pointer with the ring write %0d cycles in", delay));
+      run_list(5, 1'b1);
+    end
+    for (int address = LISTS_WRITTEN; address <= SAMPLES_REJECTED; address += 4) begin
+      write_register(12'(address), 32'd0);
+    end
+    clear_model();
+    ready_percent = 60;
+
     $display("%0t: %s", $time, "Sample and record links");
     wait (links_done);
 
@@ -1213,6 +1509,31 @@ module vtf_top_unit_tb;
     check_counters("after a core reset");
     run_list(30, 1'b1);
     check_counters("list after a core reset");
+
+    // A core reset after the first of two lists is published: the pointer stays there and the next list starts there
+    $display("%0t: %s", $time, "A core reset with a list waiting behind a published one");
+    write_register(RING_RDPTR, 32'(ring_write));
+    ring_read = ring_write;
+    response_wait = 200;
+    two_lists_waiting(20, 20);
+    while (int'(ring_write_pointer) != (ring_write + list_beats(20)) % (ring_pages * 256)) begin
+      @(posedge core_clk);
+    end
+    if (u_write_master.flight_count != 3'd1) begin
+      fail("the second list is not waiting when the core reset comes");
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (16) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    response_wait = 0;
+    clear_model();
+    ring_write = (ring_write + list_beats(20)) % (ring_pages * 256);
+    repeat (100) @(posedge core_clk);
+    expect_register(RING_WRPTR, 32'(ring_write), "pointer after a core reset with a list waiting");
+    check_counters("after a core reset with a list waiting");
+    run_list(30, 1'b1);
+    check_counters("list after a core reset with a list waiting");
 
     if (errors == 0) begin
       $display("PASS vtf_top_unit_tb");

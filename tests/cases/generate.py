@@ -544,6 +544,30 @@ def build():
         long_rows.append((records, lane_beats(bank % 4, pairs)))
     cases.scenario("long_rows", long_rows)
 
+    # long lists at the workload's rate: 128 beats a tile. Lane L takes its key number m from beat 4m + L on, so the
+    # lanes take turns and each sends a key every fourth beat. Key pair m/2 of a lane is one primitive, whose U rises a
+    # quarter page a beat, so that its second page starts four beats after its first. Of every four key numbers a tile
+    # of k keys uses the first k/32; the samples of the others are not valid.
+    def list_rate_tile(local, keys):
+        def number(x, y):
+            return (4 * y + x // 8 - (x % 8) // 2) // 4
+
+        records = []
+        for primitive, texture in enumerate(local.sample(range(1 << 16), 64)):
+            lane, pair = primitive // 16, primitive % 16
+            page_u = 64 + local.randrange(180) + 0.125 - 2 * pair - lane * 5 / 16
+            page_v = local.randrange(250) + 0.5
+            records.append(model.make_record([fp24_of(2.0 ** -13), fp24_of(2.0 ** -8), fp24_of(page_u / 256), 0, 0,
+                                              fp24_of(page_v / 256), 0, 0, ONE], texture, 15, 15, 0))
+        beats = raster_beats(lambda x, y: 16 * ((x % 8) // 2) + max(number(x, y), 0) // 2,
+                             lambda x, y: 1 if number(x, y) >= 0 and number(x, y) % 4 < keys // 32 else 0)
+        assert len(model.tile_result(records, beats)["keys"]) == keys
+        return records, beats
+
+    local = random.Random(128)
+    cases.scenario("lists_96", [list_rate_tile(local, 96) for _ in range(4)])
+    cases.scenario("lists_128", [list_rate_tile(local, 128) for _ in range(4)])
+
     return cases
 
 
