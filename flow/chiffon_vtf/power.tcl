@@ -23,9 +23,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# The M5 straps stand at half STRAP_PITCH, 5.4 um as in the partitions. The M1 and M2 rails carry a
-# cell's current sideways to the nearest M2 to M5 stack, and at 10.8 um that took most of the strip's drop.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch [expr {[setting STRAP_PITCH] / 2}] -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch [setting STRAP_PITCH] -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch [setting M6_STRAP_PITCH] -offset 1.2
 
 # top straps
