@@ -44,22 +44,27 @@ V4, V3 and V2 down to M2                                1.25
 M1 and M2 rails to a stack every 10.8 um                2.39
 ======================================================= ==========
 
-The strip's only VDD strap on M8 lies at its north edge, and M7 can be no wider than 0.544 um in the kit. The grid
-now has M5 straps every 5.4 um, as in the partitions, and a second set of M8 straps a quarter of the feed pitch
-above the first (VSS, VDD, VDD, VSS), so every feed point still sits on an M8 strap of its own net. The grid was
-built again on a copy of run 024's final database (the old script rebuilt the same DEF, byte for byte) and solved
-by the check:
+The strip's only VDD strap on M8 lies at its north edge, and M7 can be no wider than 0.544 um in the kit. A first
+new grid had M5 straps every 5.4 um, as in the partitions, and a second set of M8 straps a quarter of the feed
+pitch above the first (VSS, VDD, VDD, VSS), so every feed point still sits on an M8 strap of its own net. Each grid
+was built again on a copy of run 024's final database (the old script rebuilt the same DEF, byte for byte) and
+solved by the check:
 
-============================================= ================ ================
-whole current, ``make ir-top``                grid of run 024  new grid
-============================================= ================ ================
-top, VDD                                      2.01% (fail)     1.15%
-top, VSS                                      1.91%            1.54%
-worst partition sum, VDD / VSS (dedupe)       2.03% / 2.40%    1.59% / 2.03%
+============================================= ================ ================= ==================
+whole current, ``make ir-top``                grid of run 024  M5 5.4 um, two M8 two M8 sets (kept)
+============================================= ================ ================= ==================
+top, VDD                                      2.01% (fail)     1.15%             1.67%
+top, VSS                                      1.91%            1.54%             1.71%
+worst partition sum, VDD / VSS (dedupe)       2.03% / 2.40%    1.59% / 2.03%     1.59% / 2.03%
 top's cells alone, VDD / VSS                  1.93% / 1.68%    1.12% / 0.92%
-============================================= ================ ================
+============================================= ================ ================= ==================
 
-M5 straps under M7 read 2.17%, and M8 at half the feed pitch read 1.46% here but worse at sign-off, whose mesh
+The top's layout, run again with the first new grid (and the other changes of this round), ended detailed routing
+with 2,171 violations, most of them end-of-line keep-outs and shorts on M2 and M4 in the strip, where the doubled M5
+straps add an M2 to M5 via stack every 5.4 um. M8 carries no signals, so the kept grid has M5 back at 10.8 um and
+only the second set of M8 straps.
+
+Other grids tried: M5 straps under M7 read 2.17%, and M8 at half the feed pitch read 1.46% here but worse at sign-off, whose mesh
 breaks one M9 strap between a feed point and a via 6.25 um away. M7 at 5.4 um read 1.20% / 1.14% but takes tracks
 from the 118 mm of signal routing on M7. The new grid was judged here before the top's layout was run again; its
 DRC and routing follow in the next top run. The rows of sign-off's own IR check stay open with reasons starting
