@@ -32,17 +32,17 @@ as the bad input first, and on the new grid its VDD lines passed, so that input 
 The strip's own drop came mostly from the path between the cells' rails and the M9 feed. For the worst cell at
 (277.0, 5.67) um, with the partitions at 0 mW:
 
-======================================================= ==========
-stage                                                   drop, mV
-======================================================= ==========
-M9 feed to M8 (y = 18.58 um) to the top of M7           0.17
-M7 (0.544 um wide) down 15.4 um to the lowest M6 strap  5.86
-V6 and M6 sideways 4.6 um to the M5 strap               1.32
-V5, two cuts a crossing                                 1.78
-M5 (0.12 um), 2.5 um                                    0.75
-V4, V3 and V2 down to M2                                1.25
-M1 and M2 rails to a stack every 10.8 um                2.39
-======================================================= ==========
+====================================================== ========
+stage                                                  drop, mV
+====================================================== ========
+M9 feed to M8 (y = 18.58 um) to the top of M7          0.17
+M7 (0.544 um wide) down 15.4 um to the lowest M6 strap 5.86
+V6 and M6 sideways 4.6 um to the M5 strap              1.32
+V5, two cuts a crossing                                1.78
+M5 (0.12 um), 2.5 um                                   0.75
+V4, V3 and V2 down to M2                               1.25
+M1 and M2 rails to a stack every 10.8 um               2.39
+====================================================== ========
 
 The strip's only VDD strap on M8 lies at its north edge, and M7 can be no wider than 0.544 um in the kit. A first
 new grid had M5 straps every 5.4 um, as in the partitions, and a second set of M8 straps a quarter of the feed
@@ -50,14 +50,14 @@ pitch above the first (VSS, VDD, VDD, VSS), so every feed point still sits on an
 was built again on a copy of run 024's final database (the old script rebuilt the same DEF, byte for byte) and
 solved by the check:
 
-============================================= ================ ================= ==================
-whole current, ``make ir-top``                grid of run 024  M5 5.4 um, two M8 two M8 sets (kept)
-============================================= ================ ================= ==================
-top, VDD                                      2.01% (fail)     1.15%             1.67%
-top, VSS                                      1.91%            1.54%             1.71%
-worst partition sum, VDD / VSS (dedupe)       2.03% / 2.40%    1.59% / 2.03%     1.59% / 2.03%
-top's cells alone, VDD / VSS                  1.93% / 1.68%    1.12% / 0.92%
-============================================= ================ ================= ==================
+======================================= =============== ================ =============
+whole current, ``make ir-top``          grid of run 024 M5 at 5.4, M8 x2 M8 x2 (kept)
+======================================= =============== ================ =============
+top, VDD                                2.01% (fail)    1.15%            1.67%
+top, VSS                                1.91%           1.54%            1.71%
+worst partition sum, VDD / VSS (dedupe) 2.03% / 2.40%   1.59% / 2.03%    1.59% / 2.03%
+top's cells alone, VDD / VSS            1.93% / 1.68%   1.12% / 0.92%    not run
+======================================= =============== ================ =============
 
 The top's layout, run again with the first new grid (and the other changes of this round), ended detailed routing
 with 2,171 violations, most of them end-of-line keep-outs and shorts on M2 and M4 in the strip, where the doubled M5
