@@ -2,7 +2,8 @@ Chiffon-VTF design review
 =========================
 
 The plan was reviewed before any design work, by working concrete cases through it against the requirements. A first
-review found R1 to R13, and a second review of the revised plan found S1 to S5. Each row gives the failing case, its
+review found R1 to R13, and a second review of the revised plan found S1 to S5. The runs that closed the frozen design
+found T1 to T5, and a review of the late change's plan (the per-primitive mip clamp) found E1 to E9. Each row gives the failing case, its
 severity, the fix now in the plan or the interface specification (or why there is none), and the test or run that
 shows it.
 
@@ -105,8 +106,9 @@ not passed yet, the entry says planned.
      - A list half's fill (128) and drain (129) take 257 cycles against the 256 of two tiles.
      - Minor
      - None. It only slows runs of tiles that each list more than about 126 keys, and the plan states it.
-     - ``+test=errors`` (full_list) checks lists of 128, 129 and 200 keys. A run that reports the tile rate of such
-       tiles is planned.
+     - ``+test=errors`` (full_list) checks lists of 128, 129 and 200 keys. ``+test=workload_late_full`` reports the
+       rate of full 128-key tiles: 134 cycles with a fabric that answers at once, so the estimate of under one cycle a
+       tile was optimistic (see T2).
    * - S1
      - Six keys of a tile on one bank row. The sixth found the victim table full and was dropped although the list had
        room.
@@ -141,5 +143,44 @@ not passed yet, the entry says planned.
      - The top's IR-drop run loads each partition's supply pins with its full power from the sustained workload, SRAMs
        included.
      - Runs 019, 021, 023 and 024: sign-off loads each partition with its own run's power (a lane 71.9 mW), but
-       draws it at one node in the partition's centre, also at version 1.6d, so its figure stays open;
-       ``make ir-share`` gives the top's own cells and the partitions' own drops
+       draws it at one node in the partition's centre, also at version 1.6d, so its figure stays open. ``make ir-top``
+       (run 026) solves the top's grid with each partition's measured current on its own M6 pins.
+   * - T1
+     - Flat timing read -4.0 ps in lanes 1 and 3 on a path that read +15.2 ps in lanes 0 and 2, with one netlist and
+       one set of parasitics.
+     - Serious
+     - The clocks and parasitics were the same. Three adder carry arcs with the same input slews, arrivals and loads
+       were timed 5.4 to 7.0 ps slower in two instances by the timer's joint-input timing. The lane now repairs setup
+       with 25 ps in hand and may take SLVT cells.
+     - Run 025, ``make flat-timing``
+   * - T2
+     - The write master waited for a list's last response before the next list. With responses 100 cycles late, tiles
+       of 96 keys took 218 cycles and the workload 180, against 128.
+     - Serious
+     - The master takes the next list once the addresses and beats of the one before are out, up to four lists wait
+       for their responses, and each is published in list order. The interface specification states the fabric's
+       requirements, under which tiles of up to 96 keys keep 128 cycles. Full 128-key tiles take 158 and stay a listed
+       miss.
+     - ``+test=workload_late`` (128, and 218 on the old master, 148 with 150-cycle responses),
+       ``+test=workload_late_full`` (158, ``make late-fabric-full``), and the top unit bench: lists in flight together,
+       error responses with a later list in flight, a ring write and a register reset with two lists waiting, a core
+       reset behind a published list
+   * - T3
+     - The top's IR stand-in added the top's own cells' drop to each partition's own drop and left out the partitions'
+       current in the top's grid, and the top's VDD read 2.01% under the whole current.
+     - Serious
+     - A static analysis of the top's grid with each partition's current on its own M6 pins (``make ir-top``), and a
+       second set of M8 straps in the top's grid.
+     - Run 026, ``make ir-top`` and ``make ir-top-bad`` (three of every four M8 straps removed)
+   * - T4
+     - The top added 14,109 hold buffers, and its flow read the input paths 14 ps better than sign-off.
+     - Minor
+     - The port budgets took their reference register before any parasitics, and hold was repaired three times on
+       three estimates of the tree. The route, ECO and final stages now read the constraints on each new set of
+       parasitics, and hold is repaired once more only on extracted wires.
+     - Run 027 (11,129 hold buffers, eight of sign-off's ten worst ends within 1 ps)
+   * - T5
+     - The lane's two protocol assertions fired from the random start state of gate-level runs and had been removed.
+     - Minor
+     - Both are held off until the partition's reset has been seen low.
+     - ``make bench-lane-bad`` (``+test=store_clash``, ``+test=fifo_overrun``), and run 028 (21 random-start seeds)
