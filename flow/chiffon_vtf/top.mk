@@ -139,6 +139,7 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/$(TOP).spef $(TOP_VIEWS)/$(TOP).sdc
 	@$(call run_pnr,flow/common/views.tcl,$(TOP_DIR)/logs/7_views_$*.log,$(TOP_VIEW_ENV) \
 		SDC=$(TOP_VIEWS)/$(TOP).sdc CORNER=$* INPUT_SPEF=$< CELL_LIBS='$(call corner_libs,$(TOP_VT),$(call corner_name,$*))' \
 		MACRO_LIBS='$(call top_macro_libs,$*)' OUTPUT_LIB=$@ $(if $(filter ss,$*),OUTPUT_LEF=$(@D)/$(TOP).lef))
+$(foreach corner,ss tt ff,$(eval $(TOP_VIEWS)/$(TOP)_$(corner).lib: $(call top_macro_libs,$(corner))))
 $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_ss.lib
 $(TOP_VIEWS)/$(TOP).v: $(TOP_DIR)/6_final.odb
 	@mkdir -p $(@D)
