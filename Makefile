@@ -24,8 +24,10 @@ partitions: vtf_lane vtf_dedupe
 
 # The top's flow builds on the partitions' abstracts.
 -include flow/chiffon_vtf/top.mk
+-include flow/vtf_lane_eco/eco.mk
 include flow/checks.mk
 -include model/murphi/model.mk
+-include eco/eco.mk
 
 # lint, against empty models of the kit cells that the RTL instantiates
 build/lint/cells.sv:
@@ -41,23 +43,29 @@ VIEW_LEVELS += vtf_lane vtf_dedupe
 views: $(addprefix views-,$(VIEW_LEVELS))
 pictures: $(addprefix picture-,$(VIEW_LEVELS))
 
-# Sign-off of every level on layouts built from this checkout, the partitions ahead of the top, whose
-# check of the levels reads their runs. Each level runs whole even when one before it fails, and the
-# project's own checks follow. RECORD=1 also writes each run's figures to runs/signoff.csv.
-SIGNOFF_LEVELS := vtf_lane vtf_dedupe chiffon_vtf
+# Sign-off of every level on layouts built from this checkout. The partitions run side by side, then the tops,
+# whose check of the levels reads the partitions' runs. Each level runs whole even when another fails, and the
+# project's own checks follow. RECORD=1 also writes each run's figures to runs/signoff.csv. The late change's
+# flow adds its levels to both lists.
+SIGNOFF_PARTITIONS += vtf_lane vtf_dedupe
+SIGNOFF_TOPS += chiffon_vtf
 SIGNOFF_JOBS ?= 4
 signoff: views
 	@mkdir -p build/signoff_logs
-	@failed=; for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) > build/signoff_logs/$$level.log 2>&1 \
-	    || failed="$$failed $$level"; \
-	  tail -1 build/signoff_logs/$$level.log; \
-	  tail -1 build/signoff_logs/$$level.log | grep -q '^SIGNOFF \(PASS\|OPEN\)' || failed="$$failed $$level"; \
+	@failed=; \
+	for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
+	  set --; for level in $$group; do echo "signoff: $$level"; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) > build/signoff_logs/$$level.log 2>&1 & \
+	    set -- "$$@" $$!; done; \
+	  for level in $$group; do wait $$1 || true; shift; \
+	    echo "$$level: $$(tail -1 build/signoff_logs/$$level.log)"; \
+	    tail -1 build/signoff_logs/$$level.log | grep -q '^SIGNOFF \(PASS\|OPEN\)' || failed="$$failed $$level"; \
+	  done; \
 	done; \
 	$(MAKE) --no-print-directory checks checks-bad partition-benches || failed="$$failed checks"; \
-	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory equivalence-$$level || failed="$$failed equivalence-$$level"; done; \
-	[ -z "$$failed" ] || { echo "signoff: failed:$$(echo $$failed | tr ' ' '\n' | sort -u | tr '\n' ' ')"; exit 1; }
+	for level in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do \
+	  $(MAKE) --no-print-directory equivalence-$$level || failed="$$failed equivalence-$$level"; done; \
+	[ -z "$$failed" ] || { echo "signoff: failed:$$failed"; exit 1; }
 	@echo "signoff: every level ran, and the project's checks passed"
 
 FORCE:
