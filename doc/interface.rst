@@ -110,7 +110,8 @@ Bits       Field
 244        Clamp u: 1 clamps u to [0, 1), 0 repeats u
 245        Clamp v
 247:246    Zero
-255:248    Spare byte, stored and not read
+251:248    Lowest mip level of the primitive (0 to 15)
+255:252    Highest mip level of the primitive, stored as 15 minus the level
 ========== =============================================================================================
 
 A coefficient is a 24-bit float: sign in bit 23, a 7-bit exponent ``e`` with bias 63 in bits 22:16 and a 16-bit fraction
@@ -128,6 +129,43 @@ arithmetic), and the reference model in ``model/`` computes it.
 
 A sample is rejected, gives no key and is counted in ``SAMPLES_REJECTED`` when its primitive index is not below the tile's
 record count, when one of its primitive's nine coefficients is not a number, or when its 1/w value Q is zero or negative.
+
+Per-primitive mip clamp
+-----------------------
+
+Bits 255:248 of a record, once a spare byte, hold a mip clamp for the primitive: the lowest and the highest level that
+its keys may name. The highest level is stored as 15 minus the level, so that a zero byte allows levels 0 to 15 and a
+driver that leaves the byte at zero gets exactly the keys that it got before the change.
+
+The record's clamp is combined with the two clamps that already apply, and none replaces another. The lower bound is
+the higher of ``LOD.MIN`` and the lowest level, and the upper bound is the lowest of ``LOD.MAX``, the texture's last
+level and the highest level. Where the lower bound lies above the upper bound, the upper bound wins, as it already did
+for ``LOD.MIN`` above ``LOD.MAX``. The plan gives the bounds bit for bit (section Pipe arithmetic, step 6).
+
+The register clamp is kept because it serves a driver that does not write the byte, and a driver that moves its clamp
+into the records leaves ``LOD.MIN`` and ``LOD.MAX`` at their reset values, which bound nothing. The last level stays a
+bound of its own, because a key must never name a level that the texture does not have, whatever the record says.
+
+Each sample is clamped with the byte of its own record, read from the same store half as its coefficients, so samples
+of different primitives can carry different clamps in neighbouring cycles of one pipe, and records written for the next
+tile never reach a sample of the current one.
+
+The examples assume a texture whose last level is 10 and a sample whose level without any clamp would be the one in the
+third column.
+
+=================================== ======== ============ ========================================== ===============
+Case                                Byte     Level        ``LOD`` register                           Level in the
+                                             unclamped                                               key
+=================================== ======== ============ ========================================== ===============
+Zero byte                           0x00     7            Reset value (``MIN`` 0, ``MAX`` 0xF0)      7
+Zero byte                           0x00     7            ``MIN`` 0x80, ``MAX`` 0xF0                 8
+Lowest 3, highest 6                 0x93     7            Reset value                                6
+Lowest 9 above highest 5            0xA9     7            Reset value                                5
+Highest 13 above the last level     0x20     12           Reset value                                10
+Lowest 12 above the last level      0x0C     2            Reset value                                10
+Lowest 2, highest 12, with MIN      0x32     1            ``MIN`` 0x48 (4.5 levels), ``MAX`` 0xF0    4
+Lowest 0, highest 12, with MAX      0x30     9            ``MIN`` 0, ``MAX`` 0x50 (5 levels)         5
+=================================== ======== ============ ========================================== ===============
 
 Tile lists
 ----------

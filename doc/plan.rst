@@ -90,7 +90,8 @@ Cycle   Stage    Work
 0                Sample on the ``smp_`` port, taken into the L0 register at the end of the cycle
 1       L0       The L0 register drives the store address (half and primitive index) into the macro
 2       L1       Store read data, through the half select, into the read data register
-3       L2       Record fields, coefficients and x, y to internal numbers, clamp operands loaded
+3       L2       Record fields, coefficients and x, y to internal numbers, clamp operands loaded with the
+                 record's own clamp merged in
 4-5     L3-L4    U, V and Q (step 1)
 6-8     L5-L7    W = 1/Q and the four derivative numerators (steps 2 and 3)
 9-10    L8-L9    u = U W and v = V W, and in parallel the texture scaling, the largest numerator and the log2
@@ -102,13 +103,11 @@ Cycle   Stage    Work
 ======= ======== ===========================================================================================
 
 Latency is counted from port to port. A sample on ``smp_`` in cycle 0 has its key on ``key_`` in cycle 13, one cycle
-inside the limit of 14. We keep that cycle in reserve for the late change, which adds a per-primitive clamp read from
-the spare byte of the record. The clamp operands already travel down the pipe as registers from L2 on, so the late
-change only replaces their source. The spare byte is written into the store from the start and left unread.
+inside the limit of 14. The late change, a per-primitive clamp read from the record's spare byte, fits into the
+existing stages (see `Per-primitive mip clamp`_), so that cycle is still spare.
 
 With one pipe per lane, the two slots of a beat go through the same pipe one cycle apart, and the lane sends their keys
-together in cycle 14. That meets the limit but leaves no stage for the late change, which is therefore planned against
-the two-pipe build.
+together in cycle 14. That meets the limit, and the late change adds no stage there either.
 
 A multiply is given two stages. The plane evaluation fits in two because x and y have at most five significant bits, so
 each product there is only 17 by 5 bits. The true derivatives are W^2 times the numerators, and we take W^2 in the log
@@ -207,8 +206,10 @@ For a sample at (x, y) with coefficients Au to Cq:
    equal exponents the largest mantissa. Zero is below every nonzero number.
 5. If all four are zero, the LOD is -32768. Otherwise ``lod = L(largest) + 2 L(W) + BIAS``, with ``BIAS`` sign-extended
    from 8 bits, computed without overflow and then saturated to the 16-bit signed range.
-6. The clamp bounds are ``low = MIN`` and ``high = min(MAX, 16 x last level)``. The clamped LOD is
-   ``min(max(lod, low), high)``, and the mip level is that value shifted right by 4 (0 to 15).
+6. The record's clamp gives ``lowest`` = bits 251:248 and ``highest`` = 15 - bits 255:252. The clamp bounds are
+   ``low = max(MIN, 16 x lowest)`` and ``high = min(MAX, 16 x min(last level, highest))``. The clamped LOD is
+   ``min(max(lod, low), high)``, which is ``high`` wherever ``low`` lies above it, and the mip level is that value
+   shifted right by 4 (0 to 15).
 7. ``u = U W`` and ``v = V W``, by the multiply above. Each becomes a fixed-point value with 16 fraction bits, ``F =
    trunc(|u| x 2^16)`` saturated at 2^23 - 1, negated for a negative ``u``. With repeat addressing the texture coordinate
    is ``T = F & 0xFFFF``; with clamp addressing it is ``T = 0`` for ``F < 0``, ``0xFFFF`` for ``F > 0xFFFF`` and ``F``
@@ -226,6 +227,49 @@ sample at (17, 3) has ``U = 17/32``, ``V = 3/32``, ``Q = 1`` and ``W`` = 1 - 2^-
 numerators are ``Nux = Nvy = 2^-5`` and the others zero. Scaled by 2^10 the largest is 2^5, with ``L = 80``, and ``L(W) =
 16 x (-1) + 15 = -1``, so ``lod = 78``, which is 4.875 levels, and the mip level is 4. At level 4 the texture is 64
 texels wide, so ``s`` = 10 - 4 - 7 < 1 and both page numbers are 0. The key is ``{id, 4, 0, 0}``.
+
+Per-primitive mip clamp
+-----------------------
+
+The late change moves the mip clamp into the setup record. The record's spare byte gives the lowest and the highest
+level of its primitive (interface specification, sections Setup record link and Per-primitive mip clamp), and step 6
+combines them with the register clamp and the texture's last level. A zero byte gives exactly the keys of the design
+before the change. The lane's RTL and layout are frozen, so the change goes into all four lanes as an ECO on the routed
+lane. It keeps the outline, the ports and the register names, adds no stage, and may change at most 3% of the lane's
+instances (about 1,700 of 57,700).
+
+The clamp operands already travel down the pipe as registers from L2 to L10, so the change adds the byte to the read
+path and merges it into those operands at L2. Nothing after L2 changes.
+
+======= ===================================================================================================
+Stage   Change
+======= ===================================================================================================
+L1      The store's read data register takes the spare byte as ``read_spare``, through the same half select as
+        the rest of the record
+L2      ``min_l2`` takes 16 x ``lowest`` where ``LOD.MIN[7:4]`` is below ``lowest``, and ``LOD.MIN`` otherwise.
+        ``last_level_l2`` takes ``highest`` where that is below the last level, and the last level otherwise
+L3      As before, ``clamp_l3.high`` is the smaller of ``max_l2`` and 16 x ``last_level_l2``
+======= ===================================================================================================
+
+Both merges are exact forms of step 6. ``max(MIN, 16 x lowest)`` needs only the whole levels of ``MIN``, because
+``MIN`` is at least 16 x ``lowest`` exactly when ``MIN[7:4]`` is at least ``lowest``, and the highest level folds
+into the last level before the existing compare with ``MAX``. Each pipe gains 8 read data flops, their 8 select
+cells, two 4-bit compares and 12 bits of select, about 60 cells, so a lane gains about 120. The latency stays 13
+cycles, and 14 with one pipe per lane.
+
+Nothing of the clamp is held from one sample to the next. Each sample reads its own record, and its byte rides with it
+in the stage registers, so neighbouring samples of one pipe can carry different clamps. For example, pipe 0 takes a
+sample of primitive 3, whose byte 0x96 allows level 6 alone, and in the next cycle a sample of primitive 4, whose byte
+is zero and whose own level is 2. The first key names level 6 and the second level 2. The lane filter compares whole
+keys, so both are sent.
+
+The byte is written into the store with its record, into half ``n%2`` for tile ``n``, and each sample reads it from
+the half of its own tile, as it reads the coefficients. While the records of tile ``n+1`` are written into one half,
+the samples of tile ``n`` read the other, so a record being replaced never reaches a sample in flight. Unlike
+``LOD.MIN`` and ``LOD.MAX``, which the lane takes at each tile's first beat, the byte needs no capture at the tile
+start. For example, tile 5 reads half 1, where its record 3 has a zero byte, while tile 6's record 3 with byte 0x0F
+(lowest level 15) is written into half 0. Tile 5's samples of primitive 3 keep their own levels, and every sample of
+primitive 3 in tile 6 names the texture's last level.
 
 Dedupe
 ------
