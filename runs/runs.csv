@@ -42,3 +42,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 027,chiffon_vtf,final,19.4,0.0,12.0,0,0,153360,,constraints read again on each set of parasitics; hold repaired once more only in the ECO stage; 11129 hold buffers (was 14109); sign-off slack group +18.0 / +11.7 ps
 028,vtf_lane,signoff,,,,,,,,bench coverage and mutants only: assertions back; 29/30 and 20/20 mutants; the survivor #12 equivalent under legal inputs
 028,vtf_dedupe,signoff,,,,,,,,bench coverage and mutants only: 29/30 and 19/20 mutants; survivors #24 and #101 equivalent under legal inputs
+029,chiffon_vtf,bench,,,,,,,,workload_late: 96-key lists with 100-cycle responses 128 cycles a tile (218 on the old write master); full 128-key lists 158 listed
