@@ -184,3 +184,99 @@ not passed yet, the entry says planned.
      - Minor
      - Both are held off until the partition's reset has been seen low.
      - ``make bench-lane-bad`` (``+test=store_clash``, ``+test=fifo_overrun``), and run 028 (21 random-start seeds)
+   * - E1
+     - The plan and the interface specification described only the lane with the late change. The frozen lane,
+       which is still built, tested and signed off, had lost its rule that the record's spare byte is stored and not
+       read.
+     - Serious
+     - Both documents give the two rules side by side. The record table gives bits 255:248 as stored and not read in
+       the frozen lane and as the clamp with the late change, and step 6 of the pipe arithmetic gives both sets of
+       bounds. The frozen RTL carries ``rec_data[255:248]`` to the macros' data inputs: the port register takes all
+       256 bits (``rtl/vtf_lane.sv`` lines 20 and 93), the pipe passes them on (``vtf_lane.sv`` 205,
+       ``vtf_lane_pipe.sv`` 14 and 185) to ``write_data[255:0]`` of the store (``vtf_lane_setup_store.sv`` 10 and 33)
+       and on to ``wd_in`` (``vtf_sram_64x256.sv`` 7 and 16). The read data register takes bits 245:0 alone
+       (``vtf_lane_setup_store.sv`` 42 to 44).
+     - ``make unit-lane``, the frozen lane's unit bench, unchanged: 4,681 of its 4,708 random records (seed 1) have a
+       nonzero spare byte, and all 954 key beats match the frozen model, which ignores the byte. ``make
+       bench-eco-bad``: the patched benches' ``+test=lane``, ``+test=mip_clamp`` and ``+test=workload`` fail on the
+       frozen RTL, so the byte matters only with the late change.
+   * - E2
+     - "Records of tile ``n`` go into half ``n%2``" can be read with ``n`` as the tile number. After a core reset and
+       ``TILE_PRESET`` = 1 the first tile is tile 1, whose records would then go into half 1 while the lanes read
+       half 0.
+     - Moderate
+     - ``n`` counts the tiles since the last core reset, from 0. The top's broadcast and the lane's read half are
+       toggles that start at half 0 after the reset and change at each tile's last record and each ``smp_last``
+       (interface specification, Partition ports, and plan, Data flow and Lane pipe).
+     - ``+test=mip_clamp`` on the patched copy, last part (scenario clamp_preset): a core reset, ``TILE_PRESET`` = 1,
+       then one tile whose record 0 has byte 0xF0 (highest level 0) over samples of level 5. The list of tile 1 must
+       hold the model's keys at level 0, with no sample rejected. It fails on a hand mutant of the top that takes
+       each lane's ``rec_buffer`` XOR ``TILE_PRESET`` bit 0 (2 entries listed, 18 expected).
+   * - E3
+     - The plan did not say when the lane's copy of ``LOD.MIN`` and ``LOD.MAX`` is taken relative to the L2 merge. A
+       copy read at L2 from the tile register would clamp a tile's last beat with the next tile's values when that
+       tile follows with no gap.
+     - Minor
+     - Plan, Lane pipe: the copy is taken from the port register at the tile's first beat, and the copy chosen for
+       each beat goes down the pipe with it through the L0 and L1 registers to the merge at L2.
+     - The lane bench's ``+test=lane`` on the patched copy, for each lane (scenarios clamp_copy_before and
+       clamp_copy_after): ``LOD.MIN`` raised to 0x80 after tile n's first beat, tile n+1's first beat in the cycle
+       after tile n's last, zero bytes and samples of level 2. Tile n's keys must name level 2 and tile n+1's level
+       8. ``make eco-mutants``, row 24 (``lod_min`` from ``tile_lod``), is caught by this case alone. The bench
+       without it let that mutant through.
+   * - E4
+     - The plan did not say how the 16 new flops are scanned and clocked.
+     - Minor
+     - Plan, Per-primitive mip clamp: ``read_spare`` shares the read data register's gated L1 clock, which
+       ``scan_en`` holds open. The physical ECO swaps the new flops to ``SDFHx1``, joins each to the clock tree leaf
+       of the nearest flop clocked alike, and stitches it into the chain of its nearest frozen scan flop. No chain or
+       scan port is added.
+     - ``make scan-shift-vtf_lane_eco``, run as the lane's scan shift check on a copy of the ECO's current final
+       netlist: 11,023 flops on the eight chains, 1,375 to 1,383 long (the frozen lane's are 1,375 and 1,376). The
+       16 ``read_spare`` flops in that netlist are ``SDFHx1`` on leaves of the L1 clock's tree.
+   * - E5
+     - The 3% limit on the ECO was taken against 57,700 instances, a figure found nowhere else, and neither an
+       instance nor a change was defined.
+     - Minor
+     - Plan, Per-primitive mip clamp, from the ECO's count: an instance is a component of the frozen lane's final DEF
+       that is not fill (``FILLER*``, ``DECAP*``), so tap cells, buffers and the macros count. A change is an
+       addition, removal, resize or move. Fill changes are counted apart, and the share with them is held to 3% too.
+       The base is 75,443 instances and the limit 2,263.
+     - ``make eco-count`` (``scripts/eco_count/eco_count.py``), run here on the ECO's current final DEF: 130 of
+       75,443 changed (0.17%), 943 of 199,607 with fill (0.47%), PASS. ``make eco-count-bad`` fails on 4% of
+       moved instances.
+   * - E6
+     - "The lowest and highest level that its keys may name" is untrue where the lowest level lies above an upper
+       bound. Byte 0xA9 gives level 5, below the lowest level 9.
+     - Minor
+     - Interface specification, Per-primitive mip clamp: a key never names a level above the highest, and names none
+       below the lowest unless the lowest lies above one of the upper bounds.
+     - The 0xA9 example in the lane and top benches' clamp scenarios (clamp_reset, clamp_min, clamp_both,
+       clamp_max), and the model's self-test
+   * - E7
+     - "0x96 allows level 6 alone" needs ``MAX`` of at least 0x60 and a last level of at least 6, and "every sample
+       of primitive 3 in tile 6 names the texture's last level" needs ``MAX`` of at least 16 times the last level.
+       Neither example gave its settings.
+     - Minor
+     - Both plan examples now state ``LOD`` at its reset value (``MIN`` 0, ``MAX`` 0xF0) and a last level of 10, and
+       the interface specification's example table gives the reset value.
+     - The model's self-test (0x96 gives level 6 and 0x0F level 10 under those settings), run by ``make eco-src``
+   * - E8
+     - Notation. ``LOD.MIN[7:4]`` could be read as register bits 7:4, which are ``BIAS``. The byte's bit order was not
+       given. "Its byte rides with it in the stage registers" conflicted with the stage table, where the byte is held
+       at L1 and merged at L2. "Keeps the register names" could mean the register map.
+     - Minor
+     - Plan: bits 7:4 of the ``MIN`` field (register bits 15:12), the byte as ``rec_data[255:248]`` with bit 255 the
+       most significant (also in the interface specification), the byte held in the L1 read data register and
+       merged into ``min_l2`` and ``last_level_l2`` at L2, and the flop instance names of the frozen netlist kept.
+     - Wording only. The mutants that compare the fraction of ``MIN`` or swap the byte's fields are caught by
+       ``make eco-mutants``.
+   * - E9
+     - Outside the change. The plan counted 42 scan chains (85 scan pins), 106 pins for the AXI4-Lite slave with the
+       clocks and resets, and 195 on the west edge. ``vtf_pkg`` and the interface specification give 46 chains (4 in
+       the top, 8 in each lane, 10 in the dedupe).
+     - Minor
+     - Plan, Pin counts and Modes and scan: 203 west pins, 106 for the AXI4-Lite slave, 4 for the clocks and resets
+       and 93 for scan, and 10 dedupe chains and 46 in the block. The chip integration notes still give 42 chains.
+     - The top's final DEF has 927 pins: 724 for the south links and 203 for the AXI4-Lite slave, clocks, resets and
+       scan (46 ``scan_in`` and 46 ``scan_out``).

@@ -78,14 +78,14 @@ Every tile has at least one beat. A beat may hold no valid slot. Slot ``s`` is e
 Setup record link
 -----------------
 
-================== ===== ===============================================================
-Port               Dir   Description
-================== ===== ===============================================================
-``rec_valid``      in    Record valid
-``rec_ready``      out   Record accepted when high with ``rec_valid``
-``rec_data[255:0]`` in   One primitive record
-``rec_last``       in    Last record of the tile
-================== ===== ===============================================================
+=================== ===== ===============================================================
+Port                Dir   Description
+=================== ===== ===============================================================
+``rec_valid``       in    Record valid
+``rec_ready``       out   Record accepted when high with ``rec_valid``
+``rec_data[255:0]`` in    One primitive record
+``rec_last``        in    Last record of the tile
+=================== ===== ===============================================================
 
 Record ``k`` of a tile is primitive ``k``. Every tile has 1 to 64 records; a record after the 64th in one tile is ignored.
 The record stream runs ahead of the sample stream by at most one tile: the records of tile ``n+1`` are accepted while the
@@ -110,9 +110,15 @@ Bits       Field
 244        Clamp u: 1 clamps u to [0, 1), 0 repeats u
 245        Clamp v
 247:246    Zero
-251:248    Lowest mip level of the primitive (0 to 15)
-255:252    Highest mip level of the primitive, stored as 15 minus the level
+251:248    Frozen lane: stored and not read. Late change: lowest mip level of the primitive (0 to 15)
+255:252    Frozen lane: stored and not read. Late change: highest mip level of the primitive, stored as 15
+           minus the level
 ========== =============================================================================================
+
+Both versions of the lane are built and signed off. The frozen lane writes the whole record, spare byte included,
+into its setup store and never reads bits 255:248, so its keys do not depend on them. The lane with the late change
+reads them as the record's own mip clamp (see `Per-primitive mip clamp`_). A driver that leaves the byte at zero gets
+the same keys from both.
 
 A coefficient is a 24-bit float: sign in bit 23, a 7-bit exponent ``e`` with bias 63 in bits 22:16 and a 16-bit fraction
 ``f``. With ``e`` from 1 to 126 the value is (-1)^sign x 2^(e-63) x (1 + f/2^16). With ``e`` = 0 the value is zero, whatever
@@ -133,9 +139,13 @@ record count, when one of its primitive's nine coefficients is not a number, or 
 Per-primitive mip clamp
 -----------------------
 
-Bits 255:248 of a record, once a spare byte, hold a mip clamp for the primitive: the lowest and the highest level that
-its keys may name. The highest level is stored as 15 minus the level, so that a zero byte allows levels 0 to 15 and a
-driver that leaves the byte at zero gets exactly the keys that it got before the change.
+This section holds for the lane with the late change. The frozen lane stores the byte and ignores it.
+
+The record's spare byte, ``rec_data[255:248]`` with bit 255 the most significant, holds a mip clamp for its primitive,
+a lowest level in bits 251:248 and a highest level in bits 255:252. The highest level is stored as 15 minus the level,
+so that a zero byte allows levels 0 to 15 and a driver that leaves the byte at zero gets the keys that it got before
+the change. A key never names a level above the highest, and names none below the lowest unless the lowest lies above
+one of the upper bounds (byte 0xA9, lowest 9 and highest 5, gives level 5).
 
 The record's clamp is combined with the two clamps that already apply, and none replaces another. The lower bound is
 the higher of ``LOD.MIN`` and the lowest level, and the upper bound is the lowest of ``LOD.MAX``, the texture's last
@@ -151,7 +161,7 @@ of different primitives can carry different clamps in neighbouring cycles of one
 tile never reach a sample of the current one.
 
 The examples assume a texture whose last level is 10 and a sample whose level without any clamp would be the one in the
-third column.
+third column. The reset value of ``LOD`` is ``BIAS`` 0, ``MIN`` 0 and ``MAX`` 0xF0, which bound nothing.
 
 =================================== ======== ============ ========================================== ===============
 Case                                Byte     Level        ``LOD`` register                           Level in the
@@ -305,28 +315,28 @@ effect first.
 Registers
 ---------
 
-====== =================== ====== ============ ======================================================================
-Offset Name                Access Reset        Fields
-====== =================== ====== ============ ======================================================================
-0x000  ``ID``              RO     0x5654_4601  Block identifier
-0x004  ``CTRL``            RW     0x0000_0000  [0] ``ENABLE``: lists are written to the ring
-0x008  ``STATUS``          RO     --           [0] ``CORE_BUSY``: core reset or bank clear under way; [1] ``TILE_OPEN``;
-                                               [2] ``DRAINING``; [3] ``PRESET_PENDING``
-0x00C  ``LOD``             RW     0x00F0_0000  [7:0] ``BIAS``, signed, 1/16 of a level; [15:8] ``MIN`` and [23:16]
-                                               ``MAX``, unsigned, 1/16 of a level
-0x010  ``RING_BASE_LO``    RW     0x0000_0000  [31:12] ring base address bits 31:12; bits 11:0 read zero
-0x014  ``RING_BASE_HI``    RW     0x0000_0000  [7:0] ring base address bits 39:32
-0x018  ``RING_SIZE``       RW     0x0000_0000  [12:0] ring size in 4 KB pages, 0 to 4096; 0 or more than 4096 disables the ring
-0x01C  ``RING_RDPTR``      RW     0x0000_0000  [19:0] read offset in beats
-0x020  ``RING_WRPTR``      RO     0x0000_0000  [19:0] write offset in beats, after the last published list
-0x024  ``TILE_COUNT``      RO     0x0000_0000  Number of the next tile to open
-0x028  ``TILE_PRESET``     RW     0x0000_0000  Writing sets the next tile number (see below); reads the last value written
-0x02C  ``LISTS_WRITTEN``   RC     0x0000_0000  Lists published to the ring
-0x030  ``LISTS_DISCARDED`` RC     0x0000_0000  Lists discarded
-0x034  ``KEYS_DROPPED``    RC     0x0000_0000  Keys dropped, summed over tiles
-0x038  ``SAMPLES_REJECTED`` RC    0x0000_0000  Samples rejected
-0x03C  ``AXI_ERRORS``      RC     0x0000_0000  Write responses with an error
-====== =================== ====== ============ ======================================================================
+====== ==================== ====== ============ ======================================================================
+Offset Name                 Access Reset        Fields
+====== ==================== ====== ============ ======================================================================
+0x000  ``ID``               RO     0x5654_4601  Block identifier
+0x004  ``CTRL``             RW     0x0000_0000  [0] ``ENABLE``: lists are written to the ring
+0x008  ``STATUS``           RO     --           [0] ``CORE_BUSY``: core reset or bank clear under way; [1] ``TILE_OPEN``;
+                                                [2] ``DRAINING``; [3] ``PRESET_PENDING``
+0x00C  ``LOD``              RW     0x00F0_0000  [7:0] ``BIAS``, signed, 1/16 of a level; [15:8] ``MIN`` and [23:16]
+                                                ``MAX``, unsigned, 1/16 of a level
+0x010  ``RING_BASE_LO``     RW     0x0000_0000  [31:12] ring base address bits 31:12; bits 11:0 read zero
+0x014  ``RING_BASE_HI``     RW     0x0000_0000  [7:0] ring base address bits 39:32
+0x018  ``RING_SIZE``        RW     0x0000_0000  [12:0] ring size in 4 KB pages, 0 to 4096; 0 or more than 4096 disables the ring
+0x01C  ``RING_RDPTR``       RW     0x0000_0000  [19:0] read offset in beats
+0x020  ``RING_WRPTR``       RO     0x0000_0000  [19:0] write offset in beats, after the last published list
+0x024  ``TILE_COUNT``       RO     0x0000_0000  Number of the next tile to open
+0x028  ``TILE_PRESET``      RW     0x0000_0000  Writing sets the next tile number (see below); reads the last value written
+0x02C  ``LISTS_WRITTEN``    RC     0x0000_0000  Lists published to the ring
+0x030  ``LISTS_DISCARDED``  RC     0x0000_0000  Lists discarded
+0x034  ``KEYS_DROPPED``     RC     0x0000_0000  Keys dropped, summed over tiles
+0x038  ``SAMPLES_REJECTED`` RC     0x0000_0000  Samples rejected
+0x03C  ``AXI_ERRORS``       RC     0x0000_0000  Write responses with an error
+====== ==================== ====== ============ ======================================================================
 
 RC counters are 32 bits, stop at their maximum and are cleared by a write of any value, by either reset, and by nothing
 else. A counter event in the cycle of its clearing write is lost. Writes to RO registers are ignored with a 0 response.
@@ -358,35 +368,37 @@ reset that the top has registered.
 
 ``vtf_lane`` (four instances, ``u_lane0`` to ``u_lane3``):
 
-========================== ===== ==================================================================================
-Port                       Dir   Description
-========================== ===== ==================================================================================
-``core_clk``, ``core_rst_n`` in  Clock and registered core reset
-``scan_en``                in    Scan shift enable
-``scan_in[7:0]``           in    Scan chain inputs
-``scan_out[7:0]``          out   Scan chain outputs
-``cfg_lod_bias[7:0]``      in    ``LOD.BIAS``
-``cfg_lod_min[7:0]``       in    ``LOD.MIN``
-``cfg_lod_max[7:0]``       in    ``LOD.MAX``
-``rec_valid``              in    Record write strobe, taken every cycle it is high
-``rec_buffer``             in    Store half to write
-``rec_addr[5:0]``          in    Record number
-``rec_last``               in    Last record of the tile: the half's record count is ``rec_addr + 1``
-``rec_data[255:0]``        in    Record
-``smp_valid``              in    Sample beat, taken every cycle it is high
-``smp_data[63:0]``         in    Slots ``2i`` (bits 31:0) and ``2i+1`` of the top's beat
-``smp_last``               in    Last beat of the tile
-``smp_ready``              out   The lane has room for at least 8 more beats
-``key_valid``              out   Key beat, taken every cycle it is high
-``key_ready``              in    The dedupe has room for at least 6 more beats
-``key_mask[1:0]``          out   Which of the two keys are present
-``key_data[87:0]``         out   First key in 43:0, second in 87:44; for a marker, the tile's rejected samples in 15:0
-``key_last``               out   Tile marker: the beat carries no key
-========================== ===== ==================================================================================
+============================ ===== ==================================================================================
+Port                         Dir   Description
+============================ ===== ==================================================================================
+``core_clk``, ``core_rst_n`` in    Clock and registered core reset
+``scan_en``                  in    Scan shift enable
+``scan_in[7:0]``             in    Scan chain inputs
+``scan_out[7:0]``            out   Scan chain outputs
+``cfg_lod_bias[7:0]``        in    ``LOD.BIAS``
+``cfg_lod_min[7:0]``         in    ``LOD.MIN``
+``cfg_lod_max[7:0]``         in    ``LOD.MAX``
+``rec_valid``                in    Record write strobe, taken every cycle it is high
+``rec_buffer``               in    Store half to write
+``rec_addr[5:0]``            in    Record number
+``rec_last``                 in    Last record of the tile: the half's record count is ``rec_addr + 1``
+``rec_data[255:0]``          in    Record
+``smp_valid``                in    Sample beat, taken every cycle it is high
+``smp_data[63:0]``           in    Slots ``2i`` (bits 31:0) and ``2i+1`` of the top's beat
+``smp_last``                 in    Last beat of the tile
+``smp_ready``                out   The lane has room for at least 8 more beats
+``key_valid``                out   Key beat, taken every cycle it is high
+``key_ready``                in    The dedupe has room for at least 6 more beats
+``key_mask[1:0]``            out   Which of the two keys are present
+``key_data[87:0]``           out   First key in 43:0, second in 87:44; for a marker, the tile's rejected samples in 15:0
+``key_last``                 out   Tile marker: the beat carries no key
+============================ ===== ==================================================================================
 
 The lane reads half 0 of its stores for the first tile after reset and alternates at each ``smp_last``. The top writes
-half ``n%2`` with the records of tile ``n`` and sends no sample of a tile before its last record has been sent, nor a record
-of tile ``n+1`` before the last sample of tile ``n-1`` has been read. With one pipe per lane, the top sends a beat at most
+half ``n%2`` with the records of tile ``n``, where ``n`` counts the tiles since the last core reset from 0. It is not
+the tile number, which ``TILE_PRESET`` can set to any value, so the records of tile 1 after a reset and a preset of 1
+still go into half 0. The top sends no sample of a tile before its last record has been sent, nor a record of tile
+``n+1`` before the last sample of tile ``n-1`` has been read. With one pipe per lane, the top sends a beat at most
 every second cycle.
 
 Two partition links use ready with slack instead of a handshake, since both ends are registered. The receiver takes every

@@ -8,9 +8,9 @@ in ASAP7 for 1.35 GHz at the SS corner (0.63 V, 100 C).
 
 This page is the specification behind the RTL. It explains how the block works, how it is split into partitions and laid
 out, and how clocks, resets, power and timing are planned. Everything that is seen at the ports and registers, with
-every format, is in the interface specification and is not repeated here. No synthesis, layout or sign-off run exists
-yet, so every size, count and delay below is planned. Figures that depend on the SRAM models are estimates, because
-those models have a typical view only.
+every format, is in the interface specification and is not repeated here. Every size, count and delay below was
+planned before the first run, unless a run is named with it. Figures that depend on the SRAM models are estimates,
+because those models have a typical view only.
 
 Data flow
 ---------
@@ -20,7 +20,8 @@ cycle, so a fully covered tile of 1,024 samples takes 128 beats. The setup unit 
 256-bit record a cycle and 1 to 64 a tile. A record carries the plane equations u/w, v/w and 1/w and a texture
 descriptor.
 
-The top writes record ``k`` of tile ``n`` at address ``k`` of half ``n%2`` of every pipe's setup store. It then sends
+The top writes record ``k`` of tile ``n`` at address ``k`` of half ``n%2`` of every pipe's setup store, where ``n``
+counts the tiles since the last core reset from 0, whatever tile number ``TILE_PRESET`` has set. It then sends
 slot ``s`` of each sample beat to lane ``s/2``, pipe ``s%2``, so every lane works on the same tile and the dispatcher
 never has to balance anything. A pipe reads its sample's record from its store, evaluates the planes at the sample,
 forms the texture-space derivatives, picks the mip level and builds a 44-bit page key. Each lane drops keys that repeat
@@ -90,8 +91,8 @@ Cycle   Stage    Work
 0                Sample on the ``smp_`` port, taken into the L0 register at the end of the cycle
 1       L0       The L0 register drives the store address (half and primitive index) into the macro
 2       L1       Store read data, through the half select, into the read data register
-3       L2       Record fields, coefficients and x, y to internal numbers, clamp operands loaded with the
-                 record's own clamp merged in
+3       L2       Record fields, coefficients and x, y to internal numbers, clamp operands loaded (with the
+                 late change, with the record's own clamp merged in)
 4-5     L3-L4    U, V and Q (step 1)
 6-8     L5-L7    W = 1/Q and the four derivative numerators (steps 2 and 3)
 9-10    L8-L9    u = U W and v = V W, and in parallel the texture scaling, the largest numerator and the log2
@@ -126,8 +127,17 @@ and onto the port, and otherwise the beat joins the FIFO behind those waiting. T
 lowers ``smp_ready`` once its free space, less the beats still in the pipe, falls below the link's slack of 8 beats (see
 `Sizes and margins`_). After the tile's last sample the lane sends its tile marker behind its keys.
 
-The lane reads store half 0 for the first tile after reset and changes halves at every ``smp_last``. The record count of
-each half comes from the ``rec_last`` write (``rec_addr`` + 1).
+The lane reads store half 0 for the first tile after reset and changes halves at every ``smp_last``, and the top's
+broadcast writes half 0 with the first tile's records after reset and changes halves at every tile's last record.
+Both follow these toggles and never the tile number, so a preset of ``TILE_PRESET`` to an odd value does not move a
+tile into the other half. The record count of each half comes from the ``rec_last`` write (``rec_addr`` + 1).
+
+The lane takes its copy of ``LOD.BIAS``, ``LOD.MIN`` and ``LOD.MAX`` from its port register at the tile's first beat
+and holds it in a tile register for the tile's other beats. The copy chosen for a beat then goes down the pipe with
+it, through the L0 and L1 registers, and is merged with the record's clamp at L2. Each sample is therefore clamped
+with the values of its own tile even when the next tile's first beat follows its tile's last beat with no gap. For
+example, with ``LOD.MIN`` written to 0x80 during tile 5 and tile 6 right behind it, a sample of level 2 in tile 5's
+last beat keeps level 2, and the same sample in tile 6's first beat gives level 8.
 
 Number formats
 --------------
@@ -206,10 +216,11 @@ For a sample at (x, y) with coefficients Au to Cq:
    equal exponents the largest mantissa. Zero is below every nonzero number.
 5. If all four are zero, the LOD is -32768. Otherwise ``lod = L(largest) + 2 L(W) + BIAS``, with ``BIAS`` sign-extended
    from 8 bits, computed without overflow and then saturated to the 16-bit signed range.
-6. The record's clamp gives ``lowest`` = bits 251:248 and ``highest`` = 15 - bits 255:252. The clamp bounds are
-   ``low = max(MIN, 16 x lowest)`` and ``high = min(MAX, 16 x min(last level, highest))``. The clamped LOD is
-   ``min(max(lod, low), high)``, which is ``high`` wherever ``low`` lies above it, and the mip level is that value
-   shifted right by 4 (0 to 15).
+6. In the frozen lane the clamp bounds are ``low = MIN`` and ``high = min(MAX, 16 x last level)``, and the record's
+   spare byte is not read. With the late change the record's clamp gives ``lowest`` = bits 251:248 and ``highest`` =
+   15 - bits 255:252, and the bounds are ``low = max(MIN, 16 x lowest)`` and ``high = min(MAX, 16 x min(last level,
+   highest))``. In both, the clamped LOD is ``min(max(lod, low), high)``, which is ``high`` wherever ``low`` lies above
+   it, and the mip level is that value shifted right by 4 (0 to 15).
 7. ``u = U W`` and ``v = V W``, by the multiply above. Each becomes a fixed-point value with 16 fraction bits, ``F =
    trunc(|u| x 2^16)`` saturated at 2^23 - 1, negated for a negative ``u``. With repeat addressing the texture coordinate
    is ``T = F & 0xFFFF``; with clamp addressing it is ``T = 0`` for ``F < 0``, ``0xFFFF`` for ``F > 0xFFFF`` and ``F``
@@ -231,12 +242,23 @@ texels wide, so ``s`` = 10 - 4 - 7 < 1 and both page numbers are 0. The key is `
 Per-primitive mip clamp
 -----------------------
 
-The late change moves the mip clamp into the setup record. The record's spare byte gives the lowest and the highest
-level of its primitive (interface specification, sections Setup record link and Per-primitive mip clamp), and step 6
-combines them with the register clamp and the texture's last level. A zero byte gives exactly the keys of the design
-before the change. The lane's RTL and layout are frozen, so the change goes into all four lanes as an ECO on the routed
-lane. It keeps the outline, the ports and the register names, adds no stage, and may change at most 3% of the lane's
-instances (about 1,700 of 57,700).
+In the frozen lane the record's spare byte, ``rec_data[255:248]`` with bit 255 the most significant, is written into
+the setup store with the rest of the record and never read. The store's read data register takes bits 245:0 alone,
+so no key depends on the byte. That lane is still built, tested and signed off as it stands.
+
+The late change moves the mip clamp into the setup record. The byte gives a lowest and a highest level for its
+primitive (interface specification, sections Setup record link and Per-primitive mip clamp), and step 6 combines them
+with the register clamp and the texture's last level. A zero byte gives the keys of the frozen lane. The lane's RTL and
+layout are frozen, so the change goes into all four lanes as an ECO on the routed lane. It keeps the outline, the ports
+and the flop instance names of the frozen netlist, and adds no stage.
+
+The ECO may change at most 3% of the frozen lane's instances. An instance is a component of the frozen lane's final
+DEF that is not fill (``FILLER*`` or ``DECAP*`` cells), so the count takes in logic, flops, clock tree, hold and
+repair buffers, tap cells and the four macros. The frozen lane has 75,443 such instances (and 124,164 fill cells), so
+the limit is 2,263. An instance is changed when it is added, removed, resized (another master) or moved (another
+location or orientation) between the frozen DEF and the ECO's. Fill is laid again after every change, so its changes
+are counted apart, and the share with fill, against all 199,607 components, must stay within 3% too. The ECO's
+current run changes 130 instances (106 added, 23 removed, one resized), 0.17%.
 
 The clamp operands already travel down the pipe as registers from L2 to L10, so the change adds the byte to the read
 path and merges it into those operands at L2. Nothing after L2 changes.
@@ -246,30 +268,44 @@ Stage   Change
 ======= ===================================================================================================
 L1      The store's read data register takes the spare byte as ``read_spare``, through the same half select as
         the rest of the record
-L2      ``min_l2`` takes 16 x ``lowest`` where ``LOD.MIN[7:4]`` is below ``lowest``, and ``LOD.MIN`` otherwise.
+L2      ``min_l2`` takes 16 x ``lowest`` where the whole levels of ``MIN`` (bits 7:4 of the field, register
+        bits 15:12) are below ``lowest``, and ``MIN`` otherwise.
         ``last_level_l2`` takes ``highest`` where that is below the last level, and the last level otherwise
 L3      As before, ``clamp_l3.high`` is the smaller of ``max_l2`` and 16 x ``last_level_l2``
 ======= ===================================================================================================
 
 Both merges are exact forms of step 6. ``max(MIN, 16 x lowest)`` needs only the whole levels of ``MIN``, because
-``MIN`` is at least 16 x ``lowest`` exactly when ``MIN[7:4]`` is at least ``lowest``, and the highest level folds
+``MIN`` is at least 16 x ``lowest`` exactly when its bits 7:4 are at least ``lowest``, and the highest level folds
 into the last level before the existing compare with ``MAX``. Each pipe gains 8 read data flops, their 8 select
 cells, two 4-bit compares and 12 bits of select, about 60 cells, so a lane gains about 120. The latency stays 13
 cycles, and 14 with one pipe per lane.
 
-Nothing of the clamp is held from one sample to the next. Each sample reads its own record, and its byte rides with it
-in the stage registers, so neighbouring samples of one pipe can carry different clamps. For example, pipe 0 takes a
-sample of primitive 3, whose byte 0x96 allows level 6 alone, and in the next cycle a sample of primitive 4, whose byte
-is zero and whose own level is 2. The first key names level 6 and the second level 2. The lane filter compares whole
-keys, so both are sent.
+The 16 new flops (``read_spare``, eight in each pipe's store) sit beside the read data register and share its clock,
+the pipe's gated L1 clock. Its gate opens for a live sample and is held open by ``scan_en``, so the new flops shift
+with the rest. The physical ECO swaps them to scan flops (``SDFHx1``) in its patch step, as the frozen flow did. After
+their placement it hangs each on the clock tree leaf of the nearest flop that the patched netlist clocks alike, gives
+it the scan enable of its nearest frozen scan flop, and stitches it into that flop's chain right behind it. No chain
+or scan port is added. Which chains grow depends on the placement, so the lengths are read from each run. The frozen
+lane's eight chains hold 1,376 flops, the last 1,375 (11,007 in all). On the ECO's current final netlist the scan
+shift check passes 11,023 flops on chains of 1,377, 1,383, 1,380, 1,380, 1,376, 1,376, 1,376 and 1,375, well under
+the limit of 2,000.
 
-The byte is written into the store with its record, into half ``n%2`` for tile ``n``, and each sample reads it from
-the half of its own tile, as it reads the coefficients. While the records of tile ``n+1`` are written into one half,
+Nothing of the clamp is held from one sample to the next. Each sample reads its own record, its byte is held with it
+in the L1 read data register, and from L2 on the merged ``min_l2`` and ``last_level_l2`` carry the clamp with the
+sample. Neighbouring samples of one pipe can therefore carry different clamps. For example, with ``LOD`` at its reset
+value (``MIN`` 0, ``MAX`` 0xF0) and a texture whose last level is 10, pipe 0 takes a sample of primitive 3, whose byte
+0x96 allows level 6 alone, and in the next cycle a sample of primitive 4, whose byte is zero and whose own level is 2.
+The first key names level 6 and the second level 2. The lane filter compares whole keys, so both are sent.
+
+The byte is written into the store with its record, into half ``n%2`` for the ``n``-th tile since the core reset
+(see `Lane pipe`_), and each sample reads it from the half of its own tile, as it reads the coefficients. While the
+records of tile ``n+1`` are written into one half,
 the samples of tile ``n`` read the other, so a record being replaced never reaches a sample in flight. Unlike
 ``LOD.MIN`` and ``LOD.MAX``, which the lane takes at each tile's first beat, the byte needs no capture at the tile
-start. For example, tile 5 reads half 1, where its record 3 has a zero byte, while tile 6's record 3 with byte 0x0F
-(lowest level 15) is written into half 0. Tile 5's samples of primitive 3 keep their own levels, and every sample of
-primitive 3 in tile 6 names the texture's last level.
+start. For example, with ``LOD`` at its reset value and a texture whose last level is 10, tile 5 reads half 1, where
+its record 3 has a zero byte, while tile 6's record 3 with byte 0x0F (lowest level 15) is written into half 0. Tile
+5's samples of primitive 3 keep their own levels, and every sample of primitive 3 in tile 6 names level 10, the last
+level, because the upper bound wins over a lowest level above it.
 
 Dedupe
 ------
@@ -411,21 +447,25 @@ entries is ``b = 1 + ceil(n/2)`` beats, 65 at most.
 
 1. When a closed half is offered, the master samples ``CTRL.ENABLE``, ``RING_BASE``, ``RING_SIZE`` and ``RING_RDPTR``.
    That is the list's start.
-2. If the unit is disabled, the ring size is 0 or above 4096, or the list does not fit, the list is discarded and counted, and the half
-   is freed at once. A list fits when ``b`` is at most ``ring beats - 1 - used``, where ``used`` is the distance from
-   ``RING_RDPTR`` to ``RING_WRPTR``. One beat always stays free, so equal pointers mean an empty ring.
-3. Otherwise the master reads the entries, one a cycle, and writes the list from ``RING_WRPTR`` with the values it
-   sampled, whatever the registers do meanwhile. Bursts are INCR of at most 16 beats with one ID, up to four are
-   outstanding, and none crosses a 4 KB boundary. The ring is a whole number of 4 KB pages, so its end is such a boundary
-   too.
-4. After the list's last write response, ``RING_WRPTR`` moves past the list and the list is counted as written. If a
-   register reset or a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` came after the list's start, the
-   pointer stays and the list is counted as discarded.
+2. If the unit is disabled, the ring size is 0 or above 4096, a pointer lies outside the ring, or the list does not
+   fit, the list is discarded and counted, and the half is freed at once. A list fits when ``b`` is at most ``ring
+   beats - 1 - used``, where ``used`` is the distance from ``RING_RDPTR`` to the next write offset. That offset is the
+   end of the newest list still waiting for its responses, or ``RING_WRPTR`` when none waits. One beat always stays
+   free, so equal pointers mean an empty ring.
+3. Otherwise the master reads the entries, one a cycle, and writes the list from the next write offset with the
+   values it sampled, whatever the registers do meanwhile. Bursts are INCR of at most 16 beats with one ID, up to four
+   are outstanding, and none crosses a 4 KB boundary. The ring is a whole number of 4 KB pages, so its end is such a
+   boundary too.
+4. After the last write response of the list and of every list before it, ``RING_WRPTR`` moves past the list and the
+   list is counted as written. If a register reset or a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE``
+   came after the list's start, the pointer stays, and that list and every list still waiting for its responses are
+   counted as discarded.
 
-The master writes one list at a time and starts the next only after the last response of the one before, so
-``RING_WRPTR`` is always where the next list begins, and a list discarded after its start leaves no hole in the ring.
-The half is freed as soon as its entries have been read, so the dedupe can refill it while the responses come back. An
-error response is counted and the list is still published.
+The master sends the addresses and beats of one list at a time, and takes the next list as soon as those of the list
+before are out, while up to four lists wait for their responses. ``RING_WRPTR`` is published in list order, so it is
+always the end of a whole list, and a list discarded after its start leaves no hole, because the next list starts
+from ``RING_WRPTR`` again. The half is freed as soon as its entries have been read, so the dedupe can refill it while
+the responses come back. An error response is counted and the list is still published.
 
 For example, in a ring of one page (256 beats) with ``RING_RDPTR`` at 0 and ``RING_WRPTR`` at 200, ``used`` is 200 and
 55 beats are free. A full list of 65 beats is discarded, and a list of 30 beats is written and moves the pointer to 230.
@@ -576,14 +616,13 @@ pins with no logic in between.
 Level                    Package constant            Chains   Planned flops      Flops per chain
 ======================== =========================== ======== ================== =============================
 Lane, each               ``LANE_SCAN_CHAINS``        8        12,000             1,500
-Dedupe                   ``DEDUPE_SCAN_CHAINS``      6        11,800             about 1,970
+Dedupe                   ``DEDUPE_SCAN_CHAINS``      10       11,800             about 1,180
 Top, ``core_clk``        ``TOP_CORE_SCAN_CHAINS``    3        4,050              1,350
 Top, ``reg_clk``         ``TOP_REG_SCAN_CHAINS``     1        650                650
-Block                    ``SCAN_CHAINS``             42       64,500
+Block                    ``SCAN_CHAINS``             46       64,500
 ======================== =========================== ======== ================== =============================
 
-The counts are fixed after the first synthesis. The dedupe is close to the limit, and if its first synthesis gives more
-than 12,000 flops it takes a seventh chain. The assignment of the 42 chains to the top-level scan pins is in the chip
+The counts are those of ``vtf_pkg``. The assignment of the 46 chains to the top-level scan pins is in the chip
 integration notes.
 
 Floorplan
@@ -832,25 +871,29 @@ cycle). That is 257 cycles against the 256 of two tiles (design review, R13). A 
 about 126 keys therefore takes slightly more than 128 cycles a tile. We accept that, because such tiles are rare and the
 cost is under one cycle a tile.
 
-The write master adds a second limit. It holds each list until the fabric has answered its last burst, so a list of
-``n`` entries keeps it busy for about ``n + L + 8`` cycles, where ``L`` is the fabric's latency from the last write beat
-to its response and the 8 cover the fit check, the read latency and the last beat. The master keeps up with one tile
-every 128 cycles while that sum stays below 128, which with ``L`` = 40 allows lists of about 80 entries. Longer lists on
-a slow fabric lower the tile rate, and back-pressure reaches ``smp_ready`` through the list halves. This figure is an
-estimate until the sustained workload measures it.
+The write master adds a second limit. It does not wait for a list's responses before it takes the next list, so the
+fabric's latency costs rate only through the four outstanding bursts. Under the interface specification's fabric
+(responses at most 100 cycles late) each burst holds its place for about 104 cycles, and four bursts a tile carry
+lists of up to 49 beats, so tiles of up to 96 keys keep 128 cycles. Full tiles of 128 keys take 134 cycles with a
+fabric that answers at once and 158 with 100-cycle responses, which the top testbench's ``+test=workload_late_full``
+measures. A slower fabric lowers the rate further, and back-pressure reaches ``smp_ready`` through the list halves.
 
 Pin counts
 ~~~~~~~~~~
 
 The south edge carries 724 pins: 259 for the sample link, 259 for the record link and 206 for the AXI4 master. The west
-edge carries 195: 106 for the AXI4-Lite slave, the two clocks and two resets, and 85 for scan (``scan_en`` and 42 chains
-in and out).
+edge carries 203: 106 for the AXI4-Lite slave, 4 for the two clocks and two resets, and 93 for scan (``scan_en`` and 46
+chains in and out). The top's final layout has these 927 pins.
 
 Status of the figures
 ---------------------
 
-Nothing on this page has been measured. No synthesis, layout, simulation or sign-off run of the design exists yet. Cell
-and flop counts, areas, utilizations, track counts, insertion delays and the reset timing are planned from the library's
-cell sizes and the technology's pitches. The macro sizes come from their LEF views. The timing and power figures that
+The figures on this page were planned before the first run, except where a run is named with them. Cell and flop
+counts, areas, utilizations, track counts, insertion delays and the reset timing are planned from the library's cell
+sizes and the technology's pitches. The macro sizes come from their LEF views. The timing and power figures that
 involve the SRAMs are estimates, because the SRAM models have a typical view only. Each planned figure will be replaced by
 the figure of the run that measures it, and the runs that cover the design review are listed in the design review table.
+
+The late change is specified on this page and in the interface specification, and its RTL, model and testbench changes
+are kept as patches against the frozen sources. Its layout figures (instances changed, chain lengths, slack) come from
+the ECO's runs on the frozen lane's final database and change with each run.

@@ -6,7 +6,7 @@ patches against the checkout. ``make eco-src`` copies ``rtl/``, ``sim/``, ``tb/`
 ``designs/`` to ``build/eco/src``, applies the patches there without fuzz, runs the patched model's self-test and
 writes the test vectors again from the patched generator. The checkout's own files are left as they are.
 
-The patches apply to commit ``0d78e50``, whose files they were last written against. They were started on commit
+The patches apply to commit ``1d1d1db``, whose files they were last written against. They were started on commit
 ``532fa34`` and carried onto the later commits by three-way merges of the work tree.
 
 =========================== =====================================================================================
@@ -17,8 +17,9 @@ Patch                       Contents
 ``model.patch``             Step 6 with the record's clamp, ``clamp_byte``, and self-test cases from the
                             interface specification's examples
 ``benches.patch``           Random clamps in the workload, the directed clamp scenarios, the lane bench's
-                            overlapped tiles, the top bench's ``mip_clamp`` test, and the vectors' folder in the
-                            generated include
+                            overlapped tiles and its ``LOD.MIN`` change between back-to-back tiles, the top
+                            bench's ``mip_clamp`` test with tile 1 after a core reset and a preset, and the
+                            vectors' folder in the generated include
 =========================== =====================================================================================
 
 The patches are generated, and are not edited by hand. ``eco/make_patches.sh WORK`` writes them as ``diff -u`` of each
@@ -34,7 +35,8 @@ Target                     Runs
 ``bench-lane-eco``         The lane bench on the copy (``+test=lane``), with ``FIGURE lane_latency_cycles``
 ``bench-top-eco``          The top bench's ``+test=workload`` and ``+test=mip_clamp`` on the copy
 ``unit-lane-eco``          The lane's unit bench on the copy, random records and spare bytes against the model
-``eco-mutants``            The lane bench on each mutant of the new logic in ``eco/clamp_mutants.tsv``
+``eco-mutants``            The lane bench on each mutant in ``eco/clamp_mutants.tsv``: the new logic, and the
+                           ``LOD`` copy that it meets at L2
 ``bench-eco-bad``          The patched benches on the frozen RTL, where every run must fail
 ========================== ==========================================================================================
 

@@ -49,7 +49,7 @@
      """Sixty-four 4x4 primitives on a dozen textures, each mapping its block to a few texels a sample."""
      records = []
      for _ in range(64):
-@@ -199,12 +214,85 @@
+@@ -199,12 +214,114 @@
          records.append(plane_record(texture, log2_size, rng.uniform(-0.2, 0.9), step * rng.choice((1, -1)),
                                      rng.uniform(-0.2, 0.9), step, q0=rng.uniform(0.6, 1.8),
                                      qx=rng.uniform(-0.004, 0.004), qy=rng.uniform(-0.004, 0.004),
@@ -66,6 +66,15 @@
 +    step = 2.0 ** (min(max(level, -6), 20) + local.uniform(0.3, 0.7) - log2_size)
 +    return plane_record(local.randrange(1 << 16), log2_size, local.uniform(0, 0.5), step, local.uniform(0, 0.5), step,
 +                        last_level=last_level, clamp_u=local.randrange(2), clamp_v=local.randrange(2), spare=spare)
++
++
++def level_record(local, level, spare):
++    """A primitive whose every sample sits at exactly `level` before any clamp, on a texture whose last level is 10."""
++    while True:
++        record = clamp_record(local, level, 10, spare)
++        unclamped = record & ~(0xFF << 248)
++        if all(model.sample_key(unclamped, x, y) >> 24 & 15 == level for x in (0, 31) for y in (0, 31)):
++            return record
 +
 +
 +def clamp_beats(local, primitives, beat_count, shift=1):
@@ -132,11 +141,31 @@
 +        halves.append((records, clamp_beats(local, len(records), 40, 2 + tile)))
 +    cases.scenario("clamp_halves", halves)
 +
++    # tile 1 as the first tile after a core reset, whose records still go into store half 0
++    local = random.Random(255)
++    preset_records = [level_record(local, 5, model.clamp_byte(highest=0)), level_record(local, 5, 0)]
++    preset_beats = [sum(model.make_slot(local.randrange(32), local.randrange(32), (beat + slot) % 2) << (32 * slot)
++                        for slot in range(8)) for beat in range(4)]
++    assert {key >> 24 & 15 for key in model.tile_result(preset_records, preset_beats)["keys"]} == {0, 5}
++    cases.scenario("clamp_preset", [(preset_records, preset_beats)])
++
++    # LOD.MIN raised during a tile whose last beat the next tile's first beat follows at once: the last beat keeps
++    # level 2 and the next tile's first beat takes level 8
++    copy_records = [level_record(local, 2, 0), level_record(local, 2, 0)]
++    def copy_beats(first):
++        return [sum(model.make_slot(local.randrange(32), local.randrange(32), (first + beat) % 2) << (32 * slot)
++                    for slot in range(8)) for beat in range(2)]
++    before, after = copy_beats(0), copy_beats(1)
++    assert {key >> 24 & 15 for key in model.tile_result(copy_records, before)["keys"]} == {2}
++    assert {key >> 24 & 15 for key in model.tile_result(copy_records, after, 0x00F08000)["keys"]} == {8}
++    cases.scenario("clamp_copy_before", [(copy_records, before)])
++    cases.scenario("clamp_copy_after", [(copy_records, after)], lod=0x00F08000)
++
 +
  def build():
      """Every scenario of the testbench."""
      rng = random.Random(20261223)
-@@ -212,12 +300,15 @@
+@@ -212,12 +329,15 @@
  
      # sustained workload
      textures = [(rng.randrange(1 << 16), rng.choice((9, 10, 11)), rng.randrange(2)) for _ in range(12)]
@@ -153,7 +182,7 @@
  
      # one lane at a time, with the list order checked
      taken = set()
-@@ -245,7 +336,7 @@
+@@ -245,7 +365,7 @@
      cases.scenario("outside", outside)
  
      # LOD register settings
@@ -162,7 +191,7 @@
      cases.scenario("lod_bias", lod_tiles, lod=0x00401018)
      cases.scenario("lod_negative", lod_tiles, lod=0x00F000D8)
  
-@@ -572,5 +663,9 @@
+@@ -572,5 +692,9 @@
  
  
  if __name__ == "__main__":
@@ -212,7 +241,7 @@
        rec_addr <= 6'(index);
        rec_last <= (index == count - 1);
        rec_data <= case_records[tile_field(tile, 0) + index];
-@@ -410,6 +414,82 @@
+@@ -410,6 +414,146 @@
      fail("48 entries went into the 32-entry FIFO without no_overflow stopping the run");
    endtask
  
@@ -279,6 +308,70 @@
 +    end
 +  endtask
 +
++  // LOD.MIN raised during one tile, and the next tile's first beat straight behind its last beat. Each sample must
++  // keep the LOD values taken at its own tile's first beat, up to the clamp merge at L2.
++  task automatic run_lod_change(input int lane);
++    int tiles [2];
++    logic [23:0] lods [2];
++    int expected_keys [$];
++    int waited = 0;
++    tiles[0] = int'(case_scenarios[SCENARIO_CLAMP_COPY_BEFORE][31:0]);
++    tiles[1] = int'(case_scenarios[SCENARIO_CLAMP_COPY_AFTER][31:0]);
++    lods[0] = case_scenarios[SCENARIO_CLAMP_COPY_BEFORE][87:64];
++    lods[1] = case_scenarios[SCENARIO_CLAMP_COPY_AFTER][87:64];
++    received.delete();
++    marker_rejected.delete();
++    load_records_into(tiles[0], half);
++    load_records_into(tiles[1], 1 - half);
++
++    for (int index = 0; index < 2; index++) begin
++      int count = tile_field(tiles[index], 3);
++      for (int beat = 0; beat < count; beat++) begin
++        if (PIPES_PER_LANE == 1 && (index > 0 || beat > 0)) begin
++          @(posedge core_clk);
++          #(drive_offset);
++          smp_valid <= 1'b0;
++        end
++        @(posedge core_clk);
++        if (!ready_copy) begin
++          fail($sformatf("lane %0d: smp_ready low during the LOD change", lane));
++        end
++        #(drive_offset);
++        {cfg_lod_max, cfg_lod_min, cfg_lod_bias} <= index == 0 && beat == 0 ? lods[0] : lods[1];
++        smp_valid <= 1'b1;
++        smp_data <= case_beats[tile_field(tiles[index], 2) + beat][64*lane +: 64];
++        smp_last <= (beat == count - 1);
++      end
++      half = 1 - half;
++    end
++    @(posedge core_clk);
++    #(drive_offset);
++    smp_valid <= 1'b0;
++    smp_last <= 1'b0;
++    while (marker_rejected.size() < 2 && waited < 2000) begin
++      @(posedge core_clk);
++      waited++;
++    end
++
++    foreach (tiles[index]) begin
++      for (int key = 0; key < int'(case_lanes[tiles[index]][64*lane+32 +: 16]); key++) begin
++        expected_keys.push_back(int'(case_lanes[tiles[index]][64*lane +: 32]) + key);
++      end
++    end
++    if (marker_rejected.size() != 2) begin
++      fail($sformatf("LOD change lane %0d: %0d tile markers for 2 tiles", lane, marker_rejected.size()));
++    end
++    if (received.size() != expected_keys.size()) begin
++      fail($sformatf("LOD change lane %0d: %0d keys, expected %0d", lane, received.size(), expected_keys.size()));
++    end
++    for (int index = 0; index < received.size() && index < expected_keys.size(); index++) begin
++      if (received[index] != case_lane_keys[expected_keys[index]]) begin
++        fail($sformatf("LOD change lane %0d key %0d is %h, expected %h", lane, index, received[index],
++                       case_lane_keys[expected_keys[index]]));
++      end
++    end
++  endtask
++
 +  task automatic finish_bench();
 +    $display("lane bench done in %0d cycles", cycle);
 +    if (errors == 0) begin
@@ -295,7 +388,7 @@
    initial begin
      string test;
      if (!$value$plusargs("test=%s", test)) begin
-@@ -420,6 +500,16 @@
+@@ -420,6 +564,16 @@
      core_rst_n <= 1'b1;
      repeat (8) @(posedge core_clk);
  
@@ -312,7 +405,7 @@
      if (test != "lane") begin
        case (test)
          "store_clash": clash_store_halves();
-@@ -435,6 +525,7 @@
+@@ -435,6 +589,7 @@
        run_tile(int'(case_scenarios[SCENARIO_SINGLE][31:0]) + lane, lane, 1'b1);
      end
      run_tile(int'(case_scenarios[SCENARIO_EXAMPLE][31:0]), 0, 1'b1);
@@ -320,7 +413,7 @@
  
      // key streams against the model's filter, with the dedupe side pushing back hard enough to fill the output FIFO
      for (int lane = 0; lane < LANES; lane++) begin
-@@ -450,6 +541,18 @@
+@@ -450,6 +605,19 @@
        run_scenario(SCENARIO_SPREAD, lane);
        run_scenario(SCENARIO_FACTORS, lane);
        run_scenario(SCENARIO_COLLIDE, lane);
@@ -329,6 +422,7 @@
 +      run_scenario(SCENARIO_CLAMP_BOTH, lane);
 +      run_scenario(SCENARIO_CLAMP_MAX, lane);
 +      run_overlapped(SCENARIO_CLAMP_HALVES, lane);
++      run_lod_change(lane);
 +      run_scenario(SCENARIO_ARITH, lane);
 +      run_scenario(SCENARIO_FULL_LIST, lane);
 +      run_scenario(SCENARIO_LAST_BEATS, lane);
@@ -358,7 +452,7 @@
    end
  
    function automatic int tile_field(int tile, int field);
-@@ -1323,6 +1323,36 @@
+@@ -1323,6 +1323,42 @@
      end
    endtask
  
@@ -390,12 +484,18 @@
 +    if (lists_total != 4 * int'(case_scenarios[SCENARIO_CLAMP_RESET][63:32]) + int'(case_scenarios[SCENARIO_CLAMP_HALVES][63:32])) begin
 +      fail($sformatf("%0d lists checked", lists_total));
 +    end
++
++    // tile 1 as the first tile after a core reset, whose records the lanes still read from store half 0
++    start_unit(4);
++    preset_when_idle(1);
++    run_scenario(SCENARIO_CLAMP_PRESET);
++    check_counters("tile 1 after a core reset");
 +  endtask
 +
    task automatic case_errors();
      start_unit(4);
      run_scenario(SCENARIO_ERRORS);
-@@ -1815,6 +1845,7 @@
+@@ -1815,6 +1851,7 @@
        "control": case_control();
        "core_reset": case_core_reset();
        "reset_lengths": case_reset_lengths();

@@ -22,3 +22,4 @@ vtf_lane_pipe.sv	? highest_level : last_level;	? last_level : highest_level;	upp
 vtf_lane_pipe.sv	min_l2 <= (lod_min[7:4] < lowest_level) ? {lowest_level, 4'b0000} : lod_min;	min_l2 <= lod_min;	the lowest level ignored
 vtf_lane_pipe.sv	last_level_l2 <= (highest_level < last_level) ? highest_level : last_level;	last_level_l2 <= last_level;	the highest level ignored
 vtf_lane_pipe.sv	last_level_l2 <= (highest_level < last_level) ? highest_level : last_level;	last_level_l2 <= highest_level;	the last level ignored
+vtf_lane.sv	.lod_min(lod_l1[15:8]),	.lod_min(tile_lod[15:8]),	LOD.MIN merged from the tile register, not the copy staged with the sample
