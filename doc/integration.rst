@@ -101,21 +101,23 @@ Power
 -----
 
 The block has one supply, VDD, and one ground, VSS. Its top grid has straps on M7, M8 and M9, with VDD and VSS pairs on
-M9 every 25 um. The feed points are on those M9 straps every 25 um in both directions, about 200 for each net, and the
+M9 every 25 um. The feed points are on those M9 straps every 25 um in both directions, 242 for each net, and the
 GPU's grid above must connect to every one of them.
 
 Static IR drop inside the block is held to 3% of the supply (18.9 mV at 0.63 V), counted from the feed points. It is
-shared between the levels, 2.0% in the top's grid and 1.0% in each partition, since the two drops add. Any drop in the
+shared between the levels, 2.0% in the top's grid and 1.0% in each partition, since the two drops add. Each lane draws
+about 103 mA and the dedupe about 114 mA through their M6 supply pins from the top's M7 straps, and the top's own cells
+about 25 mA. The top's grid has a second set of M8 straps, a quarter of the feed pitch from the first, and 242 feed
+points for each net. Any drop in the
 GPU's grid above the feed points is outside that share. The analysis counts 2.0 mW for each of the 24 larger SRAMs and
 1.0 mW for each of the two smaller ones, 50.0 mW in all, on top of the logic's power from the sustained workload.
 
 Scan
 ----
 
-The block has full scan with 42 chains of at most 2,000 flops each. No chain mixes the two clock domains. In the shift
+The block has full scan with 46 chains of at most 2,000 flops each. No chain mixes the two clock domains. In the shift
 mode ``scan_en`` is 1, both clock pins carry the 100 MHz scan clock, and every scan port has a budget of 4 ns outside
-the block. The chain counts are planned and become final after the first synthesis. A change would move the numbering
-below and the pin count.
+the block.
 
 ================ ============================ ================
 Chains           Registers                    Clock
@@ -126,14 +128,52 @@ Chains           Registers                    Clock
 12 to 19         ``u_lane1``                  ``core_clk``
 20 to 27         ``u_lane2``                  ``core_clk``
 28 to 35         ``u_lane3``                  ``core_clk``
-36 to 41         ``u_dedupe``                 ``core_clk``
+36 to 45         ``u_dedupe``                 ``core_clk``
 ================ ============================ ================
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 3 shifts on the scan clock that ``reg_clk`` carries in
-the shift mode, so both clock pins must receive it.
+the shift mode, so both clock pins must receive it. The late change adds 16 flops to each lane, which the ECO swaps to
+scan flops and stitches into the lane's own chains, so the numbering above holds for both versions.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-The block is handed over as GDS, LEF, Liberty, a netlist, SPEF and SDC, which the project's Makefile builds from the
-signed-off layout. None of them exists yet.
+Two versions of the block are handed over. The frozen version is built from the frozen RTL and scripts. The ECO
+version takes the per-primitive mip clamp (plan, section Per-primitive mip clamp) into every lane as an ECO on the
+frozen lane's routed database, and leaves the top's layout and the dedupe as frozen. Both are rebuilt from a clean
+checkout with ``make views``, which puts every item below under ``build/``. Generated views are built, never committed.
+
+=============================== =========================================================================================
+Item                            Where ``make views`` puts it
+=============================== =========================================================================================
+Frozen lane                     ``build/vtf_lane/6_final.odb`` (database), ``6_final.gds``, and ``views/``: ``vtf_lane.gds``,
+                                ``vtf_lane.lef``, ``vtf_lane_ss.lib``, ``vtf_lane_tt.lib``, ``vtf_lane_ff.lib``, ``vtf_lane.v``,
+                                ``vtf_lane.spef``, ``vtf_lane.func.sdc`` and ``vtf_lane.shift.sdc``
+Dedupe                          ``build/vtf_dedupe/6_final.odb``, ``6_final.gds`` and ``views/``, named as for the lane
+Frozen top                      ``build/chiffon_vtf/6_final.odb``, ``6_final.gds`` (merged with every partition's GDS)
+                                and ``views/``, named as for the lane
+ECO lane                        ``build/vtf_lane_eco/6_final.odb``, ``6_final.gds`` and ``views/``, under the cell name
+                                ``vtf_lane`` that the top instantiates
+Top on the ECO lanes            ``build/chiffon_vtf_eco/6_final.gds``, the frozen top's layout merged with the ECO lane's GDS
+ECO patch                       ``eco/lane_rtl.patch`` (the lane's RTL), ``eco/model.patch`` and ``eco/benches.patch``,
+                                applied by ``make eco-src`` to a copy in ``build/eco/src``
+=============================== =========================================================================================
+
+``make vtf_lane``, ``make vtf_dedupe`` and ``make chiffon_vtf`` build the frozen levels to GDS. ``make vtf_lane_eco``
+applies the patches, synthesizes the patched RTL, copies the changed cones into the frozen lane's routed database,
+places and routes only the changed cells and nets, repairs and fills, and writes the ECO lane's GDS and views.
+``make gds-chiffon_vtf_eco`` merges the frozen top with the ECO lane. ``make signoff`` runs the sign-off command on
+all five (the lane, the dedupe, the top, the ECO lane and the top on it) and the project's own checks.
+
+Each partition's timing views are written in a session of their own for each corner, from an SDC without the
+driving cells. The timing views give the partitions' clock insertion delay, which the top's tree balances against:
+the top's own registers sit at 624 to 654 ps on ``core_clk`` at the slow corner, so the port budgets above count from
+about 650 ps, not the 300 ps planned.
+
+Open items
+----------
+
+The README's Status section lists every item that is open at the figures' commit, with its best figure and its cause.
+Among them: the sign-off command's own static IR check of the top, whose rows start with 'tool:' because it draws
+each partition's current at one node (``make ir-top`` stands in), and full 128-key lists under a fabric that answers
+100 cycles late, which take 158 cycles a tile (tiles of up to 96 keys keep 128).
