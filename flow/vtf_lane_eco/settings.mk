@@ -1,0 +1,6 @@
+# vtf_lane ECO settings (ps), on top of the lane's own
+
+# Hold repair after routing aims at this margin only, which stays under the frozen lane's own hold slack at
+# the fast corner, so that it pads the paths through the patch and leaves the frozen ones alone. Setup repair
+# aims at the lane's SETUP_MARGIN, which the frozen lane's final stage already exceeds.
+ECO_HOLD_MARGIN = 5
