@@ -46,12 +46,14 @@ pictures: $(addprefix picture-,$(VIEW_LEVELS))
 # Sign-off of every level on layouts built from this checkout. The partitions run side by side, then the tops,
 # whose check of the levels reads the partitions' runs. Each level runs whole even when another fails, and the
 # project's own checks follow. RECORD=1 also writes each run's figures to runs/signoff.csv. The late change's
-# flow adds its levels to both lists.
+# flow adds its levels to both lists, its builds to SIGNOFF_BUILDS and its own checks to SIGNOFF_CHECKS.
 SIGNOFF_PARTITIONS += vtf_lane vtf_dedupe
 SIGNOFF_TOPS += chiffon_vtf
 SIGNOFF_JOBS ?= 4
-signoff: views
+signoff:
 	@mkdir -p build/signoff_logs
+	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory views $(SIGNOFF_BUILDS)
 	@failed=; \
 	for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
 	  set --; for level in $$group; do echo "signoff: $$level"; \
@@ -63,6 +65,7 @@ signoff: views
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory checks checks-bad partition-benches || failed="$$failed checks"; \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || failed="$$failed late-change-checks";) \
 	for level in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do \
 	  $(MAKE) --no-print-directory equivalence-$$level || failed="$$failed equivalence-$$level"; done; \
 	[ -z "$$failed" ] || { echo "signoff: failed:$$failed"; exit 1; }

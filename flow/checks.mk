@@ -291,3 +291,16 @@ ir-top-bad:
 	@grep -E '^ir_top: FAIL' $(IR_DIR)/bad.log
 	@echo "ir-top-bad: the check fails on the thinned grid as expected"
 .PHONY: ir-top ir-top-bad
+
+# The same analysis on the late change's version: the ECO lane's LEF and own run in every lane's place, and the
+# run of the top on the ECO lanes for the top's cells.
+ir-top-eco:
+	@mkdir -p $(IR_DIR)_eco
+	@$(IR_PYTHON) scripts/ir_top/ir_top.py --def $(IR_TOP_DEF) --config signoff/$(TOP)_eco.toml --top-run $(IR_RUNS)/$(TOP)_eco \
+		--partition vtf_lane=build/vtf_lane_eco/views/vtf_lane.lef=$(IR_RUNS)/vtf_lane_eco \
+		--partition vtf_dedupe=build/vtf_dedupe/views/vtf_dedupe.lef=$(IR_RUNS)/vtf_dedupe \
+		$(foreach lef,$(call corner_lefs,LVT RVT SLVT),--cell-lef $(lef)) --top-limit 2.0 --total-limit 3.0 \
+		--pins $(IR_DIR)_eco/pins.tsv > $(IR_DIR)_eco/run.log 2>&1; status=$$?; \
+		grep -E '^ir_top: (pass|FAIL|ERROR|PASS)' $(IR_DIR)_eco/run.log || tail -5 $(IR_DIR)_eco/run.log; exit $$status
+.PHONY: ir-top-eco
+SIGNOFF_CHECKS += ir-top-eco

@@ -1,9 +1,11 @@
 # Continuous integration: make ci
 # Sign-off's source checks at every level, the flow at full size as far as it goes, sign-off's early check
 # on each placed layout, the flow's own figures, the floorplan check and the equivalence of each level's
-# last netlist with its RTL. A project check that fails passes here only while signoff/pending lists its key.
+# last netlist with its RTL, and the late change's ECO on the lane through routing, its layout checks, its
+# count of changed instances and its equivalence. A project check that fails passes here only while signoff/pending lists its key.
 
 LEVELS := vtf_lane vtf_dedupe chiffon_vtf
+ECO_LEVEL := vtf_lane_eco
 CI_PARTITIONS := vtf_lane vtf_dedupe
 CI_LOG := build/ci
 level_dir = $(if $(filter $(TOP),$(1)),$(TOP_DIR),build/$(1))
@@ -35,6 +37,29 @@ $(foreach part,$(CI_PARTITIONS),ci-flow-$(part)): ci-flow-%:
 	$(MAKE) gds-$* views-$*
 ci-flow-$(TOP):
 	$(MAKE) $(TOP)
+
+# the late change: the patched copy, the ECO on the frozen lane's routed layout, its views, and the top's GDS with it
+ci-flow-$(ECO_LEVEL):
+	$(MAKE) $(ECO_LEVEL) gds-$(TOP)_eco
+
+# the ECO lane's routed layout against the frozen lane it starts from, and its count of changed instances
+ci-eco-layout:
+	@mkdir -p $(CI_LOG)
+	signoff run signoff/$(ECO_LEVEL).toml --only placement,macros,grid,routing,frozen --out build/signoff/$(ECO_LEVEL).layout \
+		> $(CI_LOG)/layout-$(ECO_LEVEL).log 2>&1 || { tail -40 $(CI_LOG)/layout-$(ECO_LEVEL).log; false; }
+	@tail -1 $(CI_LOG)/layout-$(ECO_LEVEL).log
+	@$(MAKE) --no-print-directory eco-count
+
+# the ECO's own figures: router violations in its route and repair stages, its final slack and electrical report,
+# the count of changed instances with its bad input, and scan shift through the lane's chains
+ci-eco-figures:
+	@$(call gate,eco_route_drc,$(call no_markers,$(LANE_ECO_DIR)/logs/3_route.log))
+	@$(call gate,eco_repair_drc,! grep -q 'Number of violations' $(LANE_ECO_DIR)/logs/4_repair.log || $(call no_markers,$(LANE_ECO_DIR)/logs/4_repair.log))
+	@$(call gate,eco_setup,$(call no_negative,$(LANE_ECO_DIR)/logs/6_final.log,max))
+	@$(call gate,eco_hold,$(call no_negative,$(LANE_ECO_DIR)/logs/6_final.log,min))
+	@$(call gate,eco_electrical,! grep -q . $(LANE_ECO_DIR)/reports/final_electrical.txt)
+	@$(MAKE) --no-print-directory eco-count-bad
+	@$(call gate,scan_shift_vtf_lane_eco,$(MAKE) --no-print-directory scan-shift-vtf_lane_eco)
 
 # sign-off's early check of constraints and taps on each placed layout
 ci-early-%:
@@ -103,7 +128,8 @@ ci_layout_steps = ci-early ci-figures ci-floorplan ci-layout ci-equivalence
 ci:
 	@passed=0; failed=0; failures=; \
 	record() { if [ "$$2" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$1"; fi; }; \
-	designs=; for level in $(LEVELS); do $(MAKE) --no-print-directory ci-design-$$level & designs="$$designs $$!"; done; \
+	$(MAKE) --no-print-directory eco-src > /dev/null; record eco-src $$?; \
+	designs=; for level in $(LEVELS) $(ECO_LEVEL); do $(MAKE) --no-print-directory ci-design-$$level & designs="$$designs $$!"; done; \
 	set --; for part in $(CI_PARTITIONS); do $(MAKE) --no-print-directory ci-flow-$$part & set -- "$$@" $$!; done; \
 	for part in $(CI_PARTITIONS); do wait $$1; record ci-flow-$$part $$?; shift; done; \
 	if [[ "$$failures" == *ci-flow-* ]]; then echo "ci: ci-flow-$(TOP) not run, a partition's flow failed"; \
@@ -114,10 +140,16 @@ ci:
 	    record $$step 1; \
 	  else $(MAKE) --no-print-directory $$step; record $$step $$?; fi; \
 	done; \
+	if [[ "$$failures" == *ci-flow-$(TOP)* ]]; then echo "ci: the late change's steps not run, the top's flow failed"; \
+	  record ci-flow-$(ECO_LEVEL) 1; else $(MAKE) --no-print-directory ci-flow-$(ECO_LEVEL); record ci-flow-$(ECO_LEVEL) $$?; fi; \
+	for step in ci-eco-layout ci-eco-figures ci-equivalence-$(ECO_LEVEL); do \
+	  if [[ " $$failures " == *" ci-flow-$(ECO_LEVEL) "* ]]; then echo "ci: $$step not run, its flow failed"; record $$step 1; \
+	  else $(MAKE) --no-print-directory $$step; record $$step $$?; fi; \
+	done; \
 	$(MAKE) --no-print-directory partition-benches; record partition-benches $$?; \
-	set -- $$designs; for level in $(LEVELS); do wait $$1; record ci-design-$$level $$?; shift; done; \
+	set -- $$designs; for level in $(LEVELS) $(ECO_LEVEL); do wait $$1; record ci-design-$$level $$?; shift; done; \
 	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ "$$failed" = 0 ]
 
-.PHONY: ci ci-flow-$(TOP) ci-top-figures
+.PHONY: ci ci-flow-$(TOP) ci-top-figures ci-flow-$(ECO_LEVEL) ci-eco-layout ci-eco-figures
