@@ -43,3 +43,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 028,vtf_lane,signoff,,,,,,,,bench coverage and mutants only: assertions back; 29/30 and 20/20 mutants; the survivor #12 equivalent under legal inputs
 028,vtf_dedupe,signoff,,,,,,,,bench coverage and mutants only: 29/30 and 19/20 mutants; survivors #24 and #101 equivalent under legal inputs
 029,chiffon_vtf,bench,,,,,,,,workload_late: 96-key lists with 100-cycle responses 128 cycles a tile (218 on the old write master); full 128-key lists 158 listed
+030,vtf_lane_eco,final,39.9,0.0,6.1,,0,,,late change as an ECO on the rebuilt frozen lane: 142 of 72445 instances changed (0.20%); sign-off groups +46.9 / +5.5 ps; flat +15.6 ps
