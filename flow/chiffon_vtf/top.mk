@@ -110,7 +110,7 @@ final-$(TOP): $(TOP_DIR)/6_final.odb
 # A snapshot folder (ABSTRACTS) holds the partitions' GDS too.
 TOP_PART_GDS = $(foreach part,$(TOP_PARTITIONS),$(if $(ABSTRACTS),$(ABSTRACTS)/$(part).gds,$($(part)_DIR)/6_final.gds))
 TOP_MEMORIES = $(sort $(foreach part,$(TOP_PARTITIONS),$($(part)_MACROS)))
-$(TOP_DIR)/gds.stamp: $(TOP_DIR)/6_final.odb FORCE
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/6_final.odb $(TOP_PART_GDS) FORCE
 	@flow/common/stamp.sh $@ $(TOP_DIR)/6_final.def flow/common/gds.py $(KLAYOUT_TECH) $(call corner_gds,$(TOP_VT)) \
 		$(TOP_PART_GDS) $(TOP_ABSTRACT_LEFS)
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.stamp

@@ -165,7 +165,7 @@ TOP_ECO_DIR ?= build/$(TOP)_eco
 TOP_ECO_LANE_LEF = $(LANE_ECO_VIEWS)/vtf_lane.lef
 TOP_ECO_LEFS = $(subst $(call abstract_dir,vtf_lane)/vtf_lane.lef,$(TOP_ECO_LANE_LEF),$(TOP_ABSTRACT_LEFS))
 TOP_ECO_PART_GDS = $(subst $(vtf_lane_DIR)/6_final.gds,$(LANE_ECO_DIR)/6_final.gds,$(TOP_PART_GDS))
-$(TOP_ECO_DIR)/gds.stamp: $(LANE_ECO_DIR)/6_final.gds $(TOP_ECO_LANE_LEF) FORCE
+$(TOP_ECO_DIR)/gds.stamp: $(TOP_DIR)/6_final.odb $(LANE_ECO_DIR)/6_final.gds $(TOP_ECO_LANE_LEF) $(vtf_dedupe_DIR)/6_final.gds FORCE
 	@[ -f $(TOP_DIR)/6_final.def ] || { echo "gds: no $(TOP_DIR)/6_final.def (make $(TOP))"; false; }
 	@flow/common/stamp.sh $@ $(TOP_DIR)/6_final.def flow/common/gds.py $(KLAYOUT_TECH) $(call corner_gds,$(TOP_VT)) \
 		$(TOP_ECO_PART_GDS) $(TOP_ECO_LEFS)
