@@ -32,12 +32,12 @@ module = "vtf_top_write_master"
 text = ["default: begin"]
 reason = "the list state is loaded only with named states, so no input reaches the default branch"
 
-# partitions, the lanes by the ECO lane's views and its own sign-off run
+# partitions, the lanes by the ECO lane's views and its own sign-off run. A netlist here would make the lane a
+# hardened block of its netlist, whose power is only what its Liberty states (none), and leave it out of levels.
 [[macro]]
 name = "vtf_lane"
 lef = "$lane/views/vtf_lane.lef"
 gds = "$lane/6_final.gds"
-netlist = "$lane/views/vtf_lane.v"
 lib = { slow = "$lane/views/vtf_lane_ss.lib", typical = "$lane/views/vtf_lane_tt.lib", fast = "$lane/views/vtf_lane_ff.lib" }
 report = "build/signoff/vtf_lane_eco/report.json"
 
