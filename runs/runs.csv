@@ -44,3 +44,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 028,vtf_dedupe,signoff,,,,,,,,bench coverage and mutants only: 29/30 and 19/20 mutants; survivors #24 and #101 equivalent under legal inputs
 029,chiffon_vtf,bench,,,,,,,,workload_late: 96-key lists with 100-cycle responses 128 cycles a tile (218 on the old write master); full 128-key lists 158 listed
 030,vtf_lane_eco,final,39.9,0.0,6.1,,0,,,late change as an ECO on the rebuilt frozen lane: 142 of 72445 instances changed (0.20%); sign-off groups +46.9 / +5.5 ps; flat +15.6 ps
+031,vtf_lane,signoff,46.9,0.0,6.6,0,0,26966,,make signoff RECORD=1 on a clean clone of 1f8f340: SIGNOFF PASS; 71.0 mW; IR 0.55% / 0.47%
+031,vtf_dedupe,signoff,16.1,0.0,8.3,0,0,26976,,make signoff RECORD=1 on a clean clone of 1f8f340: SIGNOFF PASS; 80.0 mW
+031,vtf_lane_eco,signoff,46.9,0.0,5.5,0,0,26966,,make signoff RECORD=1: SIGNOFF PASS; 142 of 72445 instances changed (0.20%); latency 13
+031,chiffon_vtf,signoff,15.1,0.0,8.2,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.52% / 3.85%); make ir-top 1.75% / 1.54%; flat +18.3 ps
+031,chiffon_vtf_eco,signoff,15.1,0.0,8.2,0,0,153360,,make signoff RECORD=1: SIGNOFF PASS printed and not taken: the lanes counted at 0 mW and left out of levels (configuration fixed in c066f18; run 032)
