@@ -56,5 +56,5 @@ passed except the record of figures, which then still held run 024's figures, si
 (SIGNOFF PASS). At a release the partitions' coverage and mutants come from the top's bench alone: the lane's
 control draw then left one survivor (``rtl/vtf_lane.sv:151: tile_first stuck at 1``), which only the lane's own
 bench kills, and both bars still passed. The releases of the top and of the ECO lane were started beside this run;
-the machine ran out of memory and ended the top's and the ECO lane's release runs, and the ECO lane's was started
-once more afterwards. The top's release was not run again, and with its IR rows open it cannot pass a release.
+the machine ran out of memory and ended the top's and the ECO lane's release runs. The ECO lane's, started once
+more afterwards on the same build, gave SIGNOFF PASS (29 checks). The top's release was not run again, and with its IR rows open it cannot pass a release.

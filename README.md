@@ -103,7 +103,7 @@ Open:
   commit passes (slack, LVS, power, gate-level runs, coverage); its DRC, mutants and levels had not finished.
 - Release bars (`signoff run --release`): the lane passed every bar but the record of figures, which held run 024's
   figures then (since replaced by run 031's); the dedupe passed. The top cannot pass a release while its IR rows are
-  open, and its release run was ended by the machine running out of memory and not run again. The ECO lane's release run had not finished at this commit.
+  open, and its release run was ended by the machine running out of memory and not run again. The ECO lane passed its release run (SIGNOFF PASS with `--release`, on run 031's build).
 
 Known weaknesses: a register reset cannot cancel a preset already handed to the dedupe (specified as applied); the
 lane's sample credit leaves no margin at the link's 6-cycle round trip (an overflow would stop on `no_overflow`);
