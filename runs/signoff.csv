@@ -30,7 +30,7 @@ chiffon_vtf_eco,excepted_endpoints,88
 chiffon_vtf_eco,exceptions,4
 chiffon_vtf_eco,hold_slack_ns,0.008248
 chiffon_vtf_eco,period_ns,0.7407
-chiffon_vtf_eco,power_mw,96.5954
+chiffon_vtf_eco,power_mw,409.643
 chiffon_vtf_eco,setup_slack_ns,0.015131
 chiffon_vtf_eco,synth_cells,13715
 chiffon_vtf_eco,timed_endpoints,27776

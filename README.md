@@ -47,7 +47,7 @@ only run records, documents and the sign-off configuration of the top on the ECO
 | Equivalence, last netlist to RTL | proved | equivalent at all five levels | run 031, CI |
 | Late change: changed instances | at most 3% | 142 of 72,445 (0.20%): 109 added, 31 removed, 2 resized, 0 moved | `make eco-count`, sign-off's goal, run 031 |
 | Late change: ECO lane sign-off | SIGNOFF PASS | PASS: setup +46.9 ps, hold +5.5 ps, outline, pins and pin order unchanged | run 031 |
-| Late change: top on the ECO lanes | SIGNOFF PASS | run 031's PASS not taken (the lanes were counted at 0 mW). Run 032 with the lanes as levels (78.3 mW each): OPEN on the IR tool rows (3.88% / 4.24%); DRC, mutants and levels had not finished at this commit | runs 031, 032 |
+| Late change: top on the ECO lanes | SIGNOFF PASS | run 031's PASS not taken (the lanes were counted at 0 mW). Run 032 with the lanes as levels (78.3 mW each): 27 checks pass (DRC, LVS, slack, levels, mutants); IR tool rows open (3.88% / 4.24%); the record failed on run 031's recorded power, since recorded again | runs 031, 032 |
 | Late change: flat timing and IR | no negative slack; 2.0% / 3.0% | setup +18.3 ps, hold +6.1 ps; `make ir-top-eco` 1.79% VDD, 1.54% VSS | run 031 |
 
 The SRAM timing and power rest on the kit's typical-only fakeram views with a 10% derate, so every figure that
@@ -99,8 +99,10 @@ Open:
 - The top on the ECO lanes: run 031's SIGNOFF PASS is not taken, because its configuration gave the lane macro a
   netlist and the sign-off command then counted the lanes at 0 mW (96.6 mW for the block, IR 1.91%) and left them
   out of the check of the levels. Run 032, with the lanes as levels, counts each at 78.3 mW from the ECO lane's own
-  run; its IR rows are open as the frozen top's (3.88% / 4.24%, tool), and the rest that had finished at this
-  commit passes (slack, LVS, power, gate-level runs, coverage); its DRC, mutants and levels had not finished.
+  run; its IR rows are open as the frozen top's (3.88% / 4.24%, tool), 27 checks pass (DRC, LVS, slack, power,
+  gate-level runs, coverage, mutants, levels), and its verdict is SIGNOFF FAIL on the record alone, which compared
+  its 409.6 mW with run 031's recorded 96.6 mW. The power figure was recorded again by a power-only run, so the next
+  whole run of the top on the ECO lanes compares with it; that run was not made.
 - Release bars (`signoff run --release`): the lane passed every bar but the record of figures, which held run 024's
   figures then (since replaced by run 031's); the dedupe passed. The top cannot pass a release while its IR rows are
   open, and its release run was ended by the machine running out of memory and not run again. The ECO lane passed its release run (SIGNOFF PASS with `--release`, on run 031's build).
