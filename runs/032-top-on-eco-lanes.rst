@@ -26,3 +26,7 @@ configuration. The power group was run once more with ``--record`` (``--only pow
 figure. The IR rows are those of the frozen top, drawn the same way, and ``make ir-top-eco`` (run 031) stands in
 for them at 1.79% (VDD) and 1.54% (VSS). The ECO lane's power run is the lane bench's workload (78.3 mW), not the
 top bench's share of it as for the frozen lane (71.0 mW), so the ECO version's power is an upper figure.
+
+With the power recorded again, the top on the ECO lanes was run whole once more on the same build (run 033,
+``--out build/signoff/chiffon_vtf_eco_033``, four jobs): SIGNOFF OPEN, 28 checks passed, the record among them, and
+only the IR rows open (``open: ir``).

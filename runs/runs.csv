@@ -50,3 +50,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 031,chiffon_vtf,signoff,15.1,0.0,8.2,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.52% / 3.85%); make ir-top 1.75% / 1.54%; flat +18.3 ps
 031,chiffon_vtf_eco,signoff,15.1,0.0,8.2,0,0,153360,,make signoff RECORD=1: SIGNOFF PASS printed and not taken: the lanes counted at 0 mW and left out of levels (configuration fixed in c066f18; run 032)
 032,chiffon_vtf_eco,signoff,15.1,0.0,8.2,0,0,153360,,whole run with the lanes as levels (78.26 mW each): 27 passed; IR tool rows open (3.88% / 4.24%); record failed on run 031's power; power recorded again (409.6 mW)
+033,chiffon_vtf_eco,signoff,15.1,0.0,8.2,0,0,153360,,whole run after the power was recorded again: SIGNOFF OPEN (28 passed; only the IR tool rows open)

@@ -47,7 +47,7 @@ only run records, documents and the sign-off configuration of the top on the ECO
 | Equivalence, last netlist to RTL | proved | equivalent at all five levels | run 031, CI |
 | Late change: changed instances | at most 3% | 142 of 72,445 (0.20%): 109 added, 31 removed, 2 resized, 0 moved | `make eco-count`, sign-off's goal, run 031 |
 | Late change: ECO lane sign-off | SIGNOFF PASS | PASS: setup +46.9 ps, hold +5.5 ps, outline, pins and pin order unchanged | run 031 |
-| Late change: top on the ECO lanes | SIGNOFF PASS | run 031's PASS not taken (the lanes were counted at 0 mW). Run 032 with the lanes as levels (78.3 mW each): 27 checks pass (DRC, LVS, slack, levels, mutants); IR tool rows open (3.88% / 4.24%); the record failed on run 031's recorded power, since recorded again | runs 031, 032 |
+| Late change: top on the ECO lanes | SIGNOFF PASS | run 031's PASS not taken (the lanes were counted at 0 mW). Run 032 with the lanes as levels (78.3 mW each): OPEN in run 033: 28 checks pass (DRC, LVS, slack, levels, mutants, record); only the IR tool rows open (3.88% / 4.24%), `make ir-top-eco` passes | runs 031, 032, 033 |
 | Late change: flat timing and IR | no negative slack; 2.0% / 3.0% | setup +18.3 ps, hold +6.1 ps; `make ir-top-eco` 1.79% VDD, 1.54% VSS | run 031 |
 
 The SRAM timing and power rest on the kit's typical-only fakeram views with a 10% derate, so every figure that
@@ -101,8 +101,8 @@ Open:
   out of the check of the levels. Run 032, with the lanes as levels, counts each at 78.3 mW from the ECO lane's own
   run; its IR rows are open as the frozen top's (3.88% / 4.24%, tool), 27 checks pass (DRC, LVS, slack, power,
   gate-level runs, coverage, mutants, levels), and its verdict is SIGNOFF FAIL on the record alone, which compared
-  its 409.6 mW with run 031's recorded 96.6 mW. The power figure was recorded again by a power-only run, so the next
-  whole run of the top on the ECO lanes compares with it; that run was not made.
+  its 409.6 mW with run 031's recorded 96.6 mW. With the power recorded again by a power-only run, run 033 on the
+  same build gave SIGNOFF OPEN: 28 checks pass and only the IR tool rows are open, whose stand-in passes.
 - Release bars (`signoff run --release`): the lane passed every bar but the record of figures, which held run 024's
   figures then (since replaced by run 031's); the dedupe passed. The top cannot pass a release while its IR rows are
   open, and its release run was ended by the machine running out of memory and not run again. The ECO lane passed its release run (SIGNOFF PASS with `--release`, on run 031's build).
@@ -123,7 +123,7 @@ share and chain lengths.
 ## Release
 
 Release 1.0 is commit `c066f18` with the records and documents that follow it, and the figures of run 031 (commit
-`1f8f340`, whose layouts `c066f18` builds unchanged) and of run 032 for the top on the ECO lanes. It holds the
+`1f8f340`, whose layouts `c066f18` builds unchanged) and of runs 032 and 033 for the top on the ECO lanes. It holds the
 frozen lane, dedupe and top and the ECO lane, their GDS and databases as `make views` builds them, and the late
 change's patches in `eco/` (`doc/integration.rst` lists each item). The lane, the dedupe and the ECO lane are signed
 off. The block is not signed off: the top is SIGNOFF OPEN on the sign-off command's IR rows, whose stand-in
