@@ -32,6 +32,37 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# delay sections on extracted wires
+# The placement estimate reads the partition trunk's long wires slow (lane 3's pin at 366 ps estimated,
+# 292 ps extracted, run 034), so the register trees come out late against the partitions. Their delay sections
+# are cut back here, by the cells that the extracted difference comes to.
+source flow/chiffon_vtf/clock_plan.tcl
+set target [partition_target]
+set trimmed_nets {}
+foreach clock {core_clk reg_clk} {
+  set chain [lsort [lmap inst [get_cells clk_delay_${clock}*] { get_name $inst }]]
+  set step 0.0
+  foreach cell $chain {
+    set step [expr {$step + [pin_arrival $cell/Y] - [pin_arrival $cell/A]}]
+  }
+  set step [expr {$step / max(1, [llength $chain])}]
+  set late [expr {[mean_register_arrival $clock] - $target}]
+  set count [expr {$step > 0 ? min([llength $chain], int(round($late / $step))) : 0}]
+  puts [format "clock plan: %s registers %+.1f ps from the partitions' %.1f ps, %d of %d delay cells of %.1f ps removed" \
+    $clock $late $target [expr {max(0, $count)}] [llength $chain] $step]
+  if {$count > 0} {
+    set removed [lrange $chain end-[expr {$count - 1}] end]
+    foreach cell $removed {
+      foreach pin {A Y} { lappend trimmed_nets [get_name [get_nets -of_objects [get_pins $cell/$pin]]] }
+    }
+    remove_buffers $removed
+  }
+}
+if {[llength $trimmed_nets]} {
+  extract_parasitics -for_timing -ext_model_file $rules
+  read_constraints
+}
+
 proc placement_record {} {
   set record [dict create]
   foreach inst [$::block getInsts] {
@@ -51,7 +82,14 @@ set before [placement_record]
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin [setting ECO_SETUP_MARGIN] -skip_pin_swap
-repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+# The kit's hold cells give two to three buffers' delay each. They are kept out of every other step.
+set hold_cells [lmap cell [setting HOLD_CELLS] { get_lib_cells */${cell}_ASAP7_75t_[setting CELL_FLAVOUR] }]
+unset_dont_use $hold_cells
+# Ends that meet the margin get nothing more. Without -hold_missed_only the repair kept slack in hand at
+# every end it touched, and put 4,148 cells where 1,177 met the same margin (run 034).
+repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -hold_missed_only \
+  -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+set_dont_use $hold_cells
 # No setup repair follows. On global-route estimates it read -63.5 ps where the extraction had read
 # +18.7 ps before the hold repair, and its sizing sped up hold buffers.
 detailed_placement
@@ -73,6 +111,10 @@ dict for {name state} $before {
 }
 puts "eco: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed,\
   [dict size $touched] nets to route again"
+foreach name $trimmed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -68,9 +68,9 @@ $(TOP_DIR)/3_groute.odb: $(TOP_DIR)/2_place.odb flow/$(TOP)/groute.tcl $(TOP_SCR
 	@grep -E '^congestion:' $(TOP_DIR)/logs/3_groute.log
 groute-$(TOP): $(TOP_DIR)/3_groute.odb
 
-# clock trees against the partitions' insertion delay, with setup and hold repair at the slow and fast corners
+# clock trees as planned, the scan order behind them, and setup repair
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/2_place.odb $(TOP_FAST_MACRO_LIBS) FORCE
-	@flow/common/stamp.sh $@ $< flow/$(TOP)/cts.tcl $(TOP_SCRIPTS) $(TOP_STAMP_LIBS)
+	@flow/common/stamp.sh $@ $< flow/$(TOP)/cts.tcl flow/$(TOP)/clock_plan.tcl flow/$(TOP)/scan_order.tcl $(TOP_SCRIPTS) $(TOP_STAMP_LIBS)
 $(TOP_DIR)/3_cts.odb: $(TOP_DIR)/cts.stamp
 	@echo "clock tree: $(TOP)"
 	@$(call run_pnr,flow/$(TOP)/cts.tcl,$(TOP_DIR)/logs/3_cts.log,$(TOP_TWO_CORNERS) \
@@ -88,7 +88,7 @@ route-$(TOP): $(TOP_DIR)/4_route.odb
 
 # ECO on the routed layout: the last setup and hold misses on extracted parasitics
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/4_route.odb FORCE
-	@flow/common/stamp.sh $@ $< flow/$(TOP)/eco.tcl $(TOP_SCRIPTS) $(TOP_STAMP_LIBS)
+	@flow/common/stamp.sh $@ $< flow/$(TOP)/eco.tcl flow/$(TOP)/clock_plan.tcl $(TOP_SCRIPTS) $(TOP_STAMP_LIBS)
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/eco.stamp
 	@echo "eco: $(TOP)"
 	@$(call run_pnr,flow/$(TOP)/eco.tcl,$(TOP_DIR)/logs/5_eco.log,$(TOP_TWO_CORNERS) \
@@ -180,3 +180,38 @@ doc/$(TOP).png: $(TOP_DIR)/6_final.odb flow/common/picture.tcl
 		INPUT_DEF=$(TOP_DIR)/6_final.def OUTPUT=$@)
 picture-$(TOP): doc/$(TOP).png
 .PHONY: picture-$(TOP)
+
+# hold buffers traced to the ends they pad and grouped, on a final layout: a table in HOLD_GROUPS_OUT and every
+# buffer in the .tsv beside it
+HOLD_GROUPS_DB ?= $(TOP_DIR)/6_final.odb
+HOLD_GROUPS_OUT ?= $(TOP_DIR)/reports/hold_groups.txt
+hold-groups-$(TOP):
+	@mkdir -p $(dir $(HOLD_GROUPS_OUT))
+	@echo "hold groups: $(HOLD_GROUPS_DB)"
+	@$(call run_pnr,flow/$(TOP)/hold_groups.tcl,$(basename $(HOLD_GROUPS_OUT)).log,$(TOP_TWO_CORNERS) \
+		INPUT_DB=$(HOLD_GROUPS_DB) CLOCK_TREE_BUILT=1 OUTPUT=$(HOLD_GROUPS_OUT))
+	@grep '^hold groups:' $(basename $(HOLD_GROUPS_OUT)).log
+	@cat $(HOLD_GROUPS_OUT)
+
+# The hold groups must fail on a missing layout, on a copy of the layout with one hold buffer's output cut and
+# on a copy whose hold buffers are renamed.
+HOLD_GROUPS_BAD ?= $(dir $(HOLD_GROUPS_OUT))hold_groups_bad
+hold_groups_bad = ! $(MAKE) --no-print-directory hold-groups-$(TOP) HOLD_GROUPS_DB=$(HOLD_GROUPS_BAD)/$(1).odb \
+	HOLD_GROUPS_OUT=$(HOLD_GROUPS_BAD)/$(1).txt > $(HOLD_GROUPS_BAD)/$(1).out 2>&1 && grep -q '$(2)' $(HOLD_GROUPS_BAD)/$(1).log
+hold-groups-bad:
+	@mkdir -p $(HOLD_GROUPS_BAD)
+	@$(call hold_groups_bad,missing,hold groups: no layout at)
+	@printf '%s\n' 'read_db $$::env(INPUT_DB)' 'set buffers {}' \
+		'foreach inst [[ord::get_db_block] getInsts] {' \
+		'  if {[string match hold* [$$inst getName]]} { lappend buffers $$inst }' '}' \
+		'foreach iterm [[lindex $$buffers 0] getITerms] { if {[$$iterm isOutputSignal]} { $$iterm disconnect } }' \
+		'write_db $$::env(OUTPUT_DIR)/cut.odb' \
+		'foreach inst $$buffers { $$inst rename [string map {hold pad} [$$inst getName]] }' \
+		'write_db $$::env(OUTPUT_DIR)/renamed.odb' > $(HOLD_GROUPS_BAD)/edit.tcl
+	@$(call run_pnr,$(HOLD_GROUPS_BAD)/edit.tcl,$(HOLD_GROUPS_BAD)/edit.log,INPUT_DB=$(HOLD_GROUPS_DB) \
+		OUTPUT_DIR=$(HOLD_GROUPS_BAD))
+	@$(call hold_groups_bad,cut,buffers reach no timed end)
+	@$(call hold_groups_bad,renamed,hold groups: no hold buffer)
+	@rm -f $(HOLD_GROUPS_BAD)/cut.odb $(HOLD_GROUPS_BAD)/renamed.odb
+	@echo "hold-groups-bad: the check fails on a missing layout, a cut hold buffer and renamed hold buffers as expected"
+.PHONY: hold-groups-$(TOP) hold-groups-bad
