@@ -51,6 +51,7 @@ SIGNOFF_PARTITIONS += vtf_lane vtf_dedupe
 SIGNOFF_TOPS += chiffon_vtf
 SIGNOFF_JOBS ?= 4
 signoff:
+	@$(MAKE) --no-print-directory prerequisites
 	@mkdir -p build/signoff_logs
 	@$(MAKE) --no-print-directory eco-src
 	@$(MAKE) --no-print-directory views $(SIGNOFF_BUILDS)

@@ -202,7 +202,7 @@ flat-timing-bad: flat-parasitics-vtf_lane
 	grep -h '^flat_timing: flat_' $(FLAT_DIR)/bad/listed/flat_timing.log
 	@echo "flat-timing-bad: the check fails on negative slack and passes once it is listed, as expected"
 
-checks-bad: unit-lane-bad xcheck-bad scan-shift-bad flat-timing-bad ir-top-bad
+checks-bad: unit-lane-bad xcheck-bad scan-shift-bad flat-timing-bad ir-top-bad prerequisites-bad
 checks: unit xcheck scan-shift flat-timing ir-top
 
 .PHONY: unit unit-lane unit-dedupe unit-top unit-lane-bad xcheck xcheck-bad scan-shift scan-shift-bad flat-timing \
@@ -304,3 +304,55 @@ ir-top-eco:
 		grep -E '^ir_top: (pass|FAIL|ERROR|PASS)' $(IR_DIR)_eco/run.log || tail -5 $(IR_DIR)_eco/run.log; exit $$status
 .PHONY: ir-top-eco
 SIGNOFF_CHECKS += ir-top-eco
+
+# Commands, interpreters, Python modules and kit files of make signoff, checked in a few seconds before the first
+# synthesis. Verilator's builds call perl, c++ and make, and the sign-off command calls cc, prlimit, yosys and
+# yosys-abc besides the machine's tools. Each interpreter is tried for the modules of the scripts it runs.
+PREREQUISITE_COMMANDS := bash=bash awk=gawk sed=sed grep=grep patch=patch cmp=diffutils sha256sum=coreutils \
+	realpath=coreutils timeout=coreutils perl=perl c++=g++ cc=gcc prlimit=util-linux yosys=machine yosys-abc=machine
+PATH_MODULES := argparse collections fnmatch gzip hashlib math os random re sys
+IR_MODULES := argparse csv re sys time numpy scipy.sparse scipy.sparse.csgraph scipy.sparse.linalg
+GDS_MODULES := fnmatch sys klayout.db
+
+# kit files of every level's flavours and memories
+KIT_VT = $(sort $(vtf_lane_VT) $(vtf_dedupe_VT) $(TOP_VT))
+KIT_MACROS = $(sort $(vtf_lane_MACROS) $(vtf_dedupe_MACROS))
+KIT_FILES = $(TECH_LEF) $(KLAYOUT_TECH) $(KIT_CELL_MODELS) $(call corner_lefs,LVT RVT SLVT) $(call corner_gds,$(KIT_VT)) \
+	$(foreach corner,SS TT FF,$(call corner_libs,$(KIT_VT),$(corner))) $(call macro_lefs,$(KIT_MACROS)) \
+	$(call macro_libs,$(KIT_MACROS))
+# A Liberty group that the kit lacks drops out of cell_libs without a word, so every flavour and corner must
+# give all five files.
+LIBERTY_GAPS = $(foreach vt,$(KIT_VT),$(foreach corner,SS TT FF,\
+	$(if $(filter 5,$(words $(call cell_libs,$(vt),$(corner)))),,$(vt)/$(corner))))
+
+prerequisites:
+	@PREREQUISITE_COMMANDS='$(PREREQUISITE_COMMANDS)' PATH_MODULES='$(PATH_MODULES)' IR_PYTHON='$(IR_PYTHON)' \
+		IR_MODULES='$(IR_MODULES)' GDS_MODULES='$(GDS_MODULES)' FLOW_HOME='$(FLOW_HOME)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+		KIT_FILES='$(KIT_FILES)' LIBERTY_GAPS='$(LIBERTY_GAPS)' scripts/prerequisites/check.sh
+
+# The check must fail on a python3 without its site packages, first on the PATH and as IR_PYTHON, a sign-off
+# command whose Python lacks NumPy, a command that does not exist and a FLOW_HOME without the platform. It has to
+# name each of them, and leave the python3 on the PATH alone, whose scripts need the standard library only.
+PREREQUISITES_BAD_DIR = $(abspath $(CHECKS_DIR)/prerequisites_bad)
+prerequisites_bad_expected := 'Python module numpy in IR_PYTHON ' 'Python module scipy.sparse.linalg in IR_PYTHON ' \
+	'command vtf-absent-tool, ' "Python module numpy in the sign-off command's own Python" \
+	'the ASAP7 platform, since FLOW_HOME '
+prerequisites-bad:
+	@rm -rf $(PREREQUISITES_BAD_DIR) && mkdir -p $(PREREQUISITES_BAD_DIR)/bin $(PREREQUISITES_BAD_DIR)/flow
+	@python=$$(command -v $(IR_PYTHON)) || { echo "prerequisites-bad: no $(IR_PYTHON) to wrap"; exit 1; }; \
+		printf '#!/bin/sh\nexec %s -S "$$@"\n' "$$python" > $(PREREQUISITES_BAD_DIR)/bin/python3
+	@printf '#!/bin/sh\nexec %s -c "import numpy, klayout.db"\n' $(PREREQUISITES_BAD_DIR)/bin/python3 \
+		> $(PREREQUISITES_BAD_DIR)/bin/signoff
+	@chmod +x $(PREREQUISITES_BAD_DIR)/bin/python3 $(PREREQUISITES_BAD_DIR)/bin/signoff
+	@if PATH=$(PREREQUISITES_BAD_DIR)/bin:$$PATH $(MAKE) --no-print-directory prerequisites \
+		IR_PYTHON=$(PREREQUISITES_BAD_DIR)/bin/python3 FLOW_HOME=$(PREREQUISITES_BAD_DIR)/flow \
+		PREREQUISITE_COMMANDS='$(PREREQUISITE_COMMANDS) vtf-absent-tool=machine' > $(PREREQUISITES_BAD_DIR)/run.log 2>&1; then \
+		cat $(PREREQUISITES_BAD_DIR)/run.log; echo "prerequisites-bad: the check passed the broken environment"; false; fi
+	@for expected in $(prerequisites_bad_expected); do \
+		grep -qF "prerequisites: missing $$expected" $(PREREQUISITES_BAD_DIR)/run.log \
+			|| { cat $(PREREQUISITES_BAD_DIR)/run.log; echo "prerequisites-bad: nothing names $$expected"; exit 1; }; done
+	@! grep -q 'in python3 on the PATH' $(PREREQUISITES_BAD_DIR)/run.log && grep -q '^prerequisites: FAIL' $(PREREQUISITES_BAD_DIR)/run.log \
+		|| { cat $(PREREQUISITES_BAD_DIR)/run.log; echo "prerequisites-bad: not the expected failures"; false; }
+	@grep '^prerequisites:' $(PREREQUISITES_BAD_DIR)/run.log
+	@echo "prerequisites-bad: the check names every broken item as expected"
+.PHONY: prerequisites prerequisites-bad

@@ -126,6 +126,7 @@ ci-equivalence-%:
 # count as failed otherwise.
 ci_layout_steps = ci-early ci-figures ci-floorplan ci-layout ci-equivalence
 ci:
+	@$(MAKE) --no-print-directory prerequisites
 	@passed=0; failed=0; failures=; \
 	record() { if [ "$$2" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$1"; fi; }; \
 	$(MAKE) --no-print-directory eco-src > /dev/null; record eco-src $$?; \

@@ -158,6 +158,15 @@ chiffon_vtf` and `make vtf_lane_eco` (each to its GDS), `make eco-src` (the patc
 route-chiffon_vtf`, `make pictures`, `make model` (the Murphi models of the dedupe's tile protocol and bank
 pipeline, outside CI) and `make lint`.
 
-Required tools: the installed `signoff` command, which is the project's sign-off, and the synthesis, place-and-route,
-simulation and equivalence tools listed with their versions in `tools/README.rst`, with OpenROAD, KLayout, Verilator,
-rumur (for `make model`), Python 3 with NumPy and SciPy, and the ASAP7 platform under `$FLOW_HOME`.
+`make signoff` and `make ci` begin with `make prerequisites`, which takes a few seconds and stops before the first
+synthesis when anything that the run calls is missing. It names every missing item with the Debian package or the
+machine's install that provides it. A run needs the installed `signoff` command, which is the project's sign-off,
+the synthesis, place-and-route, simulation and equivalence tools listed with their versions under `tools/`,
+OpenROAD, KLayout, Verilator with perl and a C++ compiler, Yosys and its ABC (which the sign-off command calls),
+common Debian tools such as gawk and patch, and the ASAP7 platform under `$FLOW_HOME`. The scripts that the recipes
+start with a bare `python3` need only its standard library. The static IR analysis needs NumPy and SciPy in the
+interpreter that `IR_PYTHON` names, which is Debian's `/usr/bin/python3` (`python3-numpy`, `python3-scipy`) unless
+set otherwise, and the GDS merge needs the `klayout.db` module in KLayout's own Python. The check tries each
+interpreter for the modules of its own scripts, and `make prerequisites-bad` (part of `make checks-bad`) shows it
+failing on a `python3` without site packages. `make model` also needs rumur, which the check leaves out because
+sign-off does not run the models.
