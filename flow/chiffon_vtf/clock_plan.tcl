@@ -1,5 +1,8 @@
 # Clock plan of the top: the partitions' clock pins and insertion delays, and the registers' arrival
 
+# Arrivals are read late at the slow corner and taken back to their value before the late derate, so that
+# they compare with the views' insertion delays, which carry none.
+proc nominal {arrival} { expr {$arrival / [setting CLOCK_LATE_DERATE]} }
 proc mean_register_arrival {clock} {
   set sum 0.0
   set count 0
@@ -10,10 +13,10 @@ proc mean_register_arrival {clock} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     incr count
   }
-  return [expr {$sum / $count}]
+  return [nominal [expr {$sum / $count}]]
 }
 
-proc pin_arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
+proc pin_arrival {pin} { nominal [get_property [get_pins $pin] arrival_max_rise] }
 proc pin_slew {pin} { get_property [get_pins $pin] slew_max_rise }
 
 # one clock_tree_path rise table of a view, read at the given slew
@@ -33,7 +36,9 @@ proc table_at {text start slew} {
 }
 
 # Insertion delay of a partition from its slow view. The min and max clock tree paths are its earliest and
-# latest flops, and the middle of the two stands for the mean, against which the top's registers are set.
+# latest flops, and the middle of the two stands for their mean. The views are written without a driving
+# cell on the clock port, so they count from the pin, where the partitions' own sign-off runs count from
+# the driver ahead of it and read about 20 ps more.
 proc view_insertion {master clock_pin slew} {
   set file [lsearch -inline -glob $::env(MACRO_LIBS) "*/${master}_ss.lib"]
   set handle [open $file]

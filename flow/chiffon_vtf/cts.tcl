@@ -81,6 +81,11 @@ proc delay_section {name load measure target} {
       -buffer_name clk_delay_$name -net_name clk_delay_$name]
     estimate_parasitics -placement
     set now [expr {[$measure] - $target}]
+    if {abs($now) > abs($late)} {
+      remove_buffers [list [get_name $cell]]
+      estimate_parasitics -placement
+      break
+    }
     set step [expr {$now - $late}]
     set late $now
     set load [get_name $cell]/A

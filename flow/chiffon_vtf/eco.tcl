@@ -40,7 +40,9 @@ source flow/chiffon_vtf/clock_plan.tcl
 set target [partition_target]
 set trimmed_nets {}
 foreach clock {core_clk reg_clk} {
-  set chain [lsort [lmap inst [get_cells clk_delay_${clock}*] { get_name $inst }]]
+  # cells in the order they were added, the first next to the tree's root and the last next to the port
+  set chain [lsort -command {apply {{a b} { expr {[regsub {.*\D} $a {}] - [regsub {.*\D} $b {}]} }}} \
+    [lmap inst [get_cells clk_delay_${clock}*] { get_name $inst }]]
   set step 0.0
   foreach cell $chain {
     set step [expr {$step + [pin_arrival $cell/Y] - [pin_arrival $cell/A]}]
@@ -51,11 +53,14 @@ foreach clock {core_clk reg_clk} {
   puts [format "clock plan: %s registers %+.1f ps from the partitions' %.1f ps, %d of %d delay cells of %.1f ps removed" \
     $clock $late $target [expr {max(0, $count)}] [llength $chain] $step]
   if {$count > 0} {
-    set removed [lrange $chain end-[expr {$count - 1}] end]
+    set removed [lrange $chain 0 [expr {$count - 1}]]
     foreach cell $removed {
       foreach pin {A Y} { lappend trimmed_nets [get_name [get_nets -of_objects [get_pins $cell/$pin]]] }
     }
+    unset_dont_touch [get_cells $removed]
     remove_buffers $removed
+    set left [llength [get_cells -quiet clk_delay_${clock}*]]
+    if {$left != [llength $chain] - $count} { error "clock plan: $left $clock delay cells left, not [expr {[llength $chain] - $count}]" }
   }
 }
 if {[llength $trimmed_nets]} {
@@ -85,6 +90,44 @@ repair_timing -setup -repair_tns 100 -setup_margin [setting ECO_SETUP_MARGIN] -s
 # The kit's hold cells give two to three buffers' delay each. They are kept out of every other step.
 set hold_cells [lmap cell [setting HOLD_CELLS] { get_lib_cells */${cell}_ASAP7_75t_[setting CELL_FLAVOUR] }]
 unset_dont_use $hold_cells
+# Ends that meet the margin get nothing more. Without -hold_missed_only the repair kept slack in hand at
+# every end it touched, and put 4,148 cells where 1,177 met the same margin (run 034).
+repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -hold_missed_only \
+  -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+# Registers behind the clock gates capture from ungated neighbours across the gate's branch, which sign-off
+# reads up to 7 ps later than this extraction does (run 034). A second pass pads only those ends to a margin
+# that much larger, with every other end taken out of the hold checks while it runs.
+proc gated_registers {nets} {
+  set cells {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend cells [$inst getName]
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend cells {*}[gated_registers [list [[$inst findITerm Y] getNet]]]
+      }
+    }
+  }
+  return $cells
+}
+set gate_outputs {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gate_outputs [[$inst findITerm GCLK] getNet] }
+}
+set gated [gated_registers $gate_outputs]
+set ungated {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([string match SDFH* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]) && $name ni $gated} { lappend ungated $name }
+}
+puts "hold: [llength $gated] registers behind clock gates"
+set_false_path -hold -to [concat [get_cells $ungated] [all_outputs]]
+repair_timing -hold -hold_margin [expr {[setting ECO_HOLD_MARGIN] + [setting GATED_HOLD_EXTRA]}] -hold_missed_only \
+  -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+set_dont_use $hold_cells
+read_constraints
 # Ends that meet the margin get nothing more. Without -hold_missed_only the repair kept slack in hand at
 # every end it touched, and put 4,148 cells where 1,177 met the same margin (run 034).
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -hold_missed_only \
