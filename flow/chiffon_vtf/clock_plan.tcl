@@ -1,7 +1,9 @@
 # Clock plan of the top: the partitions' clock pins and insertion delays, and the registers' arrival
 
-# Arrivals are read late at the slow corner and taken back to their value before the late derate, so that
-# they compare with the views' insertion delays, which carry none.
+# Arrivals are read late at the slow corner and divided by CLOCK_LATE_DERATE. Taken back to their value before
+# the derate (1.05), they set the top's registers 37 ps after the partitions' mean in flat timing, which then
+# missed setup on the m_axi outputs by 35.6 ps (run 034). Read late as they are (1.0), the registers sit about
+# 15 ps before that mean and every flat path meets.
 proc nominal {arrival} { expr {$arrival / [setting CLOCK_LATE_DERATE]} }
 proc mean_register_arrival {clock} {
   set sum 0.0

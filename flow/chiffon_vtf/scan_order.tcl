@@ -83,7 +83,9 @@ set all 0
 foreach inst [$block getInsts] { if {[is_flop $inst]} { incr all } }
 if {$counted != $all} { error "scan order: the clock trees reach $counted of the top's $all scan flops" }
 
-# chain ends: the net behind each scan_in port's buffers, and the first buffer ahead of each scan_out port
+# chain ends: the net behind each scan_in port's buffers, and each scan_out port
+# Repair may have shared the buffers ahead of a scan_out port with the functional loads of the last flop's
+# output, so the port is taken off them and gets a buffer of its own. Those that then drive nothing go below.
 proc head_net {port} {
   set net [[$::block findBTerm $port] getNet]
   for {set depth 0} {$depth < 10} {incr depth} {
@@ -98,28 +100,8 @@ proc head_net {port} {
   }
   error "scan order: $port reaches no scan input"
 }
-proc tail_input {port} {
-  set net [[$::block findBTerm $port] getNet]
-  for {set depth 0} {$depth < 10} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
-    set input [$driver findITerm A]
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [is_flop [$iterm getInst]]} { return $input }
-    }
-    set net [$input getNet]
-  }
-  error "scan order: $port is driven by no buffer behind a scan flop"
-}
 set heads {}
-set tails {}
-for {set chain 0} {$chain < [llength $sequences]} {incr chain} {
-  lappend heads [head_net "scan_in\[$chain\]"]
-  lappend tails [tail_input "scan_out\[$chain\]"]
-}
+for {set chain 0} {$chain < [llength $sequences]} {incr chain} { lappend heads [head_net "scan_in\[$chain\]"] }
 
 # take every link apart
 set old_nets {}
@@ -129,12 +111,14 @@ foreach inst [$block getInsts] {
   if {[$si getNet] ne "NULL"} { dict set old_nets [[$si getNet] getName] 1 }
   $si disconnect
 }
-foreach input $tails {
-  dict set old_nets [[$input getNet] getName] 1
-  $input disconnect
+for {set chain 0} {$chain < [llength $sequences]} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {[$port getNet] ne "NULL"} { dict set old_nets [[$port getNet] getName] 1 }
+  $port disconnect
 }
 
 # stitch in the new order
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_[setting CELL_FLAVOUR]]
 set chain 0
 foreach sequence $sequences {
   set previous [lindex $heads $chain]
@@ -146,9 +130,11 @@ foreach sequence $sequences {
       [$flop findITerm QN] connect $previous
     }
   }
-  set input [lindex $tails $chain]
-  $input connect $previous
-  set buffer [$input getInst]
+  set out_net [odb::dbNet_create $block "scan_order_out_$chain"]
+  [$block findBTerm "scan_out\[$chain\]"] connect $out_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_order_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
   $buffer setLocation {*}[[lindex $sequence end] getLocation]
   $buffer setPlacementStatus PLACED
   puts "scan order: chain $chain has [llength $sequence] flops"
