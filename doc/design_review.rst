@@ -3,7 +3,8 @@ Chiffon-VTF design review
 
 The plan was reviewed before any design work, by working concrete cases through it against the requirements. A first
 review found R1 to R13, and a second review of the revised plan found S1 to S5. The runs that closed the frozen design
-found T1 to T5, and a review of the late change's plan (the per-primitive mip clamp) found E1 to E9. Each row gives the failing case, its
+found T1 to T5, a review of the late change's plan (the per-primitive mip clamp) found E1 to E9, and a review of
+the top's clock plan (the plan's Clocking section) across modes and corners found C1 to C10. Each row gives the failing case, its
 severity, the fix now in the plan or the interface specification (or why there is none), and the test or run that
 shows it.
 
@@ -280,3 +281,71 @@ not passed yet, the entry says planned.
        and 93 for scan, and 10 dedupe chains and 46 in the block. The chip integration notes still give 42 chains.
      - The top's final DEF has 927 pins: 724 for the south links and 203 for the AXI4-Lite slave, clocks, resets and
        scan (46 ``scan_in`` and 46 ``scan_out``).
+   * - C1
+     - The ECO stage's trim of the root delay sections logged a cell taken out, but removed none: the cells were
+       dont_touch, and the cell it picked drove the port.
+     - Serious
+     - The stage lifts dont_touch from the cells it trims, takes them from the tree's side, and stops when the count
+       left is not what it logged.
+     - Run 034 (the count check stopped a build on the port-side cell), run 035 (two ``reg_clk`` cells taken out)
+   * - C2
+     - The plan compared late-derated arrivals with the views' insertion, which carries no derate, so the registers
+       read about 20 ps later than they were. The middle of a view's min and max also reads 20 to 40 ps below the
+       partitions' own register means.
+     - Moderate
+     - Arrivals are compared before the late derate. The middle is kept: the views count from the pin, and the
+       partitions' own sign-off counts from the driver ahead of their clock port. A trial with the latest flop in its
+       place set the top's registers 40 ps after the partitions' mean in flat timing, which then failed (-9.9 ps hold
+       and -4.0 ps setup at the slow corner).
+     - Run 034 (both trials), flat timing of run 035
+   * - C3
+     - A partition section is one ``BUFx2`` (about 40 ps at the pin's slew), could leave its end further from the
+       target, and is not redone on extracted wires, where lane 3 is no longer the latest partition.
+     - Moderate
+     - A cell that leaves its end further from the target is taken out again. The sections are not redone after
+       routing, so the partitions keep the spread that the router's extraction gives them (listed).
+     - Run 035's tree log and flat timing
+   * - C4
+     - The plan balances at the slow corner. ``BUFx2`` sections scale by about 0.55 to the fast corner, the trees and
+       the partitions' insertion by about 0.63, so ``reg_clk`` moves against ``core_clk`` between the corners.
+     - Moderate
+     - None in the plan. Hold is repaired at both corners, and the plan states the effect.
+     - Sign-off's hold at the fast corner in run 035
+   * - C5
+     - The constraints give the two clock ports no skew between them, so a ``reg_clk`` edge that arrives after
+       ``core_clk``'s by more than the crossings' hold slack at the fast corner breaks them.
+     - Moderate
+     - None in the constraints. The chip integration notes require both clocks to arrive together, any difference
+       coming out of the specification's uncertainty.
+     - Open, listed
+   * - C6
+     - The plan said the root sections' derates cancel on every path within a clock. On port paths the reference
+       register gets no reconvergence credit, so about a tenth of the latency counts against each budget.
+     - Moderate
+     - The Clocking section now says where they cancel. The budgets are unchanged, and the hold repair pads the
+       input ports.
+     - Run 035's hold cells on input ports (hold groups report)
+   * - C7
+     - The ``scan_en`` tree is 29 levels and about 1.6 ns deep at the slow corner, and no mode times its transitions.
+     - Minor
+     - None. At 100 MHz it is well inside the shift cycle. Listed as untimed.
+     - Open, listed
+   * - C8
+     - The core chains hold 1,910 flops against a limit of 2,000, and the plan still gave 1,350. ``scan_in[3]`` and
+       ``scan_out[3]`` carry the ``reg_clk`` chain but are constrained on ``core_clk``.
+     - Minor
+     - The plan's table now gives the chains as built. The constraints are unchanged (listed), which costs hold cells
+       on ``scan_in[3]``.
+     - ``make scan-shift``, run 035
+   * - C9
+     - The plan said the register trees' leaves lie at most 14 ps apart. With the gated branches they span 35 ps at
+       the slow corner.
+     - Minor
+     - Claim removed.
+     - Run 034 probe
+   * - C10
+     - The plan cited 30 ps for the port registers' spread, which the specification does not give. Sign-off holds
+       them within 5% of the period.
+     - Minor
+     - The plan cites 5% of the period (37 ps).
+     - Sign-off's clocks check, run 035

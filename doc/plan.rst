@@ -494,8 +494,8 @@ Core reset (stage 1 of its tree)                core to reg   Sampled on ``reg_c
 The core side needs to know which core cycle ends a register cycle. A toggle register on ``reg_clk``, sampled on
 ``core_clk``, gives that phase, so a register-side pulse is taken exactly once.
 
-Clocks
-------
+Clocking
+--------
 
 ========== ========== ============ ==================================================
 Clock      Port       Period       Used in
@@ -510,6 +510,102 @@ timed as a synchronous path of one core period, the closest pair of edges, with 
 the same insertion delay in the top. The partitions see ``core_clk`` alone.
 
 In the shift mode both clock ports carry the 100 MHz scan clock.
+
+Clock trees of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both clock ports sit on the west edge, 13 um above the die's corner, at the end of the strip. The top's own sinks are
+5,729 ``core_clk`` scan flops and ten clock gates, in the strip from x = 114 to 423 um and in the two row channels, and
+218 ``reg_clk`` flops at the strip's west end. The partitions' clock pins face the strip or the row channels:
+
+============ ================ ======================================= ==========================================
+Partition    Clock pin (um)   Insertion in its slow view, min to max  Way from the port
+============ ================ ======================================= ==========================================
+``u_lane0``  161, 22.7        about 185 to 225 ps                     Along the strip, 161 um
+``u_dedupe`` 267, 22.7        about 215 to 295 ps                     Along the strip, 267 um
+``u_lane1``  391, 22.7        about 185 to 225 ps                     Along the strip, 391 um
+``u_lane2``  161, 154.5       about 185 to 225 ps                     Strip, then 130 um north over ``u_lane0``
+``u_lane3``  391, 154.5       about 185 to 225 ps                     Strip, then 130 um north over ``u_lane1``
+============ ================ ======================================= ==========================================
+
+A view's min and max clock tree paths are its earliest and latest flops, read at the slew that its pin sees. We
+take the middle of the two as the partition's mean. The views count from the pin, since they are written without a
+driving cell on the clock port, so they read about 20 ps less than a partition's own sign-off, which counts from
+the driver ahead of the port.
+
+The clock is built as three trees that meet only at the ports:
+
+================== ========================= ============================================= ============================
+Tree               Root                      Sinks                                         Delay section
+================== ========================= ============================================= ============================
+Partition trunk    Buffer beside the         The five partition clock pins, balanced by    At most one cell, just
+                   ``core_clk`` port         the tree builder against their insertion      ahead of the pin
+``core_clk``       ``core_clk`` port         The top's ``core_clk`` flops and clock        At the root, shared by
+registers                                    gates, built with the partitions' pins off    every ``core_clk`` register
+``reg_clk``        ``reg_clk`` port          The 218 ``reg_clk`` flops                     At the root
+registers
+================== ========================= ============================================= ============================
+
+The target latency is the latest partition's mean, since nothing in the top can bring a partition's flops earlier
+than its trunk allows. Every other end is brought to the target by its delay section, a row of ``BUFx2`` cells at
+one place, grown one cell at a time while that brings the end closer to the target. Arrivals are compared before
+the late derate, as the views' insertion carries none. A section at a register tree's root is shared by every
+register of that clock, so its derates cancel on paths between two registers of one clock. They do not cancel
+on paths between the clocks or on port paths, whose reference register shares no credited clock path with the
+capturing one. The register trees are built alone, so that the tree builder pads no branch of them against the
+partitions.
+
+``reg_clk`` is a port of its own, made outside the block, and cannot share a buffer with ``core_clk``. It is
+planned in the same step: its tree is built by the same call, and its root section is sized against the same
+target, in the same cells, beside ``core_clk``'s at the west edge. Nothing is added to either clock after the plan
+except where the ECO stage trims a section.
+
+The trees are planned on placement estimates, which read the trunk's long wires about 20% slow (lane 3's pin
+366 ps estimated against 292 ps extracted, run 034). The ECO stage therefore measures the partitions and both
+register trees again on extracted wires and takes out the root cells by which a register tree is too late, before
+any repair. The script that builds all of this is ``flow/chiffon_vtf/cts.tcl``, with ``clock_plan.tcl`` for what it
+shares with the ECO stage. It finds the partitions' pins, the sinks and the roots by query, and reads the
+insertion delays from the partitions' views.
+
+=============================================== ================
+Figure (slow corner, before the late derate)    Run 035, ps
+=============================================== ================
+``u_lane3`` pin and its flops                   352 and 560
+``u_dedupe`` pin and its flops                  258 and 513
+``core_clk`` register tree alone, mean          396
+``reg_clk`` register tree alone, mean           166
+Target                                          560
+Root sections, ``core_clk`` and ``reg_clk``     9 and 22 cells
+Extracted in the ECO stage: partitions' latest  524
+Cells then taken out, ``core_clk``, ``reg_clk`` 0 and 2
+=============================================== ================
+
+Modes, corners and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same trees carry the 100 MHz scan clock in the shift mode, where every path has 10 ns and only hold counts.
+The plan balances at the slow corner. The root sections are ``BUFx2`` cells, which scale from the slow to the fast
+corner by about 0.55 where the trees and the partitions' insertion scale by about 0.63, so ``reg_clk``, whose
+section is longer, moves from a few picoseconds late at the slow corner to a few picoseconds early at the fast
+one. The hold repair covers that, since it runs at both corners. Paths between ``reg_clk`` and ``core_clk`` share
+no clock path, so the derates on both trees count in full there. The constraints give the two ports no skew
+between them, so the block assumes that ``reg_clk`` reaches its port with ``core_clk``'s edge, and the hold slack
+on the crossings at the fast corner is what the source may add. The input and output budgets count from the
+registers' mean arrival, and sign-off holds every register on a port path within 5% of the period (37 ps) of that
+mean.
+
+Scan order and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's chains are stitched a first time after global placement, by location, and again after the trees are
+built, in the trees' order. The tree is walked from each clock port, the nearest branch first, and each leaf's
+flops are taken by nearest neighbour, so that a link joins flops on one leaf buffer or on neighbouring ones. The
+core flops make three chains of 1,910 flops and the ``reg_clk`` flops the fourth, of 218.
+
+Hold is repaired once, in the ECO stage on extracted wires, with the kit's hold cells (``HB1xp67`` to ``HB4xp67``)
+and no slack kept in hand at ends that meet the margin of 12 ps. Registers behind the clock gates capture from
+ungated neighbours across the gate's branch, which sign-off reads about 6 ps worse than the router's extraction
+(run 034), so a second pass pads those ends alone to 15 ps.
 
 Resets
 ------
@@ -622,8 +718,9 @@ Top, ``reg_clk``         ``TOP_REG_SCAN_CHAINS``     1        650               
 Block                    ``SCAN_CHAINS``             46       64,500
 ======================== =========================== ======== ================== =============================
 
-The counts are those of ``vtf_pkg``. The assignment of the 46 chains to the top-level scan pins is in the chip
-integration notes.
+The counts are those of ``vtf_pkg``. The planned flops are the first plan's figures. The top as built has 5,729
+``core_clk`` flops in chains of 1,910 and 218 ``reg_clk`` flops in one chain, so its core chains are 90 flops short
+of the limit of 2,000. The assignment of the 46 chains to the top-level scan pins is in the chip integration notes.
 
 Floorplan
 ---------
