@@ -65,7 +65,7 @@ between the two clocks as a synchronous path of one core period, so the two must
 difference between them at the pins uses up the specification's clock uncertainty (20 ps for setup, 8 ps for hold).
 
 The port budgets count from the mean clock arrival at the block's port registers, which is its insertion delay from the
-clock pin, planned at about 300 ps. The GPU balances its own tree to ours, so that the registers at the far ends of
+clock pin: 510 ps for core_clk and 514 ps for reg_clk at the slow corner in release 1.1 (run 035). The GPU balances its own tree to ours, so that the registers at the far ends of
 every link (the tile buffer, the setup unit, the fabric stop and the register master) are clocked at that same mean
 arrival. The delays outside the block are then at most the budgets below.
 

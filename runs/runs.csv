@@ -51,3 +51,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 031,chiffon_vtf_eco,signoff,15.1,0.0,8.2,0,0,153360,,make signoff RECORD=1: SIGNOFF PASS printed and not taken: the lanes counted at 0 mW and left out of levels (configuration fixed in c066f18; run 032)
 032,chiffon_vtf_eco,signoff,15.1,0.0,8.2,0,0,153360,,whole run with the lanes as levels (78.26 mW each): 27 passed; IR tool rows open (3.88% / 4.24%); record failed on run 031's power; power recorded again (409.6 mW)
 033,chiffon_vtf_eco,signoff,15.1,0.0,8.2,0,0,153360,,whole run after the power was recorded again: SIGNOFF OPEN (28 passed; only the IR tool rows open)
+034,chiffon_vtf,eco,47.2,0.0,8.8,0,0,153360,,clock plan trials on the working build: hold cells 9432 -> 1333; sign-off slack +47.2 / +8.8 ps on the last trial; flat timing met
+035,vtf_lane,signoff,46.9,0.0,6.6,0,0,26966,,make signoff RECORD=1 on 4db58a9: SIGNOFF PASS
+035,vtf_dedupe,signoff,16.1,0.0,8.3,0,0,26976,,make signoff RECORD=1: SIGNOFF PASS
+035,vtf_lane_eco,signoff,46.9,0.0,5.5,0,0,26966,,make signoff RECORD=1: SIGNOFF PASS
+035,chiffon_vtf,signoff,47.2,0.0,8.8,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.52% / 3.85%); 1333 hold buffers; latency 514 ps; make ir-top 1.68% / 1.54%
+035,chiffon_vtf_eco,signoff,47.2,0.0,8.8,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.88% / 4.24%); make ir-top-eco 1.70% / 1.54%

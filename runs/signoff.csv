@@ -5,36 +5,36 @@ chiffon_vtf,bench_lane2_sample_to_list_cycles,44
 chiffon_vtf,bench_lane3_sample_to_list_cycles,44
 chiffon_vtf,bench_tile_cycles,128
 chiffon_vtf,bench_tile_cycles_late_fabric,128
-chiffon_vtf,cell_area_um2,4267.41
+chiffon_vtf,cell_area_um2,3575.61
 chiffon_vtf,core_area_um2,83661.4
 chiffon_vtf,die_area_um2,153360
 chiffon_vtf,excepted_endpoints,88
 chiffon_vtf,exceptions,4
-chiffon_vtf,hold_slack_ns,0.008248
+chiffon_vtf,hold_slack_ns,0.008822
 chiffon_vtf,period_ns,0.7407
-chiffon_vtf,power_mw,380.582
-chiffon_vtf,setup_slack_ns,0.015131
+chiffon_vtf,power_mw,379.587
+chiffon_vtf,setup_slack_ns,0.047182
 chiffon_vtf,synth_cells,13715
 chiffon_vtf,timed_endpoints,27776
-chiffon_vtf,wire_length_um,447881
+chiffon_vtf,wire_length_um,426556
 chiffon_vtf_eco,bench_lane0_sample_to_list_cycles,43
 chiffon_vtf_eco,bench_lane1_sample_to_list_cycles,43
 chiffon_vtf_eco,bench_lane2_sample_to_list_cycles,44
 chiffon_vtf_eco,bench_lane3_sample_to_list_cycles,44
 chiffon_vtf_eco,bench_tile_cycles,128
 chiffon_vtf_eco,bench_tile_cycles_late_fabric,128
-chiffon_vtf_eco,cell_area_um2,4267.41
+chiffon_vtf_eco,cell_area_um2,3575.61
 chiffon_vtf_eco,core_area_um2,83661.4
 chiffon_vtf_eco,die_area_um2,153360
 chiffon_vtf_eco,excepted_endpoints,88
 chiffon_vtf_eco,exceptions,4
-chiffon_vtf_eco,hold_slack_ns,0.008248
+chiffon_vtf_eco,hold_slack_ns,0.008822
 chiffon_vtf_eco,period_ns,0.7407
-chiffon_vtf_eco,power_mw,409.643
-chiffon_vtf_eco,setup_slack_ns,0.015131
+chiffon_vtf_eco,power_mw,408.627
+chiffon_vtf_eco,setup_slack_ns,0.047182
 chiffon_vtf_eco,synth_cells,13715
 chiffon_vtf_eco,timed_endpoints,27776
-chiffon_vtf_eco,wire_length_um,447881
+chiffon_vtf_eco,wire_length_um,426556
 vtf_dedupe,bench_lane0_sample_to_list_cycles,43
 vtf_dedupe,bench_lane1_sample_to_list_cycles,43
 vtf_dedupe,bench_lane2_sample_to_list_cycles,44

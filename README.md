@@ -17,117 +17,114 @@ is handed over and what an integrator needs) and `doc/design_review.rst`.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff RECORD=1` on a clean clone of commit `1f8f340` with an empty build
-folder (run 031, `runs/031-signoff-release.rst`), unless the last column names another run. Later commits change
-only run records, documents and the sign-off configuration of the top on the ECO lanes (run 032, on the same build).
+Every figure below comes from one `make signoff RECORD=1` on a clean clone of commit `4db58a9` with an empty build
+folder (run 035, `runs/035-signoff-release-1.1.rst`), unless the last column names another run. Later commits change
+only run records, documents, tools' notes and the reasons of the pending rows. The top's release runs were made on a
+working build whose top layout is the same file as run 035's (equal DEF).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 128 cycles a tile | 128 (`FIGURE tile_cycles`) | run 031, top bench `+test=workload` |
-| Throughput, late fabric, tiles up to 96 keys | at most 128 cycles a tile | 128 with responses 100 cycles late (218 before the write master change) | run 031, `+test=workload_late`; run 029 |
-| Throughput, late fabric, full 128-key tiles | at most 128 cycles a tile | 158 (134 with a fabric that answers at once); missed, listed | `make late-fabric-full` in run 031; run 029 |
-| Lane latency, sample to key | at most 14 cycles | 13, frozen and ECO lane | `make bench-lane`, ECO lane's goal in run 031 |
-| Dedupe lookup | at most 7 cycles | 7 | `make bench-dedupe` in run 031 |
-| Cells, all levels | about 280,000 | 288,260 synthesized (4 x 57,745 + 43,560 + 13,715); sign-off counts 286,685 at all levels | run 031 |
+| Throughput, sustained workload | at most 128 cycles a tile | 128 (`FIGURE tile_cycles`) | run 035, top bench `+test=workload` |
+| Throughput, late fabric, tiles up to 96 keys | at most 128 cycles a tile | 128 with responses 100 cycles late (218 before the write master change) | run 035, `+test=workload_late`; run 029 |
+| Throughput, late fabric, full 128-key tiles | at most 128 cycles a tile | 158 (134 with a fabric that answers at once); missed, listed | `make late-fabric-full` in run 035; run 029 |
+| Lane latency, sample to key | at most 14 cycles | 13, frozen and ECO lane | `make bench-lane`, ECO lane's goal in run 035 |
+| Dedupe lookup | at most 7 cycles | 7 | `make bench-dedupe` in run 035 |
+| Cells, all levels | about 280,000 | 288,260 synthesized (4 x 57,745 + 43,560 + 13,715); sign-off counts 286,685 at all levels | run 035 |
 | SRAMs | 26 | 26 | |
-| Die | 2:1, long side south, frozen outline | 552.528 x 277.56 um (153,360 um2), 1.99:1; lane 26,966 and dedupe 26,976 um2 | goals in run 031 |
+| Die | 2:1, long side south, frozen outline | 552.528 x 277.56 um (153,360 um2), 1.99:1; lane 26,966 and dedupe 26,976 um2 | goals in run 035 |
 | Starting utilization | 62% | lane 59.7%, dedupe 58.9%, top rows 25.1% (whole die 53.2%) | floorplan check |
-| Lane, sign-off | SIGNOFF PASS | PASS: setup +46.9 ps, hold +6.6 ps, 71.0 mW, IR 0.55% / 0.47% | run 031 |
-| Dedupe, sign-off | SIGNOFF PASS | PASS: setup +16.1 ps, hold +8.3 ps, 80.0 mW, IR 0.46% / 0.49% | run 031 |
-| Top, sign-off | SIGNOFF PASS | OPEN: 27 checks pass (setup +15.1 ps, hold +8.2 ps, DRC, LVS, clocks, gate-level runs, levels); only the static IR rows stay open, with reasons that start with 'tool:' | run 031 |
-| Static IR drop, top's grid under the whole current | 2.0% | 1.75% VDD, 1.54% VSS (`make ir-top`); sign-off's own figure 3.52% / 3.85% open (tool, see Status) | run 031 |
-| Static IR drop, top and partition together | 3.0% | worst 2.03% (dedupe, VSS); lanes up to 1.33% | `make ir-top` in run 031 |
-| Flat timing across the levels | no negative slack | setup +18.3 ps (slow), hold +7.6 ps (fast), shift mode met; in every lane | `make flat-timing` in run 031; run 025 |
-| Top's hold buffers | | 11,129 (14,109 in run 024) | run 027 |
+| Lane, sign-off | SIGNOFF PASS | PASS: setup +46.9 ps, hold +6.6 ps, 71.0 mW, IR 0.55% / 0.47% | run 035 |
+| Dedupe, sign-off | SIGNOFF PASS | PASS: setup +16.1 ps, hold +8.3 ps, 80.0 mW, IR 0.46% / 0.49% | run 035 |
+| Top, sign-off | SIGNOFF PASS | OPEN: 27 checks pass (DRC, LVS, slack, clocks, electrical, gate-level runs, mutants, levels, power); only the static IR rows stay open, with reasons that start with 'tool:' | run 035 |
+| Top, setup at SS and hold at FF (release 1.1) | at least release 1.0's +15.1 and +8.2 ps | setup +47.2 ps at SS, hold +8.8 ps at FF (release 1.0: +15.1 / +8.2); met | run 035 |
+| Top's hold buffers (release 1.1) | at most 3,700 (a third of run 027's 11,129) | 1,333 (release 1.0: 9,432 on its final layout); met | `make hold-groups-chiffon_vtf`, run 035 |
+| Top's core_clk insertion delay (release 1.1) | lower than release 1.0's 540 ps (sign-off's clock latency) | 514 ps (core_clk 510, reg_clk 514; release 1.0: core_clk 525, reg_clk 540); met | run 035 |
+| Static IR drop, top's grid under the whole current | 2.0% | 1.68% VDD, 1.54% VSS (`make ir-top`); sign-off's own figure 3.52% / 3.85% open (tool, see Status) | run 035 |
+| Static IR drop, top and partition together | 3.0% | worst 2.03% (dedupe, VSS); lanes up to 1.33% | `make ir-top` in run 035 |
+| Flat timing across the levels | no negative slack | setup +31.8 ps (slow), hold +1.1 ps (fast), shift mode met; in every lane | `make flat-timing` in run 035 |
 | SLVT share | at most 28% | lane 15.1%, dedupe 7.2%, top 0% of cells | floorplan check |
 | Scan chains | at most 2,000 flops, one clock | lane 8 x 1,376 (ECO lane 1,375 to 1,383); dedupe 10 x 1,549; top 3 x 1,910 core + 1 x 218 reg | floorplan check, `make scan-shift` |
 | Channels between partitions | at most 10 um | 4.32 and 8.64 um | floorplan check |
-| Mutants | 85% of all, 70% of control | top 29/30, 20/20; lane 29/30, 20/20; dedupe 28/30, 19/20; ECO lane 29/30, 20/20 | run 031 (survivors in runs 028, 029) |
-| Coverage | 90% lines and branches | top 100% / 99.6%; lane 100% / 99.3%; dedupe 100% / 100%; ECO lane 100% / 99.3% | run 031 |
-| Equivalence, last netlist to RTL | proved | equivalent at all five levels | run 031, CI |
-| Late change: changed instances | at most 3% | 142 of 72,445 (0.20%): 109 added, 31 removed, 2 resized, 0 moved | `make eco-count`, sign-off's goal, run 031 |
-| Late change: ECO lane sign-off | SIGNOFF PASS | PASS: setup +46.9 ps, hold +5.5 ps, outline, pins and pin order unchanged | run 031 |
-| Late change: top on the ECO lanes | SIGNOFF PASS | run 031's PASS not taken (the lanes were counted at 0 mW). Run 032 with the lanes as levels (78.3 mW each): OPEN in run 033: 28 checks pass (DRC, LVS, slack, levels, mutants, record); only the IR tool rows open (3.88% / 4.24%), `make ir-top-eco` passes | runs 031, 032, 033 |
-| Late change: flat timing and IR | no negative slack; 2.0% / 3.0% | setup +18.3 ps, hold +6.1 ps; `make ir-top-eco` 1.79% VDD, 1.54% VSS | run 031 |
+| Mutants | 85% of all, 70% of control | top 29/30, 20/20; lane 29/30, 20/20; dedupe 29/30, 19/20; ECO lane 29/30, 20/20 | run 035 (survivors in runs 028, 029) |
+| Coverage | 90% lines and branches | top 100% / 99.6%; lane 100% / 99.3%; dedupe 100% / 100%; ECO lane 100% / 99.3% | run 035 |
+| Equivalence, last netlist to RTL | proved | equivalent at all five levels | run 035 |
+| Late change: changed instances | at most 3% | 142 of 72,445 (0.20%): 109 added, 31 removed, 2 resized, 0 moved | `make eco-count`, sign-off's goal, run 035 |
+| Late change: ECO lane sign-off | SIGNOFF PASS | PASS: setup +46.9 ps, hold +5.5 ps, outline, pins and pin order unchanged | run 035 |
+| Late change: top on the ECO lanes | SIGNOFF PASS | OPEN: 27 checks pass (the lanes as levels, 78.3 mW each); only the IR tool rows open (3.88% / 4.24%), `make ir-top-eco` passes | run 035 |
+| Late change: flat timing and IR | no negative slack; 2.0% / 3.0% | flat timing met; `make ir-top-eco` 1.70% VDD, 1.54% VSS | run 035 |
+| Release bars of both tops (release 1.1) | run to the end | top on the ECO lanes: every bar passed but IR (open) at the time of landing, run not finished; frozen top: first run ended by the machine running out of memory, second run not finished; see Status | release runs, run 035 record |
 
 The SRAM timing and power rest on the kit's typical-only fakeram views with a 10% derate, so every figure that
 involves an SRAM is an estimate.
 
 ## Status
 
-Signed off (SIGNOFF PASS in a whole run of the sign-off command, run 031 from a clean checkout): the lane
-partition, the dedupe partition and the ECO lane. The top is SIGNOFF OPEN with only the two static IR rows open,
-whose reasons start with 'tool:', and its stand-in `make ir-top` passes, so the top is not signed off. Flat timing
-has no negative slack in either mode at either corner, in every instance, for the frozen lanes and the ECO lanes.
+Signed off (SIGNOFF PASS in a whole run of the sign-off command, run 035 from a clean checkout): the lane
+partition, the dedupe partition and the ECO lane. Both tops are SIGNOFF OPEN with only the two static IR rows open, whose reasons start with 'tool:', and their stand-ins `make ir-top` and `make ir-top-eco` pass, so the block is not signed off. Flat timing has no negative slack in either mode at
+either corner, in every instance, for the frozen lanes and the ECO lanes.
 
-The lanes' and the dedupe's RTL is frozen at commit `a595747`; since then the lane has had only simulation-only
-assertions added (`4ea17c3`), and its synthesized netlist is unchanged. The top's write master changed at `fd7cc2d`
-(run 029). The outline is frozen at 552.528 x 277.56 um (plan, Frozen outline).
+The lanes' and the dedupe's RTL, layouts and views are those of release 1.0 (frozen at commit `a595747`, the lane's
+simulation-only assertions added at `4ea17c3`). The top keeps its RTL, outline, pins and partition placement; only
+its flow from the clock tree on changed in release 1.1.
 
-Closed in this round:
+Closed in this round (release 1.1):
 
-- Flat timing in the mirrored lanes (run 025): the -4.0 ps came from three adder carry arcs that the timer's
-  joint-input timing made 5.4 to 7.0 ps slower in two of four identical instances, with the same input slews,
-  arrivals and loads. The cause inside the timer was not isolated on a smaller case. The lane now repairs setup
-  with 25 ps in hand and may use SLVT cells, and flat timing reads +18.3 ps in every lane.
-- The top's IR drop under the whole current (run 026): `make ir-top` solves the top's grid with each partition's
-  measured current on its own M6 pins. It read the old grid at 2.01%; a second set of M8 straps brings it to
-  1.75% / 1.54%. A first new grid, with M5 straps at 5.4 um, left 2,171 router violations and was dropped.
-- The top's clock spread and hold buffers (run 027): the 270 ps spread in the tree log counted the partitions'
-  clock pins; the top's own registers sit within 30 ps. The flow now reads its constraints again on each set of
-  parasitics and repairs hold once, on extracted wires, which took the hold buffers from 14,109 to 11,129 and the
-  top's setup from +7.7 to +15.1 ps at sign-off, with eight of sign-off's ten worst ends within 1 ps in the flow.
-- Throughput with a late fabric (run 029): the interface specification states the fabric's requirements, and the
-  write master takes the next list while up to four wait for their responses, publishing the write pointer in list
-  order. Tiles of up to 96 keys keep 128 cycles with responses 100 cycles late (218 before).
-- Tests (run 028): the lane's two protocol assertions are back, held off until reset has been seen, and fail on
-  their bad inputs. Every surviving mutant of run 024 got a test or a reason: the partitions' four survivors are
-  equivalent under legal inputs (lockstep runs, no formal proof), the top's #4 and #96 sites are gone with the
-  write master's change, and #23 (samples up to 7 cycles earlier, invisible at the block's ports) stays listed.
-- The late change (runs 030, 031): specified with its review findings E1 to E9 answered, kept as patches in `eco/`,
-  and taken into the lane as a scripted ECO on the frozen lane's routed database.
+- The top's clock is planned (plan, Clocking; runs 034 and 035): the register trees of both clocks are built with
+  the partitions' pins taken off, the five partition pins get a trunk of their own balanced against their views'
+  insertion, and every tree is brought to the latest partition's mean by a delay section at its root, which the
+  ECO stage trims on extracted wires. `reg_clk` is planned in the same step as `core_clk`, to the same target,
+  and is no longer aligned by a chain added after the tree. A fresh review of the plan across modes and corners
+  found C1 to C10 (plan review, doc/design_review.rst); C1, C2, C6, C9 and C10 are fixed.
+- The top's scan chains are stitched again after the tree, in the tree's order (three core chains of 1,910 flops
+  and the `reg_clk` chain of 218); `make scan-shift` passes through all 46 chains.
+- Hold is repaired once, on extracted wires, with the kit's hold cells and no slack kept in hand past the margin,
+  and a second pass with 3 ps more for the registers behind clock gates, where sign-off read 6 ps worse than the
+  router (run 034). The top's hold buffers fell from 9,432 in release 1.0 to 1,333 (`make hold-groups-chiffon_vtf`
+  traces each to the ends it pads, by group).
+- `make signoff` and `make ci` check their prerequisites first (`make prerequisites`, a few seconds) and stop with
+  a message that names every missing tool, module or kit file; `make prerequisites-bad` shows it failing.
+- The tops' release runs: the top on the ECO lanes ran with `--release` and passed every check it had finished when this landed (design, equivalence, crossings, grid, benches, coverage, gate-level runs, mutants, constraints, clocks) apart from the open IR rows, and had not finished; the frozen top's first release run was ended by the machine running out of memory while run 035 ran beside it, and its second had not finished. Neither is recorded as a release pass.
 
 Open:
 
 - Sign-off's static IR check of the top (`chiffon_vtf:ir:drop/VDD` and `/VSS`, and the same rows for the top on the
   ECO lanes; reasons start with 'tool:'): version 1.6d draws each partition's whole current through one node, and
-  reads 3.52% and 3.85% (run 031). A partition whose own run is absent gets 0.0 mW without a note. `make ir-top`
-  and `make ir-top-eco` stand in and pass.
+  reads 3.52% and 3.85% for the frozen top, 3.88% and 4.24% on the ECO lanes (run 035). `make ir-top` and `make ir-top-eco` stand in and pass.
 - Full 128-key tiles under a fabric that answers 100 cycles late take 158 cycles a tile (`late_fabric_full_lists`
-  in `signoff/pending`). The frozen lanes and dedupe alone take 134 cycles a tile for such tiles, so no write master
-  change can reach 128 for them; tiles of up to 96 keys keep 128.
-- The top on the ECO lanes: run 031's SIGNOFF PASS is not taken, because its configuration gave the lane macro a
-  netlist and the sign-off command then counted the lanes at 0 mW (96.6 mW for the block, IR 1.91%) and left them
-  out of the check of the levels. Run 032, with the lanes as levels, counts each at 78.3 mW from the ECO lane's own
-  run; its IR rows are open as the frozen top's (3.88% / 4.24%, tool), 27 checks pass (DRC, LVS, slack, power,
-  gate-level runs, coverage, mutants, levels), and its verdict is SIGNOFF FAIL on the record alone, which compared
-  its 409.6 mW with run 031's recorded 96.6 mW. With the power recorded again by a power-only run, run 033 on the
-  same build gave SIGNOFF OPEN: 28 checks pass and only the IR tool rows are open, whose stand-in passes.
-- Release bars (`signoff run --release`): the lane passed every bar but the record of figures, which held run 024's
-  figures then (since replaced by run 031's); the dedupe passed. The top cannot pass a release while its IR rows are
-  open, and its release run was ended by the machine running out of memory and not run again. The ECO lane passed its release run (SIGNOFF PASS with `--release`, on run 031's build).
+  in `signoff/pending`). The frozen lanes and dedupe alone take 134 cycles a tile for such tiles; tiles of up to 96
+  keys keep 128.
+- From the clock review: the partitions' delay sections are one `BUFx2` and are not redone on extracted wires
+  (C3); the constraints give the two clock ports no skew between them (C5); the `scan_en` tree's transitions are
+  timed in no mode (C7); `scan_in[3]` and `scan_out[3]` carry the `reg_clk` chain but are constrained on
+  `core_clk` (C8).
 
-Known weaknesses: a register reset cannot cancel a preset already handed to the dedupe (specified as applied); the
-lane's sample credit leaves no margin at the link's 6-cycle round trip (an overflow would stop on `no_overflow`);
-the top's mutant #23 is caught only by the top's unit bench; the ECO finds changed cones by random simulation,
-which the equivalence proofs back up; and the partitions' release figures for coverage and mutants come from the
-top's bench alone, where the lane's control mutant `tile_first stuck at 1` survives.
+Known weaknesses: the plan compares late-derated arrivals because a trial with nominal ones failed flat timing
+(run 034), so the balance rests on that trial and not on a model of the partitions' flat mean; the gated
+registers' extra hold margin was measured on one family of paths; the hold groups report classifies a buffer by
+the worst hold path through it; a register reset cannot cancel a preset already handed to the dedupe (specified as
+applied); the lane's sample credit leaves no margin at the link's 6-cycle round trip; the top's mutant #23 is
+caught only by the top's unit bench; the ECO finds changed cones by random simulation, which the equivalence
+proofs back up; and the partitions' release figures for coverage and mutants come from the top's bench alone.
 
 The project's own checks, each seen to fail on its bad input (`make checks checks-bad`): scan shift through all 46
 chains of the top with its partitions and through every partition's chains, the four-state X check after reset,
-the unit benches, flat timing, the top's IR analysis, the full-list rate under a late fabric and the lane bench's
-assertions; the late change adds its changed-instance count, scan shift through the ECO lane, flat timing and the
-IR analysis on the ECO lanes. The floorplan check covers starting utilization, channels, pin edges and order, SLVT
-share and chain lengths.
+the unit benches, flat timing, the top's IR analysis, the full-list rate under a late fabric, the lane bench's
+assertions and the prerequisites; the late change adds its changed-instance count, scan shift through the ECO
+lane, flat timing and the IR analysis on the ECO lanes. The floorplan check covers starting utilization, channels,
+pin edges and order, SLVT share and chain lengths. `make hold-groups-bad` shows the hold report failing on a
+missing layout, a cut hold buffer and renamed buffers.
 
 ## Release
 
-Release 1.0 is commit `c066f18` with the records and documents that follow it, and the figures of run 031 (commit
-`1f8f340`, whose layouts `c066f18` builds unchanged) and of runs 032 and 033 for the top on the ECO lanes. It holds the
-frozen lane, dedupe and top and the ECO lane, their GDS and databases as `make views` builds them, and the late
-change's patches in `eco/` (`doc/integration.rst` lists each item). The lane, the dedupe and the ECO lane are signed
-off. The block is not signed off: the top is SIGNOFF OPEN on the sign-off command's IR rows, whose stand-in
-passes, and full 128-key tiles under a late fabric miss the tile rate.
+Release 1.1 is the commit that lands this README, with the records and documents that follow it, and the figures of run 035
+(commit `4db58a9`, whose layouts it builds unchanged). It changes only the top, in both versions: the clock plan,
+the scan order behind it, the hold repair and their checks. The lanes, the dedupe and the ECO lane keep release
+1.0's RTL, layouts, GDS and views, and the top keeps its RTL, outline, pins and partition placement. The lane, the
+dedupe and the ECO lane are signed off. The block is not signed off: both tops are SIGNOFF OPEN on the sign-off
+command's IR rows, whose stand-ins pass, and full 128-key tiles under a late fabric miss the tile rate.
+
+Release 1.0 is commit `c066f18` with the records that follow it, and the figures of run 031 (commit `1f8f340`) and
+of runs 032 and 033 for the top on the ECO lanes.
 
 ## Building and testing
 
