@@ -39,8 +39,16 @@ set axil_in [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wda
     s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
 set axil_out [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
     s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
-set scan_in_ports [get_ports {scan_en scan_in[*]}]
+# Chain 3 holds the top's reg_clk registers, so its ports are timed on reg_clk (interface specification, Scan).
+proc ports_except {ports name} {
+    set kept {}
+    foreach port $ports { if {[get_full_name $port] ne $name} { lappend kept $port } }
+    return $kept
+}
+set scan_in_ports [ports_except [get_ports {scan_en scan_in[*]}] {scan_in[3]}]
 set scan_out_ports [get_ports scan_out[*]]
+set reg_chain_in [get_ports {scan_in[3]}]
+set reg_chain_out [get_ports {scan_out[3]}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -88,8 +96,12 @@ set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
 # Scan
 set_input_delay {*}$core_outside -max 370.35 $scan_in_ports
 set_input_delay {*}$core_outside -min 0 $scan_in_ports
-set_output_delay {*}$core_outside -max 370.35 $scan_out_ports
-set_output_delay {*}$core_outside -min 0 $scan_out_ports
+set_output_delay {*}$core_outside -max 370.35 [ports_except $scan_out_ports {scan_out[3]}]
+set_output_delay {*}$core_outside -min 0 [ports_except $scan_out_ports {scan_out[3]}]
+set_input_delay {*}$reg_outside -max 740.7 $reg_chain_in
+set_input_delay {*}$reg_outside -min 0 $reg_chain_in
+set_output_delay {*}$reg_outside -max 740.7 $reg_chain_out
+set_output_delay {*}$reg_outside -min 0 $reg_chain_out
 
 # With scan_en at 0 the partitions' chain inputs feed only scan flops that take D, and nothing outside
 # captures scan_out, so neither carries data in this mode. The shift mode times both.

@@ -11,8 +11,12 @@ set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# Every chain shifts in this mode, so the scan flops take scan_in and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own transitions are timed. It switches only in cycles of the scan clock:
+# it falls after the last shift edge, settles before the capture edge, and rises again before the next shift
+# edge. Its input delay below (0 to 4 ns after the tester's edge) is checked for setup at the next edge and for
+# hold at the same edge, at every scan flop's SE pin and every clock gate's SE pin, rising and falling. With
+# the enable free, the flops' D paths are timed at the scan clock too, which the functional mode already
+# covers at full speed.
 
 # Derates
 set_timing_derate -early 0.95
@@ -26,13 +30,19 @@ if {[llength $srams]} {
 }
 
 # Port groups
-set core_in [get_ports {core_rst_n scan_en scan_in[*] smp_valid smp_data[*] smp_last rec_valid rec_data[*] rec_last
-    m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp[*]}]
-set core_out [get_ports {scan_out[*] smp_ready rec_ready m_axi_awvalid m_axi_awaddr[*] m_axi_awlen[*] m_axi_awsize[*]
-    m_axi_awburst[*] m_axi_wvalid m_axi_wdata[*] m_axi_wstrb[*] m_axi_wlast m_axi_bready}]
-set reg_in [get_ports {reg_rst_n s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*]
+# Chain 3 holds the top's reg_clk registers, so its ports are timed on reg_clk (interface specification, Scan).
+proc ports_except {ports name} {
+    set kept {}
+    foreach port $ports { if {[get_full_name $port] ne $name} { lappend kept $port } }
+    return $kept
+}
+set core_in [ports_except [get_ports {core_rst_n scan_en scan_in[*] smp_valid smp_data[*] smp_last rec_valid rec_data[*] rec_last
+    m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp[*]}] {scan_in[3]}]
+set core_out [ports_except [get_ports {scan_out[*] smp_ready rec_ready m_axi_awvalid m_axi_awaddr[*] m_axi_awlen[*] m_axi_awsize[*]
+    m_axi_awburst[*] m_axi_wvalid m_axi_wdata[*] m_axi_wstrb[*] m_axi_wlast m_axi_bready}] {scan_out[3]}]
+set reg_in [get_ports {reg_rst_n scan_in[3] s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*]
     s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set reg_out [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
+set reg_out [get_ports {scan_out[3] s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
     s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 
 # Drivers and loads

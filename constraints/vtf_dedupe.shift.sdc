@@ -13,8 +13,11 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 
-# Shift is on for the whole of this mode, so every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own transitions are timed: with the other inputs it may change 0 to 4 ns
+# after the scan clock's edge, and is checked for setup at the next edge and for hold at the same edge, at every
+# scan flop's SE pin and every clock gate's SE pin. It falls after the last shift edge and before the capture
+# edge, and rises after the capture edge, so both of its transitions are covered. The flops' D paths are then
+# timed at the scan clock too, which the functional mode already covers at full speed.
 
 # boundary electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

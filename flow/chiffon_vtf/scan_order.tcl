@@ -103,6 +103,24 @@ proc head_net {port} {
 set heads {}
 for {set chain 0} {$chain < [llength $sequences]} {incr chain} { lappend heads [head_net "scan_in\[$chain\]"] }
 
+# A chain starts at whichever of its two ends lies nearer its scan_in port, since the functional mode times the
+# port to the first flop's SI pin within half a period (the order of a strip is otherwise arbitrary).
+proc port_location {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+proc distance {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+for {set chain 0} {$chain < [llength $sequences]} {incr chain} {
+  set sequence [lindex $sequences $chain]
+  set port [port_location "scan_in\[$chain\]"]
+  set to_first [distance $port [location [lindex $sequence 0]]]
+  set to_last [distance $port [location [lindex $sequence end]]]
+  if {$to_last < $to_first} {
+    lset sequences $chain [lreverse $sequence]
+    puts [format "scan order: chain %d reversed, its scan_in port %.0f um from the head rather than %.0f" $chain $to_last $to_first]
+  }
+}
+
 # take every link apart
 set old_nets {}
 foreach inst [$block getInsts] {

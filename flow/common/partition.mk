@@ -128,9 +128,12 @@ views-$(1): $$(foreach view,$(1).gds $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.li
 
 # abstracts: LEF, and Liberty at each corner in a session of its own, from the clock-tree stage so that
 # the timing views carry the partition's insertion delay (ABSTRACT_STAGE=place gives them from placement)
+# The views' constraints are the functional ones with scan_en left free, so that the views carry the scan
+# ports' arcs (scan_en and the chain inputs and outputs) and the level above can time its shift mode through them.
 $$($(1)_DIR)/abstract/$(1).sdc: constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@grep -v set_driving_cell $$< > $$@
+	@grep -v -e set_driving_cell -e '^set_case_analysis 0 \[get_ports scan_en\]' $$< > $$@
+	@! grep -q '^set_case_analysis.*scan_en' $$@ || { echo "abstract: scan_en is still held in $$@"; rm -f $$@; false; }
 $$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/$$(abstract_db) $$($(1)_DIR)/abstract/$(1).sdc FORCE
 	@flow/common/stamp.sh $$@ $$(filter-out FORCE,$$^) flow/common/abstract.tcl
 $$($(1)_DIR)/abstract/$(1)_ss.lib: $$($(1)_DIR)/abstract.stamp

@@ -104,7 +104,8 @@ LANE_ECO_VIEWS := $(LANE_ECO_DIR)/views
 LANE_ECO_VIEW_ENV = $(vtf_lane_PNR_ENV) REPORTS=$(LANE_ECO_DIR)/reports INPUT_DB=$(LANE_ECO_DIR)/6_final.odb CLOCK_TREE_BUILT=1
 $(LANE_ECO_DIR)/abstract/vtf_lane.sdc: $(LANE_ECO_SDC)
 	@mkdir -p $(@D)
-	@grep -v set_driving_cell $< > $@
+	@grep -v -e set_driving_cell -e '^set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+	@! grep -q '^set_case_analysis.*scan_en' $@ || { echo "abstract: scan_en is still held in $@"; rm -f $@; false; }
 $(LANE_ECO_VIEWS)/vtf_lane.spef: $(LANE_ECO_DIR)/6_final.odb flow/common/views.tcl
 	@mkdir -p $(@D)
 	@echo "views: $(LANE_ECO) parasitics and constraints"
