@@ -172,7 +172,7 @@ flat_timing_env = TOP=$(TOP) LIBS='$(call flat_libs,$(2))' PENDING=signoff/pendi
 flat_run = mkdir -p $(FLAT_DIR)/$(1)_$(2); \
 	$(call run_pnr,scripts/flat_timing/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2)/flat_timing.log, \
 		$(call flat_timing_env,$(1),$(2)) CLOCK_TREE_BUILT=$$tree) > /dev/null || failed="$$failed $(1)_$(2)"; \
-	grep -h '^flat_timing: \(flat_\|FAIL\)' $(FLAT_DIR)/$(1)_$(2)/flat_timing.log;
+	grep -h '^flat_timing: \(flat_\|FAIL\|scan_en_\|crossing_\|reg_clk_\)' $(FLAT_DIR)/$(1)_$(2)/flat_timing.log;
 
 # One session a mode and corner. Clocks are propagated once the top has its tree.
 flat-timing: flat-parasitics-vtf_lane flat-parasitics-vtf_dedupe flat-parasitics-chiffon_vtf
@@ -202,11 +202,52 @@ flat-timing-bad: flat-parasitics-vtf_lane
 	grep -h '^flat_timing: flat_' $(FLAT_DIR)/bad/listed/flat_timing.log
 	@echo "flat-timing-bad: the check fails on negative slack and passes once it is listed, as expected"
 
-checks-bad: unit-lane-bad xcheck-bad scan-shift-bad flat-timing-bad ir-top-bad prerequisites-bad
-checks: unit xcheck scan-shift flat-timing ir-top
+# Each level alone, as its own sign-off times it: the lane and the dedupe in the shift mode, and the top with
+# the partitions' views in both modes, at both corners. The lines give scan_en's worst setup and hold (to every
+# pin it reaches, and to the clock gates' SE pins), and at the top the crossings between core_clk and reg_clk
+# with the lead and lag of reg_clk that they allow. flat-timing gives the same lines across the levels.
+LEVEL_TIMING_DIR := $(CHECKS_DIR)/level_timing
+level_views = $(foreach part,vtf_lane vtf_dedupe,$(call abstract_dir,$(part))/$(part)_$(if $(filter slow,$(1)),ss,ff).lib)
+level_timing_env_vtf_lane = NETLISTS=$(FLAT_DIR)/vtf_lane/vtf_lane.v TOP_SPEF=$(FLAT_DIR)/vtf_lane/vtf_lane.spef \
+	LIBS='$(call flat_libs,$(2))'
+level_timing_env_vtf_dedupe = NETLISTS=$(FLAT_DIR)/vtf_dedupe/vtf_dedupe.v TOP_SPEF=$(FLAT_DIR)/vtf_dedupe/vtf_dedupe.spef \
+	LIBS='$(call flat_libs,$(2))'
+level_timing_env_chiffon_vtf = NETLISTS=$(FLAT_DIR)/chiffon_vtf/chiffon_vtf.v TOP_SPEF=$(FLAT_DIR)/chiffon_vtf/chiffon_vtf.spef \
+	LIBS='$(call flat_libs,$(2)) $(call level_views,$(2))'
+level_timing_modes_vtf_lane := shift
+level_timing_modes_vtf_dedupe := shift
+level_timing_modes_chiffon_vtf := func shift
+# $(call level_run,LEVEL,MODE,CORNER)
+level_run = mkdir -p $(LEVEL_TIMING_DIR)/$(1)_$(2)_$(3); \
+	$(call run_pnr,scripts/flat_timing/flat_timing.tcl,$(LEVEL_TIMING_DIR)/$(1)_$(2)_$(3)/flat_timing.log, \
+		TOP=$(1) MODE=$(2) CORNER=$(3) PARTITION_SPEFS= SDC=constraints/$(1).$(2).sdc PENDING=signoff/pending \
+		CLOCK_TREE_BUILT=1 REPORTS=$(LEVEL_TIMING_DIR)/$(1)_$(2)_$(3) $(call level_timing_env_$(1),$(2),$(3))) > /dev/null \
+		|| failed="$$failed $(1)_$(2)_$(3)"; \
+	grep -h '^flat_timing: ' $(LEVEL_TIMING_DIR)/$(1)_$(2)_$(3)/flat_timing.log | grep -v ' takes ' | sed 's/^flat_timing: /$(1): /';
+level-timing: flat-parasitics-vtf_lane flat-parasitics-vtf_dedupe flat-parasitics-chiffon_vtf
+	@failed=; \
+	$(foreach level,vtf_lane vtf_dedupe chiffon_vtf,$(foreach mode,$(level_timing_modes_$(level)),$(foreach corner,$(FLAT_CORNERS),\
+		$(call level_run,$(level),$(mode),$(corner))))) \
+	[ -z "$$failed" ] || { echo "level-timing: FAIL in$$failed"; exit 1; }
+	@echo "level-timing: passed"
+
+# The scan_en lines must fail where the shift mode holds scan_en by case analysis, as it did before release 1.2.
+scan-enable-bad: flat-parasitics-vtf_lane
+	@mkdir -p $(LEVEL_TIMING_DIR)/bad
+	@{ cat constraints/vtf_lane.shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(LEVEL_TIMING_DIR)/bad/vtf_lane.shift.sdc
+	@if $(call run_pnr,scripts/flat_timing/flat_timing.tcl,$(LEVEL_TIMING_DIR)/bad/flat_timing.log,TOP=vtf_lane MODE=shift \
+		CORNER=slow PARTITION_SPEFS= SDC=$(LEVEL_TIMING_DIR)/bad/vtf_lane.shift.sdc PENDING=signoff/pending CLOCK_TREE_BUILT=1 \
+		REPORTS=$(LEVEL_TIMING_DIR)/bad $(call level_timing_env_vtf_lane,shift,slow)); then \
+		echo "scan-enable-bad: a shift mode with scan_en held passed"; false; fi
+	@grep -h '^flat_timing: FAIL: no setup path from scan_en is timed' $(LEVEL_TIMING_DIR)/bad/flat_timing.log \
+		|| { echo "scan-enable-bad: not the expected failure"; false; }
+	@echo "scan-enable-bad: the check fails where scan_en is held, as expected"
+
+checks-bad: unit-lane-bad xcheck-bad scan-shift-bad flat-timing-bad ir-top-bad prerequisites-bad scan-enable-bad
+checks: unit xcheck scan-shift flat-timing ir-top level-timing
 
 .PHONY: unit unit-lane unit-dedupe unit-top unit-lane-bad xcheck xcheck-bad scan-shift scan-shift-bad flat-timing \
-	flat-timing-bad checks checks-bad
+	flat-timing-bad level-timing scan-enable-bad checks checks-bad
 
 # partition benches at their own ports: lane latency (at most 14) and dedupe lookup (at most 7)
 PARTITION_BENCH_DIR := $(CHECKS_DIR)/partition

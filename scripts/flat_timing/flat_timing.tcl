@@ -83,6 +83,78 @@ foreach {check side} {setup max hold min} {
   puts $report $path
   close $report
 }
+
+# scan_en's own transitions (shift mode, where the constraints leave it free): the worst setup and hold from the
+# port to any pin that it reaches, and to the clock gates' test enables alone. A shift mode in which no path
+# from scan_en is timed fails, since the enable would then be held by case analysis.
+proc path_line {path} {
+  if {$path eq ""} { return "none" }
+  set end [get_property $path endpoint]
+  set cell [get_property [get_property $end instance] ref_name]
+  format "%.1f ps at %s (%s)" [get_property $path slack] [get_full_name $end] $cell
+}
+proc worst_path {side args} {
+  lindex [find_timing_paths -path_delay $side {*}$args -group_path_count 1] 0
+}
+if {$mode eq "shift"} {
+  set port [get_ports -quiet scan_en]
+  if {![llength $port]} { fail "the design has no scan_en port" }
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  set gate_pins [get_pins -quiet -of_objects $gates -filter "direction == input"]
+  set gate_enables {}
+  foreach pin $gate_pins { if {[get_property [get_property $pin liberty_port] name] eq "SE"} { lappend gate_enables $pin } }
+  foreach {check side} {setup max hold min} {
+    set path [worst_path $side -from $port]
+    if {$path eq ""} { fail "no $check path from scan_en is timed in $mode at $corner" }
+    set line "scan_en_${check}_$corner [path_line $path]"
+    if {[llength $gate_enables]} {
+      append line "; clock gates' SE ([llength $gate_enables]): [path_line [worst_path $side -from $port -to $gate_enables]]"
+    } else {
+      append line "; no clock gate's SE at this level"
+    }
+    puts "flat_timing: $line"
+    puts $summary $line
+  }
+}
+
+# Crossings between core_clk and reg_clk (functional mode): the worst setup and hold each way. If reg_clk's edge
+# leads core_clk's at the ports by d, paths into reg_clk lose d of setup and paths out of it d of hold; if it lags,
+# the other two. The least of each pair is how far it may lead or lag at this corner.
+if {$mode eq "func" && [llength [get_clocks -quiet core_clk]] && [llength [get_clocks -quiet reg_clk]]} {
+  set core [get_clocks core_clk]
+  set reg [get_clocks reg_clk]
+  foreach {name from to} [list core_to_reg $core $reg reg_to_core $reg $core] {
+    foreach {check side} {setup max hold min} {
+      set path [worst_path $side -from $from -to $to]
+      if {$path eq ""} { fail "no $check path from [get_name $from] to [get_name $to] is timed at $corner" }
+      set crossing($name,$check) [get_property $path slack]
+      set line "crossing_${name}_${check}_$corner [path_line $path] from [get_full_name [get_property $path startpoint]]"
+      puts "flat_timing: $line"
+      puts $summary $line
+    }
+  }
+  set lead [expr {min($crossing(core_to_reg,setup), $crossing(reg_to_core,hold))}]
+  set lag [expr {min($crossing(reg_to_core,setup), $crossing(core_to_reg,hold))}]
+  set line [format "reg_clk_tolerance_%s lead %.1f ps, lag %.1f ps" $corner $lead $lag]
+  puts "flat_timing: $line"
+  puts $summary $line
+  # The same edges moved by the two figures: the crossings' worst slack is then zero, not negative.
+  foreach {how shift} [list lead [expr {-$lead}] lag $lag] {
+    set_clock_latency -source $shift $reg
+    set worst {}
+    foreach {from to} [list $core $reg $reg $core] {
+      foreach side {max min} {
+        set path [worst_path $side -from $from -to $to]
+        lappend worst [get_property $path slack]
+      }
+    }
+    set line [format "reg_clk_moved_%s_%s by %.1f ps: worst crossing slack %.1f ps" $how $corner $shift \
+      [tcl::mathfunc::min {*}$worst]]
+    puts "flat_timing: $line"
+    puts $summary $line
+  }
+  set_clock_latency -source 0 $reg
+}
 close $summary
 
 if {$failed} { fail "negative slack in $mode at $corner that signoff/pending does not list" }
