@@ -293,11 +293,15 @@ not passed yet, the entry says planned.
        read about 20 ps later than they were. The middle of a view's min and max also reads 20 to 40 ps below the
        partitions' own register means.
      - Moderate
-     - Arrivals are compared before the late derate. The middle is kept: the views count from the pin, and the
-       partitions' own sign-off counts from the driver ahead of their clock port. A trial with the latest flop in its
-       place set the top's registers 40 ps after the partitions' mean in flat timing, which then failed (-9.9 ps hold
-       and -4.0 ps setup at the slow corner).
-     - Run 034 (both trials), flat timing of run 035
+     - Release 1.1 said arrivals were compared before the late derate, but the flow compares them as read late
+       (``CLOCK_LATE_DERATE = 1.0``): the trial that took them back to before the derate set the top's registers
+       37 ps after the partitions' mean in flat timing and missed setup on the ``m_axi`` outputs by 35.6 ps. The
+       plan's Clocking section now says what is built and why. The middle of the views' min and max is kept: the
+       views count from the pin, and the partitions' own sign-off counts from the driver ahead of their clock port.
+       A trial with the latest flop in its place set the top's registers 40 ps after the partitions' mean in flat
+       timing, which then failed (-9.9 ps hold and -4.0 ps setup at the slow corner). The target is not taken from
+       the partitions' registers as flat timing measures them; the setting rests on run 034's trial (listed weakness).
+     - Run 034 (the trials), flat timing of runs 035 and 037
    * - C3
      - A partition section is one ``BUFx2`` (about 40 ps at the pin's slew), could leave its end further from the
        target, and is not redone on extracted wires, where lane 3 is no longer the latest partition.
@@ -315,9 +319,12 @@ not passed yet, the entry says planned.
      - The constraints give the two clock ports no skew between them, so a ``reg_clk`` edge that arrives after
        ``core_clk``'s by more than the crossings' hold slack at the fast corner breaks them.
      - Moderate
-     - None in the constraints. The chip integration notes require both clocks to arrive together, any difference
-       coming out of the specification's uncertainty.
-     - Open, listed
+     - The constraints keep both ports on one edge. The chip integration notes (Clocks) give how far ``reg_clk`` may
+       lead and lag ``core_clk`` at the pins, at each corner, from the crossings' worst setup and hold slack each way:
+       17.9 ps of lead and 42.9 ps of lag, both bound at the fast corner. ``make flat-timing`` and ``make
+       level-timing`` print the four slacks and the two figures, and move ``reg_clk`` by each to show the crossings'
+       slack at zero.
+     - Run 037 (flat timing and the top on the views)
    * - C6
      - The plan said the root sections' derates cancel on every path within a clock. On port paths the reference
        register gets no reconvergence credit, so about a tenth of the latency counts against each budget.
@@ -328,15 +335,22 @@ not passed yet, the entry says planned.
    * - C7
      - The ``scan_en`` tree is 29 levels and about 1.6 ns deep at the slow corner, and no mode times its transitions.
      - Minor
-     - None. At 100 MHz it is well inside the shift cycle. Listed as untimed.
-     - Open, listed
+     - The shift mode of every level leaves ``scan_en`` free, with the budget of 0 to 4 ns from the scan clock's edge
+       that the interface specification states, so both transitions are timed for setup at the next edge and hold
+       at the same one, at both corners, at each level, through the partitions' views at the top, and across the
+       levels. The plan (Modes and scan) says why that covers the enable's fall before a capture and its rise after.
+       ``make scan-enable-bad`` shows the lines failing where the mode holds the enable.
+     - Run 037: ``make level-timing`` and ``make flat-timing`` (worst at SE pins), sign-off's shift mode
    * - C8
      - The core chains hold 1,910 flops against a limit of 2,000, and the plan still gave 1,350. ``scan_in[3]`` and
        ``scan_out[3]`` carry the ``reg_clk`` chain but are constrained on ``core_clk``.
      - Minor
-     - The plan's table now gives the chains as built. The constraints are unchanged (listed), which costs hold cells
-       on ``scan_in[3]``.
-     - ``make scan-shift``, run 035
+     - The plan's table now gives the chains as built. ``scan_in[3]`` and ``scan_out[3]`` are timed on ``reg_clk`` in
+       both modes. The hold cells on ``scan_in[3]`` stay at two (``make hold-groups-chiffon_vtf``: two before and two
+       after, fast-corner slack 19.7 and 14.4 ps at the chain's first flop): the two clocks' mean arrivals lie within a
+       few picoseconds, so the change of clock moved little, and the cells pad the port's 0 ps hold budget against
+       that flop.
+     - ``make scan-shift``, runs 036 and 037
    * - C9
      - The plan said the register trees' leaves lie at most 14 ps apart. With the gated branches they span 35 ps at
        the slow corner.

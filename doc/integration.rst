@@ -61,8 +61,26 @@ Clocks
 
 ``core_clk`` runs at 1.35 GHz (740.7 ps) and ``reg_clk`` at 675 MHz (1,481.4 ps). ``reg_clk`` must be ``core_clk``
 divided by two from the same source, rising with every second rising edge of ``core_clk``. The block times every path
-between the two clocks as a synchronous path of one core period, so the two must arrive at its pins together. Any
-difference between them at the pins uses up the specification's clock uncertainty (20 ps for setup, 8 ps for hold).
+between the two clocks as a synchronous path of one core period, so the two must arrive at its pins together. The
+constraints put no skew between the two ports; the crossings' slack, which already allows the specification's clock
+uncertainty (20 ps for setup, 8 ps for hold), is what the chip's clock plan may spend. If ``reg_clk``'s edge leads
+``core_clk``'s at the pins, paths into ``reg_clk`` registers lose setup and paths out of them lose hold; if it lags,
+the other two. From the worst slack each way in run 037 (``make flat-timing``, across the levels, which equals the
+top's own timing on the partitions' views, ``make level-timing``):
+
+=========== ========================================= ========================================= =========== ==========
+Corner      ``core_clk`` to ``reg_clk``, setup / hold ``reg_clk`` to ``core_clk``, setup / hold May lead by May lag by
+=========== ========================================= ========================================= =========== ==========
+Slow (SS)   +178.3 / +78.5 ps                         +136.4 / +60.5 ps                         60.5 ps     78.5 ps
+Fast (FF)   +419.3 / +42.9 ps                         +403.3 / +17.9 ps                         17.9 ps     42.9 ps
+=========== ========================================= ========================================= =========== ==========
+
+So ``reg_clk``'s rising edge must reach its pin no more than 17.9 ps before and no more than 42.9 ps after the
+``core_clk`` edge that it shares, at every corner; the fast corner binds both ways. Each figure is the least of a pair:
+the lead is bounded by the hold of ``reg_clk`` to ``core_clk`` paths (at the fast corner, the ring size register into
+the ring stage), the lag by the hold of ``core_clk`` to ``reg_clk`` paths (the write pointer into the AXI4-Lite read
+data). The same runs move ``reg_clk`` by each figure and read a worst crossing slack of 0.0 ps. The figures hold for
+this layout only; hold repair on a later layout changes them.
 
 The port budgets count from the mean clock arrival at the block's port registers, which is its insertion delay from the
 clock pin: 510 ps for core_clk and 514 ps for reg_clk at the slow corner in release 1.1 (run 035). The GPU balances its own tree to ours, so that the registers at the far ends of
@@ -116,8 +134,12 @@ Scan
 ----
 
 The block has full scan with 46 chains of at most 2,000 flops each. No chain mixes the two clock domains. In the shift
-mode ``scan_en`` is 1, both clock pins carry the 100 MHz scan clock, and every scan port has a budget of 4 ns outside
-the block.
+mode both clock pins carry the 100 MHz scan clock, and every scan port has a budget of 4 ns outside the block.
+``scan_en`` switches in that mode, falling before the capture edge and rising after it, with the same 4 ns budget
+from the scan clock's edge (interface specification, Scan), and its paths to every scan flop and clock gate are timed
+at both corners at every level. The partitions' timing views carry arcs for ``scan_en`` and their chain ports, so a
+top-level timing run of the shift mode times them through the views. ``scan_in[3]`` and ``scan_out[3]`` are timed
+on ``reg_clk``.
 
 ================ ============================ ================
 Chains           Registers                    Clock

@@ -49,7 +49,16 @@ Port                        Dir   Description
 
 Chains 0 to 2 hold the top's ``core_clk`` registers and chain 3 its ``reg_clk`` registers. Chains 4 to 35 are the lanes'
 (eight per lane, lane 0 first), and chains 36 to 45 the dedupe's. No chain is longer than 2,000 flops, and none mixes the
-two clocks. In shift mode both clock ports carry the 100 MHz shift clock.
+two clocks. In shift mode both clock ports carry the 100 MHz shift clock. ``scan_in[3]`` and ``scan_out[3]`` are timed
+against ``reg_clk``, and the other scan ports against ``core_clk``.
+
+The tester changes ``scan_en``, like every scan input, between 0 and 4.0 ns after a rising edge of the scan clock, and
+samples the scan outputs at most 4.0 ns before the next one. Both figures count from the scan clock's mean arrival at
+the block's registers, as every budget of the block does (chip integration notes, Clocks). ``scan_en`` falls after
+the last shift edge and before the capture edge, and rises after the capture edge and before the next shift edge,
+each time in a scan clock cycle of its own. The block then needs it at every scan flop and every clock gate's test
+enable by the next edge (setup), and not before the hold time after the edge it follows (hold), which the shift
+mode's constraints time at both corners.
 
 Sample link
 -----------

@@ -548,8 +548,13 @@ registers
 
 The target latency is the latest partition's mean, since nothing in the top can bring a partition's flops earlier
 than its trunk allows. Every other end is brought to the target by its delay section, a row of ``BUFx2`` cells at
-one place, grown one cell at a time while that brings the end closer to the target. Arrivals are compared before
-the late derate, as the views' insertion carries none. A section at a register tree's root is shared by every
+one place, grown one cell at a time while that brings the end closer to the target. Arrivals are compared as the
+timer reads them late at the slow corner, with the 5% late derate on the top's trees (``CLOCK_LATE_DERATE = 1.0``
+in the top's settings divides by nothing), against the views' insertion, which carries none. Taken back to their
+value before the derate (1.05), the arrivals set the top's registers 37 ps after the partitions' mean in flat
+timing, which then missed setup on the ``m_axi`` outputs by 35.6 ps (run 034). Read late as they are, the registers
+sit about 15 ps before that mean and every flat path meets. The balance rests on that one trial, and the target is
+not taken from the partitions' registers as flat timing measures them (listed as a weakness). A section at a register tree's root is shared by every
 register of that clock, so its derates cancel on paths between two registers of one clock. They do not cancel
 on paths between the clocks or on port paths, whose reference register shares no credited clock path with the
 capturing one. The register trees are built alone, so that the tree builder pads no branch of them against the
@@ -568,29 +573,34 @@ shares with the ECO stage. It finds the partitions' pins, the sinks and the root
 insertion delays from the partitions' views.
 
 =============================================== ================
-Figure (slow corner, before the late derate)    Run 035, ps
+Figure (slow corner, read late, as compared)    Run 037, ps
 =============================================== ================
-``u_lane3`` pin and its flops                   352 and 560
-``u_dedupe`` pin and its flops                  258 and 513
+``u_lane3`` pin and its flops                   368 and 576
+``u_dedupe`` pin and its flops                  270 and 525
 ``core_clk`` register tree alone, mean          396
-``reg_clk`` register tree alone, mean           166
-Target                                          560
-Root sections, ``core_clk`` and ``reg_clk``     9 and 22 cells
-Extracted in the ECO stage: partitions' latest  524
-Cells then taken out, ``core_clk``, ``reg_clk`` 0 and 2
+``reg_clk`` register tree alone, mean           173
+Target                                          576
+Root sections, ``core_clk`` and ``reg_clk``     10 and 21 cells
+Extracted in the ECO stage: partitions' latest  539
+Cells then taken out, ``core_clk``, ``reg_clk`` 0 and 1
 =============================================== ================
+
+The views of release 1.2 carry the scan ports' arcs (`Modes and scan`_); their clock tree paths read about 15 ps
+later than release 1.1's (run 035: lane 3 352 and 560 ps, target 560 ps, sections of 9 and 22 cells).
 
 Modes, corners and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The same trees carry the 100 MHz scan clock in the shift mode, where every path has 10 ns and only hold counts.
+The same trees carry the 100 MHz scan clock in the shift mode, where every path has 10 ns and hold and ``scan_en``'s
+transitions count.
 The plan balances at the slow corner. The root sections are ``BUFx2`` cells, which scale from the slow to the fast
 corner by about 0.55 where the trees and the partitions' insertion scale by about 0.63, so ``reg_clk``, whose
 section is longer, moves from a few picoseconds late at the slow corner to a few picoseconds early at the fast
 one. The hold repair covers that, since it runs at both corners. Paths between ``reg_clk`` and ``core_clk`` share
 no clock path, so the derates on both trees count in full there. The constraints give the two ports no skew
-between them, so the block assumes that ``reg_clk`` reaches its port with ``core_clk``'s edge, and the hold slack
-on the crossings at the fast corner is what the source may add. The input and output budgets count from the
+between them, so the block assumes that ``reg_clk`` reaches its port with ``core_clk``'s edge. How far it may lead
+or lag at each corner comes from the crossings' worst slack each way, and the chip integration notes (Clocks) give
+the figures of run 037: 17.9 ps of lead and 42.9 ps of lag, both bound at the fast corner. The input and output budgets count from the
 registers' mean arrival, and sign-off holds every register on a port path within 5% of the period (37 ps) of that
 mean.
 
@@ -699,8 +709,18 @@ Modes and scan
 Mode     ``scan_en`` Clocks                                               Timing
 ======== =========== ==================================================== ===================================
 func     0           ``core_clk`` 1.35 GHz, ``reg_clk`` 675 MHz           As in `Timing budgets`_
-shift    1           Both clock ports carry the 100 MHz scan clock        10 ns period, 4 ns at every port
+shift    free        Both clock ports carry the 100 MHz scan clock        10 ns period, 4 ns at every port
 ======== =========== ==================================================== ===================================
+
+The shift mode leaves ``scan_en`` free, so that its own transitions are timed. The enable switches only in cycles of
+the scan clock: it falls after the last shift edge and must be 0 at every scan flop and clock gate by the capture
+edge, and it rises after the capture edge and must be 1 everywhere by the next shift edge. With an input budget of 0
+to 4 ns from the scan clock's edge (interface specification, Scan), the mode's setup check at the next edge covers
+its settling before a capture and before the next shift, and its hold check at the same edge covers a change that
+would reach a flop too soon after the edge that it follows. Both run on the rising and the falling transition, at
+both corners, at each level and across the levels (``make level-timing`` and ``make flat-timing`` give the worst
+setup and hold at the enable pins). With the enable free, the flops' D paths are timed at the scan clock as well,
+which the functional mode covers at full speed. Sign-off's functional mode still holds ``scan_en`` at 0.
 
 Full scan is inserted after floorplanning at every level. A chain holds at most 2,000 flops and never mixes ``core_clk``
 and ``reg_clk`` registers, so no lockup latch is needed. Each level has the ports ``scan_en``, ``scan_in[N-1:0]`` and

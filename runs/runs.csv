@@ -57,3 +57,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 035,vtf_lane_eco,signoff,46.9,0.0,5.5,0,0,26966,,make signoff RECORD=1: SIGNOFF PASS
 035,chiffon_vtf,signoff,47.2,0.0,8.8,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.52% / 3.85%); 1333 hold buffers; latency 514 ps; make ir-top 1.68% / 1.54%
 035,chiffon_vtf_eco,signoff,47.2,0.0,8.8,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.88% / 4.24%); make ir-top-eco 1.70% / 1.54%
+036,vtf_lane,signoff-timing,46.9,0.0,6.6,,,26966,,shift mode with scan_en free; layout of release 1.0; timing and crossings pass
+036,vtf_dedupe,signoff-timing,16.1,0.0,8.3,,,26976,,shift mode with scan_en free; layout of release 1.0; timing and crossings pass
+036,chiffon_vtf,signoff-timing,-28.3,-28.3,8.5,,,153360,,trial 1: views with scan arcs; scan_in[2] to chain 2's first SI 539 um away misses the half-period budget
+036,chiffon_vtf,signoff-timing,23.6,0.0,8.3,,,153360,,trial 2: each chain starts at the end nearer its scan_in port (chain 2 reversed); 1342 hold buffers; scan_in[3] 2 hold buffers as before
