@@ -61,3 +61,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 036,vtf_dedupe,signoff-timing,16.1,0.0,8.3,,,26976,,shift mode with scan_en free; layout of release 1.0; timing and crossings pass
 036,chiffon_vtf,signoff-timing,-28.3,-28.3,8.5,,,153360,,trial 1: views with scan arcs; scan_in[2] to chain 2's first SI 539 um away misses the half-period budget
 036,chiffon_vtf,signoff-timing,23.6,0.0,8.3,,,153360,,trial 2: each chain starts at the end nearer its scan_in port (chain 2 reversed); 1342 hold buffers; scan_in[3] 2 hold buffers as before
+037,vtf_lane,signoff,46.9,0.0,6.6,0,0,26966,,make signoff RECORD=1 on 8f2cf28: SIGNOFF PASS; shift mode with scan_en free
+037,vtf_dedupe,signoff,16.1,0.0,8.3,0,0,26976,,make signoff RECORD=1: SIGNOFF PASS; shift mode with scan_en free
+037,vtf_lane_eco,signoff,46.9,0.0,5.5,0,0,26966,,make signoff RECORD=1: SIGNOFF PASS
+037,chiffon_vtf,signoff,23.6,0.0,8.3,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.52% / 3.85%); 1342 hold buffers; latency 513 ps; make ir-top 1.57% / 1.54%; reg_clk may lead 17.9 ps and lag 42.9 ps
+037,chiffon_vtf_eco,signoff,23.6,0.0,8.3,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.88% / 4.24%); make ir-top-eco 1.59% / 1.54%

@@ -5,36 +5,36 @@ chiffon_vtf,bench_lane2_sample_to_list_cycles,44
 chiffon_vtf,bench_lane3_sample_to_list_cycles,44
 chiffon_vtf,bench_tile_cycles,128
 chiffon_vtf,bench_tile_cycles_late_fabric,128
-chiffon_vtf,cell_area_um2,3575.61
+chiffon_vtf,cell_area_um2,3615.43
 chiffon_vtf,core_area_um2,83661.4
 chiffon_vtf,die_area_um2,153360
 chiffon_vtf,excepted_endpoints,88
-chiffon_vtf,exceptions,4
-chiffon_vtf,hold_slack_ns,0.008822
+chiffon_vtf,exceptions,3
+chiffon_vtf,hold_slack_ns,0.008254
 chiffon_vtf,period_ns,0.7407
-chiffon_vtf,power_mw,379.587
-chiffon_vtf,setup_slack_ns,0.047182
+chiffon_vtf,power_mw,379.684
+chiffon_vtf,setup_slack_ns,0.023563
 chiffon_vtf,synth_cells,13715
-chiffon_vtf,timed_endpoints,27776
-chiffon_vtf,wire_length_um,426556
+chiffon_vtf,timed_endpoints,33740
+chiffon_vtf,wire_length_um,429313
 chiffon_vtf_eco,bench_lane0_sample_to_list_cycles,43
 chiffon_vtf_eco,bench_lane1_sample_to_list_cycles,43
 chiffon_vtf_eco,bench_lane2_sample_to_list_cycles,44
 chiffon_vtf_eco,bench_lane3_sample_to_list_cycles,44
 chiffon_vtf_eco,bench_tile_cycles,128
 chiffon_vtf_eco,bench_tile_cycles_late_fabric,128
-chiffon_vtf_eco,cell_area_um2,3575.61
+chiffon_vtf_eco,cell_area_um2,3615.43
 chiffon_vtf_eco,core_area_um2,83661.4
 chiffon_vtf_eco,die_area_um2,153360
 chiffon_vtf_eco,excepted_endpoints,88
-chiffon_vtf_eco,exceptions,4
-chiffon_vtf_eco,hold_slack_ns,0.008822
+chiffon_vtf_eco,exceptions,3
+chiffon_vtf_eco,hold_slack_ns,0.008254
 chiffon_vtf_eco,period_ns,0.7407
-chiffon_vtf_eco,power_mw,408.627
-chiffon_vtf_eco,setup_slack_ns,0.047182
+chiffon_vtf_eco,power_mw,408.728
+chiffon_vtf_eco,setup_slack_ns,0.023563
 chiffon_vtf_eco,synth_cells,13715
-chiffon_vtf_eco,timed_endpoints,27776
-chiffon_vtf_eco,wire_length_um,426556
+chiffon_vtf_eco,timed_endpoints,33740
+chiffon_vtf_eco,wire_length_um,429313
 vtf_dedupe,bench_lane0_sample_to_list_cycles,43
 vtf_dedupe,bench_lane1_sample_to_list_cycles,43
 vtf_dedupe,bench_lane2_sample_to_list_cycles,44
@@ -44,13 +44,13 @@ vtf_dedupe,cell_area_um2,9755.83
 vtf_dedupe,core_area_um2,26202
 vtf_dedupe,die_area_um2,26976.5
 vtf_dedupe,excepted_endpoints,0
-vtf_dedupe,exceptions,2
+vtf_dedupe,exceptions,1
 vtf_dedupe,hold_slack_ns,0.008343
 vtf_dedupe,period_ns,0.7407
 vtf_dedupe,power_mw,80.0209
 vtf_dedupe,setup_slack_ns,0.016089
 vtf_dedupe,synth_cells,43560
-vtf_dedupe,timed_endpoints,64014
+vtf_dedupe,timed_endpoints,79611
 vtf_dedupe,wire_length_um,478674
 vtf_lane,bench_lane0_sample_to_list_cycles,43
 vtf_lane,bench_lane1_sample_to_list_cycles,43
@@ -61,13 +61,13 @@ vtf_lane,cell_area_um2,10135.1
 vtf_lane,core_area_um2,26231.9
 vtf_lane,die_area_um2,26966.2
 vtf_lane,excepted_endpoints,0
-vtf_lane,exceptions,2
+vtf_lane,exceptions,1
 vtf_lane,hold_slack_ns,0.00662
 vtf_lane,period_ns,0.7407
 vtf_lane,power_mw,71.0287
 vtf_lane,setup_slack_ns,0.04692
 vtf_lane,synth_cells,57741
-vtf_lane,timed_endpoints,45418
+vtf_lane,timed_endpoints,56478
 vtf_lane,wire_length_um,421348
 vtf_lane_eco,bench_lane_beats_taken_stalled,32
 vtf_lane_eco,bench_lane_latency_cycles,13
@@ -77,11 +77,11 @@ vtf_lane_eco,core_area_um2,26231.9
 vtf_lane_eco,die_area_um2,26966.2
 vtf_lane_eco,eco_changed_pct,0.20472
 vtf_lane_eco,excepted_endpoints,0
-vtf_lane_eco,exceptions,2
+vtf_lane_eco,exceptions,1
 vtf_lane_eco,hold_slack_ns,0.005457
 vtf_lane_eco,period_ns,0.7407
 vtf_lane_eco,power_mw,78.2619
 vtf_lane_eco,setup_slack_ns,0.046937
 vtf_lane_eco,synth_cells,58323
-vtf_lane_eco,timed_endpoints,45482
+vtf_lane_eco,timed_endpoints,56558
 vtf_lane_eco,wire_length_um,424509
