@@ -66,3 +66,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 037,vtf_lane_eco,signoff,46.9,0.0,5.5,0,0,26966,,make signoff RECORD=1: SIGNOFF PASS
 037,chiffon_vtf,signoff,23.6,0.0,8.3,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.52% / 3.85%); 1342 hold buffers; latency 513 ps; make ir-top 1.57% / 1.54%; reg_clk may lead 17.9 ps and lag 42.9 ps
 037,chiffon_vtf_eco,signoff,23.6,0.0,8.3,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.88% / 4.24%); make ir-top-eco 1.59% / 1.54%
+037,chiffon_vtf,release,23.6,0.0,8.3,0,0,153360,,signoff run --release alone on run 037's build: SIGNOFF FAIL; 29 passed; failed only ir (the tool rows); drc and lvs pass
+037,chiffon_vtf_eco,release,23.6,0.0,8.3,0,0,153360,,signoff run --release alone on run 037's build: SIGNOFF FAIL; 29 passed; failed only ir (the tool rows); drc and lvs pass
