@@ -4,7 +4,9 @@ Chiffon-VTF design review
 The plan was reviewed before any design work, by working concrete cases through it against the requirements. A first
 review found R1 to R13, and a second review of the revised plan found S1 to S5. The runs that closed the frozen design
 found T1 to T5, a review of the late change's plan (the per-primitive mip clamp) found E1 to E9, and a review of
-the top's clock plan (the plan's Clocking section) across modes and corners found C1 to C10. Each row gives the failing case, its
+the top's clock plan (the plan's Clocking section) across modes and corners found C1 to C10, and a review of the
+packed list halves and the write master of release 1.3 (the plan's List half cycle, Queues and Write master sections)
+found L1 to L14. Each row gives the failing case, its
 severity, the fix now in the plan or the interface specification (or why there is none), and the test or run that
 shows it.
 
@@ -106,10 +108,10 @@ not passed yet, the entry says planned.
    * - R13
      - A list half's fill (128) and drain (129) take 257 cycles against the 256 of two tiles.
      - Minor
-     - None. It only slows runs of tiles that each list more than about 126 keys, and the plan states it.
-     - ``+test=errors`` (full_list) checks lists of 128, 129 and 200 keys. ``+test=workload_late_full`` reports the
-       rate of full 128-key tiles: 134 cycles with a fabric that answers at once, so the estimate of under one cycle a
-       tile was optimistic (see T2).
+     - None until release 1.2. Release 1.3 packs the keys 44 bits apiece into the rows, so a full list takes 88
+       rows, and hands two keys a cycle to the list (plan, List half cycle; rows L1 to L14).
+     - ``+test=errors`` (full_list) checks lists of 128, 129 and 200 keys. ``+test=workload_late_full`` measured 158
+       cycles a tile for full 128-key tiles in release 1.2 at every response delay (run 038), and 128 in release 1.3.
    * - S1
      - Six keys of a tile on one bank row. The sixth found the victim table full and was dropped although the list had
        room.
@@ -363,3 +365,90 @@ not passed yet, the entry says planned.
      - Minor
      - The plan cites 5% of the period (37 ps).
      - Sign-off's clocks check, run 035
+   * - L1
+     - The plan said a burst's address goes out after its beats once the outstanding places are the limit. A master
+       that waits for the data before the address breaks AXI4, and a fabric that takes data only after the address
+       would stop it.
+     - Major (wording)
+     - The master never held the address for the data, and the plan now says so: an address goes out as soon as a
+       place is free, the data never waits for the address, and a fabric that takes the data only after the address
+       slows the master but cannot stop it.
+     - Planned: the top's unit bench with a fabric that raises ``wready`` only after the burst's address
+   * - L2
+     - The 24-cycle margin of a half assumes tiles 128 cycles apart, but a tile's close can come late when appends
+       queue up behind its last markers.
+     - Minor
+     - The append queue now hands over two keys a cycle, so a full tile's appends take about 90 cycles, and the close
+       follows the last marker by a few cycles. The plan bounds the rate by the lanes' key delivery instead.
+     - ``+test=workload_late_full`` at response delays of 0 to 200 cycles (128 cycles a tile, run 038)
+   * - L3
+     - The dedupe issues at most one key of each lane a cycle, so a lane that sends more than 128 keys in a tile
+       after its filter slows the tile whatever the list halves do.
+     - Minor (limit before this change)
+     - The plan (List half cycle) states the condition for 128 cycles a tile: at most 128 keys from each lane after
+       its filter.
+     - None. The workloads stay inside it (``+test=workload``, ``+test=workload_late_full``).
+   * - L4
+     - The list's start was named three ways (when offered, when taken, when the registers are sampled).
+     - Minor
+     - The plan defines the start as the cycle in which the master takes the offer.
+     - The top's unit bench sweep of a ring write against a list start (run 029)
+   * - L5
+     - Which lists a ring write spoils was ambiguous.
+     - Minor
+     - Every list started before the write is spoiled, and a later one is written to the new ring from
+       ``RING_WRPTR`` (plan, Write master).
+     - The top's unit bench, ring write with two lists waiting (run 029)
+   * - L6
+     - A register reset with several lists waiting named one list.
+     - Minor
+     - The plan's Outcomes table says every started list is finished and not published.
+     - The top's unit bench, register reset with lists waiting (run 029)
+   * - L7
+     - The plan dropped a pending preset at a register reset, the interface specification applies one that the
+       dedupe already holds.
+     - Minor
+     - The plan now says what the interface specification says.
+     - ``+test=control``
+   * - L8
+     - The plan said counter increments cross to ``reg_clk`` as pulses held for two cycles, so two events in
+       consecutive core cycles, such as error responses, could be counted once.
+     - Minor (wording)
+     - The counters live on ``core_clk`` and count every cycle's event, and the register clock reads them through
+       its read mux. The plan's table now says so.
+     - ``+test=errors``
+   * - L9
+     - A response owed before a core reset could be taken after it as the response to a new burst.
+     - Minor
+     - The interface specification (Fabric requirements) now asks that the fabric's AXI4 port resets with
+       ``core_rst_n``.
+     - ``+test=core_reset``
+   * - L10
+     - The drain port did not say which half a read goes to, when ``drain_done`` may come, what the last row holds
+       above the list, or what a list of no entries reads.
+     - Minor
+     - The interface specification (Partition ports) states all four.
+     - Planned: the dedupe bench's lists of 0, 1, 7 and 128 keys
+   * - L11
+     - The close condition named the packing register, where a key still to be merged waits in the key register in
+       front of it.
+     - Minor
+     - The plan names the key register, and the RTL closes only when it is empty.
+     - Planned: the dedupe bench, a tile whose last first sighting reaches the list after its markers
+   * - L12
+     - The last row of a list such as 7, 13 or 125 keys completes a pair and the odd last key, so it needs two
+       places in the beat queue.
+     - Minor (wording)
+     - The plan says a row reserves none, one or two places.
+     - Planned: the top's unit bench, lists of 7, 13 and 125 keys with ``wready`` held low at the end
+   * - L13
+     - The rule that each burst ends at a 16-beat boundary or at the list's end was given only in the plan.
+     - Minor
+     - The interface specification states it.
+     - ``+test=fabric`` and the locked bench's checks of every burst
+   * - L14
+     - The plan cited four places' 512 place-cycles as the reason for 158 cycles a tile, where release 1.2 lost its
+       cycles in the drain, and spoke of two changes where there are three.
+     - Note
+     - Reworded, with the drain's budget from run 038.
+     - Run 038

@@ -242,8 +242,8 @@ Port                   Dir   Description
 ``m_axi_bresp[1:0]``   in    Write response
 ====================== ===== ===================================================
 
-Every transaction uses one ID, so the fabric returns responses in order. Bursts are INCR of 1 to 16 beats and never cross
-a 4 KB boundary. At most four bursts are outstanding (address accepted, response not yet received). A burst's data may be
+Every transaction uses one ID, so the fabric returns responses in order. Bursts are INCR of 1 to 16 beats, each ends at a
+16-beat boundary or at the list's end, and none crosses a 4 KB boundary. At most eight bursts are outstanding (address accepted, response not yet received). A burst's data may be
 sent before or after its address. An error response (``bresp`` not 0) is counted in ``AXI_ERRORS``; the list is still
 published.
 
@@ -258,17 +258,17 @@ these hold:
 * Every write response (``m_axi_bvalid``) comes at most 100 cycles after the later of the burst's address and its last
   beat.
 
-With such a fabric the rate holds for tiles of up to 96 distinct keys, whose lists take up to 49 beats. The master
-sends the beats of one list at a time, at most one every second cycle, but it takes the next list as soon as the
-addresses and beats of the one before are out, while that list still waits for its responses. A burst holds one of the
-four outstanding places from its address until its response. Once the places are the limit, an address goes out when a
-place frees, by then after its beats, and holds the place for about 104 cycles. The four places therefore carry four
-bursts a tile (4 x 104 of 4 x 128 cycles), and a list of 49 beats never needs more than four, whatever its ring offset.
-For example, a list of 49 beats that starts at offset 15 is sent as bursts of 1, 16, 16 and 16 beats.
+The fabric's side of the AXI4 port must be reset with ``core_rst_n``, so that no response owed before a core reset is
+taken after it.
 
-Tiles with more keys take longer than 128 cycles. Full lists of 128 keys take 158 cycles a tile under this fabric, and
-134 with one that answers at once, which is the rate of the lanes and the dedupe for such tiles. A slower fabric lowers
-the rate further, and the back-pressure reaches ``smp_ready`` through the list halves.
+With such a fabric the rate holds for every list, up to full lists of 128 keys (65 beats). The master sends the beats
+of one list at a time, at up to one a cycle, and takes the next list as soon as the addresses and beats of the one
+before are out, while that list still waits for its responses. A full list always takes five bursts, whatever its ring
+offset. For example, a list of 65 beats that starts at offset 15 is sent as bursts of 1, 16, 16, 16 and 16 beats. Each
+burst holds one of the eight outstanding places from its address until its response, about 103 cycles under this
+fabric, so five bursts a tile need about 515 of the 1,024 place-cycles that eight places give in 128 cycles. The rate
+holds with responses up to about 200 cycles late. A slower fabric lowers the rate, and the back-pressure reaches
+``smp_ready`` through the list halves.
 
 Ring buffer
 -----------
@@ -360,8 +360,8 @@ counter, whatever its strobes, and any write to ``RING_BASE_LO``, ``RING_BASE_HI
 reprogram. ``KEYS_DROPPED`` and ``SAMPLES_REJECTED`` add each list's header fields when the master takes the list, whether
 it is written or discarded. The master writes one list at a time and takes the next once the addresses and beats of the
 one before are out, and up to four lists can wait for their responses. ``STATUS.DRAINING`` is high while a list is
-offered, being written or waiting for a response. It sends a write address or data beat at most every second cycle, which matches the drain rate of one
-entry a cycle. Read data returns two register cycles after the read address is accepted.
+offered, being written or waiting for a response. It sends a write address at most every second cycle and a data beat in
+any cycle. Read data returns two register cycles after the read address is accepted.
 
 A write to ``TILE_PRESET`` sets ``PRESET_PENDING``. The preset is applied in the first cycle in which no tile is open and
 no list is draining; then ``TILE_COUNT`` takes the written value, every bank is cleared, and ``PRESET_PENDING`` falls.
@@ -438,12 +438,17 @@ Port                           Dir   Description
 ``drain_count[7:0]``           out   Header: entries
 ``drain_dropped[15:0]``        out   Header: dropped keys
 ``drain_rejected[15:0]``       out   Header: rejected samples
-``drain_read``                 in    Read strobe for one entry
-``drain_addr[6:0]``            in    Entry to read
-``drain_data[63:0]``           out   Entry, 3 cycles after ``drain_read`` at the ports
+``drain_read``                 in    Read strobe for one row, rows in increasing order from 0
+``drain_addr[6:0]``            in    Row to read, 0 to ``ceil(44n/64) - 1`` for ``n`` entries
+``drain_data[63:0]``           out   Row of packed keys (key ``j`` in bits ``44j`` to ``44j+43`` of the rows taken in
+                                     order), 3 cycles after ``drain_read`` at the ports
 ``drain_done``                 in    Pulse: the half is free; ``drain_valid`` may stay high for one more cycle with the old half
 ``stat_tile_count[31:0]``      out   ``TILE_COUNT``
 ``stat_tile_open``             out
 ``stat_busy``                  out   Core reset or bank clear under way
 ``stat_preset_pending``        out
 ============================== ===== ===========================================================================
+
+Drain reads go to the offered half. The bits of the last row above bit ``44n`` are zero, and a list of no entries has
+no rows, so the top sends ``drain_done`` without a read. ``drain_done`` may come in any cycle after the last read,
+because the dedupe writes the freed half no sooner than seven cycles after it opens a tile there.

@@ -394,12 +394,20 @@ stops while the append queue has fewer than 48 free entries, so every lookup in 
 List and tile close
 ~~~~~~~~~~~~~~~~~~~
 
-First sightings enter an append queue of 64 entries at D6 and are written, one a cycle, to the next entry of the current
-list half. A tile lists at most 128 keys. A first sighting beyond that is dropped and counted in the tile's header, but
-it is still entered in its bank, so it is counted once.
+First sightings enter an append queue of 64 entries at D6 and leave it one a cycle for the current list half. A tile
+lists at most 128 keys. A first sighting beyond that is dropped and counted in the tile's header, but it is still
+entered in its bank, so it is counted once.
+
+The halves hold their keys packed, because a 44-bit key in each 64-bit row would leave the macro and the drain port too
+slow for full tiles (List half cycle). Key ``j`` of a tile takes bits ``44j`` to ``44j+43`` of the half's bit stream,
+and row ``r`` holds bits ``64r`` to ``64r+63``, so sixteen keys fill eleven rows and 128 keys fill 88. A key leaving
+the append queue is registered once and then merged into a packing register, and each row is written when its 64 bits
+are complete. The row that is only partly filled at the end of the tile is written in the cycle of the tile's close,
+with its unused bits zero. A list of ``n`` keys therefore takes ``ceil(44n/64)`` rows.
 
 After the dedupe accepts lane ``i``'s tile marker it holds ``key_ready[i]`` low until the tile closes. A tile closes
-when all four markers are in, no lookup is in flight, and the append queue has written its last entry. The closed half
+when all four markers are in, no lookup is in flight, the append queue is empty and the key register in front of the packing
+register is empty. The closed half
 is then offered on the ``drain_`` port with its header (tile number, entries, dropped keys, and the rejected samples
 summed over the four markers), and the tile count advances.
 
@@ -452,17 +460,28 @@ entries is ``b = 1 + ceil(n/2)`` beats, 65 at most.
    beats - 1 - used``, where ``used`` is the distance from ``RING_RDPTR`` to the next write offset. That offset is the
    end of the newest list still waiting for its responses, or ``RING_WRPTR`` when none waits. One beat always stays
    free, so equal pointers mean an empty ring.
-3. Otherwise the master reads the entries, one a cycle, and writes the list from the next write offset with the
-   values it sampled, whatever the registers do meanwhile. Bursts are INCR of at most 16 beats with one ID, up to four
-   are outstanding, and none crosses a 4 KB boundary. The ring is a whole number of 4 KB pages, so its end is such a
-   boundary too.
+3. Otherwise the master reads the half's ``ceil(44n/64)`` rows, one a cycle, unpacks them into beats, and writes the
+   list from the next write offset with the values it sampled, whatever the registers do meanwhile. Bursts are INCR of
+   at most 16 beats with one ID, up to eight are outstanding, and none crosses a 4 KB boundary. The ring is a whole
+   number of 4 KB pages, so its end is such a boundary too.
 4. After the last write response of the list and of every list before it, ``RING_WRPTR`` moves past the list and the
    list is counted as written. If a register reset or a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE``
    came after the list's start, the pointer stays, and that list and every list still waiting for its responses are
    counted as discarded.
 
 The master sends the addresses and beats of one list at a time, and takes the next list as soon as those of the list
-before are out, while up to four lists wait for their responses. ``RING_WRPTR`` is published in list order, so it is
+before are out, while up to four lists wait for their responses. The rows go through an unpacking register of 88 bits,
+which passes a beat on as soon as it holds two keys, or the last key of an odd list. Each row read reserves places in
+a six-beat queue for the beats that the row completes (none, one, or two for the last row of a list such as 7, 13
+or 125 keys, which completes a pair and the odd last key), so that a read is issued only when its beats will find
+room, and the write channel sends a beat in every cycle in which the queue holds one. An address goes out as soon as
+an outstanding place is free and never waits for the data, and the data never waits for the address. A fabric that
+takes a burst's data only after its address therefore slows the master down but cannot stop it, because the
+addresses go out in burst order and each place frees with the response to a burst whose data went first.
+
+The list's start is the cycle in which the master takes the offer. That is after the list before it has sent its
+addresses and beats, and while fewer than four lists wait for their responses. A ring write or a register reset spoils
+every list started before it, and a list started after it is written to the new ring from ``RING_WRPTR``. ``RING_WRPTR`` is published in list order, so it is
 always the end of a whole list, and a list discarded after its start leaves no hole, because the next list starts
 from ``RING_WRPTR`` again. The half is freed as soon as its entries have been read, so the dedupe can refill it while
 the responses come back. An error response is counted and the list is still published.
@@ -486,7 +505,8 @@ Signal                                          Direction     Handling
 ``RING_RDPTR``
 Ring reprogram and register reset marks         reg to core   Set on every list in flight, checked at its last response
 ``TILE_PRESET`` request and value               reg to core   Taken once, applied when no tile is open or draining
-``RING_WRPTR``, counter increments              core to reg   Held for two core cycles and taken at the next register edge
+``RING_WRPTR``                                  core to reg   Held for two core cycles and taken at the next register edge
+Counters                                        core to reg   Counted on ``core_clk``, read through the register read mux
 ``STATUS`` fields, ``TILE_COUNT``               core to reg   Levels that change at most once a tile
 Core reset (stage 1 of its tree)                core to reg   Sampled on ``reg_clk``, holds the slave off and clears the counters
 =============================================== ============= ================================================================
@@ -687,9 +707,11 @@ Core reset alone    Pipelines, queues, the stores'     Registers keep their valu
                     not yet published are lost.
 Register reset      Tiles keep flowing. The lanes      Every register returns to its reset   The AXI4-Lite readies stay low
 alone               take the reset LOD values at the   value, and a transfer in progress     during the reset.
-                    next tile. A started list is       ends without a response.
+                    next tile. Every started list is   ends without a response.
                     finished and not published. A
-                    pending preset is dropped.
+                    preset that the top still holds
+                    is dropped, one already with the
+                    dedupe is applied.
 Both, in any order  As for the core reset              As for the register reset             Both
 =================== ================================== ===================================== ================================
 
@@ -726,7 +748,9 @@ Full scan is inserted after floorplanning at every level. A chain holds at most 
 and ``reg_clk`` registers, so no lockup latch is needed. Each level has the ports ``scan_en``, ``scan_in[N-1:0]`` and
 ``scan_out[N-1:0]``, declared in the RTL with the outputs tied low until the chains are stitched. Every clock gate takes
 ``scan_en`` on its test enable, so every gated register shifts. The partitions' chains are wired from the top's scan
-pins with no logic in between.
+pins with no logic in between. The functional mode now treats the top's own chain inputs (``scan_in[0]`` to
+``scan_in[3]``) as it treats the partitions' and times no setup from them, because with ``scan_en`` at 0 they have no
+effect (``make equivalence-chiffon_vtf``), but it keeps their hold, which the flow pads for the shift mode.
 
 ======================== =========================== ======== ================== =============================
 Level                    Package constant            Chains   Planned flops      Flops per chain
@@ -973,8 +997,13 @@ Dedupe lane queue           10 beats   The key link's slack of 6 beats plus its 
 Append queue                64         48 lookups in flight (8 banks x 6 stages) plus 16, so that issue pauses only when
                                        17 or more appends are waiting
 Victim table                4 a bank
-List half                   128        One ``fakeram7_128x64``
-AXI4 bursts outstanding     4          Of at most 16 beats each
+List half                   88 rows    One ``fakeram7_128x64``, of which a full list of 128 packed keys fills 88 rows
+Write master beat queue     6 beats    A row's read reserves its beats six cycles before they can leave the queue. Six
+                                       rows in a row complete at most 5 beats (6 x 64 bits hold at most 4.4 pairs of 88
+                                       bits), so reads never wait on the queue while the fabric takes every beat. An
+                                       entry holds the 88 bits of a pair or a header and a flag, and takes the beat's
+                                       layout on its way to the write channel
+AXI4 bursts outstanding     8          Of at most 16 beats each, for five bursts a tile at 103 cycles each (below)
 =========================== ========== ====================================================================================
 
 A tile whose last issue cycle brings eight new keys in eight banks leaves eight appends behind it, and three such beats
@@ -983,17 +1012,55 @@ in a row leave 21 queued. The tile closes only after the queue has written its l
 List half cycle
 ~~~~~~~~~~~~~~~
 
-A list half is busy for its fill, up to 128 writes, and then for its drain, up to 129 reads (128 entries and the header
-cycle). That is 257 cycles against the 256 of two tiles (design review, R13). A run of tiles that each list more than
-about 126 keys therefore takes slightly more than 128 cycles a tile. We accept that, because such tiles are rare and the
-cost is under one cycle a tile.
+Each half alternates between the fill of one tile and the drain of that tile's list, and it must be free again by the
+time the tile after next opens. In release 1.2, with one key in each 64-bit row, full 128-key tiles took 158 cycles a
+tile whatever the fabric's latency (run 038). The write master's drain of a list set the rate: 128 reads, 15 cycles in
+which reads waited for a place in the four-beat queue, 7 cycles from the last read to ``drain_done``, 4 for the
+handoff to the next offer, 3 for the fit check and the header cycle. The dedupe's fill was hidden behind it, but at one
+key a cycle it alone took 134 cycles a tile (6 from the open to the first write, then 128 writes), and a first packed
+design that kept one key a cycle read 136.
 
-The write master adds a second limit. It does not wait for a list's responses before it takes the next list, so the
-fabric's latency costs rate only through the four outstanding bursts. Under the interface specification's fabric
-(responses at most 100 cycles late) each burst holds its place for about 104 cycles, and four bursts a tile carry
-lists of up to 49 beats, so tiles of up to 96 keys keep 128 cycles. Full tiles of 128 keys take 134 cycles with a
-fabric that answers at once and 158 with 100-cycle responses, which the top testbench's ``+test=workload_late_full``
-measures. A slower fabric lowers the rate further, and back-pressure reaches ``smp_ready`` through the list halves.
+Packed, a full list takes 88 rows. The half does at most 88 writes and 88 reads in its 256 cycles, the drain port
+carries a full list in 88 cycles of each 128, and the append queue hands over two keys a cycle whenever the packing
+register has room, so a full tile's keys reach the half in about 90 cycles. Tiles then follow each other at the rate
+of the samples, and each takes at least 128 cycles when its lanes deliver their keys at the sample port's full rate.
+The dedupe issues at most one key of each lane a cycle, so a tile keeps 128 cycles only while each lane sends it at
+most 128 keys after the lane's own filter, which the workloads do.
+
+For full tiles back to back, counted from the cycle ``c`` in which tile ``n`` closes in a half:
+
+=============== ===================================================================================================
+Cycle           Event
+=============== ===================================================================================================
+``c``           Tile ``n`` closes, and its last row is written
+``c+2``         ``drain_valid`` at the dedupe's port
+``c+3``         The write master registers the offer and samples the ring registers
+``c+7``         Fit check done (three cycles), header beat into the queue
+``c+8``         First row read issued
+``c+95``        Last of the 88 row reads issued, with no cycle lost
+``c+100``       Last row in the write master
+``c+102``       ``drain_done`` at the dedupe's port
+``c+104``       The half is free, and a tile can open in it
+``c+128``       Earliest open of tile ``n+2``, which needs this half
+=============== ===================================================================================================
+
+The half is free 24 cycles before it is needed, which is the margin for stalls of the row reads. Reads stall only when
+the beat queue is full, which happens only while the fabric holds ``m_axi_wready`` low.
+
+The write master must also keep the bursts going. A full list is 65 beats, and it always takes five bursts, because the
+first burst runs to the next 16-beat boundary and the other four carry at most 64 beats. With responses ``L`` cycles
+late, a burst holds its outstanding place for at least ``L + 3`` cycles (its address goes out once the place frees,
+after its beats, and the response is registered twice before the place is counted free). Five bursts a tile need
+``5 (L + 3)`` place-cycles in each 128 cycles. Four places give 512, against 515 at ``L`` = 100, so four would no
+longer keep up once the rows are fast enough. Five places would carry ``L`` up to 125 cycles. We take eight, which
+carry ``L`` up to 201 cycles and keep the queue pointers in three bits. Lists wait for their responses from their first
+write cycle to their last response, about ``100 + L`` cycles, so at ``L`` = 100 two lists wait at a time and the queue
+of four lists does not limit the rate below ``L`` of about 400.
+
+With the packed rows, two keys a cycle into the packing register and eight places, full tiles keep 128 cycles a tile
+under the interface specification's fabric. A slower fabric
+lowers the rate once ``5 (L + 3)`` exceeds the eight places' 1,024 place-cycles a tile, and back-pressure then reaches
+``smp_ready`` through the list halves.
 
 Pin counts
 ~~~~~~~~~~
