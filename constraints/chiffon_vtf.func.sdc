@@ -108,3 +108,9 @@ set_output_delay {*}$reg_outside -min 0 $reg_chain_out
 set partition_chain_in [get_pins {u_lane*/scan_in[*] u_dedupe/scan_in[*]}]
 set_false_path -to $partition_chain_in
 set_false_path -to $scan_out_ports
+
+# The top's own chain inputs (scan_in[0] to [3]) reach only their first flops' SI pins, which scan_en at 0 leaves
+# unselected (make equivalence-chiffon_vtf proves it with scan_en held at 0). Their hold stays timed, because the
+# flow pads these first links from this file and the shift mode checks the same hold.
+set top_chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_false_path -setup -from $top_chain_in
