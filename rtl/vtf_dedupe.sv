@@ -153,12 +153,14 @@ module vtf_dedupe
   end
 
   // Append queue
-  logic                               list_write;
-  logic [6:0]                         list_address;
-  logic [KEY_BITS-1:0]                list_key;
+  logic [1:0]                         list_take;
+  logic [1:0][KEY_BITS-1:0]           list_keys;
+  logic                               pair_room;
   logic                               append_empty;
   logic [7:0]                         entry_count;
   logic [COUNT_BITS-1:0]              dropped;
+  logic                               list_packing;
+  logic                               list_busy;
 
   vtf_dedupe_append u_append (
     .clk(core_clk),
@@ -168,9 +170,9 @@ module vtf_dedupe
     .first_key(first_key),
     .first_lane(first_lane),
     .tile_close(tile_close),
-    .list_write(list_write),
-    .list_address(list_address),
-    .list_key(list_key),
+    .pair_room(pair_room),
+    .list_take(list_take),
+    .list_keys(list_keys),
     .room(append_room),
     .list_full(list_full),
     .empty(append_empty),
@@ -180,6 +182,9 @@ module vtf_dedupe
 
   // Tile control
   logic                               fill_half;
+
+  assign list_busy = list_take != 2'd0 || list_packing;
+
   logic                               drain_active;
   logic                               active_half;
 
@@ -194,7 +199,7 @@ module vtf_dedupe
     .marker_taken(marker_taken),
     .tile_close(tile_close),
     .append_empty(append_empty),
-    .list_write(list_write),
+    .list_busy(list_busy),
     .entry_count(entry_count),
     .dropped(dropped),
     .fill_half(fill_half),
@@ -223,9 +228,11 @@ module vtf_dedupe
     .clk(core_clk),
     .rst_n(rst_n),
     .fill_half(fill_half),
-    .list_write(list_write),
-    .list_address(list_address),
-    .list_key(list_key),
+    .list_take(list_take),
+    .list_keys(list_keys),
+    .tile_close(tile_close),
+    .pair_room(pair_room),
+    .list_packing(list_packing),
     .drain_active(drain_active),
     .drain_half(active_half),
     .drain_read(drain_read),

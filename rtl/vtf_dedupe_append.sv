@@ -1,4 +1,4 @@
-// Append queue: first sightings from the banks (D6) into the list, one entry a cycle.
+// Append queue: first sightings from the banks (D6) into the list, up to two entries a cycle.
 // All lookups of one issue cycle reach D6 together, and a lane issues at most one of them, so the
 // first sightings are gathered into four lane slots, packed, and written into consecutive entries.
 // The order within one cycle is free, because the keys of a cycle come from different lanes.
@@ -16,9 +16,9 @@ module vtf_dedupe_append
 
   input  logic                              tile_close,
 
-  output logic                              list_write,
-  output logic [6:0]                        list_address,
-  output logic [KEY_BITS-1:0]               list_key,
+  input  logic                              pair_room,
+  output logic [1:0]                        list_take,
+  output logic [1:0][KEY_BITS-1:0]          list_keys,
 
   output logic                              room,
   output logic                              list_full,
@@ -117,9 +117,20 @@ module vtf_dedupe_append
     assign entry_key[e] = stored_key;
   end
 
-  // List write, one entry a cycle
-  assign list_write = count != 7'd0;
-  assign list_key = entry_key[read_pointer];
+  // To the list, up to two entries a cycle, as the list's packing register has room. The entries are read through
+  // an even and an odd bank, so that two neighbours cost no more than one 64-way read.
+  logic [4:0]                       even_index;
+  logic [4:0]                       odd_index;
+  logic [KEY_BITS-1:0]              even_key;
+  logic [KEY_BITS-1:0]              odd_key;
+
+  assign even_index = 5'((6'(read_pointer) + 6'd1) >> 1);
+  assign odd_index = read_pointer[5:1];
+  assign even_key = entry_key[{even_index, 1'b0}];
+  assign odd_key = entry_key[{odd_index, 1'b1}];
+  assign list_keys[0] = read_pointer[0] ? odd_key : even_key;
+  assign list_keys[1] = read_pointer[0] ? even_key : odd_key;
+  assign list_take = count >= 7'd2 && pair_room ? 2'd2 : count != 7'd0 ? 2'd1 : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,20 +139,19 @@ module vtf_dedupe_append
       count <= 7'd0;
     end else begin
       write_pointer <= write_pointer + 6'(kept);
-      read_pointer <= read_pointer + 6'(list_write);
-      count <= count + 7'(kept) - 7'(list_write);
+      read_pointer <= read_pointer + 6'(list_take);
+      count <= count + 7'(kept) - 7'(list_take);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || tile_close) begin
       entry_count <= 8'd0;
-    end else if (list_write) begin
-      entry_count <= entry_count + 8'd1;
+    end else begin
+      entry_count <= entry_count + 8'(list_take);
     end
   end
 
-  assign list_address = entry_count[6:0];
   assign empty = count == 7'd0;
 
   // Room for every lookup that can be in flight
@@ -149,7 +159,7 @@ module vtf_dedupe_append
     if (!rst_n) begin
       room <= 1'b0;
     end else begin
-      room <= 7'(DEPTH) - (count + 7'(kept) - 7'(list_write)) >= 7'(LOOKUPS_IN_FLIGHT);
+      room <= 7'(DEPTH) - (count + 7'(kept) - 7'(list_take)) >= 7'(LOOKUPS_IN_FLIGHT);
     end
   end
 

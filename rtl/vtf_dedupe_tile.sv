@@ -21,7 +21,7 @@ module vtf_dedupe_tile
 
   // Append queue
   input  logic                          append_empty,
-  input  logic                          list_write,
+  input  logic                          list_busy,
   input  logic [7:0]                    entry_count,
   input  logic [COUNT_BITS-1:0]         dropped,
   output logic                          fill_half,
@@ -90,7 +90,7 @@ module vtf_dedupe_tile
   assign can_open = !clear_active && !preset_pending && !half_closed[fill_half];
   assign tile_ready = tile_open || can_open;
   assign tile_start = !tile_open && head_pop != '0;
-  assign tile_close = tile_open && marker_taken == '1 && !issue_busy && append_empty && !list_write;
+  assign tile_close = tile_open && marker_taken == '1 && !issue_busy && append_empty && !list_busy;
   assign next_count = tile_count + 32'd1;
   assign preset_apply = preset_pending && !tile_open && half_closed == 2'b00 && !clear_active;
 

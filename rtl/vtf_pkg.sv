@@ -73,7 +73,7 @@ package vtf_pkg;
   parameter int AXI_ADDR_BITS = 40;
   parameter int AXI_DATA_BITS = 128;
   parameter int AXI_MAX_BURST = 16;
-  parameter int AXI_MAX_OUTSTANDING = 4;
+  parameter int AXI_MAX_OUTSTANDING = 8;
 
   // AXI4-Lite register slave
   parameter int REG_ADDR_BITS = 12;

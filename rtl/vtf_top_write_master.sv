@@ -1,10 +1,11 @@
 // AXI4 write master for the tile lists
 //
 // When the dedupe offers a closed list half, we sample the ring registers and either write the list to the ring or
-// discard it at once. A written list is read from the dedupe one entry a cycle, paired into beats behind its header and
-// sent in INCR bursts that end at every 16-beat boundary, so no burst crosses 4 KB. Once a list's beats and addresses
-// are out we take the next one, and up to four lists wait for their responses in a queue. The write pointer moves past
-// a list after its last response, in list order, unless a ring write or a register reset came after the list's start.
+// discard it at once. A written list is read from the dedupe one packed row a cycle, unpacked into beats of two keys
+// behind its header and sent in INCR bursts that end at every 16-beat boundary, so no burst crosses 4 KB. Once a list's
+// beats and addresses are out we take the next one, and up to four lists wait for their responses in a queue. The write
+// pointer moves past a list after its last response, in list order, unless a ring write or a register reset came after
+// the list's start.
 module vtf_top_write_master (
   input  logic         clk,
   input  logic         reset,
@@ -28,10 +29,7 @@ module vtf_top_write_master (
   input  logic [15:0]  drain_rejected,
   output logic         drain_read,
   output logic [6:0]   drain_addr,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Entry bits above the key are zero
   input  logic [63:0]  drain_data,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic         drain_done,
 
   // Counter events and status
@@ -63,9 +61,12 @@ module vtf_top_write_master (
   localparam int DRAIN_LATENCY = 3;
   // Reads are tracked from the read register to the data register: the dedupe's latency plus one register on each side
   localparam int READ_STAGES = DRAIN_LATENCY + 2;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 6;
+  localparam int ROW_BITS = 64;
+  localparam int PAIR_BITS = 88;
   localparam int LISTS = 4;
   localparam int KEY_BITS = vtf_pkg::KEY_BITS;
+  localparam int AXI_PLACES = vtf_pkg::AXI_MAX_OUTSTANDING;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -84,7 +85,7 @@ module vtf_top_write_master (
   logic [7:0]   offer_count;
   logic [15:0]  offer_dropped;
   logic [15:0]  offer_rejected;
-  logic [KEY_BITS-1:0] entry_data;
+  logic [ROW_BITS-1:0] row_data;
 
   // Sampled at the list's start
   logic         last_half;
@@ -106,6 +107,8 @@ module vtf_top_write_master (
   // Fit check
   logic [20:0]  ring_beats;
   logic [6:0]   list_beats;
+  logic [6:0]   list_rows;
+  logic [6:0]   entry_beats;
   logic         usable;
   logic         measured_usable;
   logic         measured_behind;
@@ -117,33 +120,42 @@ module vtf_top_write_master (
   logic [19:0]  wrapped_end;
   logic         fits;
 
-  // Entry reads
+  // Row reads
   logic                   header_pending;
-  logic [7:0]             next_entry;
+  logic [6:0]             next_row;
+  logic                   final_row;
+  logic [6:0]             phase;
+  logic                   phase_wraps;
+  logic [6:0]             beats_reserved;
+  logic [1:0]             row_beats;
   logic                   issue_read;
-  logic [2:0]             reserved;
-  logic                   reserve;
-  logic                   release_beat;
+  logic [3:0]             reserved;
+  logic [1:0]             reserve;
   logic [READ_STAGES-1:0] read_valid;
-  logic [READ_STAGES-1:0] read_odd;
-  logic [READ_STAGES-1:0] read_final;
   logic                   arriving;
-  logic                   arriving_odd;
-  logic                   arriving_final;
   logic                   reads_done;
   logic                   done_sent;
-  logic [127:0]           beat;
-  logic                   beat_ready;
+
+  // Unpacking
+  logic [PAIR_BITS-1:0]   unpack_bits;
+  logic [6:0]             unpack_count;
+  logic [7:0]             keys_left;
+  logic [PAIR_BITS+ROW_BITS-1:0] merged;
+  logic [7:0]             merged_count;
+  logic                   pair_out;
+  logic                   single_out;
+  logic [PAIR_BITS-1:0]   pair_data;
 
   // Beat queue
   logic                   push;
-  logic [127:0]           push_data;
-  logic [127:0]           header_beat;
-  logic [1:0]             queue_write;
-  logic [1:0]             queue_read;
-  logic [2:0]             queue_count;
+  logic [PAIR_BITS:0]     push_data;
+  logic [PAIR_BITS-1:0]   header_fields;
+  logic [2:0]             queue_write;
+  logic [2:0]             queue_read;
+  logic [3:0]             queue_count;
   logic [QUEUE_DEPTH-1:0] queue_clk;
-  logic [127:0]           queue [QUEUE_DEPTH];
+  logic [PAIR_BITS:0]     queue [QUEUE_DEPTH];
+  logic [PAIR_BITS:0]     queue_head;
 
   // Write channel
   logic         load_beat;
@@ -157,7 +169,7 @@ module vtf_top_write_master (
   logic [4:0]   burst_beats;
   logic [15:0]  next_block;
   logic         load_burst;
-  logic [2:0]   bursts_open;
+  logic [3:0]   bursts_open;
 
   // Response channel
   logic         response_valid;
@@ -167,9 +179,9 @@ module vtf_top_write_master (
   logic         sent;
 
   // Lists and bursts waiting for responses
-  logic [3:0]   burst_last;
-  logic [1:0]   burst_head;
-  logic [1:0]   burst_tail;
+  logic [AXI_PLACES-1:0] burst_last;
+  logic [2:0]   burst_head;
+  logic [2:0]   burst_tail;
   logic [19:0]  flight_end [LISTS];
   logic [LISTS-1:0] flight_stale;
   logic [1:0]   flight_head;
@@ -187,7 +199,7 @@ module vtf_top_write_master (
     offer_count <= drain_count;
     offer_dropped <= drain_dropped;
     offer_rejected <= drain_rejected;
-    entry_data <= drain_data[KEY_BITS-1:0];
+    row_data <= drain_data;
   end
 
   always_ff @(posedge clk) begin
@@ -223,7 +235,8 @@ module vtf_top_write_master (
 
   // Fit check, first step: distance from the read pointer and end of the list, both before wrapping
   assign ring_beats = {sampled_size, 8'd0};
-  assign list_beats = 7'd1 + 7'((9'(list_count) + 9'd1) >> 1);
+  assign entry_beats = 7'((9'(list_count) + 9'd1) >> 1);
+  assign list_beats = 7'd1 + entry_beats;
   assign usable = sampled_enable && sampled_size != 13'd0 && sampled_size <= 13'd4096 &&
                   21'(start_pointer) < ring_beats && 21'(sampled_read) < ring_beats;
 
@@ -233,6 +246,7 @@ module vtf_top_write_master (
     measured_distance <= 21'(start_pointer) - 21'(sampled_read);
     measured_end <= 21'(start_pointer) + 21'(list_beats);
     last_block <= 16'({sampled_size, 4'd0} - 17'd1);
+    list_rows <= 7'((14'(list_count) * 14'(KEY_BITS) + 14'(ROW_BITS - 1)) >> 6);
   end
 
   // Second step: wrap both at the ring's end
@@ -245,49 +259,46 @@ module vtf_top_write_master (
   // Third step: one beat always stays free
   assign fits = wrapped_usable && 22'(wrapped_used) + 22'(list_beats) < 22'(ring_beats);
 
-  // Entry reads, one a cycle, while the beat queue has room for the beat that the entry starts
-  assign reserve = (issue_read && !next_entry[0]) || header_pending;
-  assign release_beat = load_beat;
-  assign issue_read = state == WRITE && !header_pending && next_entry != list_count &&
-                      (next_entry[0] || reserved != 3'(QUEUE_DEPTH));
-  assign reads_done = next_entry == list_count && read_valid == '0;
+  // Row reads, one a cycle, while the beat queue has room for every beat that the row completes. A row other than the
+  // last completes a beat when it takes the list's bit count past a multiple of 88, and the last row completes every
+  // beat still owed, which can be a pair and the odd last key.
+  assign final_row = next_row + 7'd1 == list_rows;
+  assign phase_wraps = phase >= 7'(PAIR_BITS - ROW_BITS);
+  assign row_beats = final_row ? 2'(entry_beats - beats_reserved) : 2'(phase_wraps);
+  assign issue_read = state == WRITE && !header_pending && next_row != list_rows &&
+                      5'(reserved) + 5'(row_beats) <= 5'(QUEUE_DEPTH);
+  assign reserve = header_pending ? 2'd1 : issue_read ? row_beats : 2'd0;
+  assign reads_done = next_row == list_rows && read_valid == '0;
 
   always_ff @(posedge clk) begin
-    drain_addr <= next_entry[6:0];
-  end
-
-  always_ff @(posedge clk) begin
-    read_odd <= {read_odd[READ_STAGES-2:0], next_entry[0]};
-    read_final <= {read_final[READ_STAGES-2:0], next_entry + 8'd1 == list_count};
+    drain_addr <= next_row;
   end
 
   assign arriving = read_valid[READ_STAGES-1];
-  assign arriving_odd = read_odd[READ_STAGES-1];
-  assign arriving_final = read_final[READ_STAGES-1];
 
-  // Entry pairs
-  always_ff @(posedge clk) begin
-    if (arriving && !arriving_odd) begin
-      beat <= {64'd0, (64 - KEY_BITS)'(0), entry_data};
-    end else if (arriving) begin
-      beat[127:64] <= {(64 - KEY_BITS)'(0), entry_data};
-    end
-  end
+  // Unpacking: each row is appended above the bits held, and a beat leaves with two keys, or with the odd last key
+  assign merged = (PAIR_BITS + ROW_BITS)'(unpack_bits) |
+                  (arriving ? (PAIR_BITS + ROW_BITS)'(row_data) << unpack_count : '0);
+  assign merged_count = 8'(unpack_count) + (arriving ? 8'(ROW_BITS) : 8'd0);
+  assign pair_out = keys_left >= 8'd2 && merged_count >= 8'(PAIR_BITS);
+  assign single_out = keys_left == 8'd1 && merged_count >= 8'(KEY_BITS);
 
-  // Beat queue
-  assign header_beat = {32'd0, 16'd0, list_rejected, list_dropped, 8'd0, list_count, list_tile};
-  assign push = header_pending || beat_ready;
-  assign push_data = header_pending ? header_beat : beat;
+  assign pair_data = pair_out ? merged[PAIR_BITS-1:0] : PAIR_BITS'(merged[KEY_BITS-1:0]);
+
+  // Beat queue. An entry holds a header's fields or a pair of keys, and takes its beat layout on the way out.
+  assign header_fields = {16'd0, list_rejected, list_dropped, list_count, list_tile};
+  assign push = header_pending || pair_out || single_out;
+  assign push_data = header_pending ? {1'b1, header_fields} : {1'b0, pair_data};
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     vtf_clock_gate u_gate (
       .clk(clk),
-      .enable(push && queue_write == 2'(i)),
+      .enable(push && queue_write == 3'(i)),
       .test_enable(scan_en),
       .gated_clk(queue_clk[i])
     );
 
-    logic [127:0] stored;
+    logic [PAIR_BITS:0] stored;
 
     always_ff @(posedge queue_clk[i]) begin
       stored <= push_data;
@@ -296,12 +307,16 @@ module vtf_top_write_master (
     assign queue[i] = stored;
   end
 
-  // Write channel, one beat every second cycle at most, which is the rate at which entries arrive
-  assign load_beat = !m_axi_wvalid && queue_count != 3'd0;
+  // Write channel, one beat a cycle
+  assign load_beat = queue_count != 4'd0 && (!m_axi_wvalid || m_axi_wready);
+
+  assign queue_head = queue[queue_read];
 
   always_ff @(posedge clk) begin
-    if (load_beat) begin
-      m_axi_wdata <= queue[queue_read];
+    if (load_beat && queue_head[PAIR_BITS]) begin
+      m_axi_wdata <= {32'd0, 16'd0, queue_head[71:56], queue_head[55:40], 8'd0, queue_head[39:32], queue_head[31:0]};
+    end else if (load_beat) begin
+      m_axi_wdata <= {(64 - KEY_BITS)'(0), queue_head[PAIR_BITS-1:KEY_BITS], (64 - KEY_BITS)'(0), queue_head[KEY_BITS-1:0]};
     end
   end
 
@@ -314,7 +329,7 @@ module vtf_top_write_master (
   // A burst that is not the list's last ends at a 16-beat boundary, so the next one starts on the next block
   assign next_block = burst_pointer[19:4] == last_block ? 16'd0 : burst_pointer[19:4] + 16'd1;
   assign load_burst = state == WRITE && !m_axi_awvalid && beats_to_address != 7'd0 &&
-                      bursts_open != 3'(vtf_pkg::AXI_MAX_OUTSTANDING);
+                      bursts_open != 4'(AXI_PLACES);
 
   always_ff @(posedge clk) begin
     if (load_burst) begin
@@ -367,8 +382,8 @@ module vtf_top_write_master (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      burst_head <= 2'd0;
-      burst_tail <= 2'd0;
+      burst_head <= 3'd0;
+      burst_tail <= 3'd0;
       flight_head <= 2'd0;
       flight_tail <= 2'd0;
       flight_count <= 3'd0;
@@ -376,10 +391,10 @@ module vtf_top_write_master (
       chained <= 1'b0;
     end else begin
       if (load_burst) begin
-        burst_tail <= burst_tail + 2'd1;
+        burst_tail <= burst_tail + 3'd1;
       end
       if (response) begin
-        burst_head <= burst_head + 2'd1;
+        burst_head <= burst_head + 3'd1;
       end
 
       if (flight_push) begin
@@ -419,19 +434,23 @@ module vtf_top_write_master (
       last_half <= 1'b1;
       stale <= 1'b0;
       header_pending <= 1'b0;
-      next_entry <= 8'd0;
-      reserved <= 3'd0;
+      next_row <= 7'd0;
+      phase <= 7'd0;
+      beats_reserved <= 7'd0;
+      reserved <= 4'd0;
       read_valid <= '0;
       done_sent <= 1'b0;
-      beat_ready <= 1'b0;
-      queue_write <= 2'd0;
-      queue_read <= 2'd0;
-      queue_count <= 3'd0;
+      unpack_bits <= '0;
+      unpack_count <= 7'd0;
+      keys_left <= 8'd0;
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
+      queue_count <= 4'd0;
       beat_position <= 4'd0;
       beats_to_send <= 7'd0;
       burst_pointer <= 20'd0;
       beats_to_address <= 7'd0;
-      bursts_open <= 3'd0;
+      bursts_open <= 4'd0;
       drain_read <= 1'b0;
       drain_done <= 1'b0;
       m_axi_awvalid <= 1'b0;
@@ -473,7 +492,12 @@ module vtf_top_write_master (
           if (fits && flight_count != 3'(LISTS)) begin
             state <= WRITE;
             header_pending <= 1'b1;
-            next_entry <= 8'd0;
+            next_row <= 7'd0;
+            phase <= 7'd0;
+            beats_reserved <= 7'd0;
+            unpack_bits <= '0;
+            unpack_count <= 7'd0;
+            keys_left <= list_count;
             done_sent <= 1'b0;
             beat_position <= start_pointer[3:0];
             beats_to_send <= list_beats;
@@ -501,24 +525,41 @@ module vtf_top_write_master (
         end
       endcase
 
-      // Entry reads
+      // Row reads
       if (issue_read) begin
-        next_entry <= next_entry + 8'd1;
+        next_row <= next_row + 7'd1;
+        phase <= phase_wraps ? phase - 7'(PAIR_BITS - ROW_BITS) : phase + 7'(ROW_BITS);
+        beats_reserved <= beats_reserved + 7'(row_beats);
       end
       read_valid <= {read_valid[READ_STAGES-2:0], issue_read};
-      reserved <= reserved + 3'(reserve) - 3'(release_beat);
-      beat_ready <= arriving && (arriving_odd || arriving_final);
+      reserved <= reserved + 4'(reserve) - 4'(load_beat);
+
+      // Unpacking
+      if (state != DECIDE) begin
+        if (pair_out) begin
+          unpack_bits <= PAIR_BITS'(merged[PAIR_BITS+ROW_BITS-1:PAIR_BITS]);
+          unpack_count <= 7'(merged_count - 8'(PAIR_BITS));
+          keys_left <= keys_left - 8'd2;
+        end else if (single_out) begin
+          unpack_bits <= '0;
+          unpack_count <= 7'd0;
+          keys_left <= 8'd0;
+        end else begin
+          unpack_bits <= merged[PAIR_BITS-1:0];
+          unpack_count <= 7'(merged_count);
+        end
+      end
 
       // Beat queue and write channel
       if (push) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= queue_write == 3'(QUEUE_DEPTH - 1) ? 3'd0 : queue_write + 3'd1;
       end
       if (load_beat) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read == 3'(QUEUE_DEPTH - 1) ? 3'd0 : queue_read + 3'd1;
         beat_position <= beat_position + 4'd1;
         beats_to_send <= beats_to_send - 7'd1;
       end
-      queue_count <= queue_count + 3'(push) - 3'(load_beat);
+      queue_count <= queue_count + 4'(push) - 4'(load_beat);
       if (load_beat) begin
         m_axi_wvalid <= 1'b1;
         m_axi_wlast <= beat_position == 4'd15 || beats_to_send == 7'd1;
@@ -534,7 +575,7 @@ module vtf_top_write_master (
       end else if (m_axi_awready) begin
         m_axi_awvalid <= 1'b0;
       end
-      bursts_open <= bursts_open + 3'(load_burst) - 3'(response);
+      bursts_open <= bursts_open + 4'(load_burst) - 4'(response);
     end
   end
 
