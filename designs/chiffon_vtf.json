@@ -78,6 +78,7 @@
     "plusargs": [
       "+test=workload",
       "+test=workload_late",
+      "+test=workload_late_full",
       "+test=basic",
       "+test=errors",
       "+test=fabric",

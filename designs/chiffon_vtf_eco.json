@@ -79,6 +79,7 @@
       "+test=workload",
       "+test=mip_clamp",
       "+test=workload_late",
+      "+test=workload_late_full",
       "+test=basic",
       "+test=errors",
       "+test=fabric",

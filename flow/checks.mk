@@ -252,7 +252,8 @@ checks: unit xcheck scan-shift flat-timing ir-top level-timing
 # partition benches at their own ports: lane latency (at most 14) and dedupe lookup (at most 7)
 PARTITION_BENCH_DIR := $(CHECKS_DIR)/partition
 bench_runs_lane := +test=lane
-bench_runs_dedupe := +test=latency +test=random +test=collisions +test=full +test=epoch +test=reset
+bench_runs_dedupe := +test=latency +test=random +test=collisions +test=full +test=epoch +test=reset +test=sizes \
+	+test=handoff +test=back_to_back
 
 $(PARTITION_BENCH_DIR)/%/sim: $(CHECKS_DIR)/icg.v $(CHECK_RTL) $(MEMORY_MODELS) tb/vtf_tb_%.sv
 	@mkdir -p $(@D)
@@ -269,24 +270,33 @@ bench-lane bench-dedupe: bench-%: $(PARTITION_BENCH_DIR)/%/sim
 	@echo "bench-$*: passed"
 partition-benches: bench-lane bench-dedupe
 
-# Full 128-key lists with write responses 100 cycles late, from the top's bench. The run misses one tile every
-# 128 cycles, and passes here only while signoff/pending lists its key.
+# Full 128-key lists with write responses 100 cycles late, from the top's bench, which must keep 128 cycles a tile.
+# RESPONSE_DELAY runs it at another latency.
 TOP_BENCH_DIR := $(CHECKS_DIR)/top_bench
+RESPONSE_DELAY ?= 100
 $(TOP_BENCH_DIR)/sim: $(CHECKS_DIR)/icg.v $(CHECK_RTL) $(MEMORY_MODELS) tb/chiffon_vtf_tb.sv
 	@mkdir -p $(@D)
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -O1 -j $(THREADS) \
 		-Itests/cases --top-module chiffon_vtf_tb --Mdir $(@D)/obj -o ../sim $^ > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; false; }
 late-fabric-full: $(TOP_BENCH_DIR)/sim
-	@$< +test=workload_late_full > $(TOP_BENCH_DIR)/late_full.log 2>&1; \
+	@$< +test=workload_late_full +response_delay=$(RESPONSE_DELAY) > $(TOP_BENCH_DIR)/late_full.log 2>&1; \
 	grep -h '^FIGURE' $(TOP_BENCH_DIR)/late_full.log | sed 's/^/late-fabric-full: /'; \
 	if grep -qx 'BENCH PASS' $(TOP_BENCH_DIR)/late_full.log && ! grep -qE 'BENCH FAIL|%Error' $(TOP_BENCH_DIR)/late_full.log; then \
 	  echo "late-fabric-full: passed"; \
-	elif grep -q '^FIGURE tile_cycles_late_fabric_full_lists' $(TOP_BENCH_DIR)/late_full.log \
-	    && grep -qE '^late_fabric_full_lists([[:space:]]|$$)' signoff/pending; then \
-	  grep -m 1 'ERROR\|FAIL' $(TOP_BENCH_DIR)/late_full.log; echo "late-fabric-full: failed, listed in signoff/pending"; \
 	else tail -20 $(TOP_BENCH_DIR)/late_full.log; echo "late-fabric-full: FAIL"; false; fi
 checks: late-fabric-full
-.PHONY: late-fabric-full
+
+# Responses 250 cycles late need more than the eight outstanding bursts, so the run must miss 128 cycles a tile.
+late-fabric-full-bad: $(TOP_BENCH_DIR)/sim
+	@$< +test=workload_late_full +response_delay=250 > $(TOP_BENCH_DIR)/late_full_bad.log 2>&1; \
+	grep -h '^FIGURE' $(TOP_BENCH_DIR)/late_full_bad.log | sed 's/^/late-fabric-full-bad: /'; \
+	if grep -qx 'BENCH PASS' $(TOP_BENCH_DIR)/late_full_bad.log; then \
+	  echo "late-fabric-full-bad: the run kept 128 cycles a tile with responses 250 cycles late"; false; fi; \
+	grep -q '^FIGURE tile_cycles_late_fabric_full_lists' $(TOP_BENCH_DIR)/late_full_bad.log \
+	  || { tail -10 $(TOP_BENCH_DIR)/late_full_bad.log; echo "late-fabric-full-bad: no figure"; false; }
+	@echo "late-fabric-full-bad: the run misses 128 cycles a tile as expected"
+checks-bad: late-fabric-full-bad
+.PHONY: late-fabric-full late-fabric-full-bad
 
 # Each bad input of the lane bench breaks one rule of the top and must stop on the assertion that guards it.
 bench_bad_lane := store_clash:read_write_apart fifo_overrun:no_overflow

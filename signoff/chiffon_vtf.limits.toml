@@ -88,6 +88,16 @@ load_ff = 10.0
 figure = "bench_tile_cycles"
 max = 128.0
 
+# throughput under the fabric that the interface allows (write responses 100 cycles late), tiles of 96 keys
+[[goal]]
+figure = "bench_tile_cycles_late_fabric"
+max = 128.0
+
+# the same with full tiles of 128 keys
+[[goal]]
+figure = "bench_tile_cycles_late_fabric_full_lists"
+max = 128.0
+
 # outline frozen with the RTL: 552.528 x 277.56 um, 2:1, long side south
 [[goal]]
 figure = "die_area_um2"
