@@ -111,12 +111,14 @@ module vtf_dedupe_list
     end
   end
 
+  // A half's address follows drain_addr whenever it is not written, so that the read strobe from the port reaches
+  // only the enable
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       if (write_half[h]) begin
         memory_address[h] <= row;
         memory_write_data[h] <= row_data;
-      end else if (read_half[h]) begin
+      end else begin
         memory_address[h] <= drain_addr;
       end
     end

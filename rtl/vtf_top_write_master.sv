@@ -130,6 +130,7 @@ module vtf_top_write_master (
   logic [1:0]             row_beats;
   logic                   issue_read;
   logic [3:0]             reserved;
+  logic                   beat_loaded;
   logic [1:0]             reserve;
   logic [READ_STAGES-1:0] read_valid;
   logic                   arriving;
@@ -438,6 +439,7 @@ module vtf_top_write_master (
       phase <= 7'd0;
       beats_reserved <= 7'd0;
       reserved <= 4'd0;
+      beat_loaded <= 1'b0;
       read_valid <= '0;
       done_sent <= 1'b0;
       unpack_bits <= '0;
@@ -532,7 +534,9 @@ module vtf_top_write_master (
         beats_reserved <= beats_reserved + 7'(row_beats);
       end
       read_valid <= {read_valid[READ_STAGES-2:0], issue_read};
-      reserved <= reserved + 4'(reserve) - 4'(load_beat);
+      // A place is given back a cycle after its beat left, to keep wready away from the count
+      beat_loaded <= load_beat;
+      reserved <= reserved + 4'(reserve) - 4'(beat_loaded);
 
       // Unpacking
       if (state != DECIDE) begin
