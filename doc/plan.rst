@@ -998,9 +998,10 @@ Append queue                64         48 lookups in flight (8 banks x 6 stages)
                                        17 or more appends are waiting
 Victim table                4 a bank
 List half                   88 rows    One ``fakeram7_128x64``, of which a full list of 128 packed keys fills 88 rows
-Write master beat queue     6 beats    A row's read reserves its beats six cycles before they can leave the queue. Six
-                                       rows in a row complete at most 5 beats (6 x 64 bits hold at most 4.4 pairs of 88
-                                       bits), so reads never wait on the queue while the fabric takes every beat. An
+Write master beat queue     6 beats    A row's read holds its places for seven cycles, until a cycle after its beats
+                                       have left the queue. Seven rows complete at most 6 beats (448 bits and the 87
+                                       held before them make at most six pairs of 88 bits), so reads never wait on the
+                                       queue while the fabric takes every beat. An
                                        entry holds the 88 bits of a pair or a header and a flag, and takes the beat's
                                        layout on its way to the write channel
 AXI4 bursts outstanding     8          Of at most 16 beats each, for five bursts a tile at 103 cycles each (below)

@@ -82,7 +82,8 @@ proc placement_record {} {
 # register for each corner alone. Paths between the two clocks' trees read more: the router's extraction
 # makes the core_clk tree about 3% faster than sign-off's while reg_clk's buffer chain barely moves, and
 # scan_in[3] into u_axil_slave.read_index[3] reads 11 ps better here. The setup margin covers that. The
-# hold margin covers what the router's second pass moves: at 8 ps one input path ended at 1.1 ps.
+# hold margin covers what the router's second pass moves: at 8 ps one input path ended at 1.1 ps. It also
+# does not cover the deep core_clk leaves, which sign-off reads later (below).
 set before [placement_record]
 global_route -start_incremental
 repair_design
@@ -123,11 +124,29 @@ foreach inst [$block getInsts] {
   if {([string match SDFH* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]) && $name ni $gated} { lappend ungated $name }
 }
 puts "hold: [llength $gated] registers behind clock gates"
-set_false_path -hold -to [concat [get_cells $ungated] [all_outputs]]
+set others [concat [get_cells $ungated] [all_outputs]]
+set_false_path -hold -to $others
 repair_timing -hold -hold_margin [expr {[setting ECO_HOLD_MARGIN] + [setting GATED_HOLD_EXTRA]}] -hold_missed_only \
   -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+unset_path_exceptions -hold -to $others
+# Sign-off reads the deep core_clk leaves about 8 ps later at the fast corner than this extraction does, so a
+# reg_clk to core_clk crossing held here at 11.6 ps read 3.2 ps there, and an input port path held at 12 ps read
+# 6.3 ps (run 039). Two more passes pad only the crossings between the two clocks, and then only the paths from
+# the input ports, each to a margin larger by its own figure, with every other end out of the hold checks.
+foreach clock {core_clk reg_clk} {
+  set_false_path -hold -from [get_clocks $clock] -to [get_clocks $clock]
+}
+repair_timing -hold -hold_margin [expr {[setting ECO_HOLD_MARGIN] + [setting CROSSING_HOLD_EXTRA]}] -hold_missed_only \
+  -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+foreach clock {core_clk reg_clk} {
+  unset_path_exceptions -hold -from [get_clocks $clock] -to [get_clocks $clock]
+}
+set registers [get_cells [concat $ungated $gated]]
+set_false_path -hold -from $registers
+repair_timing -hold -hold_margin [expr {[setting ECO_HOLD_MARGIN] + [setting INPUT_HOLD_EXTRA]}] -hold_missed_only \
+  -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+unset_path_exceptions -hold -from $registers
 set_dont_use $hold_cells
-read_constraints
 # Ends that meet the margin get nothing more. Without -hold_missed_only the repair kept slack in hand at
 # every end it touched, and put 4,148 cells where 1,177 met the same margin (run 034).
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -hold_missed_only \
