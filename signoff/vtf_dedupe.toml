@@ -20,7 +20,7 @@ sdc = ["constraints/vtf_dedupe.shift.sdc"]
 top = "vtf_tb_dedupe"
 files = ["tb/vtf_tb_dedupe.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=latency", "+test=random +seed=1", "+test=random +seed=2", "+test=collisions", "+test=full", "+test=epoch", "+test=reset"]
+plusargs = ["+test=latency", "+test=random +seed=1", "+test=random +seed=2", "+test=collisions", "+test=full", "+test=epoch", "+test=reset", "+test=sizes", "+test=handoff", "+test=back_to_back"]
 
 [[macro]]
 name = "fakeram_256x64"

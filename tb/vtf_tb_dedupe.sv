@@ -257,16 +257,38 @@ module vtf_tb_dedupe;
     expected.push_back(tile);
   endtask
 
-  // Drain side, as the top's write master reads a closed half
+  // Drain side, as the top's write master reads a closed half. With drain_eager set, the first row is read in the first
+  // cycle of drain_valid and drain_done follows the last row's data at once. Otherwise read_delay and done_delay cycles
+  // pass before the first read and after the last.
   int done_wait_max = 0;
   bit drain_hold = 1'b0;
+  bit drain_eager = 1'b0;
+  int read_delay = 0;
+  int done_delay = 4;
+  longint offer_cycle = -1;
+  longint done_cycle = -1;
+  longint offers [$];
+  longint dones [$];
+  longint open_cycle = -1;
   int read_gap_percent = 0;
   bit expect_half = 1'b0;
   longint drain_seen_cycle = -1;
   bit reset_seen = 1'b0;
-  logic [63:0] read_data [128];
+  logic [63:0] read_data [129];
   logic [2:0] read_pipe = '0;
   logic [2:0][6:0] address_pipe;
+
+  // tile opens, seen at the status port
+  longint opens [$];
+  logic open_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    open_seen <= stat_tile_open;
+    if (stat_tile_open && !open_seen) begin
+      open_cycle = cycle;
+      opens.push_back(cycle);
+    end
+  end
 
   // drain data is on the port three cycles after its read
   always @(posedge core_clk) begin
@@ -279,6 +301,17 @@ module vtf_tb_dedupe;
     end
     address_pipe <= {address_pipe[1:0], drain_addr};
   end
+
+  // Packed rows: key j is in bits 44j to 44j+43 of the half's stream, and row r holds bits 64r to 64r+63
+  function automatic int list_rows(input int count);
+    return (44 * count + 63) / 64;
+  endfunction
+
+  function automatic logic [43:0] unpacked_key(input int index);
+    int first_bit = 44 * index;
+    logic [127:0] pair = {read_data[first_bit / 64 + 1], read_data[first_bit / 64]};
+    return 44'(pair >> (first_bit % 64));
+  endfunction
 
   task automatic check_list(input longint number, input int count, input int dropped, input int rejected);
     tile_t tile;
@@ -304,11 +337,12 @@ module vtf_tb_dedupe;
       fail($sformatf("tile %0d: %0d entries and %0d dropped, expected %0d distinct keys", number, count, dropped,
                      tile.keys.size()));
     end
+    if ((44 * count) % 64 != 0 && (read_data[list_rows(count) - 1] >> ((44 * count) % 64)) != 64'd0) begin
+      fail($sformatf("tile %0d: last row %0d, %h, has bits set above key %0d", number, list_rows(count) - 1,
+                     read_data[list_rows(count) - 1], count - 1));
+    end
     for (int index = 0; index < count; index++) begin
-      if (read_data[index][63:44] != 20'd0) begin
-        fail($sformatf("tile %0d entry %0d has bits 63:44 set: %h", number, index, read_data[index]));
-      end
-      listed.push_back(read_data[index][43:0]);
+      listed.push_back(unpacked_key(index));
     end
     foreach (listed[index]) begin
       bit known = 1'b0;
@@ -355,31 +389,44 @@ module vtf_tb_dedupe;
       int dropped;
       int rejected;
       @(posedge core_clk);
+      if (drain_eager) begin
+        #(drive_offset);
+      end
       if (core_rst_n && drain_valid) begin
         reset_seen = 1'b0;
         if (drain_half != expect_half) begin
           fail($sformatf("list offered in half %0d, expected %0d", drain_half, expect_half));
         end
         drain_seen_cycle = cycle;
+        offer_cycle = cycle;
+        offers.push_back(offer_cycle);
         number = longint'(drain_tile);
         count = int'(drain_count);
         dropped = int'(drain_dropped);
         rejected = int'(drain_rejected);
-        for (int index = 0; index < count; index++) begin
+        for (int row = 0; row < 129; row++) begin
+          read_data[row] = {16'hDEAD, 48'(row)};
+        end
+        if (!drain_eager) begin
+          repeat (read_delay) @(posedge core_clk);
+        end
+        for (int index = 0; index < list_rows(count); index++) begin
           while ($urandom_range(99) < read_gap_percent) begin
             #(drive_offset);
             drain_read <= 1'b0;
             drain_addr <= 7'($urandom);
             @(posedge core_clk);
           end
-          #(drive_offset);
+          if (!drain_eager || index != 0) begin
+            #(drive_offset);
+          end
           drain_read <= 1'b1;
           drain_addr <= 7'(index);
           @(posedge core_clk);
         end
         #(drive_offset);
         drain_read <= 1'b0;
-        repeat (4 + $urandom_range(done_wait_max)) @(posedge core_clk);
+        repeat ((drain_eager ? 3 : done_delay) + $urandom_range(done_wait_max)) @(posedge core_clk);
         while (drain_hold && !reset_seen) begin
           @(posedge core_clk);
         end
@@ -391,10 +438,15 @@ module vtf_tb_dedupe;
         if (!drain_valid || drain_half != expect_half) begin
           fail("drain_valid fell or changed half before drain_done");
         end
+        if (drain_eager) begin
+          #(drive_offset);
+        end
         check_list(number, count, dropped, rejected);
         #(drive_offset);
         drain_done <= 1'b1;
         @(posedge core_clk);
+        done_cycle = cycle;
+        dones.push_back(done_cycle);
         #(drive_offset);
         drain_done <= 1'b0;
         expect_half = !expect_half;
@@ -518,10 +570,10 @@ module vtf_tb_dedupe;
     send_tile(stream, 1'b1, keys <= 1 + VICTIM_ENTRIES && !again, 0);
   endtask
 
-  // Lookup latency, seen at the drain port. A lone key, with every lane's marker right behind it, closes its tile in
-  // the cycle after its list write, which follows its append at D6. A tile of markers alone closes in the cycle after
-  // the markers issue at D1. Both start at D0 in the same cycle after their first beat, so D0 to D6 is the difference
-  // of the two offers plus one.
+  // Lookup latency, seen at the drain port. A lone key, with every lane's marker right behind it, closes its tile two
+  // cycles after its append at D6: the key leaves the append queue in the next cycle and spends one in the list's key
+  // register. A tile of markers alone closes in the cycle after the markers issue at D1. Both start at D0 in the same
+  // cycle after their first beat, so D0 to D6 is the difference of the two offers.
   int lookup_worst = 0;
 
   task automatic lone_tile(input int key_lane, input logic [43:0] key, output longint offer);
@@ -566,7 +618,7 @@ module vtf_tb_dedupe;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int bank = 0; bank < BANKS; bank += 3) begin
         lone_tile(lane, key_at(bank, $urandom_range(255), {$urandom, 1'b0}), key_offer);
-        lookup = key_offer - marker_offer + 1;
+        lookup = key_offer - marker_offer;
         if (lookup > lookup_worst) begin
           lookup_worst = int'(lookup);
         end
@@ -789,6 +841,9 @@ module vtf_tb_dedupe;
       @(posedge core_clk);
     end
     wait_cycles(20);
+    if (!drain_read) begin
+      fail("no row read under way when the core reset comes in mid-drain");
+    end
     start("reset in mid-drain");
     done_wait_max = 0;
     random_tile(10, 0, 1'b0);
@@ -801,6 +856,131 @@ module vtf_tb_dedupe;
       start($sformatf("reset %0d cycles into retries", offset));
       random_tile(10, 0, 1'b0);
       wait_lists(2000);
+    end
+  endtask
+
+  // Lists around the row boundaries, a full list after an empty one and an empty one after a full one
+  int list_sizes [8] = '{1, 3, 7, 13, 16, 125, 127, 128};
+
+  task automatic case_sizes();
+    start("sizes");
+    foreach (list_sizes[index]) begin
+      random_tile(list_sizes[index], 0, 1'b1);
+      wait_lists(2000);
+    end
+    for (int round = 0; round < 2; round++) begin
+      random_tile(LIST_ENTRIES, 0, 1'b1);
+      random_tile(0, 0, 1'b1);
+      random_tile(LIST_ENTRIES, 0, 1'b0);
+      random_tile(0, 0, 1'b0);
+    end
+    wait_lists(8000);
+
+    // the same sizes queued together, under a slow and gapped drain
+    read_gap_percent = 30;
+    done_wait_max = 30;
+    foreach (list_sizes[index]) begin
+      random_tile(list_sizes[index], 0, 1'b1);
+    end
+    wait_lists(8000);
+    read_gap_percent = 0;
+    done_wait_max = 0;
+    $display("FIGURE dedupe_full_list_rows %0d", list_rows(LIST_ENTRIES));
+  endtask
+
+  // Handoffs of a half. A tile's close, with its partly filled last row, is followed by the first read of that half
+  // in the first cycle of drain_valid. Then a full list drains while the next tile, which needs its half, waits
+  // behind a short list in the other half, and drain_done follows the last row at once.
+  task automatic case_handoff();
+    int sizes [6] = '{1, 3, 7, 13, 125, 127};
+    int done_to_open = 0;
+    start("handoff");
+    drain_eager = 1'b1;
+    foreach (sizes[index]) begin
+      random_tile(sizes[index], 0, 1'b1);
+      wait_lists(2000);
+    end
+    for (int round = 0; round < 4; round++) begin
+      int waiting_tile = int'(stat_tile_count) + 2;
+      random_tile(LIST_ENTRIES, 0, 1'b1);
+      random_tile(1 + 2 * round, 0, 1'b1);
+      random_tile(round == 0 ? 0 : 5 * round, 0, 1'b1);
+      while (!(drain_valid && drain_tile == 32'(waiting_tile - 2))) begin
+        @(posedge core_clk);
+      end
+      while (done_cycle < offer_cycle) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(4);
+      if (open_cycle <= done_cycle) begin
+        fail($sformatf("round %0d: tile %0d did not open after the drain of its half", round, waiting_tile));
+      end else if (open_cycle - done_cycle > done_to_open) begin
+        done_to_open = int'(open_cycle - done_cycle);
+      end
+      wait_lists(4000);
+    end
+    drain_eager = 1'b0;
+    $display("FIGURE dedupe_done_to_open_cycles %0d", done_to_open);
+    if (done_to_open > 4) begin
+      fail($sformatf("a tile opened %0d cycles after drain_done freed its half", done_to_open));
+    end
+  endtask
+
+  // Full lists back to back, a tile every 128 cycles, drained as the write master does under a fabric that keeps up:
+  // the first row read six cycles after drain_valid, one row a cycle, and drain_done seven cycles after the last read.
+  // The close is two cycles before drain_valid, and the half must be free 104 cycles after it. Each tile must then open
+  // when its keys come, not when the drain of its half ends, so every tile opens some cycles after that drain_done.
+  localparam int TILE_CYCLES = 128;
+  localparam int CLOSE_TO_FREE_LIMIT = 104;
+
+  task automatic case_back_to_back();
+    longint base;
+    longint worst_done = 0;
+    longint least_margin = 1000;
+    int tiles = 12;
+    start("back_to_back");
+    read_delay = 5;
+    done_delay = 6;
+    offers.delete();
+    dones.delete();
+    opens.delete();
+    base = cycle + 4;
+    for (int tile = 0; tile < tiles; tile++) begin
+      while (cycle < base + TILE_CYCLES * tile) begin
+        @(posedge core_clk);
+      end
+      random_tile(LIST_ENTRIES, 0, 1'b1);
+    end
+    wait_lists(4000);
+    wait_cycles(10);
+    read_delay = 0;
+    done_delay = 4;
+    if (offers.size() != tiles || dones.size() != tiles || opens.size() != tiles) begin
+      fail($sformatf("%0d opens, %0d offers and %0d drains for %0d tiles", opens.size(), offers.size(), dones.size(),
+                     tiles));
+      return;
+    end
+    for (int tile = 0; tile < tiles; tile++) begin
+      if (dones[tile] - offers[tile] + 2 > worst_done) begin
+        worst_done = dones[tile] - offers[tile] + 2;
+      end
+      if (tile + 2 < tiles && opens[tile + 2] - dones[tile] < least_margin) begin
+        least_margin = opens[tile + 2] - dones[tile];
+      end
+    end
+    $display("FIGURE dedupe_full_close_to_done_cycles %0d", worst_done);
+    $display("FIGURE dedupe_full_tile_cycles %0d", (offers[tiles - 1] - offers[1]) / (tiles - 2));
+    $display("FIGURE dedupe_full_done_to_open_in_half_cycles %0d", least_margin);
+    if (worst_done > CLOSE_TO_FREE_LIMIT) begin
+      fail($sformatf("a full list's half is freed %0d cycles after its close, limit %0d", worst_done, CLOSE_TO_FREE_LIMIT));
+    end
+    if (least_margin <= 8) begin
+      fail($sformatf("a full tile opened %0d cycles after the drain of its half ended, so it waited for it",
+                     least_margin));
+    end
+    if (offers[tiles - 1] - offers[1] > TILE_CYCLES * (tiles - 2) + 8) begin
+      fail($sformatf("full tiles took %0d cycles for %0d tiles, more than %0d each", offers[tiles - 1] - offers[1],
+                     tiles - 2, TILE_CYCLES));
     end
   endtask
 
@@ -822,6 +1002,9 @@ module vtf_tb_dedupe;
       "full": case_full();
       "epoch": case_epoch();
       "reset": case_reset();
+      "sizes": case_sizes();
+      "handoff": case_handoff();
+      "back_to_back": case_back_to_back();
       default: fail({"unknown test ", test});
     endcase
     $display("checked %0d lists in %0d cycles", lists_checked, cycle);

@@ -1,8 +1,9 @@
 // Unit testbench of the dedupe partition.
 // Four lane senders follow the key link's ready-with-slack rule through a delayed copy of
-// key_ready, and a drain agent reads each list under random back-pressure and checks it against
-// the bench's model: every distinct key of the tile once, the header fields, and each lane's
-// sample order. Directed cases come first, then a random run. Plusargs: +seed=N +tiles=N.
+// key_ready, and a drain agent reads each list's packed rows under random back-pressure and checks
+// them against the bench's model: every distinct key of the tile once, the header fields, each lane's
+// sample order and zero bits above the last key. Directed cases come first, then a random run.
+// Plusargs: +seed=N +tiles=N.
 module vtf_dedupe_unit_tb;
   import vtf_pkg::*;
 
@@ -225,7 +226,20 @@ module vtf_dedupe_unit_tb;
   int unsigned drain_wait_max;
   bit          drain_hold;
   logic        expect_half;
-  logic [63:0] list_data [128];
+  logic [63:0] list_data [129];
+
+  // Rows of a packed list: key j in bits 44j to 44j+43 of the stream, row r holding bits 64r to 64r+63
+  function automatic int list_rows(input int unsigned count);
+    return (44 * count + 63) / 64;
+  endfunction
+
+  function automatic logic [43:0] unpack_key(input int unsigned index);
+    int unsigned first_bit;
+    logic [127:0] pair;
+    first_bit = 44 * index;
+    pair = {list_data[first_bit / 64 + 1], list_data[first_bit / 64]};
+    return 44'(pair >> (first_bit % 64));
+  endfunction
 
   task automatic check_list(input tile_t tile, input int unsigned count, input int unsigned dropped_keys,
                             input int unsigned rejected, input int unsigned number);
@@ -239,16 +253,18 @@ module vtf_dedupe_unit_tb;
       $error("tile %0d: rejected %0d, expected %0d", tile.number, rejected, tile.rejected);
       errors++;
     end
+    if (count != 0 && (44 * count) % 64 != 0 && (list_data[list_rows(count) - 1] >> ((44 * count) % 64)) != 64'd0) begin
+      $error("tile %0d: last row %h has bits set above key %0d", tile.number, list_data[list_rows(count) - 1], count - 1);
+      errors++;
+    end
     for (int q = 0; q < count; q++) begin
-      if (list_data[q][63:44] != 20'd0) begin
-        $error("tile %0d entry %0d: upper bits not zero", tile.number, q);
+      logic [43:0] key;
+      key = unpack_key(q);
+      if (listed_at.exists(key)) begin
+        $error("tile %0d: key %h listed twice", tile.number, key);
         errors++;
       end
-      if (listed_at.exists(list_data[q][43:0])) begin
-        $error("tile %0d: key %h listed twice", tile.number, list_data[q][43:0]);
-        errors++;
-      end
-      listed_at[list_data[q][43:0]] = q;
+      listed_at[key] = q;
     end
     distinct = 0;
     begin
@@ -309,7 +325,7 @@ module vtf_dedupe_unit_tb;
     end
   endtask
 
-  // Each entry is at the port three cycles after its read
+  // Each row is at the port three cycles after its read
   logic [2:0]  read_valid_pipe;
   logic [6:0]  read_address_pipe [3];
 
@@ -323,8 +339,12 @@ module vtf_dedupe_unit_tb;
     end
   end
 
+  // Rows of the previous list are poisoned first, so that a row never read cannot pass for a good one
   task automatic read_list(input int unsigned count);
-    for (int q = 0; q < count; q++) begin
+    for (int r = 0; r < 129; r++) begin
+      list_data[r] = {16'hDEAD, 48'(r)};
+    end
+    for (int q = 0; q < list_rows(count); q++) begin
       drain_read <= 1'b1;
       drain_addr <= 7'(q);
       @(posedge core_clk);
@@ -426,6 +446,31 @@ module vtf_dedupe_unit_tb;
   endfunction
 
   int unsigned retries;
+
+  // Close to offer, the first two cycles of the list half budget
+  int unsigned close_cycle;
+  int unsigned close_to_offer_fewest = 1000;
+  int unsigned close_to_offer_most = 0;
+  logic        offer_seen = 1'b0;
+  logic        offer_half_seen = 1'b0;
+  logic        close_alone = 1'b0;
+
+  always @(posedge core_clk) begin
+    offer_seen <= drain_valid;
+    offer_half_seen <= drain_half;
+    if (dut.tile_close) begin
+      close_cycle <= cycle;
+      close_alone <= !dut.u_tile.half_closed[!dut.fill_half];
+    end
+    if (core_rst_n && drain_valid && (!offer_seen || drain_half != offer_half_seen) && close_alone) begin
+      if (cycle - close_cycle < close_to_offer_fewest) begin
+        close_to_offer_fewest <= cycle - close_cycle;
+      end
+      if (cycle - close_cycle > close_to_offer_most) begin
+        close_to_offer_most <= cycle - close_cycle;
+      end
+    end
+  end
 
   always @(posedge core_clk) begin
     if (core_rst_n) begin
@@ -648,6 +693,11 @@ module vtf_dedupe_unit_tb;
     end
     wait_lists();
 
+    $display("FIGURE close_to_offer_cycles %0d to %0d", close_to_offer_fewest, close_to_offer_most);
+    if (close_to_offer_most > 2) begin
+      $error("a list was offered %0d cycles after its close with the other half free, more than 2", close_to_offer_most);
+      errors++;
+    end
     $display("FIGURE lists_checked %0d", lists_checked);
     $display("FIGURE retries %0d", retries);
     $display("FIGURE cycles %0d", cycle);

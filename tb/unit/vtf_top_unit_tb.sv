@@ -1,8 +1,9 @@
 // Unit testbench of the top's own logic
 //
 // The bench wires the slave, the registers, the core-clock control and the write master as the top does, and puts a list
-// model in place of the dedupe and a memory in place of the fabric. Each scenario offers lists, predicts from the ring
-// registers whether each is written or discarded, and checks the ring contents, the write pointer and the counters.
+// model in place of the dedupe, which serves each list as packed rows, and a memory in place of the fabric. Each
+// scenario offers lists, predicts from the ring registers whether each is written or discarded, and checks the ring
+// contents, the write pointer and the counters.
 // Beside it, random sample and record traffic runs through the link queues, the dispatcher and the setup broadcast into
 // four lane models, which check every slot, every record and the tile order of the shared store halves.
 `timescale 1ns / 1ps
@@ -338,19 +339,60 @@ module vtf_top_unit_tb;
   logic [63:0] drain_stage [DRAIN_LATENCY-1];
   int    busy_cycles = 0;
 
+  // Packed rows of a list: key j in bits 44j to 44j+43 of the stream, row r holding bits 64r to 64r+63, and the bits
+  // above the last key zero. With pad_ones set they are ones instead, which no beat may carry.
+  logic [63:0] current_rows [88];
+  logic  pad_ones = 1'b0;
+  int    rows_read = 0;
+  int    offer_cycle = 0;
+  int    offer_to_done_most = 0;
+
+  function automatic int list_rows(input int count);
+    return (44 * count + 63) / 64;
+  endfunction
+
+  task automatic pack_rows(input list_t list);
+    logic [88*64-1:0] stream;
+    stream = '0;
+    for (int key = 0; key < list.count; key++) begin
+      stream[44 * key +: 44] = list.keys[key];
+    end
+    for (int bit_index = 44 * list.count; pad_ones && bit_index < 64 * list_rows(list.count); bit_index++) begin
+      stream[bit_index] = 1'b1;
+    end
+    for (int row = 0; row < 88; row++) begin
+      current_rows[row] = stream[64 * row +: 64];
+    end
+  endtask
+
   always @(posedge core_clk) begin
-    drain_stage[0] <= drain_read ? {20'hABCDE, current.keys[drain_addr]} : 64'hX;
+    drain_stage[0] <= drain_read ? current_rows[drain_addr] : 64'hX;
     drain_stage[1] <= drain_stage[0];
     drain_data <= drain_stage[1];
-    if (drain_read && (!offering || done_seen)) begin
-      fail("entry read outside a list");
-    end
-    if (drain_read && int'(drain_addr) >= current.count) begin
-      fail($sformatf("entry %0d read beyond the count %0d", drain_addr, current.count));
+    if (drain_read) begin
+      if (!offering || done_seen) begin
+        fail("row read outside a list");
+      end
+      if (int'(drain_addr) >= list_rows(current.count)) begin
+        fail($sformatf("row %0d read beyond the %0d rows of %0d keys", drain_addr, list_rows(current.count),
+                       current.count));
+      end
+      if (int'(drain_addr) != rows_read) begin
+        fail($sformatf("row %0d read where row %0d was next", drain_addr, rows_read));
+      end
+      rows_read <= rows_read + 1;
     end
     if (drain_done) begin
       if (!offering || done_seen) begin
         fail("drain_done without a list");
+      end
+      // a list discarded at its start is freed without a read, in the cycle of its discard event
+      if (rows_read != list_rows(current.count) && !(rows_read == 0 && u_write_master.list_discarded)) begin
+        fail($sformatf("drain_done after %0d of the %0d rows of %0d keys", rows_read, list_rows(current.count),
+                       current.count));
+      end
+      if (rows_read != 0 && cycle - offer_cycle > offer_to_done_most) begin
+        offer_to_done_most <= cycle - offer_cycle;
       end
       done_seen <= 1'b1;
     end
@@ -371,6 +413,9 @@ module vtf_top_unit_tb;
       done_seen <= 1'b0;
     end else if (!offering && offered.size() != 0) begin
       current = offered.pop_front();
+      pack_rows(current);
+      rows_read <= 0;
+      offer_cycle <= cycle + 1;
       offering <= 1'b1;
       drain_valid <= 1'b1;
       drain_half <= next_half;
@@ -404,6 +449,12 @@ module vtf_top_unit_tb;
   logic [127:0] memory [logic [35:0]];
   int           ready_percent = 60;
   logic         hold_data = 1'b0;
+  logic         data_after_address = 1'b0;
+  int           address_beats = 0;
+  int           data_beats = 0;
+  int           most_open = 0;
+  int           end_hold_row = -1;
+  int           end_hold_cycles = 0;
   logic         error_next = 1'b0;
   int           error_responses = 0;
   int           response_wait = 0;
@@ -422,6 +473,8 @@ module vtf_top_unit_tb;
       m_axi_wready <= 1'b0;
       m_axi_bvalid <= 1'b0;
       bursts_open = 0;
+      address_beats = 0;
+      data_beats = 0;
       address_queue.delete();
       length_queue.delete();
       data_queue.delete();
@@ -443,8 +496,12 @@ module vtf_top_unit_tb;
           fail("burst longer than 16 beats");
         end
         bursts_open++;
-        if (bursts_open > 4) begin
-          fail("more than four bursts outstanding");
+        address_beats += int'(m_axi_awlen) + 1;
+        if (bursts_open > vtf_pkg::AXI_MAX_OUTSTANDING) begin
+          fail($sformatf("%0d bursts outstanding, more than %0d", bursts_open, vtf_pkg::AXI_MAX_OUTSTANDING));
+        end
+        if (bursts_open > most_open) begin
+          most_open = bursts_open;
         end
         address_queue.push_back(m_axi_awaddr);
         length_queue.push_back(int'(m_axi_awlen) + 1);
@@ -453,9 +510,13 @@ module vtf_top_unit_tb;
         if (m_axi_wstrb != 16'hFFFF) begin
           fail("partial write strobe");
         end
+        if (data_after_address && data_beats >= address_beats) begin
+          fail("beat taken before its burst's address");
+        end
         data_queue.push_back(m_axi_wdata);
         last_queue.push_back(m_axi_wlast);
         beats_written++;
+        data_beats++;
       end
 
       // A burst is complete once its address and all its beats are in
@@ -494,8 +555,17 @@ module vtf_top_unit_tb;
         end
       end
 
+      // wready held low for a while from a chosen row read at the end of a list
+      if (end_hold_cycles != 0) begin
+        end_hold_cycles--;
+      end
+      if (drain_read && int'(drain_addr) == end_hold_row) begin
+        end_hold_cycles = 20;
+      end
+
       m_axi_awready <= $urandom_range(0, 99) < ready_percent;
-      m_axi_wready <= !hold_data && $urandom_range(0, 99) < ready_percent;
+      m_axi_wready <= !hold_data && end_hold_cycles == 0 && $urandom_range(0, 99) < ready_percent &&
+                      (!data_after_address || address_beats > data_beats);
     end
   end
 
@@ -995,6 +1065,7 @@ module vtf_top_unit_tb;
     end
     offered.push_back(list);
     wait_idle();
+    check_fabric_empty($sformatf("list of %0d keys", count));
     dropped_expected += int'(list.dropped);
     rejected_expected += int'(list.rejected);
     if (fits) begin
@@ -1049,6 +1120,7 @@ module vtf_top_unit_tb;
       offered.push_back(list[index]);
     end
     wait_idle();
+    check_fabric_empty("lists in flight together");
     foreach (list[index]) begin
       for (int beat = 0; start[index] >= 0 && beat < list_beats(list[index].count); beat++) begin
         logic [35:0] address;
@@ -1077,12 +1149,30 @@ module vtf_top_unit_tb;
     end
   endtask
 
+  // Every beat and address of a finished list has been matched into bursts
+  task automatic check_fabric_empty(input string what);
+    if (address_queue.size() != 0 || data_queue.size() != 0) begin
+      fail($sformatf("%s: %0d addresses and %0d beats left over", what, address_queue.size(), data_queue.size()));
+      address_queue.delete();
+      length_queue.delete();
+      data_queue.delete();
+      last_queue.delete();
+    end
+  endtask
+
   task automatic wait_idle();
     logic [31:0] data;
     logic [1:0]  response;
+    int          start;
+    start = cycle;
     do begin
       repeat (4) @(posedge core_clk);
       register_read(STATUS, data, response);
+      if (cycle - start > 20000) begin
+        fail($sformatf("the master is not idle 20000 cycles on: %0d lists waiting, offering %0d, %0d rows read, %0d bursts open",
+                       offered.size(), offering, rows_read, bursts_open));
+        return;
+      end
     end while (offered.size() != 0 || offering || data[2]);
   endtask
 
@@ -1123,6 +1213,135 @@ module vtf_top_unit_tb;
     clear_model();
   endtask
 
+  // An empty ring of four pages from the current pointer, with the fabric taking every transfer at once
+  task automatic fresh_ring();
+    write_register(CTRL, 32'd1);
+    ring_on = 1'b1;
+    set_ring(40'h00_9000_0000, 4, ring_write);
+    for (int address = LISTS_WRITTEN; address <= AXI_ERRORS; address += 4) begin
+      write_register(12'(address), 32'd0);
+    end
+    clear_model();
+    ready_percent = 100;
+    response_wait = 0;
+  endtask
+
+  // Lists of packed rows: sizes around the row and beat boundaries, wready held low at the end of odd lists, a fabric
+  // that takes beats only after their burst's address, the outstanding limit under late responses, and the drain time
+  // of full lists
+  int packed_sizes [10] = '{1, 3, 7, 13, 16, 125, 127, 128, 0, 128};
+  int odd_sizes [3] = '{7, 13, 125};
+  int final_pair_waits = 0;
+
+  // cycles in which a last row that completes two beats waits for room in the beat queue
+  always @(posedge core_clk) begin
+    if (u_write_master.state == u_write_master.WRITE && !u_write_master.header_pending &&
+        u_write_master.next_row != u_write_master.list_rows && u_write_master.final_row &&
+        u_write_master.row_beats == 2'd2 && !u_write_master.issue_read) begin
+      final_pair_waits++;
+    end
+  end
+
+  task automatic run_packed_cases(input string test);
+    if (test == "all" || test == "sizes") begin
+      $display("%0t: %s", $time, "Packed lists of 1 to 128 keys, 0 after 128 and 128 after 0");
+      fresh_ring();
+      ready_percent = 60;
+      for (int round = 0; round < 2; round++) begin
+        pad_ones = round == 1;
+        foreach (packed_sizes[index]) begin
+          run_list(packed_sizes[index], 1'b1);
+          write_register(RING_RDPTR, 32'(ring_write));
+          ring_read = ring_write;
+        end
+      end
+      pad_ones = 1'b0;
+      run_list(0, 1'b1);
+      check_counters("packed sizes");
+    end
+
+    if (test == "all" || test == "end_hold") begin
+      $display("%0t: %s", $time, "wready low for 20 cycles from one of the last row reads of an odd list");
+      fresh_ring();
+      final_pair_waits = 0;
+      foreach (odd_sizes[index]) begin
+        for (int early = 0; early < 6; early++) begin
+          int beats_before;
+          end_hold_row = list_rows(odd_sizes[index]) - 1 - early;
+          beats_before = beats_written;
+          run_list(odd_sizes[index], 1'b1);
+          if (beats_written - beats_before != list_beats(odd_sizes[index])) begin
+            fail($sformatf("%0d keys with wready held from row %0d: %0d beats, expected %0d", odd_sizes[index],
+                           end_hold_row, beats_written - beats_before, list_beats(odd_sizes[index])));
+          end
+          write_register(RING_RDPTR, 32'(ring_write));
+          ring_read = ring_write;
+        end
+      end
+      end_hold_row = -1;
+      $display("FIGURE top_final_pair_row_wait_cycles %0d", final_pair_waits);
+      if (final_pair_waits == 0) begin
+        fail("no last row of two beats ever waited for the beat queue");
+      end
+      check_counters("wready held at the end of odd lists");
+    end
+
+    if (test == "all" || test == "data_after_address") begin
+      $display("%0t: %s", $time, "A fabric that takes a beat only after its burst's address");
+      fresh_ring();
+      data_after_address = 1'b1;
+      ready_percent = 70;
+      run_list(128, 1'b1);
+      run_list(7, 1'b1);
+      write_register(RING_RDPTR, 32'(ring_write));
+      ring_read = ring_write;
+      response_wait = 150;
+      order_check = 1'b1;
+      run_lists('{128, 1, 128, 13});
+      order_check = 1'b0;
+      response_wait = 0;
+      data_after_address = 1'b0;
+      check_counters("beats after their addresses");
+    end
+
+    if (test == "all" || test == "outstanding") begin
+      $display("%0t: %s", $time, "Bursts outstanding under responses 200 cycles late");
+      fresh_ring();
+      response_wait = 200;
+      most_open = 0;
+      order_check = 1'b1;
+      run_lists('{128, 128, 128});
+      order_check = 1'b0;
+      response_wait = 0;
+      $display("FIGURE top_bursts_outstanding_most %0d", most_open);
+      if (most_open != vtf_pkg::AXI_MAX_OUTSTANDING) begin
+        fail($sformatf("at most %0d bursts outstanding under late responses, the limit is %0d", most_open,
+                       vtf_pkg::AXI_MAX_OUTSTANDING));
+      end
+      check_counters("bursts outstanding");
+    end
+
+    // The dedupe offers a list two cycles after its close, and the half must be free 104 cycles after the close
+    if (test == "all" || test == "drain_time") begin
+      $display("%0t: %s", $time, "Drain time of full lists under a fabric that keeps up");
+      fresh_ring();
+      offer_to_done_most = 0;
+      order_check = 1'b1;
+      run_lists('{128, 128});
+      write_register(RING_RDPTR, 32'(ring_write));
+      ring_read = ring_write;
+      run_lists('{128, 128});
+      order_check = 1'b0;
+      $display("FIGURE top_full_list_offer_to_done_cycles %0d", offer_to_done_most);
+      if (offer_to_done_most + 2 > 104) begin
+        fail($sformatf("a full list's drain_done comes %0d cycles after the offer, %0d after the close, limit 104",
+                       offer_to_done_most, offer_to_done_most + 2));
+      end
+      check_counters("drain time");
+    end
+    ready_percent = 60;
+  endtask
+
   initial begin
     logic [31:0] data;
     logic [1:0]  response;
@@ -1130,6 +1349,7 @@ module vtf_top_unit_tb;
     int          error_bursts;
     int          first_errors;
     logic        taken;
+    string       test;
 
     // Both resets, and no transfer while the banks clear
     $display("%0t: %s", $time, "Both resets, and no transfer while the banks clear");
@@ -1148,6 +1368,15 @@ module vtf_top_unit_tb;
       fail($sformatf("slave ready %0d cycles after reset, before the bank clear ended", since_reset));
     end
     expect_register(STATUS, 32'd0, "status after the clear");
+    if ($value$plusargs("test=%s", test)) begin
+      run_packed_cases(test);
+      if (errors == 0) begin
+        $display("PASS vtf_top_unit_tb");
+      end else begin
+        $display("FAIL vtf_top_unit_tb: %0d errors", errors);
+      end
+      $finish;
+    end
 
     // Identification, defaults, strobes and the address map
     $display("%0t: %s", $time, "Identification, defaults, strobes and the address map");
@@ -1497,6 +1726,10 @@ module vtf_top_unit_tb;
     if (!offering || u_write_master.state != u_write_master.WRITE) begin
       fail("list not in flight when the core reset came");
     end
+    if (rows_read == 0 || rows_read >= list_rows(100)) begin
+      fail($sformatf("%0d of %0d rows read when the core reset came, not part of the list", rows_read, list_rows(100)));
+    end
+    $display("FIGURE top_rows_read_at_core_reset %0d of %0d", rows_read, list_rows(100));
     @(negedge core_clk);
     core_rst_n = 1'b0;
     repeat (16) @(negedge core_clk);
@@ -1534,6 +1767,8 @@ module vtf_top_unit_tb;
     check_counters("after a core reset with a list waiting");
     run_list(30, 1'b1);
     check_counters("list after a core reset with a list waiting");
+
+    run_packed_cases("all");
 
     if (errors == 0) begin
       $display("PASS vtf_top_unit_tb");
