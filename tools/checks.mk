@@ -10,3 +10,6 @@ run_scan_shift = poppy sim --top scan_shift_tb -nospecify --threads $(THREADS) -
 # The RTL's own assertions are left out: before the registered reset reaches them it is unknown, so their
 # disable iff does not hold them off, and they fire in the first cycles. The benches run them.
 run_xcheck = poppy sim --top xcheck_tb --no-assert --threads $(THREADS) $(2) > $(1) 2>&1
+
+# equivalence proofs of the dedupe's surviving mutants
+include tools/mutant_proofs/proofs.mk
