@@ -407,3 +407,26 @@ prerequisites-bad:
 	@grep '^prerequisites:' $(PREREQUISITES_BAD_DIR)/run.log
 	@echo "prerequisites-bad: the check names every broken item as expected"
 .PHONY: prerequisites prerequisites-bad
+
+# Surviving mutants of the dedupe: the equivalence checker's proof of 101, and the model checker's proof of 26,
+# where the equivalence checker ends undecided. Each beside a bad input that must differ.
+checks: mutant-equivalence
+checks-bad: mutant-equivalence-bad
+
+MODEL_CHECK_DIR := $(CHECKS_DIR)/mutant_models
+model_check_bank := tb/mutant_proofs/fakeram_256x64_box.sv rtl/vtf_pkg.sv rtl/vtf_sram_256x64.sv rtl/vtf_dedupe_bank.sv \
+	tb/mutant_proofs/vtf_proof_bank.sv
+mutant-model-m26:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@scripts/mutant_proofs/model_check.sh tools/mutant_proofs/m26_take_victim.patch $(MODEL_CHECK_DIR)/m26 vtf_proof_bank '' \
+		$(model_check_bank)
+	@echo "mutant-model-m26: proved"
+mutant-model-m26-bad:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@if scripts/mutant_proofs/model_check.sh tools/mutant_proofs/bad26_victim_index.patch $(MODEL_CHECK_DIR)/bad26 vtf_proof_bank '' \
+	  $(model_check_bank); then echo "mutant-model-m26-bad: the bad input was proved"; false; fi
+	@grep -q 'DONE (FAIL' $(MODEL_CHECK_DIR)/bad26/sby.log || { echo "mutant-model-m26-bad: no counterexample"; false; }
+	@echo "mutant-model-m26-bad: the bad input differs as expected"
+checks: mutant-model-m26
+checks-bad: mutant-model-m26-bad
+.PHONY: mutant-model-m26 mutant-model-m26-bad
