@@ -358,9 +358,10 @@ SIGNOFF_CHECKS += ir-top-eco
 
 # Commands, interpreters, Python modules and kit files of make signoff, checked in a few seconds before the first
 # synthesis. Verilator's builds call perl, c++ and make, and the sign-off command calls cc, prlimit, yosys and
-# yosys-abc besides the machine's tools. Each interpreter is tried for the modules of the scripts it runs.
+# yosys-abc besides the machine's tools, and the mutant proof of 26 calls sby. Each interpreter is tried for the modules of the scripts it runs.
 PREREQUISITE_COMMANDS := bash=bash awk=gawk sed=sed grep=grep patch=patch cmp=diffutils sha256sum=coreutils \
-	realpath=coreutils timeout=coreutils perl=perl c++=g++ cc=gcc prlimit=util-linux yosys=machine yosys-abc=machine
+	realpath=coreutils timeout=coreutils perl=perl c++=g++ cc=gcc prlimit=util-linux yosys=machine yosys-abc=machine \
+	sby=machine
 PATH_MODULES := argparse collections fnmatch gzip hashlib math os random re sys
 IR_MODULES := argparse csv re sys time numpy scipy.sparse scipy.sparse.csgraph scipy.sparse.linalg
 GDS_MODULES := fnmatch sys klayout.db
