@@ -375,7 +375,8 @@ not passed yet, the entry says planned.
      - The master never held the address for the data, and the plan now says so: an address goes out as soon as a
        place is free, the data never waits for the address, and a fabric that takes the data only after the address
        slows the master but cannot stop it.
-     - Planned: the top's unit bench with a fabric that raises ``wready`` only after the burst's address
+     - The top's unit bench, ``data_after_address`` (``wready`` only after the burst's address, responses 150 cycles
+       late): every list written and published in order
    * - L2
      - The 24-cycle margin of a half assumes tiles 128 cycles apart, but a tile's close can come late when appends
        queue up behind its last markers.
@@ -430,19 +431,22 @@ not passed yet, the entry says planned.
        above the list, or what a list of no entries reads.
      - Minor
      - The interface specification (Partition ports) states all four.
-     - Planned: the dedupe bench's lists of 0, 1, 7 and 128 keys
+     - The dedupe bench's ``+test=sizes`` (lists of 0 to 128 keys, padding above bit ``44n`` zero) and
+       ``+test=handoff`` (a read of row 0 in the first cycle of the offer, the next tile written into the freed half)
    * - L11
      - The close condition named the packing register, where a key still to be merged waits in the key register in
        front of it.
      - Minor
      - The plan names the key register, and the RTL closes only when it is empty.
-     - Planned: the dedupe bench, a tile whose last first sighting reaches the list after its markers
+     - Every run of the dedupe bench fails when the close does not wait for the key register (a fault planted by
+       hand, run 039)
    * - L12
      - The last row of a list such as 7, 13 or 125 keys completes a pair and the odd last key, so it needs two
        places in the beat queue.
      - Minor (wording)
      - The plan says a row reserves none, one or two places.
-     - Planned: the top's unit bench, lists of 7, 13 and 125 keys with ``wready`` held low at the end
+     - The top's unit bench, ``end_hold`` (lists of 7, 13 and 125 keys with ``wready`` held low for 20 cycles at
+       each of the last six rows)
    * - L13
      - The rule that each burst ends at a 16-beat boundary or at the list's end was given only in the plan.
      - Minor
