@@ -2,7 +2,7 @@
 # A proof passes on exit 0 alone, a bad input on exit 1 alone.
 
 MUTANT_PROOF_DIR := build/mutant_proofs
-MUTANT_LIBS = $(vtf_dedupe_SYNTH_LIBS) $(call macro_libs,fakeram_256x64)
+MUTANT_LIBS = $(vtf_dedupe_SYNTH_LIBS) $(call macro_libs,fakeram_256x64 fakeram7_128x64)
 mutant_bank_files := rtl/vtf_pkg.sv rtl/vtf_sram_256x64.sv rtl/vtf_dedupe_bank.sv
 
 # proof: patch, top, reset, parameters, files, bad input
@@ -24,11 +24,19 @@ mutant_parameters_m24_pair := -G BANK=2
 mutant_files_m24_pair := $(mutant_bank_files) rtl/vtf_dedupe_issue.sv tb/mutant_proofs/vtf_proof_issue_bank.sv
 mutant_bad_m24_pair := bad24_first_reset
 
+# Mutant 7 of release 1.3, on the whole dedupe: a list transfer always leaves the append queue non-empty, so the
+# close already waits for it. The whole dedupe ended undecided (exit 2, budget spent after 1,058 s).
+mutant_m7_dedupe := m7_list_take vtf_dedupe core_rst_n
+mutant_files_m7_dedupe := rtl/vtf_pkg.sv rtl/vtf_clock_gate.sv rtl/vtf_sram_128x64.sv rtl/vtf_sram_256x64.sv \
+	$(filter rtl/vtf_dedupe%,$(RTL))
+mutant_bad_m7_dedupe := bad7_packing_ignored
+mutant_clock_m7_dedupe := core_clk
+
 MUTANT_PROOFS := m101_issue m101_bank
 
 # $(call mutant_proof,PROOF,PATCH)
 mutant_proof = PARAMETERS='$(mutant_parameters_$(1))' THREADS=$(THREADS) tools/mutant_proofs/prove.sh \
-	tools/mutant_proofs/$(2).patch $(MUTANT_PROOF_DIR)/$(2) $(word 2,$(mutant_$(1))) clk $(word 3,$(mutant_$(1))) \
+	tools/mutant_proofs/$(2).patch $(MUTANT_PROOF_DIR)/$(2) $(word 2,$(mutant_$(1))) $(or $(mutant_clock_$(1)),clk) $(word 3,$(mutant_$(1))) \
 	'$(MUTANT_LIBS)' $(mutant_files_$(1))
 
 mutant-equivalence-%:
