@@ -68,3 +68,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 037,chiffon_vtf_eco,signoff,23.6,0.0,8.3,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.88% / 4.24%); make ir-top-eco 1.59% / 1.54%
 037,chiffon_vtf,release,23.6,0.0,8.3,0,0,153360,,signoff run --release alone on run 037's build: SIGNOFF FAIL; 29 passed; failed only ir (the tool rows); drc and lvs pass
 037,chiffon_vtf_eco,release,23.6,0.0,8.3,0,0,153360,,signoff run --release alone on run 037's build: SIGNOFF FAIL; 29 passed; failed only ir (the tool rows); drc and lvs pass
+038,chiffon_vtf,bench-trace,,,,,,,,workload_late_full traced: release 1.2 158 cycles a tile at delays 0 50 100 (drain-bound); packed halves 128 at 0 to 200 and 155 at 250
+039,vtf_dedupe,signoff-slack,15.1,0.0,4.7,,,26976,,trial: first packed dedupe layout (drain_read into the address enables; hold margin 10)
+039,chiffon_vtf,signoff-slack,13.0,0.0,3.2,,,153360,,trial: six-deep 88-bit queue; wready into the reservation count; preset crossing at FF
+039,vtf_dedupe,signoff-slack,51.6,0.0,10.7,,,26976,,trial: addresses follow drain_addr; hold margin 15
+039,chiffon_vtf,signoff-slack,31.0,0.0,11.3,,,153360,,trial: crossing and input hold passes; dedupe delay section on extracted wires; 1573 hold buffers
+039,vtf_lane,signoff,46.9,0.0,6.6,0,0,26966,,make signoff RECORD=1 on adb4f6e: SIGNOFF PASS
+039,vtf_dedupe,signoff,51.6,0.0,10.7,0,0,26976,,make signoff RECORD=1: SIGNOFF PASS; 44908 cells
+039,vtf_lane_eco,signoff,46.9,0.0,5.5,0,0,26966,,make signoff RECORD=1: SIGNOFF PASS
+039,chiffon_vtf,signoff,31.0,0.0,11.3,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.52% / 3.85%); full lists 128 cycles; 1573 hold buffers; equivalence job undecided
+039,chiffon_vtf_eco,signoff,31.0,0.0,11.3,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.88% / 4.24%); make ir-top-eco 1.53% / 1.62%; equivalence job undecided

@@ -1,61 +1,63 @@
 name,figure,value
-chiffon_vtf,bench_lane0_sample_to_list_cycles,43
-chiffon_vtf,bench_lane1_sample_to_list_cycles,43
-chiffon_vtf,bench_lane2_sample_to_list_cycles,44
-chiffon_vtf,bench_lane3_sample_to_list_cycles,44
+chiffon_vtf,bench_lane0_sample_to_list_cycles,44
+chiffon_vtf,bench_lane1_sample_to_list_cycles,44
+chiffon_vtf,bench_lane2_sample_to_list_cycles,45
+chiffon_vtf,bench_lane3_sample_to_list_cycles,45
 chiffon_vtf,bench_tile_cycles,128
 chiffon_vtf,bench_tile_cycles_late_fabric,128
-chiffon_vtf,cell_area_um2,3615.43
+chiffon_vtf,bench_tile_cycles_late_fabric_full_lists,128
+chiffon_vtf,cell_area_um2,3755.28
 chiffon_vtf,core_area_um2,83661.4
 chiffon_vtf,die_area_um2,153360
-chiffon_vtf,excepted_endpoints,88
-chiffon_vtf,exceptions,3
-chiffon_vtf,hold_slack_ns,0.008254
+chiffon_vtf,excepted_endpoints,92
+chiffon_vtf,exceptions,4
+chiffon_vtf,hold_slack_ns,0.011308
 chiffon_vtf,period_ns,0.7407
-chiffon_vtf,power_mw,379.684
-chiffon_vtf,setup_slack_ns,0.023563
-chiffon_vtf,synth_cells,13715
-chiffon_vtf,timed_endpoints,33740
-chiffon_vtf,wire_length_um,429313
-chiffon_vtf_eco,bench_lane0_sample_to_list_cycles,43
-chiffon_vtf_eco,bench_lane1_sample_to_list_cycles,43
-chiffon_vtf_eco,bench_lane2_sample_to_list_cycles,44
-chiffon_vtf_eco,bench_lane3_sample_to_list_cycles,44
+chiffon_vtf,power_mw,380.555
+chiffon_vtf,setup_slack_ns,0.031024
+chiffon_vtf,synth_cells,14401
+chiffon_vtf,timed_endpoints,33892
+chiffon_vtf,wire_length_um,426061
+chiffon_vtf_eco,bench_lane0_sample_to_list_cycles,44
+chiffon_vtf_eco,bench_lane1_sample_to_list_cycles,44
+chiffon_vtf_eco,bench_lane2_sample_to_list_cycles,45
+chiffon_vtf_eco,bench_lane3_sample_to_list_cycles,45
 chiffon_vtf_eco,bench_tile_cycles,128
 chiffon_vtf_eco,bench_tile_cycles_late_fabric,128
-chiffon_vtf_eco,cell_area_um2,3615.43
+chiffon_vtf_eco,bench_tile_cycles_late_fabric_full_lists,128
+chiffon_vtf_eco,cell_area_um2,3755.28
 chiffon_vtf_eco,core_area_um2,83661.4
 chiffon_vtf_eco,die_area_um2,153360
-chiffon_vtf_eco,excepted_endpoints,88
-chiffon_vtf_eco,exceptions,3
-chiffon_vtf_eco,hold_slack_ns,0.008254
+chiffon_vtf_eco,excepted_endpoints,92
+chiffon_vtf_eco,exceptions,4
+chiffon_vtf_eco,hold_slack_ns,0.011308
 chiffon_vtf_eco,period_ns,0.7407
-chiffon_vtf_eco,power_mw,408.728
-chiffon_vtf_eco,setup_slack_ns,0.023563
-chiffon_vtf_eco,synth_cells,13715
-chiffon_vtf_eco,timed_endpoints,33740
-chiffon_vtf_eco,wire_length_um,429313
-vtf_dedupe,bench_lane0_sample_to_list_cycles,43
-vtf_dedupe,bench_lane1_sample_to_list_cycles,43
-vtf_dedupe,bench_lane2_sample_to_list_cycles,44
-vtf_dedupe,bench_lane3_sample_to_list_cycles,44
+chiffon_vtf_eco,power_mw,409.608
+chiffon_vtf_eco,setup_slack_ns,0.031024
+chiffon_vtf_eco,synth_cells,14401
+chiffon_vtf_eco,timed_endpoints,33892
+chiffon_vtf_eco,wire_length_um,426061
+vtf_dedupe,bench_lane0_sample_to_list_cycles,44
+vtf_dedupe,bench_lane1_sample_to_list_cycles,44
+vtf_dedupe,bench_lane2_sample_to_list_cycles,45
+vtf_dedupe,bench_lane3_sample_to_list_cycles,45
 vtf_dedupe,bench_tile_cycles,128
-vtf_dedupe,cell_area_um2,9755.83
+vtf_dedupe,cell_area_um2,10240.7
 vtf_dedupe,core_area_um2,26202
 vtf_dedupe,die_area_um2,26976.5
 vtf_dedupe,excepted_endpoints,0
 vtf_dedupe,exceptions,1
-vtf_dedupe,hold_slack_ns,0.008343
+vtf_dedupe,hold_slack_ns,0.010738
 vtf_dedupe,period_ns,0.7407
-vtf_dedupe,power_mw,80.0209
-vtf_dedupe,setup_slack_ns,0.016089
-vtf_dedupe,synth_cells,43560
-vtf_dedupe,timed_endpoints,79611
-vtf_dedupe,wire_length_um,478674
-vtf_lane,bench_lane0_sample_to_list_cycles,43
-vtf_lane,bench_lane1_sample_to_list_cycles,43
-vtf_lane,bench_lane2_sample_to_list_cycles,44
-vtf_lane,bench_lane3_sample_to_list_cycles,44
+vtf_dedupe,power_mw,80.7732
+vtf_dedupe,setup_slack_ns,0.05161
+vtf_dedupe,synth_cells,44908
+vtf_dedupe,timed_endpoints,80431
+vtf_dedupe,wire_length_um,480033
+vtf_lane,bench_lane0_sample_to_list_cycles,44
+vtf_lane,bench_lane1_sample_to_list_cycles,44
+vtf_lane,bench_lane2_sample_to_list_cycles,45
+vtf_lane,bench_lane3_sample_to_list_cycles,45
 vtf_lane,bench_tile_cycles,128
 vtf_lane,cell_area_um2,10135.1
 vtf_lane,core_area_um2,26231.9
@@ -64,7 +66,7 @@ vtf_lane,excepted_endpoints,0
 vtf_lane,exceptions,1
 vtf_lane,hold_slack_ns,0.00662
 vtf_lane,period_ns,0.7407
-vtf_lane,power_mw,71.0287
+vtf_lane,power_mw,71.0286
 vtf_lane,setup_slack_ns,0.04692
 vtf_lane,synth_cells,57741
 vtf_lane,timed_endpoints,56478
