@@ -325,10 +325,10 @@ not passed yet, the entry says planned.
      - Moderate
      - The constraints keep both ports on one edge. The chip integration notes (Clocks) give how far ``reg_clk`` may
        lead and lag ``core_clk`` at the pins, at each corner, from the crossings' worst setup and hold slack each way:
-       17.9 ps of lead and 42.9 ps of lag, both bound at the fast corner. ``make flat-timing`` and ``make
-       level-timing`` print the four slacks and the two figures, and move ``reg_clk`` by each to show the crossings'
-       slack at zero.
-     - Run 037 (flat timing and the top on the views)
+       23.0 ps of lead and 42.3 ps of lag in release 1.3, both bound at the fast corner (17.9 and 42.9 ps in
+       release 1.2). ``make flat-timing`` and ``make level-timing`` print the four slacks and the two figures, and
+       move ``reg_clk`` by each to show the crossings' slack at zero.
+     - Runs 037 and 039 (flat timing and the top on the views)
    * - C6
      - The plan said the root sections' derates cancel on every path within a clock. On port paths the reference
        register gets no reconvergence credit, so about a tenth of the latency counts against each budget.

@@ -69,19 +69,19 @@ cells, 3,755 um2; 1,573 hold buffers. The goals on ``bench_tile_cycles_late_fabr
 ``bench_tile_cycles_late_fabric_full_lists`` read 128 at both tops. The dedupe: 44,908 cells synthesized (44,897
 counted, 50,000 planned), utilization 63.8%, chains of at most 1,565 flops.
 
-======================================== ============ ============
-Figure                                   Release 1.2  Release 1.3
-======================================== ============ ============
-Full tiles, responses 100 cycles late    158          128
-Dedupe cells (synthesized)               43,560       44,908
-Top cells (synthesized)                  13,715       14,401
-Top placed cells, area                   20,714, 3,615 um2  22,056, 3,755 um2
-Dedupe setup / hold                      +16.1 / +8.3 +51.6 / +10.7
-Top setup / hold                         +23.6 / +8.3 +31.0 / +11.3
-Top hold buffers                         1,342        1,573
-Dedupe power                             80.0 mW      80.8 mW
-Top's own power                          15.6 mW      15.7 mW
-======================================== ============ ============
+===================================== ================= =================
+Figure                                Release 1.2       Release 1.3
+===================================== ================= =================
+Full tiles, responses 100 cycles late 158               128
+Dedupe cells (synthesized)            43,560            44,908
+Top cells (synthesized)               13,715            14,401
+Top placed cells, area                20,714, 3,615 um2 22,056, 3,755 um2
+Dedupe setup / hold                   +16.1 / +8.3 ps   +51.6 / +10.7 ps
+Top setup / hold                      +23.6 / +8.3 ps   +31.0 / +11.3 ps
+Top hold buffers                      1,342             1,573
+Dedupe power                          80.0 mW           80.8 mW
+Top's own power                       15.6 mW           15.7 mW
+===================================== ================= =================
 
 Project checks (``make checks checks-bad partition-benches``) passed, among them: flat timing +19.3 ps setup (slow)
 and +7.6 ps hold (fast), +6.1 ps on the ECO lanes, both modes; ``make ir-top`` 1.50% / 1.59% (top), 2.04% at the
