@@ -94,7 +94,10 @@ The equivalence checks of the two tops (``make equivalence-chiffon_vtf`` and ``e
 ended undecided (exit 2, 7 minutes each): no relation was found between the registers, and the checker named the
 write master's ``phase[2:0]``, which is always a multiple of 8 from reset and which synthesis left out, as
 registers without a partner. That failed the run (``signoff: failed: equivalence-chiffon_vtf_eco
-equivalence-chiffon_vtf``). Sign-off's own equivalence group passed at every level.
+equivalence-chiffon_vtf``). Sign-off's own equivalence group passed at every level. A second try on the working
+build's identical netlist, from reset with both resets named (``equivalence_resets_chiffon_vtf='core_rst_n
+reg_rst_n'``), ran 03:44 to 04:04 beside the first release run and ended undecided too (exit 2, budget spent after
+1,196 s). The jobs stay as they were and the item stays open.
 
 Mutants
 -------
