@@ -133,3 +133,47 @@ From the run's log (``make signoff``)::
 
 From the top's report: ``goals bench_tile_cycles_late_fabric_full_lists pass 128 (at most 128)``, ``mutants all
 96.667 % (at least 85), 29 of 30 caught``, ``ir drop/VSS fail 3.8497 % (at most 2), 26.9 mV at u_lane3``.
+
+Bench changes
+-------------
+
+The dedupe's partition bench and the dedupe's and the top's unit benches test internals that the packed rows
+change, so each of their checks was kept or replaced by a stronger one:
+
+================================================== ============================================================
+Check before                                       Check now, and why
+================================================== ============================================================
+Dedupe benches: ``n`` entries read, bits 63:44 of  ``ceil(44n/64)`` rows read, keys unpacked from the bit
+each entry zero                                    stream; every bit is key data except the padding, and the last
+                                                   row must be zero above bit ``44n``. The read buffer is poisoned
+                                                   before each list, so stale data cannot pass
+Dedupe unit bench: list offered after the close    Also offered no more than 2 cycles after its close when the
+                                                   other half is free (measured 2)
+Dedupe partition bench: lookup figure              ``key_offer - marker_offer`` instead of ``+ 1``: a lone key now
+                                                   waits one cycle in the key register before the close; the
+                                                   limit of 7 stays (measured 7)
+Dedupe partition bench, ``+test=reset``            Also requires a row read under way when the core reset comes
+Top unit bench: the dedupe model's entries carry   A second round of ``sizes`` fills the padding above ``44n``
+``20'hABCDE`` in bits 63:44                        with ones; every beat is compared whole
+Top unit bench: no entry read beyond the count     No row beyond ``ceil(44n/64)``, rows in order from 0 and each
+                                                   once, ``drain_done`` only after every row (or with no read for
+                                                   a list discarded at its start)
+Top unit bench: at most four bursts outstanding    At most ``AXI_MAX_OUTSTANDING`` (8), and the ``outstanding``
+                                                   case must reach 8
+New in the top unit bench                          No address or beat left over after a list; no beat before its
+                                                   address in ``data_after_address``; the core reset lands in a
+                                                   partly read list; ``end_hold`` reaches the last row's two beats
+                                                   waiting for room; a full list's ``drain_done`` at most 102
+                                                   cycles after its offer (measured 100); ``wait_idle`` fails after
+                                                   20,000 cycles instead of at the bench's time-out
+================================================== ============================================================
+
+New directed tests: the dedupe bench's ``+test=sizes`` (1 to 128 keys, 0 after 128), ``+test=handoff`` (a read of
+row 0 in the offer's first cycle, the next tile written into the freed half, done to reopen 4 cycles) and
+``+test=back_to_back`` (twelve full tiles, close to ``drain_done`` 102 cycles, 128 cycles a tile); the top's unit
+bench cases ``sizes``, ``end_hold``, ``data_after_address`` and ``outstanding`` (8 places reached at 200-cycle
+responses). Ten faults planted by hand in copies of the new logic were each caught: pair room off by four bits, the
+flush skipped or written one row on, the close not waiting for the key register, held bits kept at the close (all
+by the dedupe benches, and most by the top bench), the unpacking shift off by eight bits, one place reserved for
+the last row instead of two, the queue check one too loose, ``wlast`` early, and nine places (by the top's unit
+bench; the locked top bench also catches four of these but misses the two reservation faults).
