@@ -177,3 +177,19 @@ flush skipped or written one row on, the close not waiting for the key register,
 by the dedupe benches, and most by the top bench), the unpacking shift off by eight bits, one place reserved for
 the last row instead of two, the queue check one too loose, ``wlast`` early, and nine places (by the top's unit
 bench; the locked top bench also catches four of these but misses the two reservation faults).
+
+Release runs
+------------
+
+Each top's ``signoff run --release`` ran on this run's build with eleven jobs and an output folder of its own, the
+frozen top from 03:58 to 04:25 and the top on the ECO lanes from 04:25 to 04:51. The first ran beside the second
+equivalence try above (four threads) until 04:04; nothing else ran beside them. Each reached its last line::
+
+    SIGNOFF FAIL chiffon_vtf (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL chiffon_vtf_eco (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every bar passed (DRC, LVS, the gate-level runs, mutants, slack, goals, record and the rest) but ``ir``, the two
+static IR rows that ``signoff/pending`` lists with 'tool:' reasons and that a release run does not let stay open.
+In the clean clone the lock check found no locked folder beside the checkout and read not applicable, in the record
+run and in the release runs alike; run from the working checkout, ``signoff run --only lock`` passed at all five
+levels (3 of 3 items each).

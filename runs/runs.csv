@@ -78,3 +78,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 039,vtf_lane_eco,signoff,46.9,0.0,5.5,0,0,26966,,make signoff RECORD=1: SIGNOFF PASS
 039,chiffon_vtf,signoff,31.0,0.0,11.3,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.52% / 3.85%); full lists 128 cycles; 1573 hold buffers; equivalence job undecided
 039,chiffon_vtf_eco,signoff,31.0,0.0,11.3,0,0,153360,,make signoff RECORD=1: SIGNOFF OPEN (only the IR tool rows: 3.88% / 4.24%); make ir-top-eco 1.53% / 1.62%; equivalence job undecided
+039,chiffon_vtf,release,31.0,0.0,11.3,0,0,153360,,signoff run --release on run 039's build: SIGNOFF FAIL; 28 passed; failed only ir (the tool rows)
+039,chiffon_vtf_eco,release,31.0,0.0,11.3,0,0,153360,,signoff run --release on run 039's build: SIGNOFF FAIL; 28 passed; failed only ir (the tool rows)
