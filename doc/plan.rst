@@ -471,13 +471,15 @@ entries is ``b = 1 + ceil(n/2)`` beats, 65 at most.
 
 The master sends the addresses and beats of one list at a time, and takes the next list as soon as those of the list
 before are out, while up to four lists wait for their responses. The rows go through an unpacking register of 88 bits,
-which passes a beat on as soon as it holds two keys, or the last key of an odd list. Each row read reserves places in
-a six-beat queue for the beats that the row completes (none, one, or two for the last row of a list such as 7, 13
-or 125 keys, which completes a pair and the odd last key), so that a read is issued only when its beats will find
-room, and the write channel sends a beat in every cycle in which the queue holds one. An address goes out as soon as
-an outstanding place is free and never waits for the data, and the data never waits for the address. A fabric that
-takes a burst's data only after its address therefore slows the master down but cannot stop it, because the
-addresses go out in burst order and each place frees with the response to a burst whose data went first.
+which passes a beat on as soon as it holds two keys, or the last key of an odd list. Rows and pairs are whole bytes
+and the odd last key empties the register, so it counts what it holds in bytes, and the row's shift into it takes
+whole bytes (four select stages, not seven). Each row read reserves places in a six-beat queue for the beats that the
+row completes (none, one, or two for the last row of a list such as 7, 13 or 125 keys, which completes a pair and the
+odd last key), so that a read is issued only when its beats will find room, and the write channel sends a beat in
+every cycle in which the queue holds one. An address goes out as soon as an outstanding place is free and never waits
+for the data, and the data never waits for the address. A fabric that takes a burst's data only after its address
+therefore slows the master down but cannot stop it, because the addresses go out in burst order and each place frees
+with the response to a burst whose data went first.
 
 The list's start is the cycle in which the master takes the offer. That is after the list before it has sent its
 addresses and beats, and while fewer than four lists wait for their responses. A ring write or a register reset spoils

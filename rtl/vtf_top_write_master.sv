@@ -124,9 +124,9 @@ module vtf_top_write_master (
   logic                   header_pending;
   logic [6:0]             next_row;
   logic                   final_row;
-  logic [6:0]             phase;
+  logic [3:0]             phase;           // the list's bits before the next row, past the last whole pair, in bytes
   logic                   phase_wraps;
-  logic [6:0]             beats_reserved;
+  logic [1:0]             beats_reserved;  // beats reserved for the list so far, modulo 4
   logic [1:0]             row_beats;
   logic                   issue_read;
   logic [3:0]             reserved;
@@ -139,9 +139,10 @@ module vtf_top_write_master (
 
   // Unpacking
   logic [PAIR_BITS-1:0]   unpack_bits;
-  logic [6:0]             unpack_count;
+  logic [3:0]             unpack_bytes;    // the bits held, in bytes
   logic [7:0]             keys_left;
   logic [PAIR_BITS+ROW_BITS-1:0] merged;
+  logic [4:0]             merged_bytes;
   logic [7:0]             merged_count;
   logic                   pair_out;
   logic                   single_out;
@@ -264,8 +265,10 @@ module vtf_top_write_master (
   // last completes a beat when it takes the list's bit count past a multiple of 88, and the last row completes every
   // beat still owed, which can be a pair and the odd last key.
   assign final_row = next_row + 7'd1 == list_rows;
-  assign phase_wraps = phase >= 7'(PAIR_BITS - ROW_BITS);
-  assign row_beats = final_row ? 2'(entry_beats - beats_reserved) : 2'(phase_wraps);
+  // Rows and pairs are whole bytes (64 and 88 bits), so the phase counts bytes and takes the values 0 to 10. The last
+  // row owes at most two beats, so the beats reserved are counted modulo 4.
+  assign phase_wraps = phase >= 4'((PAIR_BITS - ROW_BITS) / 8);
+  assign row_beats = final_row ? 2'(entry_beats) - beats_reserved : 2'(phase_wraps);
   assign issue_read = state == WRITE && !header_pending && next_row != list_rows &&
                       5'(reserved) + 5'(row_beats) <= 5'(QUEUE_DEPTH);
   assign reserve = header_pending ? 2'd1 : issue_read ? row_beats : 2'd0;
@@ -277,10 +280,13 @@ module vtf_top_write_master (
 
   assign arriving = read_valid[READ_STAGES-1];
 
-  // Unpacking: each row is appended above the bits held, and a beat leaves with two keys, or with the odd last key
+  // Unpacking: each row is appended above the bits held, and a beat leaves with two keys, or with the odd last key.
+  // Rows and pairs are whole bytes and the odd last key empties the register, so the bits held are counted in bytes
+  // and the row's shift takes whole bytes.
   assign merged = (PAIR_BITS + ROW_BITS)'(unpack_bits) |
-                  (arriving ? (PAIR_BITS + ROW_BITS)'(row_data) << unpack_count : '0);
-  assign merged_count = 8'(unpack_count) + (arriving ? 8'(ROW_BITS) : 8'd0);
+                  (arriving ? (PAIR_BITS + ROW_BITS)'(row_data) << {unpack_bytes, 3'b000} : '0);
+  assign merged_bytes = 5'(unpack_bytes) + (arriving ? 5'(ROW_BITS / 8) : 5'd0);
+  assign merged_count = {merged_bytes, 3'b000};
   assign pair_out = keys_left >= 8'd2 && merged_count >= 8'(PAIR_BITS);
   assign single_out = keys_left == 8'd1 && merged_count >= 8'(KEY_BITS);
 
@@ -311,7 +317,15 @@ module vtf_top_write_master (
   // Write channel, one beat a cycle
   assign load_beat = queue_count != 4'd0 && (!m_axi_wvalid || m_axi_wready);
 
-  assign queue_head = queue[queue_read];
+  // The read index runs 0 to QUEUE_DEPTH-1; the select names each entry, so that no read passes the array's end
+  always_comb begin
+    queue_head = queue[0];
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      if (queue_read == 3'(i)) begin
+        queue_head = queue[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load_beat && queue_head[PAIR_BITS]) begin
@@ -436,14 +450,14 @@ module vtf_top_write_master (
       stale <= 1'b0;
       header_pending <= 1'b0;
       next_row <= 7'd0;
-      phase <= 7'd0;
-      beats_reserved <= 7'd0;
+      phase <= 4'd0;
+      beats_reserved <= 2'd0;
       reserved <= 4'd0;
       beat_loaded <= 1'b0;
       read_valid <= '0;
       done_sent <= 1'b0;
       unpack_bits <= '0;
-      unpack_count <= 7'd0;
+      unpack_bytes <= 4'd0;
       keys_left <= 8'd0;
       queue_write <= 3'd0;
       queue_read <= 3'd0;
@@ -495,10 +509,10 @@ module vtf_top_write_master (
             state <= WRITE;
             header_pending <= 1'b1;
             next_row <= 7'd0;
-            phase <= 7'd0;
-            beats_reserved <= 7'd0;
+            phase <= 4'd0;
+            beats_reserved <= 2'd0;
             unpack_bits <= '0;
-            unpack_count <= 7'd0;
+            unpack_bytes <= 4'd0;
             keys_left <= list_count;
             done_sent <= 1'b0;
             beat_position <= start_pointer[3:0];
@@ -530,8 +544,8 @@ module vtf_top_write_master (
       // Row reads
       if (issue_read) begin
         next_row <= next_row + 7'd1;
-        phase <= phase_wraps ? phase - 7'(PAIR_BITS - ROW_BITS) : phase + 7'(ROW_BITS);
-        beats_reserved <= beats_reserved + 7'(row_beats);
+        phase <= phase_wraps ? phase - 4'((PAIR_BITS - ROW_BITS) / 8) : phase + 4'(ROW_BITS / 8);
+        beats_reserved <= beats_reserved + row_beats;
       end
       read_valid <= {read_valid[READ_STAGES-2:0], issue_read};
       // A place is given back a cycle after its beat left, to keep wready away from the count
@@ -542,15 +556,15 @@ module vtf_top_write_master (
       if (state != DECIDE) begin
         if (pair_out) begin
           unpack_bits <= PAIR_BITS'(merged[PAIR_BITS+ROW_BITS-1:PAIR_BITS]);
-          unpack_count <= 7'(merged_count - 8'(PAIR_BITS));
+          unpack_bytes <= 4'(merged_bytes - 5'(PAIR_BITS / 8));
           keys_left <= keys_left - 8'd2;
         end else if (single_out) begin
           unpack_bits <= '0;
-          unpack_count <= 7'd0;
+          unpack_bytes <= 4'd0;
           keys_left <= 8'd0;
         end else begin
           unpack_bits <= merged[PAIR_BITS-1:0];
-          unpack_count <= 7'(merged_count);
+          unpack_bytes <= 4'(merged_bytes);
         end
       end
 
