@@ -358,7 +358,8 @@ SIGNOFF_CHECKS += ir-top-eco
 
 # Commands, interpreters, Python modules and kit files of make signoff, checked in a few seconds before the first
 # synthesis. Verilator's builds call perl, c++ and make, and the sign-off command calls cc, prlimit, yosys and
-# yosys-abc besides the machine's tools, and the mutant proof of 26 calls sby. Each interpreter is tried for the modules of the scripts it runs.
+# yosys-abc besides the machine's tools, the mutant proof of 26 calls sby, and that of 7 yosys. Each interpreter is
+# tried for the modules of the scripts it runs.
 PREREQUISITE_COMMANDS := bash=bash awk=gawk sed=sed grep=grep patch=patch cmp=diffutils sha256sum=coreutils \
 	realpath=coreutils timeout=coreutils perl=perl c++=g++ cc=gcc prlimit=util-linux yosys=machine yosys-abc=machine \
 	sby=machine
@@ -431,3 +432,26 @@ mutant-model-m26-bad:
 checks: mutant-model-m26
 checks-bad: mutant-model-m26-bad
 .PHONY: mutant-model-m26 mutant-model-m26-bad
+
+# Mutant 7 of the dedupe (list_take[1] left out of the list's busy term at the tile close): the whole dedupe, its
+# registers and outputs paired by name with those of the mutant, by the open synthesis suite's equivalence passes,
+# where the equivalence checker ended undecided. The bad input leaves the packing register out of the same term.
+structural_m7 := tb/mutant_proofs/fakeram_256x64_box.sv tb/mutant_proofs/fakeram7_128x64_box.sv \
+	tb/mutant_proofs/clock_gate_box.sv rtl/vtf_pkg.sv rtl/vtf_clock_gate.sv rtl/vtf_sram_128x64.sv rtl/vtf_sram_256x64.sv \
+	$(filter rtl/vtf_dedupe%,$(RTL))
+mutant-structural-m7:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@scripts/mutant_proofs/structural_check.sh tools/mutant_proofs/m7_list_take.patch $(MODEL_CHECK_DIR)/m7 vtf_dedupe \
+		tb/mutant_proofs/m7_changed_nets.txt $(structural_m7)
+	@echo "mutant-structural-m7: proved"
+mutant-structural-m7-bad:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@if scripts/mutant_proofs/structural_check.sh tools/mutant_proofs/bad7_packing_ignored.patch $(MODEL_CHECK_DIR)/bad7 \
+	  vtf_dedupe tb/mutant_proofs/m7_changed_nets.txt $(structural_m7); then \
+	  echo "mutant-structural-m7-bad: the bad input was proved"; false; fi
+	@grep -q 'Unproven .*tile_close' $(MODEL_CHECK_DIR)/bad7/proof.log \
+		|| { echo "mutant-structural-m7-bad: the tile close is not among the unproved pairs"; false; }
+	@echo "mutant-structural-m7-bad: the bad input leaves the tile close unproved as expected"
+checks: mutant-structural-m7
+checks-bad: mutant-structural-m7-bad
+.PHONY: mutant-structural-m7 mutant-structural-m7-bad
