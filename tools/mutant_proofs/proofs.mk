@@ -25,7 +25,8 @@ mutant_files_m24_pair := $(mutant_bank_files) rtl/vtf_dedupe_issue.sv tb/mutant_
 mutant_bad_m24_pair := bad24_first_reset
 
 # Mutant 7 of release 1.3, on the whole dedupe: a list transfer always leaves the append queue non-empty, so the
-# close already waits for it. The whole dedupe ended undecided (exit 2, budget spent after 1,058 s).
+# close already waits for it. The whole dedupe ended undecided (exit 2, budget spent after 1,058 s); the open
+# synthesis suite's equivalence passes prove it (make mutant-structural-m7).
 mutant_m7_dedupe := m7_list_take vtf_dedupe core_rst_n
 mutant_files_m7_dedupe := rtl/vtf_pkg.sv rtl/vtf_clock_gate.sv rtl/vtf_sram_128x64.sv rtl/vtf_sram_256x64.sv \
 	$(filter rtl/vtf_dedupe%,$(RTL))
