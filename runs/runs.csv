@@ -5,7 +5,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 004,vtf_lane,route,6.6,0.0,6.5,0,0,16606,63,first detailed route; 36 gcell edges over the adjusted capacity only
 005,chiffon_vtf,groute,-29.3,-78.7,,3551,,129164,90,trial on the lane's abstract and a stand-in dedupe; repair buffers in the spine channels
 005,chiffon_vtf,groute,42.1,0.0,,0,,129060,90,trial on the lane's abstract and a stand-in dedupe; no rows in the spine channels and no region for the channel registers
-006,chiffon_vtf,cts,-163.1,-3240.1,-79.6,,,,,trial; the lane's placed abstract, whose clock pin drives 11000 flops
+006,chiffon_vtf,cts,-163.1,-3240.1,-79.6,,,,,"trial; the lane's placed abstract, whose clock pin drives 11000 flops"
 006,chiffon_vtf,cts,8.3,0.0,-53.9,,,,,trial; the lane's clock-tree abstract; port registers clocked after the mean
 007,vtf_dedupe,place,-126.6,-77074.2,,,,15871,65,first synthesis (43580 cells) in LVT on a 101.1 um spine; issue stage 27 gates deep
 008,vtf_dedupe,place,20.3,0.0,,,,15825,60,SLVT open to repair (15.3% of cells) on the 105.8 um spine
@@ -20,7 +20,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 014,vtf_dedupe,signoff,35.7,0.0,6.1,0,0,26976,63,whole sign-off run: timing DRC LVS pass; IR 1.74% over 1.0%; mutants 25 of 30; gate-level runs stopped on a lane assertion (since removed)
 015,vtf_lane,signoff,12.3,0.0,5.9,0,0,26966,64,whole sign-off run on 5.4 um straps: SIGNOFF PASS; IR 0.54% VDD 0.49% VSS
 015,vtf_dedupe,signoff,20.1,0.0,8.3,0,0,26976,63,5.4 um straps; routing DRC power gate-level runs pass; IR VSS 1.32% over 1.0%; mutants 25 of 30; slack from the flow
-013,chiffon_vtf,route,-9.3,,2.6,0,0,,,both partitions' abstracts of 09:58; core from 1.08 um above the south edge, partitions by the macro placer; tree 389 to 718 ps
+013,chiffon_vtf,route,-9.3,,2.6,0,0,,,"both partitions' abstracts of 09:58; core from 1.08 um above the south edge, partitions by the macro placer; tree 389 to 718 ps"
 018,vtf_lane,signoff,12.3,0.0,5.9,0,0,26966,64,whole run with the lane's own bench as an extra bench: SIGNOFF PASS; mutants 29 of 30
 016,vtf_dedupe,signoff,27.7,0.0,8.2,0,0,26976,63,straps beside the bank columns; whole run: SIGNOFF PASS; IR 0.46% VDD 0.49% VSS; mutants 27 of 30
 017,chiffon_vtf,cts,37.4,0.0,10.0,,,138747,92,partitions' final views; reg_clk root chain of 12 buffers aligns it with core_clk; 6682 hold buffers
