@@ -1286,6 +1286,27 @@ module vtf_top_unit_tb;
       check_counters("wready held at the end of odd lists");
     end
 
+    // The beat queue fills at a different row read for each start of the hold, so over eleven rows (the period of a
+    // row's place in the pair stream) every row's reservation meets a full queue once
+    if (test == "all" || test == "row_hold") begin
+      $display("%0t: %s", $time, "wready low for 20 cycles from each of the first 22 row reads of a full list");
+      fresh_ring();
+      for (int row = 0; row < 22; row++) begin
+        int beats_before;
+        end_hold_row = row;
+        beats_before = beats_written;
+        run_list(128, 1'b1);
+        if (beats_written - beats_before != list_beats(128)) begin
+          fail($sformatf("a full list with wready held from row %0d: %0d beats, expected %0d", row,
+                         beats_written - beats_before, list_beats(128)));
+        end
+        write_register(RING_RDPTR, 32'(ring_write));
+        ring_read = ring_write;
+      end
+      end_hold_row = -1;
+      check_counters("wready held from each row of a full list");
+    end
+
     if (test == "all" || test == "data_after_address") begin
       $display("%0t: %s", $time, "A fabric that takes a beat only after its burst's address");
       fresh_ring();
