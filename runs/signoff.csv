@@ -6,18 +6,18 @@ chiffon_vtf,bench_lane3_sample_to_list_cycles,45
 chiffon_vtf,bench_tile_cycles,128
 chiffon_vtf,bench_tile_cycles_late_fabric,128
 chiffon_vtf,bench_tile_cycles_late_fabric_full_lists,128
-chiffon_vtf,cell_area_um2,3755.28
+chiffon_vtf,cell_area_um2,3705.75
 chiffon_vtf,core_area_um2,83661.4
 chiffon_vtf,die_area_um2,153360
 chiffon_vtf,excepted_endpoints,92
 chiffon_vtf,exceptions,4
-chiffon_vtf,hold_slack_ns,0.011308
+chiffon_vtf,hold_slack_ns,0.009868
 chiffon_vtf,period_ns,0.7407
-chiffon_vtf,power_mw,380.555
-chiffon_vtf,setup_slack_ns,0.031024
-chiffon_vtf,synth_cells,14401
-chiffon_vtf,timed_endpoints,33892
-chiffon_vtf,wire_length_um,426061
+chiffon_vtf,power_mw,380.73
+chiffon_vtf,setup_slack_ns,0.03143
+chiffon_vtf,synth_cells,14227
+chiffon_vtf,timed_endpoints,33877
+chiffon_vtf,wire_length_um,441672
 chiffon_vtf_eco,bench_lane0_sample_to_list_cycles,44
 chiffon_vtf_eco,bench_lane1_sample_to_list_cycles,44
 chiffon_vtf_eco,bench_lane2_sample_to_list_cycles,45
@@ -25,18 +25,18 @@ chiffon_vtf_eco,bench_lane3_sample_to_list_cycles,45
 chiffon_vtf_eco,bench_tile_cycles,128
 chiffon_vtf_eco,bench_tile_cycles_late_fabric,128
 chiffon_vtf_eco,bench_tile_cycles_late_fabric_full_lists,128
-chiffon_vtf_eco,cell_area_um2,3755.28
+chiffon_vtf_eco,cell_area_um2,3705.75
 chiffon_vtf_eco,core_area_um2,83661.4
 chiffon_vtf_eco,die_area_um2,153360
 chiffon_vtf_eco,excepted_endpoints,92
 chiffon_vtf_eco,exceptions,4
-chiffon_vtf_eco,hold_slack_ns,0.011308
+chiffon_vtf_eco,hold_slack_ns,0.009868
 chiffon_vtf_eco,period_ns,0.7407
-chiffon_vtf_eco,power_mw,409.608
-chiffon_vtf_eco,setup_slack_ns,0.031024
-chiffon_vtf_eco,synth_cells,14401
-chiffon_vtf_eco,timed_endpoints,33892
-chiffon_vtf_eco,wire_length_um,426061
+chiffon_vtf_eco,power_mw,409.778
+chiffon_vtf_eco,setup_slack_ns,0.03143
+chiffon_vtf_eco,synth_cells,14227
+chiffon_vtf_eco,timed_endpoints,33877
+chiffon_vtf_eco,wire_length_um,441672
 vtf_dedupe,bench_lane0_sample_to_list_cycles,44
 vtf_dedupe,bench_lane1_sample_to_list_cycles,44
 vtf_dedupe,bench_lane2_sample_to_list_cycles,45
