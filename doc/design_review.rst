@@ -311,8 +311,9 @@ not passed yet, the entry says planned.
      - A cell that leaves its end further from the target is taken out again. The lanes' sections are not redone
        after routing, so the lanes keep the spread that the router's extraction gives them (listed). The dedupe's,
        whose layout is new in release 1.3, is set again in the top's ECO stage from its flops' arrival on the
-       extracted wires: one cell more took them from 24.8 ps to 8.2 ps before the target (run 039).
-     - Run 035's tree log and flat timing, run 039's ECO log
+       extracted wires: one cell more took them from 24.8 ps to 8.2 ps before the target (run 039), and to 8.3 ps
+       before it on the top rebuilt in run 040.
+     - Run 035's tree log and flat timing, the ECO logs of runs 039 and 040
    * - C4
      - The plan balances at the slow corner. ``BUFx2`` sections scale by about 0.55 to the fast corner, the trees and
        the partitions' insertion by about 0.63, so ``reg_clk`` moves against ``core_clk`` between the corners.

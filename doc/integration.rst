@@ -65,25 +65,25 @@ between the two clocks as a synchronous path of one core period, so the two must
 constraints put no skew between the two ports; the crossings' slack, which already allows the specification's clock
 uncertainty (20 ps for setup, 8 ps for hold), is what the chip's clock plan may spend. If ``reg_clk``'s edge leads
 ``core_clk``'s at the pins, paths into ``reg_clk`` registers lose setup and paths out of them lose hold; if it lags,
-the other two. From the worst slack each way in run 039 (``make flat-timing``, across the levels, which equals the
+the other two. From the worst slack each way in run 040 (``make flat-timing``, across the levels, which equals the
 top's own timing on the partitions' views, ``make level-timing``):
 
 =========== ========================================= ========================================= =========== ==========
 Corner      ``core_clk`` to ``reg_clk``, setup / hold ``reg_clk`` to ``core_clk``, setup / hold May lead by May lag by
 =========== ========================================= ========================================= =========== ==========
-Slow (SS)   +132.2 / +65.4 ps                         +119.0 / +84.0 ps                         84.0 ps     65.4 ps
-Fast (FF)   +379.1 / +42.3 ps                         +407.3 / +23.0 ps                         23.0 ps     42.3 ps
+Slow (SS)   +143.8 / +85.8 ps                         +113.8 / +62.6 ps                         62.6 ps     85.8 ps
+Fast (FF)   +395.1 / +45.3 ps                         +398.4 / +21.9 ps                         21.9 ps     45.3 ps
 =========== ========================================= ========================================= =========== ==========
 
-So ``reg_clk``'s rising edge must reach its pin no more than 23.0 ps before and no more than 42.3 ps after the
+So ``reg_clk``'s rising edge must reach its pin no more than 21.9 ps before and no more than 45.3 ps after the
 ``core_clk`` edge that it shares, at every corner; the fast corner binds both ways. Each figure is the least of a pair:
-the lead is bounded by the hold of ``reg_clk`` to ``core_clk`` paths (at the fast corner, the ring base register into
-the ring stage), the lag by the hold of ``core_clk`` to ``reg_clk`` paths (the tile count into the AXI4-Lite read
-data). The same runs move ``reg_clk`` by each figure and read a worst crossing slack of 0.0 ps. The figures hold for
+the lead is bounded by the hold of ``reg_clk`` to ``core_clk`` paths (at both corners, the preset value register into
+the core's preset count), the lag by the hold of ``core_clk`` to ``reg_clk`` paths (the AXI error count into the
+AXI4-Lite read data). The same runs move ``reg_clk`` by each figure and read a worst crossing slack of 0.0 ps. The figures hold for
 this layout only; hold repair on a later layout changes them.
 
 The port budgets count from the mean clock arrival at the block's port registers, which is its insertion delay from the
-clock pin: 511 ps for core_clk and 500 ps for reg_clk at the slow corner in release 1.3 (run 039). The GPU balances its own tree to ours, so that the registers at the far ends of
+clock pin: 512 ps for core_clk and 502 ps for reg_clk at the slow corner in release 1.3 (run 040). The GPU balances its own tree to ours, so that the registers at the far ends of
 every link (the tile buffer, the setup unit, the fabric stop and the register master) are clocked at that same mean
 arrival. The delays outside the block are then at most the budgets below.
 

@@ -622,7 +622,7 @@ one. The hold repair covers that, since it runs at both corners. Paths between `
 no clock path, so the derates on both trees count in full there. The constraints give the two ports no skew
 between them, so the block assumes that ``reg_clk`` reaches its port with ``core_clk``'s edge. How far it may lead
 or lag at each corner comes from the crossings' worst slack each way, and the chip integration notes (Clocks) give
-the figures of run 039: 23.0 ps of lead and 42.3 ps of lag, both bound at the fast corner. The input and output budgets count from the
+the figures of run 040: 21.9 ps of lead and 45.3 ps of lag, both bound at the fast corner. The input and output budgets count from the
 registers' mean arrival, and sign-off holds every register on a port path within 5% of the period (37 ps) of that
 mean.
 
