@@ -120,4 +120,34 @@ level) all passed:
 Release runs
 ------------
 
-Filled in below from the two release runs.
+Each top's ``signoff run --release`` ran on this run's build with eleven jobs and an output folder of its own, alone
+on the machine: the frozen top from 08:20 to 08:41, the top on the ECO lanes from 08:41 to 09:05. Each reached its
+last line::
+
+    SIGNOFF FAIL chiffon_vtf (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL chiffon_vtf_eco (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every bar passed (DRC in 1,259 and 1,434 s, LVS, the gate-level runs, mutants, slack, equivalence, goals, record and
+the rest) but ``ir``, the two static IR rows that ``signoff/pending`` lists with 'tool:' reasons and that a release
+run does not let stay open. In the clean clone the lock check found no locked folder beside the checkout and read
+not applicable, as in run 039. Run from the working checkout after the release runs, ``signoff run --only lock``
+passed at all five levels.
+
+Excerpts
+--------
+
+From the run's log (``make signoff``)::
+
+    vtf_lane_eco: SIGNOFF PASS vtf_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    vtf_lane: SIGNOFF PASS vtf_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    vtf_dedupe: SIGNOFF PASS vtf_dedupe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    chiffon_vtf_eco: SIGNOFF OPEN chiffon_vtf_eco (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    chiffon_vtf: SIGNOFF OPEN chiffon_vtf (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    late-fabric-full: FIGURE tile_cycles_late_fabric_full_lists 128
+    mutant-structural-m7: proved
+    signoff: every level ran, and the project's checks passed
+
+From the top's report: ``equiv registers pass 5974 of 5974 registers' next states proved equal to the synthesised
+netlist``, ``goals bench_tile_cycles_late_fabric_full_lists pass 128 (at most 128)``, ``slack setup/func/SS pass
+0.03143 ns (at least 0), u_reset.reset_master$_DFF_P_/QN to u_write_master.m_axi_awvalid$_SDFFE_PP0P_/D``, ``ir
+drop/VSS fail 3.8496 % (at most 2), 26.9 mV at u_lane3``.

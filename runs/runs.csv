@@ -84,3 +84,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 040,chiffon_vtf,signoff-slack,31.4,0.0,9.9,,,,,trial: bits held counted in bytes (row shift four select stages); released
 040,chiffon_vtf,signoff,31.4,0.0,9.9,0,0,153360,,make signoff RECORD=1 on be523e9: SIGNOFF OPEN (only the IR tool rows: 3.52% / 3.85%); equivalence jobs proved; 1507 hold buffers
 040,chiffon_vtf_eco,signoff,31.4,0.0,9.9,0,0,153360,,make signoff RECORD=1 on be523e9: SIGNOFF OPEN (only the IR tool rows: 3.88% / 4.24%); make ir-top-eco 1.56% / 1.66%; equivalence jobs proved
+040,chiffon_vtf,release,31.4,0.0,9.9,0,0,153360,,signoff run --release on run 040's build: SIGNOFF FAIL; 28 passed; failed only ir (the tool rows)
+040,chiffon_vtf_eco,release,31.4,0.0,9.9,0,0,153360,,signoff run --release on run 040's build: SIGNOFF FAIL; 28 passed; failed only ir (the tool rows)
