@@ -19,8 +19,8 @@ is handed over and what an integrator needs) and `doc/design_review.rst`.
 
 Every figure below comes from one `make signoff RECORD=1` on a clean clone of commit `be523e9` with an empty build
 folder (run 040, `runs/040-signoff-release-1.3-equivalence.rst`), unless the last column names another run. Later
-commits change only run records, documents and the layout picture. The tops' release runs were made afterwards on
-run 040's own build, one at a time.
+commits change only run records, documents, the layout picture, the tools' notes and the reasons of the pending rows.
+The tops' release runs were made afterwards on run 040's own build, one at a time.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -151,15 +151,15 @@ hold-groups-bad` shows the hold report failing on a missing layout, a cut hold b
 ## Release
 
 Release 1.3 is the commit that lands this README, with the records and documents that follow it, and the figures of
-run 040 (commit `be523e9`, whose layouts it builds unchanged; later commits touch only documents, records and the
-layout picture). Run 039 (commit `adb4f6e`) recorded it first, with the tops' equivalence jobs undecided; the write
-master's counts and queue head were then mended and the top rebuilt. It changes the dedupe's RTL (packed list rows,
-two keys a cycle into the list), the top's write master (unpacking, a six-beat queue of 88-bit entries, a beat every
-cycle, eight outstanding bursts), the top's functional constraints (no setup from its own chain inputs), the dedupe's hold
-margin, the top's ECO stage (crossing and input hold passes, the dedupe's delay section on extracted wires), and the
-benches, checks and documents around them. The lanes and the ECO lane keep their RTL, layouts, GDS and sign-off. The
-lane, the dedupe and the ECO lane are signed off. The block is not signed off: both tops are SIGNOFF OPEN on the
-sign-off command's IR rows, whose stand-ins pass.
+run 040 (commit `be523e9`, whose layouts it builds unchanged; later commits touch only documents, records, the layout
+picture, the tools' notes and the reasons of the pending rows). Run 039 (commit `adb4f6e`) recorded it first, with the
+tops' equivalence jobs undecided; the write master's counts and queue head were then mended and the top rebuilt. It
+changes the dedupe's RTL (packed list rows, two keys a cycle into the list), the top's write master (unpacking, a
+six-beat queue of 88-bit entries, a beat every cycle, eight outstanding bursts), the top's functional constraints (no
+setup from its own chain inputs), the dedupe's hold margin, the top's ECO stage (crossing and input hold passes, the
+dedupe's delay section on extracted wires), and the benches, checks and documents around them. The lanes and the ECO
+lane keep their RTL, layouts, GDS and sign-off. The lane, the dedupe and the ECO lane are signed off. The block is not
+signed off: both tops are SIGNOFF OPEN on the sign-off command's IR rows, whose stand-ins pass.
 
 Release 1.2 is commit `56a2d02` with the records that follow it, and the figures of run 037 (commit `8f2cf28`).
 Release 1.1 is commit `cb6a083` with the records that follow it, and the figures of run 035 (commit `4db58a9`).
