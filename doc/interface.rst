@@ -328,7 +328,8 @@ Registers
 Offset Name                 Access Reset        Fields
 ====== ==================== ====== ============ ======================================================================
 0x000  ``ID``               RO     0x5654_4601  Block identifier
-0x004  ``CTRL``             RW     0x0000_0000  [0] ``ENABLE``: lists are written to the ring
+0x004  ``CTRL``             RW     0x0000_0000  [0] ``ENABLE``: lists are written to the ring; [1] ``STOP_ON_ERROR``
+                                                (section Stop on error)
 0x008  ``STATUS``           RO     --           [0] ``CORE_BUSY``: core reset or bank clear under way; [1] ``TILE_OPEN``;
                                                 [2] ``DRAINING``; [3] ``PRESET_PENDING``
 0x00C  ``LOD``              RW     0x00F0_0000  [7:0] ``BIAS``, signed, 1/16 of a level; [15:8] ``MIN`` and [23:16]
@@ -368,6 +369,42 @@ no list is draining; then ``TILE_COUNT`` takes the written value, every bank is 
 A second write before that replaces the value. Keys of the next tile wait for the clear. A register reset clears a
 preset that the top still holds; one already handed to the dedupe is applied. A pending preset survives a core
 reset and is applied after that reset's bank clear.
+
+Stop on error
+-------------
+
+This section holds for the top after its metal-only change (release 1.4, level ``chiffon_vtf_metal_eco``). The
+other tops read ``CTRL`` bit 1 as 0 and ignore writes to it.
+
+``CTRL`` bit 1 is ``STOP_ON_ERROR`` (RW, reset 0). It shares byte 0 with ``ENABLE``, so a write with
+``s_axil_wstrb[0]`` set writes both, and ``CTRL`` reads back both. While ``STOP_ON_ERROR`` is 1, every write response
+with an error clears ``ENABLE``. ``ENABLE`` reads 0 from the first register clock edge at or after the core clock edge
+at which ``AXI_ERRORS`` counts the response, that is, in the register cycle of the count. The response clears
+``ENABLE`` even when its count is lost to a clearing write of ``AXI_ERRORS`` or the counter stands at its maximum.
+A ``CTRL`` write sets both bits at the same register clock edge. Software that wants no new list taken after a
+failed write sets both bits, and after handling the error writes ``ENABLE`` again. The lists that the master had
+already taken are still written (the one being sent and up to four waiting for their responses), so their responses, errors included, can come after that
+write and clear ``ENABLE`` once more.
+
+The clear has the effect of a write of 0 to ``ENABLE`` in that register cycle:
+
+* A list that the master has already taken with ``ENABLE`` at 1 is written to its end and published as before, the
+  list whose response failed included. Every list that the master takes afterwards is discarded and counted in
+  ``LISTS_DISCARDED``, and its header fields in ``KEYS_DROPPED`` and ``SAMPLES_REJECTED``, until software sets
+  ``ENABLE`` again.
+* A ``CTRL`` write in the register cycle of a clearing response leaves ``ENABLE`` at 0, whatever it writes there, and
+  its ``STOP_ON_ERROR`` value takes effect. Whether that response clears ``ENABLE`` depends on ``STOP_ON_ERROR`` as it
+  was before the write.
+* A further error while ``ENABLE`` is 0 is counted in ``AXI_ERRORS`` and does nothing else. An error counted after
+  software has set ``ENABLE`` again clears it again.
+* A write of ``STOP_ON_ERROR`` while lists are in flight governs every response counted from the next register cycle
+  on, those of lists taken earlier included.
+* A register reset clears ``STOP_ON_ERROR`` and ``ENABLE``, also against a response counted during it. A core reset
+  leaves both. No response owed before a core reset is counted after it (section Fabric requirements), so no error
+  from before a core reset clears ``ENABLE`` after the register cycle of its count. The core reset clears
+  ``AXI_ERRORS``, so after an error just before a core reset ``ENABLE`` can read 0 with ``AXI_ERRORS`` at 0.
+
+With ``STOP_ON_ERROR`` at 0 the block behaves exactly as the top of release 1.3.
 
 Partition ports
 ---------------

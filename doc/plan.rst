@@ -307,6 +307,65 @@ its record 3 has a zero byte, while tile 6's record 3 with byte 0x0F (lowest lev
 5's samples of primitive 3 keep their own levels, and every sample of primitive 3 in tile 6 names level 10, the last
 level, because the upper bound wins over a lowest level above it.
 
+Stop on error
+-------------
+
+Release 1.4 adds ``CTRL.STOP_ON_ERROR`` (interface specification, section Stop on error) to the top as a metal-only
+change: the base layers of the routed top stay as they are, and the change is made from spare cells (see `Spare
+cells`_) by rewiring them on the metal layers. The released RTL stays as it is. The change's RTL, model and bench edits
+are patches in ``eco/`` that make applies to a copy of the late change's sources, and the level that carries it is
+``chiffon_vtf_metal_eco``, the top on the ECO lanes with the change.
+
+The function needs two registers and a handful of gates.
+
+=================================== ============ ==================================================================
+Part                                Clock        Function
+=================================== ============ ==================================================================
+``u_registers.stop_on_error``       reg_clk      Written from ``write_data[1]`` by a ``CTRL`` write with strobe 0,
+                                                 cleared by the register reset
+``error_held``                      core_clk     The write master's error event (``control_events[1]``) one core
+                                                 cycle later, without reset
+Clear term                                       ``stop_on_error`` and (the event or ``error_held``)
+``ring_enable`` next state                       The present next state and not the clear term, so the clear wins
+                                                 over a write in the same register cycle
+Read-back                                        Bit 1 of the read data register takes ``stop_on_error`` on a read
+                                                 of ``CTRL``
+=================================== ============ ==================================================================
+
+The error event is one core cycle long, and ``reg_clk`` rises with every second ``core_clk`` edge. Together with
+``error_held`` the event is two core cycles long, so exactly one register clock edge samples it: the core edge at which
+``AXI_ERRORS`` counts the response, if that is a register edge, and otherwise the next. That is the register cycle in
+which the interface specification wants ``ENABLE`` cleared. The counter's add input and ``error_held`` both take
+``control_events[1]`` at the same core edge, so the count and the clear fall into the same register cycle. The path
+from the event register and ``error_held`` to ``ring_enable`` is a crossing between the two related clocks, timed in
+the core clock's period like the toggles that already cross the other way. In release 1.3's layout the event register
+stands about 65 um east of ``ring_enable`` in the strip, well inside the 250 um that a wire may run without a stage.
+Its hold at the fast corner, and ``reg_clk``'s allowed lead and lag, are measured again on the changed layout.
+
+In the netlist the change is built from the spares nearest to the registers that it reads:
+
+* the stop register is a spare flop on ``reg_clk`` and ``error_held`` a spare flop on ``core_clk``, each already on a
+  scan chain of its own clock, so both keep full scan and neither chain changes length;
+* the full write decode (address held, data held, address mapped, index 1 and strobe 0), the stop register's select
+  and reset, the clear term and the full read decode (read held and ripe, mapped, index 1) are 28 two-input gates,
+  inverters and AND-OR cells, taken from the islands nearest to the registers that each reads. No address bit is left
+  out, so no other address can write the bit;
+* the read-back gate includes the read data register's own load condition (read held and ripe), so bit 1 changes only
+  in the cycle in which the read data is captured, as every other bit does;
+* two existing nets are cut at one pin each: the D pin of ``ring_enable`` and of ``s_axil_rdata[1]`` move to the outputs
+  of the new gates, whose inputs take the old nets.
+
+No cell is added, removed, moved or resized. The changed nets are the spares' input and output nets, the two cut nets
+and the islands' tie nets, which lose the pins that the change takes. Those nets are rerouted by the router's
+incremental mode with every other wire held, on M2 to M5 alone, so that M6 and above, the power grid on them and the
+fill stay as they are. The masks that change are then at most the vias V1 to V4 and the metals M1 to M5, and the level's
+frozen check holds M6 to M9 with their vias to the start. The ECO stage's record gives the layers that did change.
+
+The change is proved equal to the patched RTL by the project's equivalence job on the level's final netlist, and timed
+by sign-off at both corners and by flat timing. The new paths run from the register slave's flops and the event
+register to the two flops and to the read data register, in the register clock's 1.48 ns period or, for the event, the
+core clock's 0.74 ns, against at most a few hundred um of wire.
+
 Dedupe
 ------
 
@@ -865,6 +924,64 @@ any logic. The logic's power comes from the activity of the sustained workload, 
 The top's IR run loads each partition's supply pins with that partition's full power from the sustained workload, macros
 included. A top run without it would see only the top's own 15,000 cells and would understate the drop in the top's
 grid, which carries the whole block's current.
+
+Spare cells
+-----------
+
+Every level carries spare cells from release 1.4 on, so that a later change of function can be made in metal alone.
+The lane, the dedupe and the top are laid out again for that from their unchanged RTL, through their own flows, and
+the late change is taken again as an ECO on the new lane's routed database with its patch unchanged, so the ECO lane
+carries the lane's spares too. Every figure of those levels (clock trees, crossings, chain lengths, ``reg_clk``'s
+lead and lag) is measured again on the new layouts. The spares stand in islands of one fixed mix, placed by a scripted stage of the floorplan (``flow/common/spares.tcl``) after
+the grid and the taps and before global placement. The stage finds the level's rows, macros and blockages by query,
+lays a grid of islands over the rows at the pitch that the level's settings give, and skips places over macros, their
+halos and hard blockages. Spares are ``FIXED`` and ``dont_touch``, so placement flows around them and no repair resizes,
+moves or removes them. Their names start with ``spare_``, and every count of cells in the documents gives them apart
+from the function's cells.
+
+The mix follows the cells that fixes take. The late change added 109 cells to the lane: 26 ``AO32``, 16 scan flops,
+23 buffers and 44 two- and three-input gates and inverters. A general fix needs mostly two-input gates and inverters,
+some AND-OR and select logic, a flop now and then and a constant, so an island holds:
+
+============================== ======= =============================================================================
+Cell                           Count   Use
+============================== ======= =============================================================================
+``NAND2x1``, ``NOR2x1``        2 each  Any two-input function with the inverters
+``AND2x2``, ``OR2x2``          1 each
+``INVx1``                      2
+``BUFx2``                      1       A longer wire or a delay
+``AO21x1``, ``AOI21x1``,       1 each  AND-OR terms; ``AO22x1`` with an inverter is a 2:1 select (the kit has no
+``OAI21x1``, ``AO22x1``                MUX2 cell)
+``XOR2x1``                     1       Compares and parity
+``SDFHx1``                     1       A scan flop on ``core_clk``; at the top's west end a second one on ``reg_clk``
+``TIELOx1``, ``TIEHIx1``       1 each  The low tie holds every spare input, the high tie is a spare constant
+============================== ======= =============================================================================
+
+That is 17 cells an island, and 18 at the top. About 1% of a level's cells is the order of size: 34 islands (578
+cells) in a lane, 26 (442) in the dedupe and 13 (234) at the top. An island's inputs are tied low through its own
+``TIELOx1`` and its outputs are left open, so a spare draws only leakage. Each spare flop has its D pin tied low, its
+clock on its clock's tree and its scan enable on ``scan_en``, and the flow's stitcher puts it on a chain of its clock
+like any other flop, and the chain lengths in the documents count the spare flops. The kit's scan flop has only an
+inverted output, and a register must keep its own polarity for the equivalence proof, so a fix that uses a spare
+flop rewires only its D pin to the register's true next state and reads the register through an inverter (or
+through logic written for the complement) from the output that already feeds the next scan input. The chains keep
+their order and length and the flop stays scanned. Scan patterns are generated again after any such fix.
+
+In a partition the islands stand on a grid of about 31 x 24 um over the rows outside the macros, so that every cell is
+within about 28 um (Manhattan) of an island. Places over a macro or its halo, in a soft blockage (the lane's channel
+between its store columns) and in the first rows in front of a macro's pin edge are skipped. At the top they stand
+along the south strip and in the row channels, none in the 4.32 um spine channels, which hold no top logic. Only the
+islands at the strip's west end, where the register slave and the register file stand, carry the ``reg_clk`` flop,
+so that the ``reg_clk`` tree, the register reset and the ``reg_clk`` chain stay there.
+
+A spare gate at the grid's worst distance drives about 30 um of wire, about 10 to 20 ps at the slow corner with the
+islands' x1 cells. That suits register-to-register logic inside a level. A fix on a port path, which has at
+most a few tens of ps in hand, or farther from an island takes a spare ``BUFx2`` along the way. A metal-only fix
+cannot add hold buffers, so each fix reports the hold slack of its new paths at the fast corner and uses a spare
+buffer as a delay where it falls short.
+An island takes about 1.8 um^2, so the spares add about 0.25% to a partition's utilization and 0.5% to the top's rows,
+and each island's tie net is the only new wire before routing. The stage writes ``reports/spares.txt`` for each level
+with the islands, the cells by type and the worst distance, and the run records give them.
 
 Timing budgets
 --------------
