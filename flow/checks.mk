@@ -172,7 +172,7 @@ flat_timing_env = TOP=$(TOP) LIBS='$(call flat_libs,$(2))' PENDING=signoff/pendi
 flat_run = mkdir -p $(FLAT_DIR)/$(1)_$(2); \
 	$(call run_pnr,scripts/flat_timing/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2)/flat_timing.log, \
 		$(call flat_timing_env,$(1),$(2)) CLOCK_TREE_BUILT=$$tree) > /dev/null || failed="$$failed $(1)_$(2)"; \
-	grep -h '^flat_timing: \(flat_\|FAIL\|scan_en_\|crossing_\|reg_clk_\)' $(FLAT_DIR)/$(1)_$(2)/flat_timing.log;
+	grep -h '^flat_timing: \(flat_\|FAIL\|port_\|scan_en_\|crossing_\|reg_clk_\)' $(FLAT_DIR)/$(1)_$(2)/flat_timing.log;
 
 # One session a mode and corner. Clocks are propagated once the top has its tree.
 flat-timing: flat-parasitics-vtf_lane flat-parasitics-vtf_dedupe flat-parasitics-chiffon_vtf
@@ -201,6 +201,22 @@ flat-timing-bad: flat-parasitics-vtf_lane
 		|| { echo "flat-timing-bad: a listed miss still failed"; false; }; \
 	grep -h '^flat_timing: flat_' $(FLAT_DIR)/bad/listed/flat_timing.log
 	@echo "flat-timing-bad: the check fails on negative slack and passes once it is listed, as expected"
+
+# The port budgets must count from a top register: the whole block with core_clk's reference moved onto a pin
+# inside u_lane0 must fail.
+FLAT_BAD_REFERENCE := [list -clock core_clk -reference_pin [lindex [get_pins {u_lane0/*/CLK}] 0]]
+flat-timing-bad: flat-reference-bad
+flat-reference-bad: flat-parasitics-vtf_lane flat-parasitics-vtf_dedupe flat-parasitics-chiffon_vtf
+	@mkdir -p $(FLAT_DIR)/bad/reference
+	@sed 's|\[at_mean_arrival core_clk\]|$(FLAT_BAD_REFERENCE)|' constraints/$(TOP).func.sdc > $(FLAT_DIR)/bad/reference/$(TOP).sdc
+	@grep -q 'u_lane0/\*/CLK' $(FLAT_DIR)/bad/reference/$(TOP).sdc || { echo "flat-timing-bad: no reference to move"; false; }
+	@tree=$$(grep -qE '(3_cts|4_route|6_final)\.odb$$' $(FLAT_DIR)/chiffon_vtf/stage && echo 1 || echo 0); \
+	if $(call run_pnr,scripts/flat_timing/flat_timing.tcl,$(FLAT_DIR)/bad/reference/flat_timing.log, \
+		$(call flat_timing_env,func,fast) SDC=$(FLAT_DIR)/bad/reference/$(TOP).sdc REPORTS=$(FLAT_DIR)/bad/reference \
+		CLOCK_TREE_BUILT=$$tree) > /dev/null; then echo "flat-timing-bad: a port reference inside a lane passed"; false; fi
+	@grep -h '^flat_timing: FAIL: the port budgets on core_clk count from u_lane0/' $(FLAT_DIR)/bad/reference/flat_timing.log \
+		|| { echo "flat-timing-bad: not the expected failure"; false; }
+	@echo "flat-timing-bad: the check fails on a port reference inside a lane, as expected"
 
 # Each level alone, as its own sign-off times it: the lane and the dedupe in the shift mode, and the top with
 # the partitions' views in both modes, at both corners. The lines give scan_en's worst setup and hold (to every
@@ -247,7 +263,7 @@ checks-bad: unit-lane-bad xcheck-bad scan-shift-bad flat-timing-bad ir-top-bad p
 checks: unit xcheck scan-shift flat-timing ir-top level-timing
 
 .PHONY: unit unit-lane unit-dedupe unit-top unit-lane-bad xcheck xcheck-bad scan-shift scan-shift-bad flat-timing \
-	flat-timing-bad level-timing scan-enable-bad checks checks-bad
+	flat-timing-bad flat-reference-bad level-timing scan-enable-bad checks checks-bad
 
 # partition benches at their own ports: lane latency (at most 14) and dedupe lookup (at most 7)
 PARTITION_BENCH_DIR := $(CHECKS_DIR)/partition

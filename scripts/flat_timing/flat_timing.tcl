@@ -20,11 +20,13 @@ foreach netlist $::env(NETLISTS) { read_verilog $netlist }
 link_design $::env(TOP)
 
 # each partition's parasitics on every instance of it, then the top's own nets
+set ::partitions {}
 foreach {module spef} $::env(PARTITION_SPEFS) {
   if {![file readable $spef]} { fail "$spef is missing" }
   set instances [get_cells -quiet -filter "ref_name == $module" *]
   if {![llength $instances]} { fail "the top has no instance of $module" }
   foreach instance $instances {
+    lappend ::partitions [get_full_name $instance]
     foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
       if {![llength [get_nets -quiet -of_objects $pin]]} { fail "[get_full_name $pin] is not connected at the top" }
     }
@@ -34,11 +36,52 @@ foreach {module spef} $::env(PARTITION_SPEFS) {
 }
 read_spef $::env(TOP_SPEF)
 
+proc in_partition {name} {
+  foreach partition $::partitions {
+    if {[string first $partition/ $name] == 0} { return $partition }
+  }
+  return ""
+}
+
 # Clocks are propagated once the top has its tree. Before that they stay ideal, and the budgets count from the
 # clock port.
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+
+# The top's own timing sees the partitions through their views, so at_mean_arrival takes the port reference from
+# the top's registers alone. Here it would also count every register inside the partitions, so all_registers
+# leaves those out while the constraints are read.
+rename all_registers all_registers_flat
+proc all_registers {args} {
+  lmap object [all_registers_flat {*}$args] {
+    if {[in_partition [get_full_name $object]] ne ""} continue
+    set object
+  }
+}
 read_sdc $::env(SDC)
+rename all_registers {}
+rename all_registers_flat all_registers
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+
+# port references as read, each a top register
+write_sdc $::env(REPORTS)/constraints.sdc
+set constraints [open $::env(REPORTS)/constraints.sdc]
+set references {}
+foreach line [split [read $constraints] \n] {
+  if {[string first -reference_pin $line] < 0} continue
+  if {![regexp {^set_(?:in|out)put_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} \
+      $line -> clock pin]} {
+    fail "unparsed reference in the constraints as read: $line"
+  }
+  dict set references $clock $pin 1
+}
+close $constraints
+dict for {clock pins} $references {
+  foreach pin [dict keys $pins] {
+    set partition [in_partition $pin]
+    if {$partition ne ""} { fail "the port budgets on $clock count from $pin, inside $partition, not from a top register" }
+    puts "flat_timing: port_reference_${clock}_$corner $pin"
+  }
+}
 
 # The top's functional constraints cut the partitions' chain inputs with -to on the partitions' pins, which
 # are inner pins of the flat netlist and end no path, so the same cut is made through them here.
@@ -48,6 +91,15 @@ if {$mode eq "func" && [llength $chain_inputs]} {
 }
 
 # results
+proc path_line {path} {
+  if {$path eq ""} { return "none" }
+  set end [get_property $path endpoint]
+  set cell [get_property [get_property $end instance] ref_name]
+  format "%.1f ps at %s (%s)" [get_property $path slack] [get_full_name $end] $cell
+}
+proc worst_path {side args} {
+  lindex [find_timing_paths -path_delay $side {*}$args -group_path_count 1] 0
+}
 set summary [open $::env(REPORTS)/summary.txt w]
 set failed 0
 foreach {check side} {setup max hold min} {
@@ -84,18 +136,22 @@ foreach {check side} {setup max hold min} {
   close $report
 }
 
+# port paths, out of the block and into it
+foreach {check side} {setup max hold min} {
+  set output [worst_path $side -to [all_outputs]]
+  set input [worst_path $side -from [all_inputs -no_clocks]]
+  if {$output eq "" || $input eq ""} { fail "no $check path through the ports is timed in $mode at $corner" }
+  set line [format "port_%s_%s_%s output %.1f ps at %s; input %.1f ps from %s to %s" $check $mode $corner \
+    [get_property $output slack] [get_full_name [get_property $output endpoint]] \
+    [get_property $input slack] [get_full_name [get_property $input startpoint]] \
+    [get_full_name [get_property $input endpoint]]]
+  puts "flat_timing: $line"
+  puts $summary $line
+}
+
 # scan_en's own transitions (shift mode, where the constraints leave it free): the worst setup and hold from the
 # port to any pin that it reaches, and to the clock gates' test enables alone. A shift mode in which no path
 # from scan_en is timed fails, since the enable would then be held by case analysis.
-proc path_line {path} {
-  if {$path eq ""} { return "none" }
-  set end [get_property $path endpoint]
-  set cell [get_property [get_property $end instance] ref_name]
-  format "%.1f ps at %s (%s)" [get_property $path slack] [get_full_name $end] $cell
-}
-proc worst_path {side args} {
-  lindex [find_timing_paths -path_delay $side {*}$args -group_path_count 1] 0
-}
 if {$mode eq "shift"} {
   set port [get_ports -quiet scan_en]
   if {![llength $port]} { fail "the design has no scan_en port" }
