@@ -25,7 +25,9 @@ partitions: vtf_lane vtf_dedupe
 # The top's flow builds on the partitions' abstracts.
 -include flow/chiffon_vtf/top.mk
 -include flow/vtf_lane_eco/eco.mk
+-include flow/chiffon_vtf_metal_eco/metal_eco.mk
 include flow/checks.mk
+include flow/top_bench_faults.mk
 -include model/murphi/model.mk
 -include eco/eco.mk
 

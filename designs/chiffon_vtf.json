@@ -79,6 +79,8 @@
       "+test=workload",
       "+test=workload_late",
       "+test=workload_late_full",
+      "+test=row_hold",
+      "+test=end_hold",
       "+test=basic",
       "+test=errors",
       "+test=fabric",

@@ -80,6 +80,8 @@
       "+test=mip_clamp",
       "+test=workload_late",
       "+test=workload_late_full",
+      "+test=row_hold",
+      "+test=end_hold",
       "+test=basic",
       "+test=errors",
       "+test=fabric",

@@ -6,7 +6,8 @@ patches against the checkout. ``make eco-src`` copies ``rtl/``, ``sim/``, ``tb/`
 ``designs/`` to ``build/eco/src``, applies the patches there without fuzz, runs the patched model's self-test and
 writes the test vectors again from the patched generator. The checkout's own files are left as they are.
 
-The patches apply to commit ``1d1d1db``, whose files they were last written against. They were started on commit
+The patches apply to the checkout's files without fuzz. ``benches.patch`` was last written against the top testbench
+of release 1.4, with its cases ``row_hold`` and ``end_hold``. They were started on commit
 ``532fa34`` and carried onto the later commits by three-way merges of the work tree.
 
 =========================== =====================================================================================

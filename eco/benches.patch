@@ -452,7 +452,7 @@
    end
  
    function automatic int tile_field(int tile, int field);
-@@ -1323,6 +1323,42 @@
+@@ -1367,6 +1367,42 @@
      end
    endtask
  
@@ -495,7 +495,7 @@
    task automatic case_errors();
      start_unit(4);
      run_scenario(SCENARIO_ERRORS);
-@@ -1815,6 +1851,7 @@
+@@ -1917,6 +1953,7 @@
        "control": case_control();
        "core_reset": case_core_reset();
        "reset_lengths": case_reset_lengths();

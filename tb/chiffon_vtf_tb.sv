@@ -368,6 +368,19 @@ module chiffon_vtf_tb;
   logic [127:0] w_held_data;
   bit w_held_last;
 
+  // Planned wready holds, taken one a list in list order. Each list's beats are counted from its header, so the beat
+  // after them is the next header. A hold starts that many cycles after its header is first offered, and a start of
+  // 0 or less already holds wready low from the end of the list before.
+  int hold_starts [$];
+  int hold_cycles = 20;
+  int holds_taken = 0;
+  int list_beats_left = 0;
+  bit header_offered = 1'b0;
+  longint hold_from = -1;
+  longint hold_until = -1;
+  bit hold_armed;
+  bit ready_drawn;
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       m_axi_awready <= 1'b0;
@@ -383,6 +396,10 @@ module chiffon_vtf_tb;
       outstanding = 0;
       aw_held = 1'b0;
       w_held = 1'b0;
+      list_beats_left = 0;
+      header_offered = 1'b0;
+      hold_from = -1;
+      hold_until = -1;
     end else begin
       if (first_write_cycle < 0 && (m_axi_awvalid || m_axi_wvalid)) begin
         first_write_cycle = cycle;
@@ -488,8 +505,35 @@ module chiffon_vtf_tb;
         m_axi_bresp <= b_error[0] ? 2'd2 : 2'd0;
       end
 
+      // list framing, for the planned holds
+      if (m_axi_wvalid && list_beats_left == 0 && !header_offered) begin
+        header_offered = 1'b1;
+        if (hold_starts.size() > 0) begin
+          hold_from = cycle + hold_starts.pop_front();
+          hold_until = hold_from + hold_cycles;
+          holds_taken++;
+        end
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        if (list_beats_left == 0) begin
+          if (m_axi_wdata[47:32] > 16'(LIST_ENTRIES)) begin
+            fail($sformatf("a list header of %0d entries", m_axi_wdata[47:32]));
+          end
+          list_beats_left = (int'(m_axi_wdata[47:32]) + 1) / 2;
+          header_offered = 1'b0;
+        end else begin
+          list_beats_left--;
+        end
+        if (list_beats_left == 0 && !m_axi_wlast) begin
+          fail("the last beat of a list without WLAST");
+        end
+      end
+      hold_armed = list_beats_left == 0 && !header_offered && hold_starts.size() > 0 && hold_starts[0] <= 0;
+
+      // The draws stay one a cycle with or without holds, so that the random fabric of every other case is unchanged.
       m_axi_awready <= $urandom_range(99) < aw_ready_percent;
-      m_axi_wready <= $urandom_range(99) < w_ready_percent;
+      ready_drawn = $urandom_range(99) < w_ready_percent;
+      m_axi_wready <= ready_drawn && !hold_armed && !(cycle + 1 >= hold_from && cycle + 1 < hold_until);
     end
   end
 
@@ -1177,8 +1221,8 @@ module chiffon_vtf_tb;
     b_latency_max = 6;
   endtask
 
-  // Full lists of 128 keys under the same fabric. The frozen partitions alone take 134 cycles a tile for them, so this
-  // run fails and is listed as a miss; sign-off's bench leaves it out.
+  // Full lists of 128 keys under the same fabric, which must also keep 128 cycles a tile. Sign-off's bench runs this
+  // case with a goal on its figure. Responses 250 cycles late need more than the eight outstanding bursts, and miss.
   task automatic case_workload_late_full();
     int delay = 100;
     void'($value$plusargs("response_delay=%d", delay));
@@ -1419,6 +1463,62 @@ module chiffon_vtf_tb;
     w_ready_percent = 100;
     b_latency_min = 2;
     b_latency_max = 6;
+  endtask
+
+  // wready holds against the beat queue's reservations
+  task automatic check_holds(input int planned, input string what);
+    if (holds_taken != planned || hold_starts.size() != 0) begin
+      fail($sformatf("%s: %0d of %0d planned wready holds taken", what, holds_taken, planned));
+    end
+    hold_starts.delete();
+    holds_taken = 0;
+  endtask
+
+  task automatic run_held_lists(input int scenario, input int starts [$], input string what);
+    int first = int'(case_scenarios[scenario][31:0]);
+    int count = int'(case_scenarios[scenario][63:32]);
+    set_lod_for(scenario);
+    holds_taken = 0;
+    foreach (starts[index]) begin
+      hold_starts.push_back(starts[index]);
+      send_tile(first + index % count);
+    end
+    while (!links_idle()) begin
+      wait_cycles(256);
+      service_ring();
+    end
+    drain_lists(300);
+    check_counters(what);
+    check_holds(starts.size(), what);
+  endtask
+
+  // Full lists, with wready low for 20 cycles from each of 22 consecutive cycles after the header. A row's place in
+  // the pair stream repeats every eleven rows, so the starts cover two periods of it.
+  task automatic case_row_hold();
+    int starts [$];
+    for (int start = 0; start < 22; start++) begin
+      starts.push_back(start);
+    end
+    start_unit(16);
+    run_held_lists(SCENARIO_LISTS_128, starts, "wready held from each row of a full list");
+  endtask
+
+  // Lists whose last row completes a pair and the odd last key, with wready low for 20 cycles from around their last
+  // row reads: lists of 13 keys from before the header on, then a list of 45 keys from each of its last 12 rows
+  task automatic case_end_hold();
+    int starts [$];
+    int keys = tile_field(int'(case_scenarios[SCENARIO_FACTORS][31:0]), 5);
+    int rows = (44 * (keys < LIST_ENTRIES ? keys : LIST_ENTRIES) + 63) / 64;
+    for (int start = -2; start < 10; start++) begin
+      starts.push_back(start);
+    end
+    start_unit(4);
+    run_held_lists(SCENARIO_LONG_ROWS, starts, "wready held at the end of lists of 13 keys");
+    starts.delete();
+    for (int early = 0; early < 12; early++) begin
+      starts.push_back(rows - 1 - early);
+    end
+    run_held_lists(SCENARIO_FACTORS, starts, "wready held at the end of a list of 45 keys");
   endtask
 
   // Tile-count preset and epoch wrap
@@ -1811,6 +1911,8 @@ module chiffon_vtf_tb;
       "basic": case_basic();
       "errors": case_errors();
       "fabric": case_fabric();
+      "row_hold": case_row_hold();
+      "end_hold": case_end_hold();
       "epoch": case_epoch();
       "control": case_control();
       "core_reset": case_core_reset();
