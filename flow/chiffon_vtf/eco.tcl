@@ -120,12 +120,15 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin [setting ECO_SETUP_MARGIN] -skip_pin_swap
 # The kit's hold cells give two to three buffers' delay each. They are kept out of every other step.
+# Hold repair leaves every path at least ECO_HOLD_SETUP_MARGIN of setup. Without it an input port's hold cell
+# went onto the port's trunk and took 45 ps from its setup path (m_axi_wready into the write master's queue count,
+# +6.9 ps at sign-off on the first layout with spares).
 set hold_cells [lmap cell [setting HOLD_CELLS] { get_lib_cells */${cell}_ASAP7_75t_[setting CELL_FLAVOUR] }]
 unset_dont_use $hold_cells
 # Ends that meet the margin get nothing more. Without -hold_missed_only the repair kept slack in hand at
 # every end it touched, and put 4,148 cells where 1,177 met the same margin (run 034).
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -hold_missed_only \
-  -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+  -max_buffer_percent [setting HOLD_BUFFER_PERCENT] -setup_margin [setting ECO_HOLD_SETUP_MARGIN]
 # Registers behind the clock gates capture from ungated neighbours across the gate's branch, which sign-off
 # reads up to 7 ps later than this extraction does (run 034). A second pass pads only those ends to a margin
 # that much larger, with every other end taken out of the hold checks while it runs.
@@ -158,7 +161,7 @@ puts "hold: [llength $gated] registers behind clock gates"
 set others [concat [get_cells $ungated] [all_outputs]]
 set_false_path -hold -to $others
 repair_timing -hold -hold_margin [expr {[setting ECO_HOLD_MARGIN] + [setting GATED_HOLD_EXTRA]}] -hold_missed_only \
-  -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+  -max_buffer_percent [setting HOLD_BUFFER_PERCENT] -setup_margin [setting ECO_HOLD_SETUP_MARGIN]
 unset_path_exceptions -hold -to $others
 # Sign-off reads the deep core_clk leaves about 8 ps later at the fast corner than this extraction does, so a
 # reg_clk to core_clk crossing held here at 11.6 ps read 3.2 ps there, and an input port path held at 12 ps read
@@ -168,20 +171,20 @@ foreach clock {core_clk reg_clk} {
   set_false_path -hold -from [get_clocks $clock] -to [get_clocks $clock]
 }
 repair_timing -hold -hold_margin [expr {[setting ECO_HOLD_MARGIN] + [setting CROSSING_HOLD_EXTRA]}] -hold_missed_only \
-  -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+  -max_buffer_percent [setting HOLD_BUFFER_PERCENT] -setup_margin [setting ECO_HOLD_SETUP_MARGIN]
 foreach clock {core_clk reg_clk} {
   unset_path_exceptions -hold -from [get_clocks $clock] -to [get_clocks $clock]
 }
 set registers [get_cells [concat $ungated $gated]]
 set_false_path -hold -from $registers
 repair_timing -hold -hold_margin [expr {[setting ECO_HOLD_MARGIN] + [setting INPUT_HOLD_EXTRA]}] -hold_missed_only \
-  -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+  -max_buffer_percent [setting HOLD_BUFFER_PERCENT] -setup_margin [setting ECO_HOLD_SETUP_MARGIN]
 unset_path_exceptions -hold -from $registers
 set_dont_use $hold_cells
 # Ends that meet the margin get nothing more. Without -hold_missed_only the repair kept slack in hand at
 # every end it touched, and put 4,148 cells where 1,177 met the same margin (run 034).
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -hold_missed_only \
-  -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+  -max_buffer_percent [setting HOLD_BUFFER_PERCENT] -setup_margin [setting ECO_HOLD_SETUP_MARGIN]
 set_dont_use $hold_cells
 # No setup repair follows. On global-route estimates it read -63.5 ps where the extraction had read
 # +18.7 ps before the hold repair, and its sizing sped up hold buffers.

@@ -107,5 +107,6 @@ foreach name [lsort [array names origin]] {
 }
 
 source flow/common/scan_swap.tcl
+source flow/common/spares.tcl
 
 write_db $::env(OUTPUT)

@@ -39,7 +39,18 @@ CTS_SETUP_MARGIN = 15
 ROUTE_SETUP_MARGIN = 5
 ECO_SETUP_MARGIN = 15
 ECO_HOLD_MARGIN = 12
+ECO_HOLD_SETUP_MARGIN = 25
 CROSSING_HOLD_EXTRA = 10
 INPUT_HOLD_EXTRA = 4
 GATED_HOLD_EXTRA = 3
 HOLD_CELLS = HB1xp67 HB2xp67 HB3xp67 HB4xp67
+
+# spare cell islands: grid pitch, the farthest a row point may lie from an island, the spare flops' clocks, the
+# modules that get an island of their own beside them, and the clock whose spare flops stand only there, so that
+# the reg_clk tree and chain stay at the register end of the strip
+SPARE_PITCH_X = 80
+SPARE_PITCH_Y = 80
+SPARE_DISTANCE = 60
+SPARE_CLOCKS = core_clk reg_clk
+SPARE_NEAR = u_axil_slave u_registers u_core_control
+SPARE_NEAR_CLOCKS = reg_clk

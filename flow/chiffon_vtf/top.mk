@@ -42,9 +42,10 @@ $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth.stamp
 	$(call run_counts,$(TOP),$@,$(TOP_SS_LIBS),$(TOP_ABSTRACT_LIBS),$(@D)/counts.txt)
 synth-$(TOP): $(TOP_DIR)/synth/synth.v
 
-# floorplan: outline, partitions, pins, keep-outs, taps, grid and scan flops
+# floorplan: outline, partitions, pins, keep-outs, taps, grid, scan flops and spare cells
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/synth.v $(TOP_ABSTRACT_LEFS) FORCE
-	@flow/common/stamp.sh $@ $^ flow/$(TOP)/floorplan.tcl flow/$(TOP)/power.tcl flow/common/scan_swap.tcl $(TOP_SCRIPTS)
+	@flow/common/stamp.sh $@ $^ flow/$(TOP)/floorplan.tcl flow/$(TOP)/power.tcl flow/common/scan_swap.tcl \
+		flow/common/spares.tcl $(TOP_SCRIPTS)
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
 	$(call run_pnr,flow/$(TOP)/floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log,$(TOP_PNR_ENV) \

@@ -31,10 +31,10 @@ $$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/synth.stamp
 	@$$(call run_counts,$(1),$$@,$$($(1)_SYNTH_LIBS),$$(call macro_libs,$$($(1)_MACROS)),$$(@D)/counts.txt)
 synth-$(1): $$($(1)_DIR)/synth/synth.v
 
-# floorplan, macros, pins, grid and scan flops
+# floorplan, macros, pins, grid, scan flops and spare cells
 $$($(1)_DIR)/floorplan.stamp: $$($(1)_DIR)/synth/synth.v FORCE
 	@flow/common/stamp.sh $$@ $$< flow/$(1)/floorplan.tcl flow/$(1)/settings.mk $(FLOW_SCRIPTS) \
-		flow/common/power.tcl flow/common/scan_swap.tcl constraints/$(1).func.sdc
+		flow/common/power.tcl flow/common/scan_swap.tcl flow/common/spares.tcl constraints/$(1).func.sdc
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/floorplan.stamp
 	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
 	@echo "floorplan: $(1)"
@@ -66,7 +66,8 @@ cts-$(1): $$($(1)_DIR)/3_cts.odb
 
 # routing
 $$($(1)_DIR)/route.stamp: $$($(1)_DIR)/3_cts.odb FORCE
-	@flow/common/stamp.sh $$@ $$< flow/common/route.tcl flow/$(1)/settings.mk $(FLOW_SCRIPTS) constraints/$(1).func.sdc
+	@flow/common/stamp.sh $$@ $$< flow/common/route.tcl flow/common/incremental.tcl flow/$(1)/settings.mk $(FLOW_SCRIPTS) \
+		constraints/$(1).func.sdc
 $$($(1)_DIR)/4_route.odb: $$($(1)_DIR)/route.stamp
 	@echo "routing: $(1)"
 	@$$(call run_pnr,flow/common/route.tcl,$$($(1)_DIR)/logs/4_route.log,$$($(1)_PNR_ENV) \

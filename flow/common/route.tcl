@@ -33,6 +33,47 @@ report_tns -digits 1
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::env(REPORTS)/route_drc.rpt \
   -verbose 0
 
+# Hold on the routed wires. The repair above works on estimated wires, which in the dedupe read up to 23 ps more
+# hold than the routed ones at a few port registers. Where ROUTED_HOLD_MARGIN is set, every end that misses it at
+# either corner after extraction is padded, with every other net and cell held, and only the changed nets are
+# routed again.
+if {[dict exists $settings ROUTED_HOLD_MARGIN]} {
+  source flow/common/incremental.tcl
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set margin [setting ROUTED_HOLD_MARGIN]
+  set free_nets {}
+  set free_cells {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set net [get_nets -of_objects [get_property $path endpoint]]
+    lappend free_nets [get_full_name $net]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      lappend free_cells [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set free_nets [lsort -unique $free_nets]
+  set free_cells [lsort -unique $free_cells]
+  puts "route: [llength $free_nets] ends miss the routed hold margin of $margin ps"
+  if {[llength $free_nets]} {
+    set held_nets [lmap net [get_nets *] { if {[get_full_name $net] in $free_nets} continue; set net }]
+    set held_cells [lmap cell [get_cells *] { if {[get_full_name $cell] in $free_cells} continue; set cell }]
+    set before [placement_record]
+    global_route -start_incremental
+    set_dont_touch $held_nets
+    set_dont_touch $held_cells
+    repair_timing -hold -hold_margin $margin
+    unset_dont_touch $held_nets
+    unset_dont_touch $held_cells
+    place_changed $before
+    set changed [unroute_changed $before]
+    global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_hold.rpt
+    puts "route: $changed nets to route again after the hold repair"
+    if {$changed} {
+      detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::env(REPORTS)/hold_drc.rpt \
+        -verbose 0
+    }
+  }
+}
+
 # The database is written before extraction, which drops the router's patches.
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def

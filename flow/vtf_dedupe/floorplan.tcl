@@ -84,5 +84,6 @@ foreach {net x} {VSS 73.92 VDD 32.58 VSS 31.86} {
 pdngen
 
 source flow/common/scan_swap.tcl
+source flow/common/spares.tcl
 
 write_db $::env(OUTPUT)

@@ -24,4 +24,15 @@ ROUTING_ADJUSTMENT = 0.25
 PLACE_DENSITY = 0.70
 MAX_FANOUT = 24
 HOLD_MARGIN = 15
-SETUP_MARGIN = 0
+# After detailed routing, on the extracted wires: a few port registers of the lane queues read up to 23 ps less
+# hold there than at the route stage's repair.
+ROUTED_HOLD_MARGIN = 12
+# The spares moved the placement, and the bank-to-append paths lost the headroom that release 1.3 had by chance
+# (+51.6 ps at sign-off); repair now holds them to it.
+SETUP_MARGIN = 50
+
+# spare cell islands: grid pitch, the farthest a row point may lie from an island, and the spare flops' clocks
+SPARE_PITCH_X = 25
+SPARE_PITCH_Y = 30
+SPARE_DISTANCE = 25
+SPARE_CLOCKS = core_clk

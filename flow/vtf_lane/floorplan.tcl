@@ -70,5 +70,6 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
 
 source flow/common/power.tcl
 source flow/common/scan_swap.tcl
+source flow/common/spares.tcl
 
 write_db $::env(OUTPUT)

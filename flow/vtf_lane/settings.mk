@@ -26,3 +26,9 @@ HOLD_MARGIN = 10
 # Setup margin for the flat timing of the whole block, whose joint-input timing made some adder carry arcs up to
 # 19 ps slower in two of the four lane instances than in the lane alone.
 SETUP_MARGIN = 25
+
+# spare cell islands: grid pitch, the farthest a row point may lie from an island, and the spare flops' clocks
+SPARE_PITCH_X = 25
+SPARE_PITCH_Y = 25
+SPARE_DISTANCE = 25
+SPARE_CLOCKS = core_clk

@@ -10,6 +10,7 @@ LANE_ECO_START ?= $(vtf_lane_DIR)
 LANE_ECO_RTL = $(sort $(wildcard $(LANE_ECO_SRC)/rtl/*.sv))
 LANE_ECO_SDC := constraints/vtf_lane.func.sdc
 LANE_ECO_SCRIPTS := flow/common/open.tcl flow/common/settings.tcl flow/vtf_lane/settings.mk flow/vtf_lane_eco/common.tcl \
+	flow/common/incremental.tcl \
 	flow/vtf_lane_eco/settings.mk $(LANE_ECO_SDC)
 LANE_ECO_LEFS = $(TECH_LEF) $(call corner_lefs,$(vtf_lane_VT)) $(call macro_lefs,$(vtf_lane_MACROS))
 

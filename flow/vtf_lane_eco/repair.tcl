@@ -28,7 +28,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # the patch are taken on.
 set before [placement_record]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin [setting ECO_SLEW_MARGIN]
 repair_timing -setup -repair_tns 100 -setup_margin [setting SETUP_MARGIN] -skip_pin_swap
 
 # Hold repair would pad every end within a few ps of the margin across the whole lane, so every net and cell

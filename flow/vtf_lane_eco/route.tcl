@@ -28,7 +28,7 @@ puts "eco: $unrouted nets without wires"
 set before [placement_record]
 global_route -start_incremental
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin [setting ECO_SLEW_MARGIN]
 place_changed $before
 set changed [unroute_changed $before]
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
