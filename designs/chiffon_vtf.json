@@ -79,11 +79,9 @@
       "+test=workload",
       "+test=workload_late",
       "+test=workload_late_full",
-      "+test=row_hold",
-      "+test=end_hold",
       "+test=basic",
       "+test=errors",
-      "+test=fabric",
+      "+test=fabric_holds",
       "+test=epoch",
       "+test=control",
       "+test=core_reset",

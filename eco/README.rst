@@ -45,3 +45,73 @@ The sign-off of the changed lane and of the top on it reads ``designs/vtf_lane_e
 ``designs/chiffon_vtf_eco.json``, copies of the frozen levels' files whose RTL, benches, model and vectors are those of
 ``build/eco/src``. The benches run from the project's root and find their vectors through ``CASES_DIR`` in the
 generated ``vtf_cases.svh``, which names the folder that the generator wrote.
+
+Metal change: CTRL.STOP_ON_ERROR
+================================
+
+Release 1.4 adds ``CTRL.STOP_ON_ERROR`` (bit 1) to the top after the late change, as a metal-only change made with
+spare cells. While the bit is set, every write response with an error clears ``CTRL.ENABLE`` in the register cycle in
+which ``AXI_ERRORS`` counts it, so lists that the master takes afterwards are discarded until software sets ``ENABLE``
+again. The RTL side is one register on each clock and a few gates. ``stop_on_error`` sits in ``u_registers`` next to
+``ENABLE``. ``error_held`` is a core clock register without reset that stretches the write master's error event to two
+core cycles, so that exactly one register clock edge sees it. The clear is applied after any ``CTRL`` write in the same
+cycle and is decided by the bit as it stood before that write.
+
+``make metal-eco-src`` runs ``make eco-src`` and then copies ``build/eco/src`` to ``build/metal_eco/src``, applies the
+patches below there without fuzz, runs the patched model's self-test and writes the vectors again into the copy.
+
+======================== ====================================================================================
+Patch                    Contents
+======================== ====================================================================================
+``stop_rtl.patch``       ``stop_on_error`` with its write, reset, read-back and clear of ``ring_enable`` in
+                         ``vtf_top_registers.sv``, and ``error_held`` with the ``error_event`` wiring in
+                         ``chiffon_vtf.sv``
+``stop_model.patch``     ``Control`` in the Python model, the register cycle of ``CTRL`` with the clear, and
+                         self-test cases for the clear's priority and for a second error
+``stop_benches.patch``   The top bench's STOP cases, and a follower of ``CTRL`` that checks every ``CTRL``
+                         read in them against the register clock edge at which a write or a clear must land
+======================== ====================================================================================
+
+These patches apply to the copy in ``build/eco/src``, not to the checkout. ``eco/make_stop_patches.sh WORK`` writes
+them as ``diff -u`` of each file of that copy against its changed version in the work tree ``WORK`` (by default
+``build/stop_work``), so ``make eco-src`` must have run on the current checkout first. They were written against the
+copy made from commit ``8ebc1b0``.
+
+The bench's new cases are selected with ``+test=``:
+
+====================== ======================================================================================
+Case                   Checks
+====================== ======================================================================================
+``stop_readback``      Read-back of both bits, the byte 0 strobe, error responses with the bit at 0 (lists
+                       published and ``ENABLE`` kept), and the bit at 1 with ``ENABLE`` at 0
+``stop_lists``         Lists in flight at the first error are published, later lists are discarded and
+                       counted, further errors are only counted, ``ENABLE`` set again writes lists, a full list
+                       refused at its first burst is still written to its end, and a later error stops again
+``stop_timing``        A ``CTRL`` write or read launched at each of 12 core cycles around an error's count, for
+                       five pairs of old and written values, and a clearing write of ``AXI_ERRORS`` likewise
+``stop_during_list``   ``STOP_ON_ERROR`` cleared and set while a list's responses are owed, and set between the
+                       responses of one list
+``stop_resets``        Register reset clears the bit, errors counted during a register reset, core reset keeps
+                       both bits, responses owed at a core reset, and an error just before a core reset
+``stop_on_error``      The five cases above in one run
+``control_stop``       ``+test=control`` followed by ``stop_on_error``
+====================== ======================================================================================
+
+``stop_timing`` fails unless every pair of values met an error in the write's own register cycle, and unless some
+read returned the register as it stood at the clear's edge and at the edge before it. An error counted with
+``AXI_ERRORS`` at its maximum is not tried, because no short run brings the counter near its top.
+
+========================== ==================================================================================
+Target                     Runs
+========================== ==================================================================================
+``metal-eco-src``          The patched copy in ``build/metal_eco/src``
+``bench-top-stop``         Every STOP case and ``+test=workload`` on the copy
+``bench-stop-bad``         The STOP cases on the late change's RTL, which has no ``STOP_ON_ERROR``, where each
+                           run must end in ``BENCH FAIL``
+``stop-mutants``           The five STOP cases on each mutant in ``eco/stop_mutants.tsv``, which one of them
+                           must catch
+========================== ==================================================================================
+
+The sign-off of this level reads ``designs/chiffon_vtf_metal_eco.json``, a copy of ``designs/chiffon_vtf_eco.json``
+on ``build/metal_eco/src``. Sign-off takes at most twelve bench runs, so ``+test=control_stop`` stands in that file
+where the late change's level has ``+test=control``.

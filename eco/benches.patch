@@ -495,7 +495,7 @@
    task automatic case_errors();
      start_unit(4);
      run_scenario(SCENARIO_ERRORS);
-@@ -1917,6 +1953,7 @@
+@@ -1922,6 +1958,7 @@
        "control": case_control();
        "core_reset": case_core_reset();
        "reset_lengths": case_reset_lengths();

@@ -143,3 +143,5 @@ eco-mutants: $(ECO_DIR)/icg.v
 	echo "eco-mutants: $$((number - survivors)) of $$number caught"; [ $$survivors = 0 ]
 
 .PHONY: eco-mutants
+
+include eco/stop.mk

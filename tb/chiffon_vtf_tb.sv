@@ -1913,6 +1913,11 @@ module chiffon_vtf_tb;
       "fabric": case_fabric();
       "row_hold": case_row_hold();
       "end_hold": case_end_hold();
+      "fabric_holds": begin
+        case_fabric();
+        case_row_hold();
+        case_end_hold();
+      end
       "epoch": case_epoch();
       "control": case_control();
       "core_reset": case_core_reset();
