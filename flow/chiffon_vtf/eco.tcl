@@ -130,7 +130,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -hold_missed_only \
   -max_buffer_percent [setting HOLD_BUFFER_PERCENT] -setup_margin [setting ECO_HOLD_SETUP_MARGIN]
 # Registers behind the clock gates capture from ungated neighbours across the gate's branch, which sign-off
-# reads up to 7 ps later than this extraction does (run 034). A second pass pads only those ends to a margin
+# reads up to 7 ps later than this extraction does (run 034), and 8 ps on the layout with spares (run 041). A second pass pads only those ends to a margin
 # that much larger, with every other end taken out of the hold checks while it runs.
 proc gated_registers {nets} {
   set cells {}
@@ -180,6 +180,16 @@ set_false_path -hold -from $registers
 repair_timing -hold -hold_margin [expr {[setting ECO_HOLD_MARGIN] + [setting INPUT_HOLD_EXTRA]}] -hold_missed_only \
   -max_buffer_percent [setting HOLD_BUFFER_PERCENT] -setup_margin [setting ECO_HOLD_SETUP_MARGIN]
 unset_path_exceptions -hold -from $registers
+# Paths into the partitions' pins read up to 7 ps less hold at sign-off, on the partitions' views, than here, so
+# they get a pass of their own to a margin larger by PARTITION_HOLD_EXTRA.
+set flops [get_cells [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  $inst getName
+}]]
+set_false_path -hold -to [concat $flops [all_outputs]]
+repair_timing -hold -hold_margin [expr {[setting ECO_HOLD_MARGIN] + [setting PARTITION_HOLD_EXTRA]}] -hold_missed_only \
+  -max_buffer_percent [setting HOLD_BUFFER_PERCENT] -setup_margin [setting ECO_HOLD_SETUP_MARGIN]
+unset_path_exceptions -hold -to [concat $flops [all_outputs]]
 set_dont_use $hold_cells
 # Ends that meet the margin get nothing more. Without -hold_missed_only the repair kept slack in hand at
 # every end it touched, and put 4,148 cells where 1,177 met the same margin (run 034).

@@ -5,9 +5,12 @@ source flow/chiffon_vtf/open.tcl
 source flow/common/settings.tcl
 
 # fill
-set flavour [setting CELL_FLAVOUR]
-filler_placement [list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour \
-  DECAPx2_ASAP7_75t_$flavour]
+# Every threshold flavour in the layout needs its own fillers, which carry its implant.
+set fillers {}
+foreach flavour [lmap vt [setting VT] { string map {VT {}} $vt }] {
+  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement
 

@@ -1,7 +1,10 @@
 # chiffon_vtf flow settings (um unless named)
 
 PARTITIONS = vtf_lane vtf_dedupe
-VT = LVT
+# Synthesis maps to LVT alone; the layout's repair may also take SLVT, as in the partitions. The fabric's input paths
+# into the write master's counters are the top's tightest, and with spares in the strip they came out at -3 ps.
+SYNTH_VT = LVT
+VT = LVT SLVT
 CELL_FLAVOUR = L
 
 CORE_MARGIN = 1.08
@@ -42,12 +45,15 @@ ECO_HOLD_MARGIN = 12
 ECO_HOLD_SETUP_MARGIN = 25
 CROSSING_HOLD_EXTRA = 10
 INPUT_HOLD_EXTRA = 4
-GATED_HOLD_EXTRA = 3
+PARTITION_HOLD_EXTRA = 6
+GATED_HOLD_EXTRA = 6
 HOLD_CELLS = HB1xp67 HB2xp67 HB3xp67 HB4xp67
 
-# spare cell islands: grid pitch, the farthest a row point may lie from an island, the spare flops' clocks, the
+# spare cell islands: sites between cells, grid pitch, the farthest a row point may lie from an island, the spare
+# flops' clocks, the
 # modules that get an island of their own beside them, and the clock whose spare flops stand only there, so that
 # the reg_clk tree and chain stay at the register end of the strip
+SPARE_GAP_SITES = 2
 SPARE_PITCH_X = 80
 SPARE_PITCH_Y = 80
 SPARE_DISTANCE = 60

@@ -7,6 +7,7 @@ TOP := chiffon_vtf
 TOP_DIR ?= build/$(TOP)
 TOP_VT := $(call setting,$(TOP),VT)
 TOP_PARTITIONS := $(call setting,$(TOP),PARTITIONS)
+TOP_SYNTH_LIBS := $(call corner_libs,$(call setting,$(TOP),SYNTH_VT),SS)
 TOP_SS_LIBS := $(call corner_libs,$(TOP_VT),SS)
 TOP_FF_LIBS := $(call corner_libs,$(TOP_VT),FF)
 TOP_SDC := constraints/$(TOP).func.sdc
@@ -35,11 +36,11 @@ TOP_STAMP_LIBS = $(TOP_ABSTRACT_LIBS) $(TOP_FAST_MACRO_LIBS)
 
 # synthesis
 $(TOP_DIR)/synth.stamp: $(TOP_ABSTRACT_LIBS) FORCE
-	@flow/common/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(TOP_SS_LIBS) $(TOP_ABSTRACT_LIBS) $(TOP_VT)
+	@flow/common/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(TOP_SYNTH_LIBS) $(TOP_ABSTRACT_LIBS)
 $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth.stamp
 	@mkdir -p $(@D)
-	$(call run_synth,$(TOP),$(@D),$(TOP_RTL),$(TOP_SDC),$(TOP_SS_LIBS),$(TOP_ABSTRACT_LIBS))
-	$(call run_counts,$(TOP),$@,$(TOP_SS_LIBS),$(TOP_ABSTRACT_LIBS),$(@D)/counts.txt)
+	$(call run_synth,$(TOP),$(@D),$(TOP_RTL),$(TOP_SDC),$(TOP_SYNTH_LIBS),$(TOP_ABSTRACT_LIBS))
+	$(call run_counts,$(TOP),$@,$(TOP_SYNTH_LIBS),$(TOP_ABSTRACT_LIBS),$(@D)/counts.txt)
 synth-$(TOP): $(TOP_DIR)/synth/synth.v
 
 # floorplan: outline, partitions, pins, keep-outs, taps, grid, scan flops and spare cells

@@ -43,7 +43,14 @@ if {[dict exists $settings ROUTED_HOLD_MARGIN]} {
   set margin [setting ROUTED_HOLD_MARGIN]
   set free_nets {}
   set free_cells {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+  # Input ports may take ROUTED_INPUT_HOLD_EXTRA more: sign-off's port reference reads them later than this one.
+  set input_margin [expr {$margin + ([dict exists $settings ROUTED_INPUT_HOLD_EXTRA] ? [setting ROUTED_INPUT_HOLD_EXTRA] : 0)}]
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+  if {$input_margin > $margin} {
+    lappend paths {*}[find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $input_margin]
+  }
+  foreach path $paths {
     set net [get_nets -of_objects [get_property $path endpoint]]
     lappend free_nets [get_full_name $net]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
@@ -60,7 +67,7 @@ if {[dict exists $settings ROUTED_HOLD_MARGIN]} {
     global_route -start_incremental
     set_dont_touch $held_nets
     set_dont_touch $held_cells
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $input_margin
     unset_dont_touch $held_nets
     unset_dont_touch $held_cells
     place_changed $before

@@ -21,20 +21,23 @@ set island_cells {
 }
 foreach clock $spare_clocks { lappend island_cells flop_$clock SDFHx1 }
 
+# Cells stand SPARE_GAP_SITES apart. Abutted, a used cell's output and its tied neighbour's first input took pin
+# vias on one M2 track 54 nm apart, an end-of-line fault that the router could not clear in a metal-only change.
 set db [ord::get_db]
+set gap [expr {[setting SPARE_GAP_SITES] * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 set total_width 0
 foreach {name cell} $island_cells {
   set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
   if {$master eq "NULL"} { error "spares: no cell ${cell}_ASAP7_75t_$flavour in the kit" }
   dict set masters $name $master
-  incr total_width [$master getWidth]
+  incr total_width [expr {[$master getWidth] + $gap}]
 }
 
 # An island stands in two rows, so that it fits the narrow channels between macros.
 set halves {{} {}}
 set lower_width 0
 foreach {name cell} $island_cells {
-  set width [[dict get $masters $name] getWidth]
+  set width [expr {[[dict get $masters $name] getWidth] + $gap}]
   set half [expr {2 * ($lower_width + $width) <= $total_width ? 0 : 1}]
   if {!$half} { incr lower_width $width }
   lset halves $half [concat [lindex $halves $half] [list $name $cell]]
@@ -228,7 +231,7 @@ foreach target $targets {
     foreach {name cell} $half {
       set master [dict get $masters $name]
       if {$cell eq "SDFHx1" && [string range $name 5 end] in $near_clocks && [lindex $target 2] eq "grid"} {
-        incr left [$master getWidth]
+        incr left [expr {[$master getWidth] + $gap}]
         continue
       }
       set inst [odb::dbInst_create $block $master ${prefix}_$name]
@@ -236,7 +239,7 @@ foreach target $targets {
       $inst setOrient [dict get $rows $y orient]
       $inst setLocation $left $y
       $inst setPlacementStatus FIRM
-      incr left [$master getWidth]
+      incr left [expr {[$master getWidth] + $gap}]
       switch $cell {
         TIELOx1 { [$inst findITerm L] connect $tie }
         TIEHIx1 {}

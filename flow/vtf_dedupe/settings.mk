@@ -31,7 +31,9 @@ ROUTED_HOLD_MARGIN = 12
 # (+51.6 ps at sign-off); repair now holds them to it.
 SETUP_MARGIN = 50
 
-# spare cell islands: grid pitch, the farthest a row point may lie from an island, and the spare flops' clocks
+# spare cell islands: sites between cells, grid pitch, the farthest a row point may lie from an island, and the spare
+# flops' clocks
+SPARE_GAP_SITES = 2
 SPARE_PITCH_X = 25
 SPARE_PITCH_Y = 30
 SPARE_DISTANCE = 25
