@@ -25,9 +25,9 @@ partitions: vtf_lane vtf_dedupe
 # The top's flow builds on the partitions' abstracts.
 -include flow/chiffon_vtf/top.mk
 -include flow/vtf_lane_eco/eco.mk
--include flow/chiffon_vtf_metal_eco/metal_eco.mk
 include flow/checks.mk
 include flow/top_bench_faults.mk
+-include flow/chiffon_vtf_metal_eco/metal_eco.mk
 -include model/murphi/model.mk
 -include eco/eco.mk
 
@@ -55,7 +55,7 @@ SIGNOFF_JOBS ?= 4
 signoff:
 	@$(MAKE) --no-print-directory prerequisites
 	@mkdir -p build/signoff_logs
-	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory eco-src metal-eco-src
 	@$(MAKE) --no-print-directory views $(SIGNOFF_BUILDS)
 	@failed=; \
 	for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \

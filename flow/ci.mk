@@ -130,7 +130,8 @@ ci:
 	@passed=0; failed=0; failures=; \
 	record() { if [ "$$2" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$1"; fi; }; \
 	$(MAKE) --no-print-directory eco-src > /dev/null; record eco-src $$?; \
-	designs=; for level in $(LEVELS) $(ECO_LEVEL); do $(MAKE) --no-print-directory ci-design-$$level & designs="$$designs $$!"; done; \
+	$(MAKE) --no-print-directory metal-eco-src > /dev/null; record metal-eco-src $$?; \
+	designs=; for level in $(CI_DESIGN_LEVELS); do $(MAKE) --no-print-directory ci-design-$$level & designs="$$designs $$!"; done; \
 	set --; for part in $(CI_PARTITIONS); do $(MAKE) --no-print-directory ci-flow-$$part & set -- "$$@" $$!; done; \
 	for part in $(CI_PARTITIONS); do wait $$1; record ci-flow-$$part $$?; shift; done; \
 	if [[ "$$failures" == *ci-flow-* ]]; then echo "ci: ci-flow-$(TOP) not run, a partition's flow failed"; \
@@ -147,10 +148,29 @@ ci:
 	  if [[ " $$failures " == *" ci-flow-$(ECO_LEVEL) "* ]]; then echo "ci: $$step not run, its flow failed"; record $$step 1; \
 	  else $(MAKE) --no-print-directory $$step; record $$step $$?; fi; \
 	done; \
+	if [[ "$$failures" == *ci-flow-$(ECO_LEVEL)* || "$$failures" == *metal-eco-src* ]]; then \
+	  echo "ci: the metal-only change's steps not run, the late change's flow or the patched copy failed"; \
+	  record ci-flow-$(METAL_ECO) 1; else $(MAKE) --no-print-directory ci-flow-$(METAL_ECO); record ci-flow-$(METAL_ECO) $$?; fi; \
+	for step in ci-metal-eco-layout ci-equivalence-$(METAL_ECO) bench-top-stop; do \
+	  if [[ " $$failures " == *" ci-flow-$(METAL_ECO) "* ]]; then echo "ci: $$step not run, its flow failed"; record $$step 1; \
+	  else $(MAKE) --no-print-directory $$step; record $$step $$?; fi; \
+	done; \
 	$(MAKE) --no-print-directory partition-benches; record partition-benches $$?; \
-	set -- $$designs; for level in $(LEVELS) $(ECO_LEVEL); do wait $$1; record ci-design-$$level $$?; shift; done; \
+	set -- $$designs; for level in $(CI_DESIGN_LEVELS); do wait $$1; record ci-design-$$level $$?; shift; done; \
 	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ "$$failed" = 0 ]
 
-.PHONY: ci ci-flow-$(TOP) ci-top-figures ci-flow-$(ECO_LEVEL) ci-eco-layout ci-eco-figures
+.PHONY: ci ci-flow-$(TOP) ci-top-figures ci-flow-$(ECO_LEVEL) ci-eco-layout ci-eco-figures ci-flow-$(METAL_ECO) \
+	ci-metal-eco-layout
+
+# the metal-only change: its synthesis and the change on the top's routed layout to GDS, then its layout against
+# the routed top that it starts from (legal placement, grid, routing, and the base layers, pins and upper metals kept)
+CI_DESIGN_LEVELS = $(LEVELS) $(ECO_LEVEL) $(METAL_ECO)
+ci-flow-$(METAL_ECO):
+	$(MAKE) $(METAL_ECO)
+ci-metal-eco-layout:
+	@mkdir -p $(CI_LOG)
+	signoff run signoff/$(METAL_ECO).toml --only placement,macros,grid,routing,frozen --out build/signoff/$(METAL_ECO).layout \
+		> $(CI_LOG)/layout-$(METAL_ECO).log 2>&1 || { tail -40 $(CI_LOG)/layout-$(METAL_ECO).log; false; }
+	@tail -1 $(CI_LOG)/layout-$(METAL_ECO).log
