@@ -6,7 +6,9 @@ review found R1 to R13, and a second review of the revised plan found S1 to S5. 
 found T1 to T5, a review of the late change's plan (the per-primitive mip clamp) found E1 to E9, and a review of
 the top's clock plan (the plan's Clocking section) across modes and corners found C1 to C10, and a review of the
 packed list halves and the write master of release 1.3 (the plan's List half cycle, Queues and Write master sections)
-found L1 to L14. Each row gives the failing case, its
+found L1 to L14. A review of release 1.4's spare cells and its metal-only change (the plan's Spare cells and Stop on
+error sections, and the interface specification's Stop on error) found P1 to P9 and M1 to M9, and the metal-only
+change's first runs found P10. Each row gives the failing case, its
 severity, the fix now in the plan or the interface specification (or why there is none), and the test or run that
 shows it.
 
@@ -459,3 +461,132 @@ not passed yet, the entry says planned.
      - Note
      - Reworded, with the drain's budget from run 038.
      - Run 038
+   * - P1
+     - The plan put spares into every level before global placement, while the lane was frozen and changed only by an
+       ECO under a 3% limit, and the top's clock figures dated from before its spares.
+     - Serious
+     - The plan (Spare cells) says that release 1.4 lays the lane, the dedupe and the top out again from their
+       unchanged RTL, takes the late change again on the new lane, and measures every figure again.
+     - Run record 041 (every level rebuilt with spares, the late change's count 152 of 73,380 instances, 0.21%); the
+       record run of release 1.4
+   * - P2
+     - The kit's scan flop has only an inverted output, and the plan took a used spare flop's Q from it.
+       STOP_ON_ERROR would then read 1 after reset.
+     - Serious
+     - The plan says a used spare flop holds the register's true next state and is read through an inverter. The
+       change's stop register is read through ``stop`` (an inverter) and its read-back and select use the true value.
+     - ``make equivalence-chiffon_vtf_metal_eco`` (the changed netlist against the patched RTL);
+       ``+test=stop_readback`` and ``+test=stop_resets`` read 0 after each reset
+   * - P3
+     - The 28 um distance held only in open rows. Near the lane's macros, in the channel between its store columns
+       and at the top a fix could lie 60 to 90 um from an island.
+     - Moderate
+     - The stage now cuts the core into grid cells of at most 25 um and stops the floorplan when a row point lies
+       farther from an island than the level's limit (25 um in the partitions, 60 at the top). The lane's store
+       channel gets islands of its own. A fix on a port path or beyond the grid's distance takes a spare buffer or
+       inverter pair on the way.
+     - ``reports/spares.txt`` of each level: 24.2 um worst in both partitions, 49.2 um at the top (run 041). The
+       stage failed at 24.33 um with a limit of 20 um set in a trial copy.
+   * - P4
+     - A ``reg_clk`` spare flop in every island of the top would stretch the ``reg_clk`` tree, its reset and its
+       chain across the die.
+     - Moderate
+     - Only the three islands beside the register slave, the register file and the core control carry a ``reg_clk``
+       flop (setting SPARE_NEAR_CLOCKS).
+     - ``make scan-shift`` (the ``reg_clk`` chain holds 221 flops, the release's 218 and three spares);
+       ``reports/spares.txt``
+   * - P5
+     - Islands could stand in the lane's soft-blocked store channel, in front of macro pin edges and in the top's
+       spine channels.
+     - Minor
+     - The store channel gets three islands, since the distance needs them and the channel admits taps and buffers
+       already; its wires pass over them on M5 and M6. No island falls into the spine channels. Places in front of
+       pin edges are not excluded.
+     - Run 041 (routing of every level clean, no overflow)
+   * - P6
+     - A metal-only fix cannot add hold buffers, and the plan kept no hold in hand for its new paths.
+     - Moderate
+     - The plan asks each fix to report its new paths' hold at the fast corner and to use a spare buffer as a delay
+       where one falls short.
+     - Run 042: the change's new paths read at least +26.0 ps of hold at the fast corner
+   * - P7
+     - Routing the change on M2 to M5 leaves only M4 for east-west wires in the strip, with no figure of free tracks.
+     - Minor
+     - The change's nets stay within the west 200 um of the strip. The router routed them with every other wire fixed
+       and without violations.
+     - Run 042 (54 nets routed again; M6 and V5 changed only on the register reset's net; sign-off's frozen check holds V6 to V9 and M7 to M9)
+   * - P8
+     - The island counts did not follow from the stated grid, and the chain lengths did not say whether spare flops
+       count.
+     - Minor
+     - The plan gives the counts that the grid gives (39, 39 and 16 islands) and counts spare flops in the chains.
+     - ``reports/spares.txt``; ``make scan-shift`` counts every flop of the netlists
+   * - P9
+     - The new crossing between the clocks was not named, and scan patterns must be generated again after a fix with
+       a spare flop.
+     - Note
+     - The plan's Stop on error section names the crossing and its timing; pattern generation lies outside this
+       project.
+     - Flat timing on the changed level (``make flat-timing-chiffon_vtf_metal_eco``)
+   * - P10
+     - A used spare's output and its tied neighbour's first input took pin vias on one M2 track 54 nm apart in an
+       island of abutted cells, an end-of-line fault (Lef58EolKeepOut) that no route of the changed nets could clear.
+     - Serious
+     - Island cells stand two sites apart (SPARE_GAP_SITES), and the metal-only stage checks the whole layout after
+       its route.
+     - Run 042 (the check after the route finds no violation); run 041 (every level rebuilt with the gaps)
+   * - M1
+     - The clear path from the error event to ``ENABLE`` crosses from ``core_clk`` to ``reg_clk`` in one core period
+       over up to a few hundred um.
+     - Moderate
+     - The event register stands about 220 um east of ``ring_enable`` in the rebuilt top. The change carries the event through two spare buffers, at a third and two thirds of the way.
+     - Run 042: the path reads +282.5 ps of setup at the slow corner on the router's extraction; sign-off's slack check of the level
+   * - M2
+     - One of ``error_held``'s two paths is short and hold-critical, and the new crossing could lower ``reg_clk``'s
+       allowed lag.
+     - Moderate
+     - Measured on the changed layout.
+     - Run 042 (worst hold of the new paths +26.0 ps at the fast corner); flat timing of the level gives ``reg_clk``'s lead and lag
+   * - M3
+     - Full read and write decodes need about 30 cells, more than two islands hold.
+     - Minor
+     - The change takes 27 cells and two flops from the five islands nearest the registers that it reads, with every address bit decoded.
+     - Run 042 (the spares used); ``+test=stop_readback`` writes CTRL through unmapped addresses
+   * - M4
+     - The read-back gate must include the read data register's load condition, or bit 1 could change while the data
+       waits.
+     - Moderate
+     - The gate includes read held and ripe, as the register's own load does.
+     - ``make equivalence-chiffon_vtf_metal_eco``; ``+test=stop_timing`` reads around a clear
+   * - M5
+     - The count and the clear must fall in the same register cycle, which the documents asserted without showing.
+     - Moderate
+     - The plan shows that the counter's add input and ``error_held`` take the same event at the same core edge.
+     - ``+test=stop_timing`` (writes and reads at 12 points around a count, at two response latencies, so both clock
+       alignments occur)
+   * - M6
+     - The specification did not say that one write sets ``ENABLE`` and ``STOP_ON_ERROR`` at the same edge.
+     - Minor
+     - The interface specification says so.
+     - ``+test=stop_readback``
+   * - M7
+     - An error just before a core reset could leave ``ENABLE`` at 0 while the reset clears ``AXI_ERRORS``, with no
+       cause visible.
+     - Minor
+     - The interface specification says so.
+     - ``+test=stop_resets``
+   * - M8
+     - The lists already taken are still written after the clear, so a ring does not stop at the first failed write,
+       and their errors can clear ``ENABLE`` again after software sets it.
+     - Minor (wording)
+     - The interface specification says that no new list is taken and that up to five lists already taken are still
+       written.
+     - ``+test=stop_lists``
+   * - M9
+     - A ``CTRL`` write against a clearing response, in all eight combinations and both clock alignments, a register
+       reset, a write during a list, a second error, a clearing write of ``AXI_ERRORS`` and a saturated counter were
+       worked through and found consistent.
+     - Note
+     - None needed.
+     - ``+test=stop_timing``, ``+test=stop_during_list``, ``+test=stop_lists``; the saturated counter is not tested
+       (no short run reaches it)

@@ -338,8 +338,9 @@ The error event is one core cycle long, and ``reg_clk`` rises with every second 
 which the interface specification wants ``ENABLE`` cleared. The counter's add input and ``error_held`` both take
 ``control_events[1]`` at the same core edge, so the count and the clear fall into the same register cycle. The path
 from the event register and ``error_held`` to ``ring_enable`` is a crossing between the two related clocks, timed in
-the core clock's period like the toggles that already cross the other way. In release 1.3's layout the event register
-stands about 65 um east of ``ring_enable`` in the strip, well inside the 250 um that a wire may run without a stage.
+the core clock's period like the toggles that already cross the other way. In the rebuilt top the event register stands
+about 220 um east of ``ring_enable`` in the strip, inside the 250 um that a wire may run without a stage, and the two
+spare buffers split that wire in three.
 Its hold at the fast corner, and ``reg_clk``'s allowed lead and lag, are measured again on the changed layout.
 
 In the netlist the change is built from the spares nearest to the registers that it reads:
@@ -347,19 +348,25 @@ In the netlist the change is built from the spares nearest to the registers that
 * the stop register is a spare flop on ``reg_clk`` and ``error_held`` a spare flop on ``core_clk``, each already on a
   scan chain of its own clock, so both keep full scan and neither chain changes length;
 * the full write decode (address held, data held, address mapped, index 1 and strobe 0), the stop register's select
-  and reset, the clear term and the full read decode (read held and ripe, mapped, index 1) are 28 two-input gates,
-  inverters and AND-OR cells, taken from the islands nearest to the registers that each reads. No address bit is left
-  out, so no other address can write the bit;
+  and reset, the clear term and the full read decode (read held and ripe, mapped, index 1) are 25 two-input gates,
+  inverters and AND-OR cells, and two spare buffers carry the error event a third and two thirds of the way from the
+  event register to ``ring_enable``. Each takes the free spare of its type nearest to the registers and gates that it
+  reads and feeds, 27 cells and the two flops from five islands in all. No address bit is left out, so no other
+  address can write the bit;
 * the read-back gate includes the read data register's own load condition (read held and ripe), so bit 1 changes only
   in the cycle in which the read data is captured, as every other bit does;
 * two existing nets are cut at one pin each: the D pin of ``ring_enable`` and of ``s_axil_rdata[1]`` move to the outputs
   of the new gates, whose inputs take the old nets.
 
-No cell is added, removed, moved or resized. The changed nets are the spares' input and output nets, the two cut nets
-and the islands' tie nets, which lose the pins that the change takes. Those nets are rerouted by the router's
-incremental mode with every other wire held, on M2 to M5 alone, so that M6 and above, the power grid on them and the
-fill stay as they are. The masks that change are then at most the vias V1 to V4 and the metals M1 to M5, and the level's
-frozen check holds M6 to M9 with their vias to the start. The ECO stage's record gives the layers that did change.
+No cell is added, removed, moved or resized. The changed nets are the spares' input and output nets, the two cut nets,
+the register outputs that gain a pin and the islands' tie nets, which lose the pins that the change takes. Those nets
+are routed again on M2 to M5. Every net that reaches M6 or above is held fixed, so that those layers, the power grid
+on them and the fill stay as they are. The others keep their wires but may be moved to make way, because held fixed
+too they left end-of-line faults beside an island's pins that no route of the changed nets could clear. A net that
+gains a pin and had wire on M6 is routed again below it as a whole, since the router routes such a net anew. In the
+release's layout that is the register reset's net alone, so the masks that change are M1 to M6 and the vias V1 to V5,
+eleven in all, and the level's frozen check holds V6 to V9 and M7 to M9 to the start. The stage writes the layers that
+changed with each run (``reports/layers.txt``).
 
 The change is proved equal to the patched RTL by the project's equivalence job on the level's final netlist, and timed
 by sign-off at both corners and by flat timing. The new paths run from the register slave's flops and the event
@@ -957,8 +964,9 @@ Cell                           Count   Use
 ``TIELOx1``, ``TIEHIx1``       1 each  The low tie holds every spare input, the high tie is a spare constant
 ============================== ======= =============================================================================
 
-That is 17 cells an island, and 18 at the top. About 1% of a level's cells is the order of size: 34 islands (578
-cells) in a lane, 26 (442) in the dedupe and 13 (234) at the top. An island's inputs are tied low through its own
+That is 17 cells an island. About 1% of a level's cells is the order of size, and the distance below sets the count:
+39 islands (663 cells, 1.0% of the lane's 69,561 other cells) in a lane, 39 (663, 1.1%) in the dedupe and 16 (275,
+1.2%) at the top. An island's inputs are tied low through its own
 ``TIELOx1`` and its outputs are left open, so a spare draws only leakage. Each spare flop has its D pin tied low, its
 clock on its clock's tree and its scan enable on ``scan_en``, and the flow's stitcher puts it on a chain of its clock
 like any other flop, and the chain lengths in the documents count the spare flops. The kit's scan flop has only an
@@ -967,20 +975,24 @@ flop rewires only its D pin to the register's true next state and reads the regi
 through logic written for the complement) from the output that already feeds the next scan input. The chains keep
 their order and length and the flop stays scanned. Scan patterns are generated again after any such fix.
 
-In a partition the islands stand on a grid of about 31 x 24 um over the rows outside the macros, so that every cell is
-within about 28 um (Manhattan) of an island. Places over a macro or its halo, in a soft blockage (the lane's channel
-between its store columns) and in the first rows in front of a macro's pin edge are skipped. At the top they stand
-along the south strip and in the row channels, none in the 4.32 um spine channels, which hold no top logic. Only the
-islands at the strip's west end, where the register slave and the register file stand, carry the ``reg_clk`` flop,
-so that the ``reg_clk`` tree, the register reset and the ``reg_clk`` chain stay there.
+In a partition the core is cut into grid cells of at most 25 x 25 um (25 x 30 in the dedupe), and each cell's island
+stands at the centre of the free row points in it, so that every row point is within 25 um (Manhattan) of an island
+centre. The stage stops the floorplan if one is farther. Places over a macro or its halo and in hard blockages are
+skipped. An island stands in two rows, about 6 um wide, so the lane's 10 um channel between its store columns, a soft
+blockage that taps and buffers may use too, gets three islands of its own. At the top the grid is 80 x 80 um over the
+strip and the row channels, which puts every row point within 50 um, and three more islands stand beside the register
+slave, the register file and the core control, where a trial placement finds them. No island falls into the 4.32 um
+spine channels. Only those three carry the ``reg_clk`` flop, so that the ``reg_clk`` tree, the register reset and the
+``reg_clk`` chain stay at the register end of the strip.
 
-A spare gate at the grid's worst distance drives about 30 um of wire, about 10 to 20 ps at the slow corner with the
+A spare gate at the grid's worst distance drives about 25 um of wire, about 10 to 20 ps at the slow corner with the
 islands' x1 cells. That suits register-to-register logic inside a level. A fix on a port path, which has at
 most a few tens of ps in hand, or farther from an island takes a spare ``BUFx2`` along the way. A metal-only fix
 cannot add hold buffers, so each fix reports the hold slack of its new paths at the fast corner and uses a spare
 buffer as a delay where it falls short.
-An island takes about 1.8 um^2, so the spares add about 0.25% to a partition's utilization and 0.5% to the top's rows,
-and each island's tie net is the only new wire before routing. The stage writes ``reports/spares.txt`` for each level
+An island takes about 1.8 um^2, so the spares add about 0.3% to a partition's utilization and about 0.1% to the top's
+rows. Each island's tie net, with about 31 pins, is the only new wire before routing, and the repairs leave it
+alone. The stage writes ``reports/spares.txt`` for each level
 with the islands, the cells by type and the worst distance, and the run records give them.
 
 Timing budgets
