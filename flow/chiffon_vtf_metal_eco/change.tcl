@@ -40,6 +40,12 @@ set gates {
   {mapped_byte0   NOR2x1        {A q:u_axil_slave.address_mapped B q:u_axil_slave.write_strobe[0]}}
 }
 
+# the flops' registers in the RTL, by which the equivalence job names them
+set flop_registers {
+  stop_on_error u_registers.stop_on_error
+  error_held    error_held
+}
+
 set cuts {
   {u_registers.ring_enable      D enable_next}
   {u_axil_slave.s_axil_rdata[1] D read_bit_1}

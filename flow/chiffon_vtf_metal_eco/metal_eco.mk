@@ -89,10 +89,30 @@ doc/$(METAL_ECO).png: $(METAL_ECO_DIR)/6_final.odb flow/common/picture.tcl
 picture-$(METAL_ECO): doc/$(METAL_ECO).png
 
 # equivalence of the changed netlist with the patched RTL, the ECO lane compared at its pins
+# The checker pairs registers through synthesis's stages by name, and from the layout's own names it found no
+# relation for the two spare flops that took the new registers (undecided after 300 s, with or without the resets).
+# The job reads a copy of the netlist that gives them their registers' names (scripts/metal_eco/rename.py).
+METAL_ECO_EQUIVALENCE_LIBS = $(TOP_SS_LIBS) $(call metal_eco_lane_libs,ss)
+metal_eco_rename = python3 scripts/metal_eco/rename.py --netlist $(METAL_ECO_DIR)/6_final.v \
+	--registers $(METAL_ECO_DIR)/6_final.registers --synth $(METAL_ECO_DIR)/synth/synth.v
 equivalence-$(METAL_ECO): $(METAL_ECO_DIR)/6_final.odb $(METAL_ECO_DIR)/synth/synth.v $(LANE_ECO_VIEWS)/vtf_lane_ss.lib
-	EQUIVALENCE_X=free tools/equivalence.sh $(TOP) $(METAL_ECO_DIR)/6_final.v $(METAL_ECO_DIR)/synth/stages \
-		$(METAL_ECO_DIR)/equivalence '$(equivalence_clocks_$(TOP))' '$(TOP_SS_LIBS) $(call metal_eco_lane_libs,ss)' \
-		$(METAL_ECO_RTL)
+	@mkdir -p $(METAL_ECO_DIR)/equivalence_input
+	$(metal_eco_rename) -o $(METAL_ECO_DIR)/equivalence_input/netlist.v
+	EQUIVALENCE_X=free tools/equivalence.sh $(TOP) $(METAL_ECO_DIR)/equivalence_input/netlist.v $(METAL_ECO_DIR)/synth/stages \
+		$(METAL_ECO_DIR)/equivalence '$(equivalence_clocks_$(TOP))' '$(METAL_ECO_EQUIVALENCE_LIBS)' $(METAL_ECO_RTL)
+
+# The job must fail on the copy with the clear's NAND taking the stop bit on both inputs.
+equivalence-$(METAL_ECO)-bad: $(METAL_ECO_DIR)/6_final.odb $(METAL_ECO_DIR)/synth/synth.v $(LANE_ECO_VIEWS)/vtf_lane_ss.lib
+	@mkdir -p $(METAL_ECO_DIR)/equivalence_input
+	@gate=$$(awk '$$1 == "keep_enable" { print $$2; exit }' $(METAL_ECO_DIR)/6_final.patch); \
+	[ -n "$$gate" ] || { echo "equivalence-bad: no keep_enable in the patch"; exit 1; }; \
+	$(metal_eco_rename) --tie $$gate/B -o $(METAL_ECO_DIR)/equivalence_input/bad.v
+	@status=0; EQUIVALENCE_X=free tools/equivalence.sh $(TOP) $(METAL_ECO_DIR)/equivalence_input/bad.v \
+		$(METAL_ECO_DIR)/synth/stages $(METAL_ECO_DIR)/equivalence_bad '$(equivalence_clocks_$(TOP))' \
+		'$(METAL_ECO_EQUIVALENCE_LIBS)' $(METAL_ECO_RTL) > $(METAL_ECO_DIR)/equivalence_bad.log 2>&1 || status=$$?; \
+	grep -h 'Verdict' $(METAL_ECO_DIR)/equivalence_bad/run.txt | cut -c1-200; \
+	[ $$status = 1 ] || { echo "equivalence-bad: the job ended with exit $$status, not 1 (different)"; exit 1; }
+	@echo "equivalence-bad: the job finds the tied NAND different, as expected"
 
 # scan shift through every chain of the changed top with the ECO lanes and the dedupe
 scan-shift-$(METAL_ECO): $(METAL_ECO_DIR)/6_final.odb
@@ -120,7 +140,7 @@ ir-top-metal-eco:
 		--pins $(IR_DIR)_metal_eco/pins.tsv > $(IR_DIR)_metal_eco/run.log 2>&1; status=$$?; \
 		grep -E '^ir_top: (pass|FAIL|ERROR|PASS)' $(IR_DIR)_metal_eco/run.log || tail -5 $(IR_DIR)_metal_eco/run.log; exit $$status
 
-.PHONY: picture-$(METAL_ECO) synth-$(METAL_ECO) route-$(METAL_ECO) gds-$(METAL_ECO) views-$(METAL_ECO) $(METAL_ECO) equivalence-$(METAL_ECO) \
+.PHONY: equivalence-$(METAL_ECO)-bad picture-$(METAL_ECO) synth-$(METAL_ECO) route-$(METAL_ECO) gds-$(METAL_ECO) views-$(METAL_ECO) $(METAL_ECO) equivalence-$(METAL_ECO) \
 	scan-shift-$(METAL_ECO) flat-timing-$(METAL_ECO) xcheck-$(METAL_ECO) ir-top-metal-eco
 
 # make signoff runs the level after the other tops, then its own checks
@@ -128,4 +148,4 @@ VIEW_LEVELS += $(METAL_ECO)
 SIGNOFF_TOPS += $(METAL_ECO)
 SIGNOFF_BUILDS += $(METAL_ECO)
 SIGNOFF_CHECKS += scan-shift-$(METAL_ECO) flat-timing-$(METAL_ECO) xcheck-$(METAL_ECO) ir-top-metal-eco \
-	bench-top-stop bench-stop-bad
+	bench-top-stop bench-stop-bad equivalence-$(METAL_ECO)-bad

@@ -254,6 +254,16 @@ foreach cut $cuts {
 }
 close $handle
 
+# the spare flops and the registers of the RTL that they took
+set handle [open [file rootname $::env(OUTPUT)].registers w]
+puts $handle "# spare flop and the RTL register that it holds"
+dict for {gate register} $flop_registers {
+  set entry [lsearch -inline -index 0 $used $gate]
+  if {$entry eq ""} { error "metal_eco: register $register names gate $gate, which the change does not make" }
+  puts $handle "[[lindex $entry 1] getName] $register"
+}
+close $handle
+
 # the new paths and the worst of the level on extracted parasitics
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_sdc $::env(SDC)
