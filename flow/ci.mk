@@ -6,6 +6,7 @@
 
 LEVELS := vtf_lane vtf_dedupe chiffon_vtf
 ECO_LEVEL := vtf_lane_eco
+METAL_LEVEL := $(TOP)_metal_eco
 CI_PARTITIONS := vtf_lane vtf_dedupe
 CI_LOG := build/ci
 level_dir = $(if $(filter $(TOP),$(1)),$(TOP_DIR),build/$(1))
@@ -150,9 +151,9 @@ ci:
 	done; \
 	if [[ "$$failures" == *ci-flow-$(ECO_LEVEL)* || "$$failures" == *metal-eco-src* ]]; then \
 	  echo "ci: the metal-only change's steps not run, the late change's flow or the patched copy failed"; \
-	  record ci-flow-$(METAL_ECO) 1; else $(MAKE) --no-print-directory ci-flow-$(METAL_ECO); record ci-flow-$(METAL_ECO) $$?; fi; \
-	for step in ci-metal-eco-layout ci-equivalence-$(METAL_ECO) bench-top-stop; do \
-	  if [[ " $$failures " == *" ci-flow-$(METAL_ECO) "* ]]; then echo "ci: $$step not run, its flow failed"; record $$step 1; \
+	  record ci-flow-$(METAL_LEVEL) 1; else $(MAKE) --no-print-directory ci-flow-$(METAL_LEVEL); record ci-flow-$(METAL_LEVEL) $$?; fi; \
+	for step in ci-metal-eco-layout ci-equivalence-$(METAL_LEVEL) bench-top-stop; do \
+	  if [[ " $$failures " == *" ci-flow-$(METAL_LEVEL) "* ]]; then echo "ci: $$step not run, its flow failed"; record $$step 1; \
 	  else $(MAKE) --no-print-directory $$step; record $$step $$?; fi; \
 	done; \
 	$(MAKE) --no-print-directory partition-benches; record partition-benches $$?; \
@@ -161,16 +162,16 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ "$$failed" = 0 ]
 
-.PHONY: ci ci-flow-$(TOP) ci-top-figures ci-flow-$(ECO_LEVEL) ci-eco-layout ci-eco-figures ci-flow-$(METAL_ECO) \
+.PHONY: ci ci-flow-$(TOP) ci-top-figures ci-flow-$(ECO_LEVEL) ci-eco-layout ci-eco-figures ci-flow-$(METAL_LEVEL) \
 	ci-metal-eco-layout
 
 # the metal-only change: its synthesis and the change on the top's routed layout to GDS, then its layout against
 # the routed top that it starts from (legal placement, grid, routing, and the base layers, pins and upper metals kept)
-CI_DESIGN_LEVELS = $(LEVELS) $(ECO_LEVEL) $(METAL_ECO)
-ci-flow-$(METAL_ECO):
-	$(MAKE) $(METAL_ECO)
+CI_DESIGN_LEVELS = $(LEVELS) $(ECO_LEVEL) $(METAL_LEVEL)
+ci-flow-$(METAL_LEVEL):
+	$(MAKE) $(METAL_LEVEL)
 ci-metal-eco-layout:
 	@mkdir -p $(CI_LOG)
-	signoff run signoff/$(METAL_ECO).toml --only placement,macros,grid,routing,frozen --out build/signoff/$(METAL_ECO).layout \
-		> $(CI_LOG)/layout-$(METAL_ECO).log 2>&1 || { tail -40 $(CI_LOG)/layout-$(METAL_ECO).log; false; }
-	@tail -1 $(CI_LOG)/layout-$(METAL_ECO).log
+	signoff run signoff/$(METAL_LEVEL).toml --only placement,macros,grid,routing,frozen --out build/signoff/$(METAL_LEVEL).layout \
+		> $(CI_LOG)/layout-$(METAL_LEVEL).log 2>&1 || { tail -40 $(CI_LOG)/layout-$(METAL_LEVEL).log; false; }
+	@tail -1 $(CI_LOG)/layout-$(METAL_LEVEL).log
