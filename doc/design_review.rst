@@ -539,7 +539,7 @@ not passed yet, the entry says planned.
      - The clear path from the error event to ``ENABLE`` crosses from ``core_clk`` to ``reg_clk`` in one core period
        over up to a few hundred um.
      - Moderate
-     - The event register stands about 220 um east of ``ring_enable`` in the rebuilt top. The change carries the event through two spare buffers, at a third and two thirds of the way.
+     - The event register stood up to 220 um from ``ring_enable`` in the trial layouts (about 45 um in the release's). The change carries the event through two spare buffers, at a third and two thirds of the way.
      - Run 042: the path reads +282.5 ps of setup at the slow corner on the router's extraction; sign-off's slack check of the level
    * - M2
      - One of ``error_held``'s two paths is short and hold-critical, and the new crossing could lower ``reg_clk``'s

@@ -65,25 +65,26 @@ between the two clocks as a synchronous path of one core period, so the two must
 constraints put no skew between the two ports; the crossings' slack, which already allows the specification's clock
 uncertainty (20 ps for setup, 8 ps for hold), is what the chip's clock plan may spend. If ``reg_clk``'s edge leads
 ``core_clk``'s at the pins, paths into ``reg_clk`` registers lose setup and paths out of them lose hold; if it lags,
-the other two. From the worst slack each way in run 040 (``make flat-timing``, across the levels, which equals the
+the other two. From the worst slack each way in run 043 (``make flat-timing``, across the levels, which equals the
 top's own timing on the partitions' views, ``make level-timing``):
 
 =========== ========================================= ========================================= =========== ==========
 Corner      ``core_clk`` to ``reg_clk``, setup / hold ``reg_clk`` to ``core_clk``, setup / hold May lead by May lag by
 =========== ========================================= ========================================= =========== ==========
-Slow (SS)   +143.8 / +85.8 ps                         +113.8 / +62.6 ps                         62.6 ps     85.8 ps
-Fast (FF)   +395.1 / +45.3 ps                         +398.4 / +21.9 ps                         21.9 ps     45.3 ps
+Slow (SS)   +131.1 / +62.3 ps                         +134.5 / +66.3 ps                         66.3 ps     62.3 ps
+Fast (FF)   +397.1 / +31.7 ps                         +389.9 / +23.5 ps                         23.5 ps     31.7 ps
 =========== ========================================= ========================================= =========== ==========
 
-So ``reg_clk``'s rising edge must reach its pin no more than 21.9 ps before and no more than 45.3 ps after the
+So ``reg_clk``'s rising edge must reach its pin no more than 23.5 ps before and no more than 31.7 ps after the
 ``core_clk`` edge that it shares, at every corner; the fast corner binds both ways. Each figure is the least of a pair:
-the lead is bounded by the hold of ``reg_clk`` to ``core_clk`` paths (at both corners, the preset value register into
-the core's preset count), the lag by the hold of ``core_clk`` to ``reg_clk`` paths (the AXI error count into the
-AXI4-Lite read data). The same runs move ``reg_clk`` by each figure and read a worst crossing slack of 0.0 ps. The figures hold for
-this layout only; hold repair on a later layout changes them.
+the lead is bounded by the hold of ``reg_clk`` to ``core_clk`` paths (the ring read pointer into the core's ring
+stage at the fast corner), the lag by the hold of ``core_clk`` to ``reg_clk`` paths (a list counter into the AXI4-Lite
+read data). The same runs move ``reg_clk`` by each figure and read a worst crossing slack of 0.0 ps. The figures hold
+for this layout only, and the metal-only version's flat timing reads them again on its own layout; hold repair on a
+later layout changes them.
 
 The port budgets count from the mean clock arrival at the block's port registers, which is its insertion delay from the
-clock pin: 512 ps for core_clk and 502 ps for reg_clk at the slow corner in release 1.3 (run 040). The GPU balances its own tree to ours, so that the registers at the far ends of
+clock pin: 515 ps for core_clk at the slow corner in release 1.4 (run 043). The GPU balances its own tree to ours, so that the registers at the far ends of
 every link (the tile buffer, the setup unit, the fabric stop and the register master) are clocked at that same mean
 arrival. The delays outside the block are then at most the budgets below.
 
@@ -95,6 +96,17 @@ Setup record link  core_clk     370 ps each way
 AXI4 master        core_clk     300 ps each way
 AXI4-Lite slave    reg_clk      740 ps each way
 ================== ============ ==================
+
+Each port's budget counts from one register of the top for each clock and corner, the one whose clock arrival lies
+nearest the mean of the top's own registers. The partitions' registers stay out of that mean, since the top's timing
+sees the partitions through their timing views, and flat timing across the levels picks its reference the same way
+(it used to take every register of the flat netlist, and then fell on a lane register). On release 1.3's layouts that
+moved the hold of ``m_axi_wdata[45]`` at the fast corner from +3.5 ps to +21.1 ps in flat timing; the top's sign-off
+read +45.9 ps there. The two still differ by the timers: with the same reference register the sign-off timing takes
+that register's early clock arrival for a port's hold, where flat timing takes the late one less the shared clock
+path, about 17 ps apart, and the two pick neighbouring registers near the same mean, about 9 ps apart. The flat
+figures are the ones to hold the GPU's side against. In run 043 flat timing reads the outputs' worst hold at the fast
+corner as +30.3 ps (``m_axi_wdata[4]``) and the inputs' as +18.2 ps (``rec_data[119]``).
 
 In the shift mode both clock pins carry the 100 MHz scan clock.
 
@@ -155,14 +167,20 @@ Chains           Registers                    Clock
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 3 shifts on the scan clock that ``reg_clk`` carries in
 the shift mode, so both clock pins must receive it. The late change adds 16 flops to each lane, which the ECO swaps to
-scan flops and stitches into the lane's own chains, so the numbering above holds for both versions.
+scan flops and stitches into the lane's own chains, so the numbering above holds for both versions. The spare cells'
+flops sit on their level's chains like any other flop (three on chain 3, the rest on ``core_clk`` chains), and the
+metal-only change keeps the two that it takes where they are, so the numbering holds for all three versions. Scan
+patterns are generated again for each version.
 
 Hand-off
 --------
 
-Two versions of the block are handed over. The frozen version is built from the frozen RTL and scripts. The ECO
-version takes the per-primitive mip clamp (plan, section Per-primitive mip clamp) into every lane as an ECO on the
-frozen lane's routed database, and leaves the top's layout and the dedupe as frozen. Both are rebuilt from a clean
+Three versions of the block are handed over. The base version is built from the released RTL and scripts, with
+spare cells at every level (plan, section Spare cells). The ECO version takes the per-primitive mip clamp (plan,
+section Per-primitive mip clamp) into every lane as an ECO on the lane's routed database, and leaves the top's layout
+and the dedupe as they are. The metal-only version is the ECO version with ``CTRL.STOP_ON_ERROR`` (plan and
+interface specification, sections Stop on error) made from the top's spares: its base layers are those of the other
+two, and only the metals M1 to M6 and the vias V1 to V5 of the top differ. All three are rebuilt from a clean
 checkout with ``make views``, which puts every item below under ``build/``. Generated views are built, never committed.
 
 =============================== =========================================================================================
@@ -179,13 +197,25 @@ ECO lane                        ``build/vtf_lane_eco/6_final.odb``, ``6_final.gd
 Top on the ECO lanes            ``build/chiffon_vtf_eco/6_final.gds``, the frozen top's layout merged with the ECO lane's GDS
 ECO patch                       ``eco/lane_rtl.patch`` (the lane's RTL), ``eco/model.patch`` and ``eco/benches.patch``,
                                 applied by ``make eco-src`` to a copy in ``build/eco/src``
+Metal-only top                  ``build/chiffon_vtf_metal_eco/6_final.odb``, ``6_final.gds`` (merged with the ECO lanes
+                                and the dedupe), ``6_final.patch`` (every pin that the change rewired and its net),
+                                ``reports/layers.txt`` (the layers that changed) and ``views/``, named as for the top
+Metal-only patch                ``eco/stop_rtl.patch``, ``eco/stop_model.patch`` and ``eco/stop_benches.patch``, applied
+                                by ``make metal-eco-src`` to a copy of the ECO version's sources in ``build/metal_eco/src``
 =============================== =========================================================================================
 
 ``make vtf_lane``, ``make vtf_dedupe`` and ``make chiffon_vtf`` build the frozen levels to GDS. ``make vtf_lane_eco``
 applies the patches, synthesizes the patched RTL, copies the changed cones into the frozen lane's routed database,
 places and routes only the changed cells and nets, repairs and fills, and writes the ECO lane's GDS and views.
-``make gds-chiffon_vtf_eco`` merges the frozen top with the ECO lane. ``make signoff`` runs the sign-off command on
-all five (the lane, the dedupe, the top, the ECO lane and the top on it) and the project's own checks.
+``make gds-chiffon_vtf_eco`` merges the frozen top with the ECO lane. ``make chiffon_vtf_metal_eco`` rewires the top's
+spares on its routed database and routes the changed nets again, with no cell added, removed, moved or resized.
+``make signoff`` runs the sign-off command on all six (the lane, the dedupe, the top, the ECO lane, the top on it and
+the metal-only top) and the project's own checks.
+
+Each level's spare cells stand in islands named ``spare_iNN_*``; ``reports/spares.txt`` in each level's build folder
+lists the islands, their places and the cells by type, and the metal-only top's ``6_final.patch`` names the 29 that
+the change took. The rest stay free for later fixes in metal, with their inputs tied low and their flops on the scan
+chains.
 
 Each partition's timing views are written in a session of their own for each corner, from an SDC without the
 driving cells. The timing views give the partitions' clock insertion delay, which the top's tree balances against:

@@ -338,9 +338,10 @@ The error event is one core cycle long, and ``reg_clk`` rises with every second 
 which the interface specification wants ``ENABLE`` cleared. The counter's add input and ``error_held`` both take
 ``control_events[1]`` at the same core edge, so the count and the clear fall into the same register cycle. The path
 from the event register and ``error_held`` to ``ring_enable`` is a crossing between the two related clocks, timed in
-the core clock's period like the toggles that already cross the other way. In the rebuilt top the event register stands
-about 220 um east of ``ring_enable`` in the strip, inside the 250 um that a wire may run without a stage, and the two
-spare buffers split that wire in three.
+the core clock's period like the toggles that already cross the other way. The event register's place follows the
+placement: it stood about 220 um east of ``ring_enable`` in one trial layout and stands about 45 um from it in the
+release's, both inside the 250 um that a wire may run without a stage. The change list puts two spare buffers a third
+and two thirds of the way in either case.
 Its hold at the fast corner, and ``reg_clk``'s allowed lead and lag, are measured again on the changed layout.
 
 In the netlist the change is built from the spares nearest to the registers that it reads:

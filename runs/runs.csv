@@ -86,3 +86,21 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 040,chiffon_vtf_eco,signoff,31.4,0.0,9.9,0,0,153360,,make signoff RECORD=1 on be523e9: SIGNOFF OPEN (only the IR tool rows: 3.88% / 4.24%); make ir-top-eco 1.56% / 1.66%; equivalence jobs proved
 040,chiffon_vtf,release,31.4,0.0,9.9,0,0,153360,,signoff run --release on run 040's build: SIGNOFF FAIL; 28 passed; failed only ir (the tool rows)
 040,chiffon_vtf_eco,release,31.4,0.0,9.9,0,0,153360,,signoff run --release on run 040's build: SIGNOFF FAIL; 28 passed; failed only ir (the tool rows)
+041,vtf_dedupe,signoff-slack,44.9,0.0,-5.7,,,,,trial: islands abutted; lane-queue port registers lose 23 ps of hold between the route stage's repair and the routed wires
+041,vtf_dedupe,signoff-slack,79.2,0.0,11.8,,,,,trial: hold padded after routing (12 ps) and setup margin 50
+041,chiffon_vtf,signoff-slack,6.9,0.0,8.4,,,,,trial: input hold cell on m_axi_wready's trunk takes 45 ps of setup
+041,chiffon_vtf,signoff-slack,38.1,0.0,8.2,,,,,trial: hold repair keeps 25 ps of setup
+041,vtf_lane,signoff-slack,53.6,0.0,0.8,,,,,trial: two sites between island cells; lane input ports
+041,chiffon_vtf,signoff-slack,-3.2,0.0,6.1,,,,,trial: two sites between island cells; m_axi_wready through load buffers into an early-clocked write master
+041,chiffon_vtf,signoff-slack,26.9,0.0,4.7,,,,,trial: top repair may take SLVT; paths into the partitions' pins
+041,vtf_lane,signoff-slack,53.6,0.0,8.1,,,,,lane pads inputs 8 ps more after routing; released (39 islands 663 spares)
+041,vtf_lane_eco,signoff-slack,53.5,0.0,4.9,,,,,released; 135 of 74268 instances changed
+041,vtf_dedupe,signoff-slack,79.9,0.0,11.8,,,,,released (39 islands 663 spares)
+041,chiffon_vtf,signoff-slack,39.8,0.0,9.5,,,,,top pads paths into the partitions and gated ends 6 ps more; released (16 islands 275 spares; 3323 hold buffers)
+042,chiffon_vtf_metal_eco,metal-eco,19.2,0.0,12.0,0,0,,,router's figures; 29 spares of five islands; 54 nets routed again; layers M1-M6 and V1-V5 changed (M6 and V5 only the reset net); new paths +211.8 setup / +26.0 hold
+043,vtf_lane,signoff,53.6,0.0,8.1,0,0,,60.0,make signoff RECORD=1 on 7dc4fca: SIGNOFF PASS; 663 spare cells; 71.8 mW; IR 0.71%
+043,vtf_lane_eco,signoff,53.5,0.0,4.9,0,0,,,make signoff RECORD=1 on 7dc4fca: SIGNOFF PASS; 135 of 74268 instances changed
+043,vtf_dedupe,signoff,79.9,0.0,11.8,0,0,,59.9,first run in the record killed out of memory beside a CI run; run again alone on the same build: SIGNOFF PASS; 663 spare cells
+043,chiffon_vtf,signoff,39.8,0.0,9.5,0,0,153360,,make signoff RECORD=1 on 7dc4fca: SIGNOFF FAIL on levels (the dedupe's killed run) and open IR tool rows (3.56% / 3.89%); make ir-top 1.81% / 1.66%; 275 spare cells
+043,chiffon_vtf_eco,signoff,39.8,0.0,9.5,0,0,153360,,make signoff RECORD=1 on 7dc4fca: SIGNOFF FAIL on levels and open IR tool rows (3.93% / 4.29%); make ir-top-eco 1.84% / 1.68%
+043,chiffon_vtf_metal_eco,signoff,35.4,0.0,9.5,0,0,153360,,make signoff RECORD=1 on 7dc4fca: SIGNOFF FAIL on levels and open IR tool rows (3.93% / 4.29%); frozen passed; make ir-top-metal-eco 1.84% / 1.68%; equivalence proved

@@ -6,18 +6,18 @@ chiffon_vtf,bench_lane3_sample_to_list_cycles,45
 chiffon_vtf,bench_tile_cycles,128
 chiffon_vtf,bench_tile_cycles_late_fabric,128
 chiffon_vtf,bench_tile_cycles_late_fabric_full_lists,128
-chiffon_vtf,cell_area_um2,3705.75
+chiffon_vtf,cell_area_um2,3910.4
 chiffon_vtf,core_area_um2,83661.4
 chiffon_vtf,die_area_um2,153360
 chiffon_vtf,excepted_endpoints,92
 chiffon_vtf,exceptions,4
-chiffon_vtf,hold_slack_ns,0.009868
+chiffon_vtf,hold_slack_ns,0.009482
 chiffon_vtf,period_ns,0.7407
-chiffon_vtf,power_mw,380.73
-chiffon_vtf,setup_slack_ns,0.03143
-chiffon_vtf,synth_cells,14227
-chiffon_vtf,timed_endpoints,33877
-chiffon_vtf,wire_length_um,441672
+chiffon_vtf,power_mw,303.967
+chiffon_vtf,setup_slack_ns,0.039829
+chiffon_vtf,synth_cells,14244
+chiffon_vtf,timed_endpoints,33934
+chiffon_vtf,wire_length_um,458165
 chiffon_vtf_eco,bench_lane0_sample_to_list_cycles,44
 chiffon_vtf_eco,bench_lane1_sample_to_list_cycles,44
 chiffon_vtf_eco,bench_lane2_sample_to_list_cycles,45
@@ -25,65 +25,84 @@ chiffon_vtf_eco,bench_lane3_sample_to_list_cycles,45
 chiffon_vtf_eco,bench_tile_cycles,128
 chiffon_vtf_eco,bench_tile_cycles_late_fabric,128
 chiffon_vtf_eco,bench_tile_cycles_late_fabric_full_lists,128
-chiffon_vtf_eco,cell_area_um2,3705.75
+chiffon_vtf_eco,cell_area_um2,3910.4
 chiffon_vtf_eco,core_area_um2,83661.4
 chiffon_vtf_eco,die_area_um2,153360
 chiffon_vtf_eco,excepted_endpoints,92
 chiffon_vtf_eco,exceptions,4
-chiffon_vtf_eco,hold_slack_ns,0.009868
+chiffon_vtf_eco,hold_slack_ns,0.009482
 chiffon_vtf_eco,period_ns,0.7407
-chiffon_vtf_eco,power_mw,409.778
-chiffon_vtf_eco,setup_slack_ns,0.03143
-chiffon_vtf_eco,synth_cells,14227
-chiffon_vtf_eco,timed_endpoints,33877
-chiffon_vtf_eco,wire_length_um,441672
+chiffon_vtf_eco,power_mw,333.58
+chiffon_vtf_eco,setup_slack_ns,0.039829
+chiffon_vtf_eco,synth_cells,14244
+chiffon_vtf_eco,timed_endpoints,33934
+chiffon_vtf_eco,wire_length_um,458165
+chiffon_vtf_metal_eco,bench_lane0_sample_to_list_cycles,44
+chiffon_vtf_metal_eco,bench_lane1_sample_to_list_cycles,44
+chiffon_vtf_metal_eco,bench_lane2_sample_to_list_cycles,45
+chiffon_vtf_metal_eco,bench_lane3_sample_to_list_cycles,45
+chiffon_vtf_metal_eco,bench_tile_cycles,128
+chiffon_vtf_metal_eco,bench_tile_cycles_late_fabric,128
+chiffon_vtf_metal_eco,bench_tile_cycles_late_fabric_full_lists,128
+chiffon_vtf_metal_eco,cell_area_um2,3910.4
+chiffon_vtf_metal_eco,core_area_um2,83661.4
+chiffon_vtf_metal_eco,die_area_um2,153360
+chiffon_vtf_metal_eco,excepted_endpoints,92
+chiffon_vtf_metal_eco,exceptions,4
+chiffon_vtf_metal_eco,hold_slack_ns,0.009494
+chiffon_vtf_metal_eco,period_ns,0.7407
+chiffon_vtf_metal_eco,power_mw,333.583
+chiffon_vtf_metal_eco,setup_slack_ns,0.035411
+chiffon_vtf_metal_eco,synth_cells,14258
+chiffon_vtf_metal_eco,timed_endpoints,33938
+chiffon_vtf_metal_eco,wire_length_um,459568
 vtf_dedupe,bench_lane0_sample_to_list_cycles,44
 vtf_dedupe,bench_lane1_sample_to_list_cycles,44
 vtf_dedupe,bench_lane2_sample_to_list_cycles,45
 vtf_dedupe,bench_lane3_sample_to_list_cycles,45
 vtf_dedupe,bench_tile_cycles,128
-vtf_dedupe,cell_area_um2,10240.7
+vtf_dedupe,cell_area_um2,10399.3
 vtf_dedupe,core_area_um2,26202
 vtf_dedupe,die_area_um2,26976.5
 vtf_dedupe,excepted_endpoints,0
 vtf_dedupe,exceptions,1
-vtf_dedupe,hold_slack_ns,0.010738
+vtf_dedupe,hold_slack_ns,0.011756
 vtf_dedupe,period_ns,0.7407
-vtf_dedupe,power_mw,80.7732
-vtf_dedupe,setup_slack_ns,0.05161
+vtf_dedupe,power_mw,81.1694
+vtf_dedupe,setup_slack_ns,0.079902
 vtf_dedupe,synth_cells,44908
-vtf_dedupe,timed_endpoints,80431
-vtf_dedupe,wire_length_um,480033
+vtf_dedupe,timed_endpoints,80548
+vtf_dedupe,wire_length_um,490770
 vtf_lane,bench_lane0_sample_to_list_cycles,44
 vtf_lane,bench_lane1_sample_to_list_cycles,44
 vtf_lane,bench_lane2_sample_to_list_cycles,45
 vtf_lane,bench_lane3_sample_to_list_cycles,45
 vtf_lane,bench_tile_cycles,128
-vtf_lane,cell_area_um2,10135.1
+vtf_lane,cell_area_um2,10341.6
 vtf_lane,core_area_um2,26231.9
 vtf_lane,die_area_um2,26966.2
 vtf_lane,excepted_endpoints,0
 vtf_lane,exceptions,1
-vtf_lane,hold_slack_ns,0.00662
+vtf_lane,hold_slack_ns,0.008099
 vtf_lane,period_ns,0.7407
-vtf_lane,power_mw,71.0286
-vtf_lane,setup_slack_ns,0.04692
+vtf_lane,power_mw,71.8153
+vtf_lane,setup_slack_ns,0.053601
 vtf_lane,synth_cells,57741
-vtf_lane,timed_endpoints,56478
-vtf_lane,wire_length_um,421348
+vtf_lane,timed_endpoints,56595
+vtf_lane,wire_length_um,422464
 vtf_lane_eco,bench_lane_beats_taken_stalled,32
 vtf_lane_eco,bench_lane_latency_cycles,13
 vtf_lane_eco,bench_lane_marker_cycles,14
-vtf_lane_eco,cell_area_um2,10147.7
+vtf_lane_eco,cell_area_um2,10355.6
 vtf_lane_eco,core_area_um2,26231.9
 vtf_lane_eco,die_area_um2,26966.2
-vtf_lane_eco,eco_changed_pct,0.20472
+vtf_lane_eco,eco_changed_pct,0.189593
 vtf_lane_eco,excepted_endpoints,0
 vtf_lane_eco,exceptions,1
-vtf_lane_eco,hold_slack_ns,0.005457
+vtf_lane_eco,hold_slack_ns,0.004903
 vtf_lane_eco,period_ns,0.7407
-vtf_lane_eco,power_mw,78.2619
-vtf_lane_eco,setup_slack_ns,0.046937
+vtf_lane_eco,power_mw,79.1854
+vtf_lane_eco,setup_slack_ns,0.053548
 vtf_lane_eco,synth_cells,58323
-vtf_lane_eco,timed_endpoints,56558
-vtf_lane_eco,wire_length_um,424509
+vtf_lane_eco,timed_endpoints,56675
+vtf_lane_eco,wire_length_um,425528
