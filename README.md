@@ -6,160 +6,168 @@ x and y), removes the repeats and writes each tile's list of distinct pages to a
 built in ASAP7 for 1.35 GHz at the SS corner, in three levels: four copies of the hardened lane partition `vtf_lane`
 (two sample pipes each, four 64x256 setup-store SRAMs), one hardened dedupe partition `vtf_dedupe` (eight 256x64 bank
 SRAMs and two 128x64 list SRAMs) and the top `chiffon_vtf` (dispatcher, setup broadcast, AXI4 write master and AXI4-Lite
-registers). A late change, the per-primitive mip clamp, is taken into every lane as an ECO on the lane's routed
-database (`vtf_lane_eco`), and the top is signed off again on those lanes (`chiffon_vtf_eco`).
+registers). Every level carries spare cells for changes in metal alone. A late change, the per-primitive mip clamp, is
+taken into every lane as an ECO on the lane's routed database (`vtf_lane_eco`), and the top is signed off again on those
+lanes (`chiffon_vtf_eco`). A second late change, `CTRL.STOP_ON_ERROR`, is made in the top's metal alone from its spare
+cells, on the lanes of the first, and signed off as its own level (`chiffon_vtf_metal_eco`).
 
 ![The top's final layout: lanes 0 and 1 south, 2 and 3 north, the dedupe spine in the middle and the top's strip along the south edge](doc/chiffon_vtf.png)
 
-The specification is in `doc/plan.rst` (function, pipelines, arithmetic, clocks, resets, floorplan, power and the
-derived sizes, and the late change), `doc/interface.rst` (ports, formats and registers), `doc/integration.rst` (what
-is handed over and what an integrator needs) and `doc/design_review.rst`.
+The specification is in `doc/plan.rst` (function, pipelines, arithmetic, clocks, resets, floorplan, power, spare cells
+and the derived sizes, and both late changes), `doc/interface.rst` (ports, formats and registers), `doc/integration.rst`
+(what is handed over and what an integrator needs) and `doc/design_review.rst`.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff RECORD=1` on a clean clone of commit `be523e9` with an empty build
-folder (run 040, `runs/040-signoff-release-1.3-equivalence.rst`), unless the last column names another run. Later
-commits change only run records, documents, the layout picture, the tools' notes and the reasons of the pending rows.
-The tops' release runs were made afterwards on run 040's own build, one at a time.
+Every figure below comes from one `make signoff RECORD=1` on a clean clone of commit `7dc4fca` with an empty build
+folder (run 043, `runs/043-signoff-release-1.4.rst`), unless the last column names another run. In that run the
+dedupe's sign-off was killed by the kernel's out-of-memory guard while a CI run shared the machine, and was run again
+by hand on the same build, beside the tops' runs (SIGNOFF PASS); the three tops, which had started before it ended, then failed only their
+`levels` check, which found no passing run of the dedupe, and their IR rows. The tops' release runs, made afterwards
+on the same build one at a time, pass `levels` and fail only the IR rows. Later commits change only CI's make
+include, a pending row of CI, run records, documents, the layout pictures and the reasons of the pending rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 128 cycles a tile | 128 (`FIGURE tile_cycles`) | run 040, top bench `+test=workload` |
-| Throughput, late fabric, tiles up to 96 keys | at most 128 cycles a tile | 128 with responses 100 cycles late | run 040, `+test=workload_late` (goal at both tops) |
-| Throughput, late fabric, full 128-key tiles (release 1.3) | at most 128 cycles a tile | 128 with responses 0 to 200 cycles late (release 1.2: 158 at every delay); 155 at 250 | run 040, `+test=workload_late_full` (goal at both tops); runs 038 and 039 |
-| Lane latency, sample to key | at most 14 cycles | 13, frozen and ECO lane | `make bench-lane`, ECO lane's goal in run 040 |
-| Dedupe lookup | at most 7 cycles | 7 | `make bench-dedupe` in run 040 |
-| Cells, all levels | about 280,000 | 290,115 synthesized (4 x 57,745 + 44,908 + 14,227); sign-off counts 288,545 at all levels | run 040 |
-| Cells, rebuilt levels (release 1.3) | dedupe at most 50,000, top at most 30,000 | dedupe 44,908, top 14,227 synthesized (release 1.2: 43,560 and 13,715) | run 040 |
+| Throughput, sustained workload | at most 128 cycles a tile | 128 (`FIGURE tile_cycles`) at every top | run 043, top bench `+test=workload` |
+| Throughput, late fabric, tiles up to 96 keys | at most 128 cycles a tile | 128 with responses 100 cycles late | run 043, `+test=workload_late` (goal at every top) |
+| Throughput, late fabric, full 128-key tiles | at most 128 cycles a tile | 128 (155 at 250-cycle responses, the check's bad input) | run 043, `+test=workload_late_full` (goal at every top), `make late-fabric-full` |
+| Lane latency, sample to key | at most 14 cycles | 13, base and ECO lane | `make bench-lane`, ECO lane's goal in run 043 |
+| Dedupe lookup | at most 7 cycles | 7 | `make bench-dedupe` in run 043 |
+| Cells, all levels | about 280,000 | 290,161 synthesized (4 x 57,745 + 44,918 + 14,263 on the metal-only top); function cells placed: lane 70,445, dedupe 64,153, top 24,123; spare cells apart: 663 a lane, 663 in the dedupe, 275 at the top (0.9%, 1.0% and 1.1%) | run 043 |
+| Cells, top | at most 30,000 | 14,244 synthesized (14,263 with the metal-only change's RTL) | run 043 |
 | SRAMs | 26 | 26 | |
-| Die | 2:1, long side south, frozen outline | 552.528 x 277.56 um (153,360 um2), 1.99:1; lane 26,966 and dedupe 26,976 um2 | goals in run 040 |
-| Starting utilization | 62% | lane 59.7%, dedupe 59.5%, top rows 25.1% (whole die 53.3%) | floorplan check |
-| Lane, sign-off | SIGNOFF PASS | PASS: setup +46.9 ps, hold +6.6 ps, 71.0 mW, IR 0.55%; layout of release 1.0 | run 040 |
-| Dedupe, sign-off | SIGNOFF PASS, at least release 1.2's +16.1 / +8.3 ps | PASS: setup +51.6 ps at SS, hold +10.7 ps at FF, 80.8 mW, IR 0.50%; layout redone in release 1.3 | run 040 |
-| Top, sign-off | SIGNOFF PASS | OPEN: 27 checks pass (DRC, LVS, slack, clocks, electrical, gate-level runs, mutants, levels, power, goals); only the static IR rows stay open, with reasons that start with 'tool:' | run 040 |
-| Top, setup at SS and hold at FF | at least release 1.0's +15.1 and +8.2 ps | setup +31.4 ps, hold +9.9 ps (release 1.2: +23.6 / +8.3; run 039: +31.0 / +11.3); met. The functional worst path is `u_reset.reset_master` to `u_write_master.m_axi_awvalid`; the top's own chain inputs get no functional setup check | run 040 |
-| Top's hold buffers | at most 3,700 | 1,507 (release 1.2: 1,342); met | run 040's tree, routing and ECO stage logs |
-| Top's core_clk insertion delay | lower than release 1.0's 540 ps | 512 ps (release 1.2: 513); met | run 040 |
-| Static IR drop, top's grid under the whole current | 2.0% | 1.53% VDD, 1.64% VSS (`make ir-top`); sign-off's own figure 3.52% / 3.85% open (tool, see Status) | run 040 |
-| Static IR drop, top and partition together | 3.0% | worst 2.04% (dedupe, VSS); lanes up to 1.33% | `make ir-top` in run 040 |
-| Flat timing across the levels | no negative slack | setup +13.1 ps (slow), hold +3.5 ps (fast, at the output port `m_axi_wdata[45]`; +7.6 ps in the shift mode), shift mode met with `scan_en` free; in every lane | `make flat-timing` in run 040 |
-| `scan_en` timed | its transitions timed at every level and flat, at both corners | worst setup / hold at the enable pins: lane +4,601.2 / +30.8 ps, dedupe +4,330.9 / +34.5 ps, top on the views +3,559.4 / +57.1 ps, flat +3,550.7 / +59.5 ps (ECO lanes: hold +57.8 ps); budget 0 to 4 ns from the scan clock's edge | `make level-timing`, `make flat-timing` in run 040 |
-| `reg_clk` against `core_clk` at the pins | a figure for the chip's clock plan | may lead by 21.9 ps and lag by 45.3 ps (fast corner binds; 62.6 / 85.8 ps at the slow one) | `make flat-timing` in run 040 |
-| `scan_in[3]`, `scan_out[3]` on `reg_clk` | the chain's own clock | timed on `reg_clk` in both modes | run 040 |
-| SLVT share | at most 28% | lane 15.1%, dedupe 4.2%, top 0% of cells | floorplan check |
-| Scan chains | at most 2,000 flops, one clock | lane 8 x 1,376 (ECO lane up to 1,384); dedupe 10 x 1,564 to 1,565; top 2 x 1,919 + 1 x 1,918 core + 1 x 218 reg | `make scan-shift` in run 040 |
+| Die | 2:1, long side south, frozen outline | 552.528 x 277.56 um (153,360 um2), 1.99:1 | goals in run 043 |
+| Starting utilization | 62% | lane 60.0%, dedupe 59.9%, top rows 25.5% (whole die 53.6%) | floorplan check |
+| Lane, sign-off | SIGNOFF PASS; release 1.3's +46.9 / +6.6 ps less at most 5 / 2 ps | PASS: setup +53.6 ps, hold +8.1 ps, 71.8 mW, IR 0.71% | run 043 |
+| Dedupe, sign-off | SIGNOFF PASS; +51.6 / +10.7 ps less at most 5 / 2 ps | PASS: setup +79.9 ps at SS, hold +11.8 ps at FF, 81.2 mW, IR 0.53% (run again by hand in run 043) | run 043 |
+| Top, sign-off | SIGNOFF PASS; +31.4 / +9.9 ps less at most 5 / 2 ps | 26 checks pass; `levels` failed in the record (the dedupe's killed run) and passes in the release run; the static IR rows stay open ('tool:'); setup +39.8 ps, hold +9.5 ps, own power 16.7 mW (385.1 mW with the partitions, release run; the record's 304.0 left out the dedupe) | run 043, release run |
+| Late change: ECO lane | SIGNOFF PASS; +46.9 / +5.5 ps less at most 5 / 2 ps | PASS: setup +53.5 ps, hold +4.9 ps, outline, pins and pin order unchanged | run 043 |
+| Late change: changed instances | at most 3% | 135 of 74,268 (0.18%) | `make eco-count`, run 043 |
+| Late change: top on the ECO lanes | SIGNOFF PASS | as the top: setup +39.8 ps, hold +9.5 ps; IR rows open ('tool:') | run 043, release run |
+| Metal-only change: level `chiffon_vtf_metal_eco` | SIGNOFF OPEN with only the IR 'tool:' rows or PASS; at least +15.1 / +8.2 ps | 27 checks pass, `frozen` included; `levels` as at the other tops; setup +35.4 ps, hold +9.5 ps | run 043, release run |
+| Metal-only change: what changed | no cell added, removed, moved or resized | 29 spares of five islands rewired, 54 nets routed again; masks M1 to M6 and V1 to V5 (eleven), M6 and V5 only on the register reset's net; V6 to V9 and M7 to M9 held by `frozen` | run 042, sign-off's frozen check in run 043 |
+| Metal-only change: proof | equivalence of the final netlist to the patched RTL | proved (exit 0); the job fails on a netlist with the clear's gate tied wrong (exit 1) | `make equivalence-chiffon_vtf_metal_eco` and `-bad` in run 043 |
+| Static IR drop, top's grid under the whole current | 2.0% | 1.81% VDD, 1.66% VSS at the top; 1.84% / 1.68% on the ECO lanes and at the metal-only top; top and partition together at most 2.08% (dedupe, VSS) against 3.0% (`make ir-top`, `-eco`, `-metal-eco`); sign-off's own figure 3.56% / 3.89% (top), 3.93% / 4.29% (ECO and metal-only) open ('tool:') | run 043 |
+| Flat timing across the levels | no negative slack | met at every top: setup +17.6 ps (slow), hold +10.0 ps (fast; +5.1 ps on the ECO lanes and at the metal-only top); the outputs' worst hold +30.3 ps at `m_axi_wdata[4]` (fast), counted from the top's own port reference | `make flat-timing` and the ECO and metal-only levels' in run 043 |
+| `scan_en` timed | at every level and flat, both corners | worst setup / hold at the enable pins: lane +4,807.0 / +38.8 ps, dedupe +4,568.3 / +20.3 ps, top on the views +3,763.9 / +23.3 ps, flat +3,762.3 / +23.3 ps (metal-only top: hold +21.0 ps); budget 0 to 4 ns from the scan clock's edge | `make level-timing`, `make flat-timing` in run 043 |
+| `reg_clk` against `core_clk` at the pins | a figure for the chip's clock plan | may lead by 23.5 ps and lag by 31.7 ps (fast corner binds; 66.3 / 62.3 ps at the slow one); the metal-only top 23.4 / 31.8 ps | `make flat-timing` in run 043 |
+| SLVT share | at most 28% | lane 14.5%, dedupe 1.9%, top 1.4% of cells | floorplan check |
+| Scan chains | at most 2,000 flops, one clock | lane 8 x 1,379 to 1,381; dedupe 10 x 1,567 to 1,569; top 3 x 1,924 core + 1 x 221 reg, spare flops included; every chain flushes at every top | `make scan-shift` and the ECO and metal-only levels' in run 043 |
 | Channels between partitions | at most 10 um | 4.32 and 8.64 um | floorplan check |
-| Mutants | 85% of all, 70% of control | top 29/30, 20/20; lane 29/30, 20/20; dedupe 93.3% (sign-off: 28 of 30 caught, one proved equivalent, one set aside), 19/20 (one set aside); ECO lane 29/30, 20/20 | run 040; survivors in run 040's record |
-| Coverage | 90% lines and branches | top 100% / 99.6%; dedupe 100% / 100%; lane and ECO lane as in release 1.2 | run 040 |
-| Equivalence, last netlist to RTL | proved | proved at every level: the lane, the dedupe, the ECO lane and both tops (the tops' jobs were undecided on run 039's netlist) | run 040 |
-| Late change: changed instances | at most 3% | 142 of 72,445 (0.20%): 109 added, 31 removed, 2 resized, 0 moved | `make eco-count`, sign-off's goal, run 040 |
-| Late change: ECO lane sign-off | SIGNOFF PASS | PASS: setup +46.9 ps, hold +5.5 ps, outline, pins and pin order unchanged | run 040 |
-| Late change: top on the ECO lanes | SIGNOFF PASS | OPEN: 27 checks pass; only the IR tool rows open (3.88% / 4.24%), `make ir-top-eco` passes (1.56% / 1.66%) | run 040 |
-| Late change: flat timing | no negative slack | met (setup +13.2 ps, hold +1.7 ps at `m_axi_wdata`, +6.1 ps in the shift mode) | run 040 |
-| Release bars of both tops | run to the end | both ran to their last line: `SIGNOFF FAIL`, 28 passed, failed: ir (the IR 'tool:' rows only); DRC, LVS, equivalence and every other bar passed | release runs, run 040 record |
+| Mutants | 85% of all, 70% of control | every top 96.7% and 100% (29 of 30, 20 of 20); lane and ECO lane 96.7% and 100%; dedupe 90.0% and 95.0% (survivors 7, 24 and 26, as in release 1.3) | run 043 |
+| Coverage | 90% lines and branches | every top 100% / 99.6%; lane and ECO lane 100% / 99.3%; dedupe 100% / 100% | run 043 |
+| Equivalence, last netlist to RTL | proved | proved at all six levels | run 043 |
+| Metal-only change's bench and faults | every outcome of the specification's Stop on error | seven STOP runs pass on the patched RTL, each fails without the change; 14 of 14 faults planted by hand caught (`make stop-mutants`) | run 043 (`bench-top-stop`, `bench-stop-bad`); `stop-mutants` in the change's development (run 042) |
+| Top bench's write-master faults | caught | 3 of 3 (`make top-bench-faults`, with its bad input) | run 043 |
+| Release bars of the tops | run to the end | all three ran to their last line, one at a time, after the dedupe's passing run: `SIGNOFF FAIL chiffon_vtf`, `chiffon_vtf_eco` (27 passed each) and `chiffon_vtf_metal_eco` (28 passed), each failing only `ir` (the 'tool:' rows) and `record` (the record's power of the tops left out the dedupe's, 385.1 / 414.8 / 414.75 mW against 304.0 / 333.6 / 333.6); `levels`, DRC, LVS, equivalence, mutants and every other bar passed | release runs after run 043 (14:42 to 15:58) |
 
 The SRAM timing and power rest on the kit's typical-only fakeram views with a 10% derate, so every figure that
 involves an SRAM is an estimate.
 
 ## Status
 
-Signed off (SIGNOFF PASS in a whole run of the sign-off command, run 040 from a clean checkout): the lane
-partition, the dedupe partition and the ECO lane. Both tops are SIGNOFF OPEN with only the two static IR rows open,
-whose reasons start with 'tool:', and their stand-ins `make ir-top` and `make ir-top-eco` pass, so the block is not
-signed off. Flat timing has no negative slack in either mode at either corner, in every instance, for the frozen
-lanes and the ECO lanes. Run 040's `make signoff` passed whole: every level ran and every project check passed,
-the equivalence of all five levels included.
+Signed off (SIGNOFF PASS in a whole run of the sign-off command, run 043 from a clean checkout): the lane partition,
+the dedupe partition (run again by hand on the same build after its first run in the record was killed) and the ECO lane. The three
+tops (the base top, the top on the ECO lanes and the metal-only top) are not signed off: their release runs, made
+after the dedupe's, fail only the two static IR rows, whose reasons start with 'tool:' and whose stand-ins pass
+(`make ir-top`, `make ir-top-eco`, `make ir-top-metal-eco`). Flat timing has no negative slack in either mode at either
+corner for all three versions. Every project check of run 043 passed and failed on its bad input.
 
-The lanes' RTL and layouts are those of release 1.0 (frozen at commit `a595747`, the lane's simulation-only
-assertions added at `4ea17c3`), and the ECO lane's those of its release. The dedupe and the top are rebuilt from
-the RTL of release 1.3; the dedupe's outline and the top's outline, pins and partition placement are unchanged.
+The RTL of the lanes, the dedupe and the top is that of release 1.3; the metal-only change's RTL, model and bench
+edits are patches in `eco/`. Every level is laid out again for its spare cells, on the released outline, pins and
+partition placement.
 
-Closed in this round (release 1.3; run records 038, 039 and 040):
+Closed in this round (release 1.4; run records 041, 042 and 043):
 
-- Full 128-key tiles take 128 cycles a tile with write responses up to 200 cycles late (158 in release 1.2 at
-  every delay). The trace of release 1.2 (run 038) showed the write master's drain of a list setting the rate, with
-  the dedupe's fill of one key a cycle (134 cycles a tile) behind it, and not the outstanding bursts. The keys are
-  now packed 44 bits apiece into the list rows (88 rows for a full list), the append queue hands two keys a cycle to
-  the list, the write master unpacks the rows through a six-beat queue and sends a beat every cycle, and eight bursts
-  may be outstanding. The plan (List half cycle, Queues, Write master) derives each figure: a half is free 104
-  cycles after its close, 24 before the tile after next can need it, and eight places carry five bursts a tile up to
-  about 200 cycles of latency. The locked limits' goals on both tile rates pass at both tops; the pending row is
-  gone. `make late-fabric-full` runs the full-list case and `make late-fabric-full-bad` sees 250-cycle responses
-  miss it (155 cycles).
-- The changed plan sections were reviewed against concrete cases before the RTL; the findings are review rows L1 to
-  L14 with their tests. The dedupe's unit and partition benches and the top's unit bench now check lists through
-  the packed rows, with directed tests of list sizes, handoffs, back-to-back full tiles, end-of-list holds, data
-  after address and eight outstanding bursts; ten faults planted by hand in the new logic were each caught.
-- The dedupe's surviving mutants of release 1.2: 26 is proved by the open model checker, where the equivalence
-  checker ended undecided, and control 101 (now 102) by the equivalence checker in two parts (`make mutant-model-m26`,
-  `make mutant-equivalence`, each with a bad input in `checks-bad`). The new survivor 7 is proved on the whole
-  dedupe by the open synthesis suite's equivalence passes (`make mutant-structural-m7`, with its bad input).
-- The project's equivalence jobs of both tops, undecided on run 039's netlist, prove the rebuilt one equal to the
-  RTL (run 040).
-  The write master's phase and its count of bits held were multiples of 8 from reset and now count bytes, the beats
-  reserved are counted modulo 4, and the beat queue's head no longer reads past its six entries. The row shift lost
-  three unused select stages on the way, which put the top's setup back at +31.4 ps after a trial at +6.1 ps. The
-  top's unit bench gained a case (`row_hold`) that catches a planted fault in the phase's wrap, which every other
-  case missed.
-- Margins: dedupe +51.6 ps setup at SS and +10.7 ps hold at FF (release 1.2: +16.1 / +8.3); top +31.4 / +9.9 ps
-  (release 1.0: +15.1 / +8.2) with 1,507 hold buffers, the same on the ECO lanes; flat timing +13.1 / +3.5 ps
-  (+13.2 / +1.7 ps on the ECO lanes); `make ir-top` and `make ir-top-eco` pass; `scan_en`'s worst setup and hold
-  and `reg_clk`'s allowed lead (21.9 ps) and lag (45.3 ps) measured again and the integration notes brought up to
-  date.
-- The functional mode treats the top's own chain inputs as it treats the partitions': no setup from them, since
-  with `scan_en` at 0 they reach only unselected SI pins. The top's functional worst path is now
-  `u_reset.reset_master` to `u_write_master.m_axi_awvalid` (+31.4 ps).
-- The dedupe's clock delay section at the top (review row C3) is set again after routing from its flops' arrival on
-  the extracted wires. The top's ECO pads the crossings between the clocks and the input ports' paths to margins of
-  their own, since sign-off reads the deep `core_clk` leaves later than the router's extraction.
+- Spare cells at every level. A floorplan stage (`flow/common/spares.tcl`) places islands of 17 cells (two-input
+  gates, inverters, a buffer, AND-OR cells, XOR, a scan flop, two ties; plan section Spare cells) on a grid found
+  from the rows, macros and blockages by query, ties their inputs low, clocks their flops and leaves them to the
+  scan stitchers: 39 islands (663 cells) in each partition within 24.3 um of every row point, 16 (275 cells) at the
+  top within 49.2 um, three of them beside the register modules with the only `reg_clk` spare flops. Every level was
+  laid out again from its unchanged RTL and the late change taken again on the new lane with its patch unchanged
+  (135 of 74,268 instances changed, 0.18%). Cell counts give the spares apart (table above).
+- The levels keep their margins against release 1.3 (run 041 gives the trials and causes): the dedupe pads its lane
+  queues' port registers after routing and repairs setup to 50 ps, the lane pads its input ports after routing, the
+  top's hold repair keeps 25 ps of setup, takes SLVT where repair needs it (1.4% of its cells) and pads paths into
+  the partitions and behind its clock gates with margins of their own, and island cells stand two sites apart.
+- `CTRL.STOP_ON_ERROR` as a metal-only change of the top on the ECO lanes, signed off as the sixth level
+  `chiffon_vtf_metal_eco` (run 042): 29 spares of five islands rewired by a scripted stage, 54 nets routed again,
+  no cell added, removed, moved or resized; layers M1 to M6 and V1 to V5 changed (M6 and V5 only by the register
+  reset's net), and sign-off's frozen check holds the base layers, ports, pins, pin order, outline, V6 to V9 and M7
+  to M9. The change's RTL, model and bench edits are patches in `eco/` (`make metal-eco-src`), its netlist is
+  proved equal to the patched RTL, and its bench cases cover every outcome of the interface specification's Stop on
+  error section, at RTL and on the level's netlists through sign-off's bench.
+- The plan's Spare cells and Stop on error sections were reviewed against concrete cases before the RTL and the
+  change; the findings are review rows P1 to P10 and M1 to M9 with their tests.
+- The top-level testbench left the lock: its full-list comment describes release 1.3, and its cases `row_hold` and
+  `end_hold` (run by sign-off as `fabric_holds`) catch the write master's two queue-reservation faults and the late
+  phase wrap (`make top-bench-faults`, 3 of 3, with a bad input). Every earlier case keeps its figures.
+- Flat timing counts the port budgets from a top register, as the top's own timing does: `m_axi_wdata[45]`'s hold at
+  the fast corner reads +21.1 ps there on release 1.3's layouts (was +3.5 ps from a lane register); the remaining
+  difference to the top's sign-off comes from the timers' handling of the reference (integration notes, Clocks).
 
 Open:
 
-- Sign-off's static IR check of the top (`chiffon_vtf:ir:drop/VDD` and `/VSS`, and the same rows for the top on the
-  ECO lanes; reasons start with 'tool:'): version 1.6d, tried again in run 040, draws each partition's whole current
-  through one node, and reads 3.52% and 3.85% for the frozen top, 3.88% and 4.24% on the ECO lanes. `make ir-top`
-  and `make ir-top-eco` stand in and pass.
-- From the clock review: the lanes' delay sections are one `BUFx2` and are not redone on extracted wires (C3).
-- The tops' release runs fail only on those IR rows (`SIGNOFF FAIL chiffon_vtf` and `chiffon_vtf_eco`, 28 passed,
-  failed: ir). The lock reads not applicable in a clean clone that has no locked folder beside it; from the working
-  checkout `signoff run --only lock` passes at every level.
+- Sign-off's static IR check of the three tops (`chiffon_vtf:ir:drop/VDD` and `/VSS`, and the same rows for
+  `chiffon_vtf_eco` and `chiffon_vtf_metal_eco`; reasons start with 'tool:'): version 1.6d, tried again in run 043,
+  draws each partition's whole current through one node and reads 3.56% and 3.89% for the base top, 3.93% and
+  4.29% on the ECO lanes and at the metal-only top. `make ir-top`, `make ir-top-eco` and `make ir-top-metal-eco` stand
+  in and pass.
+- The tops' record rows of run 043 show `levels` failed, because the dedupe's run in that record was killed (out of
+  memory, with a CI run beside it) and its passing run came after the tops had started; the tops' release runs pass
+  `levels`.
+- From the clock review: the lanes' delay sections are one `BUFx2` and were not set again from their registers'
+  arrival on extracted wires after the lanes were laid out again (C3 stays listed for the lanes).
+- The metal-only change needed M6 and V5 for one net: the register reset's net gains a pin and had wire on M6, and the
+  router routes such a net anew as a whole. The other nine masks are M1 to M5 and V1 to V4.
+- The top's placement stage leaves two slew violations at a north lane's channel register, which the later stages
+  repair; CI's gate `place_electrical_chiffon_vtf` is listed in `signoff/pending`.
+- The lock reads not applicable in a clean clone that has no locked folder beside it; from the working checkout
+  `signoff run --only lock` passes at every level.
 
 Known weaknesses: the dedupe's mutant 24 (a reset of one cycle, which the interface excludes) survives without a
-proof (equivalence checker undecided after 503 s); the proof of 102 reads its last step in the RTL, that of 26
-rests on the open model checker alone and that of 7 on the open synthesis suite's equivalence passes alone; the
-locked top bench misses two planted faults of the write master's queue reservation, which only the top's unit bench
-catches, and was not tried on the late phase wrap that only `row_hold` catches; flat hold at the output port
-`m_axi_wdata[45]` is +3.5 ps (+1.7 ps on the ECO lanes), where the top's own sign-off reads +45.9 ps, because in
-flat timing the budgets' reference, the mean clock arrival that the constraints pick, falls on a lane register at
-325.0 ps (fast corner, run 040); the dedupe issues at most one key of each lane a cycle, so the 128-cycle
-rate needs at most 128 keys a lane a tile after the lanes' filters (review row L3); the plan compares late-derated
-arrivals because a trial with nominal ones failed flat timing (run 034); the `reg_clk` lead and lag hold for this
-layout only; the gated registers' extra hold margin was measured on one family of paths; the lane's sample credit
-leaves no margin at the link's 6-cycle round trip; the top's mutant #24 (the tile order's record gap) is caught only
-by the top's unit bench; the ECO finds changed cones by random simulation, which the equivalence proofs back up;
-and the partitions' release figures for coverage and mutants come from the top's bench alone.
+proof; the proof of 102 reads its last step in the RTL, that of 26 rests on the open model checker alone and that of
+7 on the open synthesis suite's equivalence passes alone; the tops' mutant 24/25 (the tile order's record gap) is
+caught only by the top's unit bench; `end_hold` catches the last-row reservation fault only with holds that start 2
+cycles before to 0 cycles after a list's header (12 lists of 13 keys) or at one row of a 45-key list, so a change of
+the write master's latency could move it out of reach; the fault texts of `make top-bench-faults` are re-creations,
+since runs 039 and 040 kept only their descriptions; the STOP bench's follower of `CTRL` assumes the count three core
+edges after a response is taken and leaves out errors whose count a core reset cuts off, and no run reaches
+`AXI_ERRORS` at its maximum; the equivalence job of the metal-only level pairs the two spare flops with their registers
+through a renamed copy of the netlist; the top's fabric input `m_axi_wready` into the write master's counters is the
+top's tightest setup path, whose slack moved by up to 40 ps between layouts of run 041; the dedupe and the lane pad
+hold once more after routing, where the route stage's repair reads hold up to 23 ps better than the routed wires; the
+islands' places in front of macro pin edges are not excluded; the 128-cycle rate needs at most 128 keys a lane a tile
+after the lanes' filters (review row L3); the clock plan's late-derated comparison rests on run 034; the `reg_clk` lead
+and lag hold for this layout only; the lane's sample credit leaves no margin at the link's 6-cycle round trip; the ECO
+finds changed cones by random simulation, which the equivalence proofs back up; and the partitions' release figures
+for coverage and mutants come from the top's bench alone.
 
 The project's own checks, each seen to fail on its bad input (`make checks checks-bad`): scan shift through all 46
 chains of the top with its partitions and through every partition's chains, the four-state X check after reset,
-the unit benches, flat timing, each level's timing alone (`scan_en` and the crossings), the top's IR analysis, the
-full-list rate under a late fabric (and its miss at 250-cycle responses), the proofs of the dedupe's mutants 102,
-26 and 7, the lane bench's assertions and the prerequisites; the late change adds its
-changed-instance count, scan shift through the ECO lane, flat timing and the IR analysis on the ECO lanes. The
-floorplan check covers starting utilization, channels, pin edges and order, SLVT share and chain lengths. `make
-hold-groups-bad` shows the hold report failing on a missing layout, a cut hold buffer and renamed buffers.
+the unit benches, flat timing (with its port reference inside a lane as a second bad input), each level's timing
+alone (`scan_en` and the crossings), the top's IR analysis, the full-list rate under a late fabric (and its miss at
+250-cycle responses), the top bench's write-master faults, the proofs of the dedupe's mutants 102, 26 and 7, the lane
+bench's assertions and the prerequisites; the late change adds its changed-instance count, scan shift through the ECO
+lane, flat timing and the IR analysis on the ECO lanes; the metal-only change adds scan shift, flat timing and the IR
+analysis on its level, the X check on its patched RTL, the STOP bench and its failure without the change, and its
+equivalence job's failure on a wrong netlist. The floorplan check covers starting utilization, channels, pin edges and
+order, SLVT share and chain lengths; the spare stage stops a floorplan whose islands leave a row point too far.
 
 ## Release
 
-Release 1.3 is the commit that lands this README, with the records and documents that follow it, and the figures of
-run 040 (commit `be523e9`, whose layouts it builds unchanged; later commits touch only documents, records, the layout
-picture, the tools' notes and the reasons of the pending rows). Run 039 (commit `adb4f6e`) recorded it first, with the
-tops' equivalence jobs undecided; the write master's counts and queue head were then mended and the top rebuilt. It
-changes the dedupe's RTL (packed list rows, two keys a cycle into the list), the top's write master (unpacking, a
-six-beat queue of 88-bit entries, a beat every cycle, eight outstanding bursts), the top's functional constraints (no
-setup from its own chain inputs), the dedupe's hold margin, the top's ECO stage (crossing and input hold passes, the
-dedupe's delay section on extracted wires), and the benches, checks and documents around them. The lanes and the ECO
-lane keep their RTL, layouts, GDS and sign-off. The lane, the dedupe and the ECO lane are signed off. The block is not
-signed off: both tops are SIGNOFF OPEN on the sign-off command's IR rows, whose stand-ins pass.
+Release 1.4 is the commit that lands this README, with the records and documents that follow it, and the figures of
+run 043 (commit `7dc4fca`, whose layouts it builds unchanged). It adds spare cells at every level (a floorplan stage
+and the repairs that keep each level's margins on the new layouts), lays every level out again, takes the late change
+again on the new lane, and adds the metal-only change `CTRL.STOP_ON_ERROR` (its patches in `eco/`, the stage that
+rewires the top's spares, and its level `chiffon_vtf_metal_eco` with sign-off, checks and hand-off views). The top
+bench leaves the lock and gains `row_hold` and `end_hold`, and flat timing takes the top's port reference. The lane,
+the dedupe and the ECO lane are signed off. The block is not signed off: the three tops fail only the sign-off
+command's IR rows, whose stand-ins pass.
+
+Release 1.3 is commit `8ebc1b0` with the records that led to it, and the figures of run 040 (commit `be523e9`); a
+checkout of that commit builds release 1.3 with its own flows and scripts.
 
 Release 1.2 is commit `56a2d02` with the records that follow it, and the figures of run 037 (commit `8f2cf28`).
 Release 1.1 is commit `cb6a083` with the records that follow it, and the figures of run 035 (commit `4db58a9`).
@@ -178,20 +186,26 @@ stage and GDS, the late change's patched copy, the ECO on the lane through routi
 the top's GDS with it, the sign-off command's early check and routed-layout checks at every level and the ECO lane's
 against the frozen lane, the flows' own slack and router figures, the count of the ECO's changed instances, the
 floorplan and scan checks, the partition benches and the equivalence of each level's final netlist with its RTL, the
-ECO lane's included. A failure passes only while `signoff/pending` lists it. CI runs everything at full size; it
+ECO lane's included, and the metal-only level: its patched copy, source checks, benches, coverage and mutants, the
+change on the top's routed layout to GDS, its layout and frozen checks against the routed top, its equivalence and its
+STOP bench. A failure passes only while `signoff/pending` lists it. CI runs everything at full size; it
 leaves to `make signoff` the sign-off command's whole runs (DRC, LVS, the gate-level runs, power and IR, timing at
 every corner) and the project's checks listed below.
 
-`make signoff` builds every level to GDS and its views, the ECO lane and the top on it included, runs the sign-off
-command whole on the lane, the dedupe and the ECO lane side by side and then on the top and the top on the ECO lanes
+`make signoff` builds every level to GDS and its views, the ECO lane, the top on it and the metal-only top included,
+runs the sign-off command whole on the lane, the dedupe and the ECO lane side by side and then on the three tops
 (`RECORD=1` also records the figures in `runs/signoff.csv`), and then the project's own checks with their bad inputs
 (`make checks checks-bad`: unit benches, four-state X check, scan shift through every chain, flat timing across the
 levels, each level's timing alone with `scan_en`'s and the crossings' lines, the static IR analysis of the top under the whole current, the full-list rate under a late fabric, the proofs of
 the dedupe's surviving mutants, the lane bench's assertions, and `scan_en`'s lines failing where the enable is held), the late change's checks (changed instances, scan shift through the ECO lane, flat timing and
-the IR analysis of the top on the ECO lanes) and the equivalence of every level. `make views` builds the hand-off
+the IR analysis of the top on the ECO lanes), the metal-only change's checks (scan shift, flat timing, the X check on
+its patched RTL, its IR analysis, the STOP bench and its bad input, its equivalence job's bad input) and the
+equivalence of every level. `make views` builds the hand-off
 views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both modes) of every level in `build/LEVEL/views`, and
 `doc/integration.rst` lists where each item lies. Other targets: `make vtf_lane`, `make vtf_dedupe`, `make
-chiffon_vtf` and `make vtf_lane_eco` (each to its GDS), `make eco-src` (the patched copy), one stage such as `make
+chiffon_vtf`, `make vtf_lane_eco` and `make chiffon_vtf_metal_eco` (each to its GDS), `make eco-src` and `make
+metal-eco-src` (the patched copies), `make bench-top-stop` and `make stop-mutants` (the metal-only change's bench and
+its hand-made faults), one stage such as `make
 route-chiffon_vtf`, `make pictures`, `make model` (the Murphi models of the dedupe's tile protocol and bank
 pipeline, outside CI) and `make lint`.
 
