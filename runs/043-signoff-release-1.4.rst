@@ -103,3 +103,6 @@ to 15:58). Each reached its last line::
 ``record`` compares the power with the record's rows, which left out the dedupe (``power_mw: 385.14, recorded as
 303.97``; 414.75 against 333.58 on the ECO lanes; 414.75 at the metal-only top). Every other bar passed.
 
+
+Run 044 (``runs/044-signoff-release-1.4-clean.rst``) repeats this record alone on the machine, on layouts equal to
+these, and replaces it as the record of release 1.4.

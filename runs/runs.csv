@@ -104,3 +104,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 043,chiffon_vtf,signoff,39.8,0.0,9.5,0,0,153360,,make signoff RECORD=1 on 7dc4fca: SIGNOFF FAIL on levels (the dedupe's killed run) and open IR tool rows (3.56% / 3.89%); make ir-top 1.81% / 1.66%; 275 spare cells
 043,chiffon_vtf_eco,signoff,39.8,0.0,9.5,0,0,153360,,make signoff RECORD=1 on 7dc4fca: SIGNOFF FAIL on levels and open IR tool rows (3.93% / 4.29%); make ir-top-eco 1.84% / 1.68%
 043,chiffon_vtf_metal_eco,signoff,35.4,0.0,9.5,0,0,153360,,make signoff RECORD=1 on 7dc4fca: SIGNOFF FAIL on levels and open IR tool rows (3.93% / 4.29%); frozen passed; make ir-top-metal-eco 1.84% / 1.68%; equivalence proved
+044,vtf_lane,signoff,53.6,0.0,8.1,0,0,,60.0,make signoff RECORD=1 on f580d06 alone on the machine: SIGNOFF PASS; layouts equal run 043's; 71.8 mW; IR 0.71%
+044,vtf_lane_eco,signoff,53.5,0.0,4.9,0,0,,,make signoff RECORD=1 on f580d06: SIGNOFF PASS; 135 of 74268 instances changed
+044,vtf_dedupe,signoff,79.9,0.0,11.8,0,0,,59.9,make signoff RECORD=1 on f580d06: SIGNOFF PASS; mutants 93.3% / 95.0% (26 set aside by sign-off's rule)
+044,chiffon_vtf,signoff,39.8,0.0,9.5,0,0,153360,,make signoff RECORD=1 on f580d06: SIGNOFF OPEN on the IR tool rows alone (3.56% / 3.89%); 385.1 mW; make ir-top 1.81% / 1.66%
+044,chiffon_vtf_eco,signoff,39.8,0.0,9.5,0,0,153360,,make signoff RECORD=1 on f580d06: SIGNOFF OPEN on the IR tool rows alone (3.93% / 4.29%); 414.7 mW; make ir-top-eco 1.84% / 1.68%
+044,chiffon_vtf_metal_eco,signoff,35.4,0.0,9.5,0,0,153360,,make signoff RECORD=1 on f580d06: SIGNOFF OPEN on the IR tool rows alone (3.93% / 4.29%); frozen passed; make ir-top-metal-eco 1.84% / 1.68%; equivalence proved

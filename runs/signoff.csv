@@ -13,7 +13,7 @@ chiffon_vtf,excepted_endpoints,92
 chiffon_vtf,exceptions,4
 chiffon_vtf,hold_slack_ns,0.009482
 chiffon_vtf,period_ns,0.7407
-chiffon_vtf,power_mw,303.967
+chiffon_vtf,power_mw,385.136
 chiffon_vtf,setup_slack_ns,0.039829
 chiffon_vtf,synth_cells,14244
 chiffon_vtf,timed_endpoints,33934
@@ -32,7 +32,7 @@ chiffon_vtf_eco,excepted_endpoints,92
 chiffon_vtf_eco,exceptions,4
 chiffon_vtf_eco,hold_slack_ns,0.009482
 chiffon_vtf_eco,period_ns,0.7407
-chiffon_vtf_eco,power_mw,333.58
+chiffon_vtf_eco,power_mw,414.749
 chiffon_vtf_eco,setup_slack_ns,0.039829
 chiffon_vtf_eco,synth_cells,14244
 chiffon_vtf_eco,timed_endpoints,33934
@@ -51,7 +51,7 @@ chiffon_vtf_metal_eco,excepted_endpoints,92
 chiffon_vtf_metal_eco,exceptions,4
 chiffon_vtf_metal_eco,hold_slack_ns,0.009494
 chiffon_vtf_metal_eco,period_ns,0.7407
-chiffon_vtf_metal_eco,power_mw,333.583
+chiffon_vtf_metal_eco,power_mw,414.752
 chiffon_vtf_metal_eco,setup_slack_ns,0.035411
 chiffon_vtf_metal_eco,synth_cells,14258
 chiffon_vtf_metal_eco,timed_endpoints,33938

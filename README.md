@@ -19,66 +19,66 @@ and the derived sizes, and both late changes), `doc/interface.rst` (ports, forma
 
 ## Targets and results
 
-Every figure below comes from one `make signoff RECORD=1` on a clean clone of commit `7dc4fca` with an empty build
-folder (run 043, `runs/043-signoff-release-1.4.rst`), unless the last column names another run. In that run the
-dedupe's sign-off was killed by the kernel's out-of-memory guard while a CI run shared the machine, and was run again
-by hand on the same build, beside the tops' runs (SIGNOFF PASS); the three tops, which had started before it ended, then failed only their
-`levels` check, which found no passing run of the dedupe, and their IR rows. The tops' release runs, made afterwards
-on the same build one at a time, pass `levels` and fail only the IR rows. Later commits change only CI's make
-include, a pending row of CI, run records, documents, the layout pictures and the reasons of the pending rows.
+Every figure below comes from one `make signoff RECORD=1` on a clean clone of commit `f580d06` with an empty build
+folder and nothing else running on the machine (run 044, `runs/044-signoff-release-1.4-clean.rst`), unless the last
+column names another run. Its final layouts equal, byte for byte, those of run 043 (commit `7dc4fca`), whose figures
+the run records of this release cite; every figure that both runs give is the same, except the tops' power, which run
+043 recorded without the dedupe's (that run's dedupe sign-off had been killed out of memory), and the dedupe's mutant
+score (below). The tops' release runs were then made on run 044's build, one at a time. Later commits change only run
+records and documents.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 128 cycles a tile | 128 (`FIGURE tile_cycles`) at every top | run 043, top bench `+test=workload` |
-| Throughput, late fabric, tiles up to 96 keys | at most 128 cycles a tile | 128 with responses 100 cycles late | run 043, `+test=workload_late` (goal at every top) |
-| Throughput, late fabric, full 128-key tiles | at most 128 cycles a tile | 128 (155 at 250-cycle responses, the check's bad input) | run 043, `+test=workload_late_full` (goal at every top), `make late-fabric-full` |
-| Lane latency, sample to key | at most 14 cycles | 13, base and ECO lane | `make bench-lane`, ECO lane's goal in run 043 |
-| Dedupe lookup | at most 7 cycles | 7 | `make bench-dedupe` in run 043 |
-| Cells, all levels | about 280,000 | 290,161 synthesized (4 x 57,745 + 44,918 + 14,263 on the metal-only top); function cells placed: lane 70,445, dedupe 64,153, top 24,123; spare cells apart: 663 a lane, 663 in the dedupe, 275 at the top (0.9%, 1.0% and 1.1%) | run 043 |
-| Cells, top | at most 30,000 | 14,244 synthesized (14,263 with the metal-only change's RTL) | run 043 |
+| Throughput, sustained workload | at most 128 cycles a tile | 128 (`FIGURE tile_cycles`) at every top | run 044, top bench `+test=workload` |
+| Throughput, late fabric, tiles up to 96 keys | at most 128 cycles a tile | 128 with responses 100 cycles late | run 044, `+test=workload_late` (goal at every top) |
+| Throughput, late fabric, full 128-key tiles | at most 128 cycles a tile | 128 (155 at 250-cycle responses, the check's bad input) | run 044, `+test=workload_late_full` (goal at every top), `make late-fabric-full` |
+| Lane latency, sample to key | at most 14 cycles | 13, base and ECO lane | `make bench-lane`, ECO lane's goal in run 044 |
+| Dedupe lookup | at most 7 cycles | 7 | `make bench-dedupe` in run 044 |
+| Cells, all levels | about 280,000 | 290,161 synthesized (4 x 57,745 + 44,918 + 14,263 on the metal-only top); function cells placed: lane 70,445, dedupe 64,153, top 24,123; spare cells apart: 663 a lane, 663 in the dedupe, 275 at the top (0.9%, 1.0% and 1.1%) | run 044 |
+| Cells, top | at most 30,000 | 14,244 synthesized (14,263 with the metal-only change's RTL) | run 044 |
 | SRAMs | 26 | 26 | |
-| Die | 2:1, long side south, frozen outline | 552.528 x 277.56 um (153,360 um2), 1.99:1 | goals in run 043 |
+| Die | 2:1, long side south, frozen outline | 552.528 x 277.56 um (153,360 um2), 1.99:1 | goals in run 044 |
 | Starting utilization | 62% | lane 60.0%, dedupe 59.9%, top rows 25.5% (whole die 53.6%) | floorplan check |
-| Lane, sign-off | SIGNOFF PASS; release 1.3's +46.9 / +6.6 ps less at most 5 / 2 ps | PASS: setup +53.6 ps, hold +8.1 ps, 71.8 mW, IR 0.71% | run 043 |
-| Dedupe, sign-off | SIGNOFF PASS; +51.6 / +10.7 ps less at most 5 / 2 ps | PASS: setup +79.9 ps at SS, hold +11.8 ps at FF, 81.2 mW, IR 0.53% (run again by hand in run 043) | run 043 |
-| Top, sign-off | SIGNOFF PASS; +31.4 / +9.9 ps less at most 5 / 2 ps | 26 checks pass; `levels` failed in the record (the dedupe's killed run) and passes in the release run; the static IR rows stay open ('tool:'); setup +39.8 ps, hold +9.5 ps, own power 16.7 mW (385.1 mW with the partitions, release run; the record's 304.0 left out the dedupe) | run 043, release run |
-| Late change: ECO lane | SIGNOFF PASS; +46.9 / +5.5 ps less at most 5 / 2 ps | PASS: setup +53.5 ps, hold +4.9 ps, outline, pins and pin order unchanged | run 043 |
-| Late change: changed instances | at most 3% | 135 of 74,268 (0.18%) | `make eco-count`, run 043 |
-| Late change: top on the ECO lanes | SIGNOFF PASS | as the top: setup +39.8 ps, hold +9.5 ps; IR rows open ('tool:') | run 043, release run |
-| Metal-only change: level `chiffon_vtf_metal_eco` | SIGNOFF OPEN with only the IR 'tool:' rows or PASS; at least +15.1 / +8.2 ps | 27 checks pass, `frozen` included; `levels` as at the other tops; setup +35.4 ps, hold +9.5 ps | run 043, release run |
-| Metal-only change: what changed | no cell added, removed, moved or resized | 29 spares of five islands rewired, 54 nets routed again; masks M1 to M6 and V1 to V5 (eleven), M6 and V5 only on the register reset's net; V6 to V9 and M7 to M9 held by `frozen` | run 042, sign-off's frozen check in run 043 |
-| Metal-only change: proof | equivalence of the final netlist to the patched RTL | proved (exit 0); the job fails on a netlist with the clear's gate tied wrong (exit 1) | `make equivalence-chiffon_vtf_metal_eco` and `-bad` in run 043 |
-| Static IR drop, top's grid under the whole current | 2.0% | 1.81% VDD, 1.66% VSS at the top; 1.84% / 1.68% on the ECO lanes and at the metal-only top; top and partition together at most 2.08% (dedupe, VSS) against 3.0% (`make ir-top`, `-eco`, `-metal-eco`); sign-off's own figure 3.56% / 3.89% (top), 3.93% / 4.29% (ECO and metal-only) open ('tool:') | run 043 |
-| Flat timing across the levels | no negative slack | met at every top: setup +17.6 ps (slow), hold +10.0 ps (fast; +5.1 ps on the ECO lanes and at the metal-only top); the outputs' worst hold +30.3 ps at `m_axi_wdata[4]` (fast), counted from the top's own port reference | `make flat-timing` and the ECO and metal-only levels' in run 043 |
-| `scan_en` timed | at every level and flat, both corners | worst setup / hold at the enable pins: lane +4,807.0 / +38.8 ps, dedupe +4,568.3 / +20.3 ps, top on the views +3,763.9 / +23.3 ps, flat +3,762.3 / +23.3 ps (metal-only top: hold +21.0 ps); budget 0 to 4 ns from the scan clock's edge | `make level-timing`, `make flat-timing` in run 043 |
-| `reg_clk` against `core_clk` at the pins | a figure for the chip's clock plan | may lead by 23.5 ps and lag by 31.7 ps (fast corner binds; 66.3 / 62.3 ps at the slow one); the metal-only top 23.4 / 31.8 ps | `make flat-timing` in run 043 |
+| Lane, sign-off | SIGNOFF PASS; release 1.3's +46.9 / +6.6 ps less at most 5 / 2 ps | PASS: setup +53.6 ps, hold +8.1 ps, 71.8 mW, IR 0.71% | run 044 |
+| Dedupe, sign-off | SIGNOFF PASS; +51.6 / +10.7 ps less at most 5 / 2 ps | PASS: setup +79.9 ps at SS, hold +11.8 ps at FF, 81.2 mW, IR 0.53% | run 044 |
+| Top, sign-off | SIGNOFF PASS; +31.4 / +9.9 ps less at most 5 / 2 ps | 27 checks pass, `levels` included; only the static IR rows stay open ('tool:'); setup +39.8 ps, hold +9.5 ps, 385.1 mW with the partitions (own 16.7 mW) | run 044, release run |
+| Late change: ECO lane | SIGNOFF PASS; +46.9 / +5.5 ps less at most 5 / 2 ps | PASS: setup +53.5 ps, hold +4.9 ps, outline, pins and pin order unchanged | run 044 |
+| Late change: changed instances | at most 3% | 135 of 74,268 (0.18%) | `make eco-count`, run 044 |
+| Late change: top on the ECO lanes | SIGNOFF PASS | as the top: setup +39.8 ps, hold +9.5 ps; IR rows open ('tool:') | run 044, release run |
+| Metal-only change: level `chiffon_vtf_metal_eco` | SIGNOFF OPEN with only the IR 'tool:' rows or PASS; at least +15.1 / +8.2 ps | 28 checks pass, `frozen` and `levels` included; only the IR rows stay open ('tool:'); setup +35.4 ps, hold +9.5 ps | run 044, release run |
+| Metal-only change: what changed | no cell added, removed, moved or resized | 29 spares of five islands rewired, 54 nets routed again; masks M1 to M6 and V1 to V5 (eleven), M6 and V5 only on the register reset's net; V6 to V9 and M7 to M9 held by `frozen` | run 042, sign-off's frozen check in run 044 |
+| Metal-only change: proof | equivalence of the final netlist to the patched RTL | proved (exit 0); the job fails on a netlist with the clear's gate tied wrong (exit 1) | `make equivalence-chiffon_vtf_metal_eco` and `-bad` in run 044 |
+| Static IR drop, top's grid under the whole current | 2.0% | 1.81% VDD, 1.66% VSS at the top; 1.84% / 1.68% on the ECO lanes and at the metal-only top; top and partition together at most 2.08% (dedupe, VSS) against 3.0% (`make ir-top`, `-eco`, `-metal-eco`); sign-off's own figure 3.56% / 3.89% (top), 3.93% / 4.29% (ECO and metal-only) open ('tool:') | run 044 |
+| Flat timing across the levels | no negative slack | met at every top: setup +17.6 ps (slow), hold +10.0 ps (fast; +5.1 ps on the ECO lanes and at the metal-only top); the outputs' worst hold +30.3 ps at `m_axi_wdata[4]` (fast), counted from the top's own port reference | `make flat-timing` and the ECO and metal-only levels' in run 044 |
+| `scan_en` timed | at every level and flat, both corners | worst setup / hold at the enable pins: lane +4,807.0 / +38.8 ps, dedupe +4,568.3 / +20.3 ps, top on the views +3,763.9 / +23.3 ps, flat +3,762.3 / +23.3 ps (metal-only top: hold +21.0 ps); budget 0 to 4 ns from the scan clock's edge | `make level-timing`, `make flat-timing` in run 044 |
+| `reg_clk` against `core_clk` at the pins | a figure for the chip's clock plan | may lead by 23.5 ps and lag by 31.7 ps (fast corner binds; 66.3 / 62.3 ps at the slow one); the metal-only top 23.4 / 31.8 ps | `make flat-timing` in run 044 |
 | SLVT share | at most 28% | lane 14.5%, dedupe 1.9%, top 1.4% of cells | floorplan check |
-| Scan chains | at most 2,000 flops, one clock | lane 8 x 1,379 to 1,381; dedupe 10 x 1,567 to 1,569; top 3 x 1,924 core + 1 x 221 reg, spare flops included; every chain flushes at every top | `make scan-shift` and the ECO and metal-only levels' in run 043 |
+| Scan chains | at most 2,000 flops, one clock | lane 8 x 1,379 to 1,381; dedupe 10 x 1,567 to 1,569; top 3 x 1,924 core + 1 x 221 reg, spare flops included; every chain flushes at every top | `make scan-shift` and the ECO and metal-only levels' in run 044 |
 | Channels between partitions | at most 10 um | 4.32 and 8.64 um | floorplan check |
-| Mutants | 85% of all, 70% of control | every top 96.7% and 100% (29 of 30, 20 of 20); lane and ECO lane 96.7% and 100%; dedupe 90.0% and 95.0% (survivors 7, 24 and 26, as in release 1.3) | run 043 |
-| Coverage | 90% lines and branches | every top 100% / 99.6%; lane and ECO lane 100% / 99.3%; dedupe 100% / 100% | run 043 |
-| Equivalence, last netlist to RTL | proved | proved at all six levels | run 043 |
-| Metal-only change's bench and faults | every outcome of the specification's Stop on error | seven STOP runs pass on the patched RTL, each fails without the change; 14 of 14 faults planted by hand caught (`make stop-mutants`) | run 043 (`bench-top-stop`, `bench-stop-bad`); `stop-mutants` in the change's development (run 042) |
-| Top bench's write-master faults | caught | 3 of 3 (`make top-bench-faults`, with its bad input) | run 043 |
-| Release bars of the tops | run to the end | all three ran to their last line, one at a time, after the dedupe's passing run: `SIGNOFF FAIL chiffon_vtf`, `chiffon_vtf_eco` (27 passed each) and `chiffon_vtf_metal_eco` (28 passed), each failing only `ir` (the 'tool:' rows) and `record` (the record's power of the tops left out the dedupe's, 385.1 / 414.8 / 414.75 mW against 304.0 / 333.6 / 333.6); `levels`, DRC, LVS, equivalence, mutants and every other bar passed | release runs after run 043 (14:42 to 15:58) |
+| Mutants | 85% of all, 70% of control | every top 96.7% and 100% (29 of 30, 20 of 20); lane and ECO lane 96.7% and 100%; dedupe 93.3% and 95.0% (survivors 7 and 24, and 102 of control; the sign-off command set 26 aside by its rule in this run, where run 043 counted it a survivor; the project's proofs of 102, 26 and 7 pass) | run 044 |
+| Coverage | 90% lines and branches | every top 100% / 99.6%; lane and ECO lane 100% / 99.3%; dedupe 100% / 100% | run 044 |
+| Equivalence, last netlist to RTL | proved | proved at all six levels | run 044 |
+| Metal-only change's bench and faults | every outcome of the specification's Stop on error | seven STOP runs pass on the patched RTL, each fails without the change; 14 of 14 faults planted by hand caught (`make stop-mutants`) | run 044 (`bench-top-stop`, `bench-stop-bad`); `stop-mutants` in the change's development (run 042) |
+| Top bench's write-master faults | caught | 3 of 3 (`make top-bench-faults`, with its bad input) | run 044 |
+| Release bars of the tops | run to the end | all three ran to their last line, one at a time, after run 044: `SIGNOFF FAIL chiffon_vtf`, `chiffon_vtf_eco` (28 passed each) and `chiffon_vtf_metal_eco` (29 passed), each failing only `ir` (the 'tool:' rows); `record`, `levels`, `frozen`, DRC, LVS, equivalence, mutants and every other bar passed | release runs on run 044's build (18:13 to 19:06) |
 
 The SRAM timing and power rest on the kit's typical-only fakeram views with a 10% derate, so every figure that
 involves an SRAM is an estimate.
 
 ## Status
 
-Signed off (SIGNOFF PASS in a whole run of the sign-off command, run 043 from a clean checkout): the lane partition,
-the dedupe partition (run again by hand on the same build after its first run in the record was killed) and the ECO lane. The three
-tops (the base top, the top on the ECO lanes and the metal-only top) are not signed off: their release runs, made
-after the dedupe's, fail only the two static IR rows, whose reasons start with 'tool:' and whose stand-ins pass
-(`make ir-top`, `make ir-top-eco`, `make ir-top-metal-eco`). Flat timing has no negative slack in either mode at either
-corner for all three versions. Every project check of run 043 passed and failed on its bad input.
+Signed off (SIGNOFF PASS in a whole run of the sign-off command, run 044 from a clean checkout): the lane partition,
+the dedupe partition and the ECO lane. The three tops (the base top, the top on the ECO lanes and the metal-only top)
+are not signed off: each is SIGNOFF OPEN in the record with only the two static IR rows open, whose reasons start with
+'tool:' and whose stand-ins pass (`make ir-top`, `make ir-top-eco`, `make ir-top-metal-eco`), and their release runs
+fail only those rows. Flat timing has no negative slack in either mode at either corner for all three versions. Every
+project check of run 044 passed and failed on its bad input.
 
 The RTL of the lanes, the dedupe and the top is that of release 1.3; the metal-only change's RTL, model and bench
 edits are patches in `eco/`. Every level is laid out again for its spare cells, on the released outline, pins and
 partition placement.
 
-Closed in this round (release 1.4; run records 041, 042 and 043):
+Closed in this round (release 1.4; run records 041 to 044):
 
 - Spare cells at every level. A floorplan stage (`flow/common/spares.tcl`) places islands of 17 cells (two-input
   gates, inverters, a buffer, AND-OR cells, XOR, a scan flop, two ties; plan section Spare cells) on a grid found
@@ -110,13 +110,10 @@ Closed in this round (release 1.4; run records 041, 042 and 043):
 Open:
 
 - Sign-off's static IR check of the three tops (`chiffon_vtf:ir:drop/VDD` and `/VSS`, and the same rows for
-  `chiffon_vtf_eco` and `chiffon_vtf_metal_eco`; reasons start with 'tool:'): version 1.6d, tried again in run 043,
+  `chiffon_vtf_eco` and `chiffon_vtf_metal_eco`; reasons start with 'tool:'): version 1.6d, tried again in run 044,
   draws each partition's whole current through one node and reads 3.56% and 3.89% for the base top, 3.93% and
   4.29% on the ECO lanes and at the metal-only top. `make ir-top`, `make ir-top-eco` and `make ir-top-metal-eco` stand
   in and pass.
-- The tops' record rows of run 043 show `levels` failed, because the dedupe's run in that record was killed (out of
-  memory, with a CI run beside it) and its passing run came after the tops had started; the tops' release runs pass
-  `levels`.
 - From the clock review: the lanes' delay sections are one `BUFx2` and were not set again from their registers'
   arrival on extracted wires after the lanes were laid out again (C3 stays listed for the lanes).
 - The metal-only change needed M6 and V5 for one net: the register reset's net gains a pin and had wire on M6, and the
@@ -126,23 +123,26 @@ Open:
 - The lock reads not applicable in a clean clone that has no locked folder beside it; from the working checkout
   `signoff run --only lock` passes at every level.
 
-Known weaknesses: the dedupe's mutant 24 (a reset of one cycle, which the interface excludes) survives without a
-proof; the proof of 102 reads its last step in the RTL, that of 26 rests on the open model checker alone and that of
-7 on the open synthesis suite's equivalence passes alone; the tops' mutant 24/25 (the tile order's record gap) is
-caught only by the top's unit bench; `end_hold` catches the last-row reservation fault only with holds that start 2
-cycles before to 0 cycles after a list's header (12 lists of 13 keys) or at one row of a 45-key list, so a change of
-the write master's latency could move it out of reach; the fault texts of `make top-bench-faults` are re-creations,
-since runs 039 and 040 kept only their descriptions; the STOP bench's follower of `CTRL` assumes the count three core
-edges after a response is taken and leaves out errors whose count a core reset cuts off, and no run reaches
-`AXI_ERRORS` at its maximum; the equivalence job of the metal-only level pairs the two spare flops with their registers
-through a renamed copy of the netlist; the top's fabric input `m_axi_wready` into the write master's counters is the
-top's tightest setup path, whose slack moved by up to 40 ps between layouts of run 041; the dedupe and the lane pad
-hold once more after routing, where the route stage's repair reads hold up to 23 ps better than the routed wires; the
-islands' places in front of macro pin edges are not excluded; the 128-cycle rate needs at most 128 keys a lane a tile
-after the lanes' filters (review row L3); the clock plan's late-derated comparison rests on run 034; the `reg_clk` lead
-and lag hold for this layout only; the lane's sample credit leaves no margin at the link's 6-cycle round trip; the ECO
-finds changed cones by random simulation, which the equivalence proofs back up; and the partitions' release figures
-for coverage and mutants come from the top's bench alone.
+Known weaknesses: the dedupe's mutant 24 (a reset of one cycle, which the interface excludes) survives without a proof
+(the equivalence checker on the issue stage and bank ends undecided, and so did the open model checker on the same
+pair with the reset held two cycles, stopped at 900 s after run 044); the proof of 102 reads its last step in the RTL,
+that of 26 rests on the open model checker alone and that of 7 on the open synthesis suite's equivalence passes alone;
+the tops' mutant 24/25 (the tile order's record gap) is caught only by the top's unit bench, since it moves a lane's
+sample read closer to the tile's last record write but not before it, which the block's ports do not show (run 029);
+`end_hold` catches the last-row reservation fault only with holds that start 2 cycles before to 0 cycles after a
+list's header (12 lists of 13 keys) or at one row of a 45-key list, so a change of the write master's latency could
+move it out of reach; the fault texts of `make top-bench-faults` are re-creations, since runs 039 and 040 kept only
+their descriptions; the STOP bench's follower of `CTRL` assumes the count three core edges after a response is taken
+and leaves out errors whose count a core reset cuts off, and no run reaches `AXI_ERRORS` at its maximum; the
+equivalence job of the metal-only level pairs the two spare flops with their registers through a renamed copy of the
+netlist; the top's fabric input `m_axi_wready` into the write master's counters is the top's tightest setup path,
+whose slack moved by up to 40 ps between layouts of run 041; the dedupe and the lane pad hold once more after routing,
+where the route stage's repair reads hold up to 23 ps better than the routed wires; the islands' places in front of
+macro pin edges are not excluded; the 128-cycle rate needs at most 128 keys a lane a tile after the lanes' filters
+(review row L3); the clock plan's late-derated comparison rests on run 034; the `reg_clk` lead and lag hold for this
+layout only; the lane's sample credit leaves no margin at the link's 6-cycle round trip; the ECO finds changed cones
+by random simulation, which the equivalence proofs back up; and the partitions' release figures for coverage and
+mutants come from the top's bench alone.
 
 The project's own checks, each seen to fail on its bad input (`make checks checks-bad`): scan shift through all 46
 chains of the top with its partitions and through every partition's chains, the four-state X check after reset,
@@ -158,7 +158,7 @@ order, SLVT share and chain lengths; the spare stage stops a floorplan whose isl
 ## Release
 
 Release 1.4 is the commit that lands this README, with the records and documents that follow it, and the figures of
-run 043 (commit `7dc4fca`, whose layouts it builds unchanged). It adds spare cells at every level (a floorplan stage
+run 044 (commit `f580d06`, whose layouts it builds unchanged; they equal run 043's on `7dc4fca`). It adds spare cells at every level (a floorplan stage
 and the repairs that keep each level's margins on the new layouts), lays every level out again, takes the late change
 again on the new lane, and adds the metal-only change `CTRL.STOP_ON_ERROR` (its patches in `eco/`, the stage that
 rewires the top's spares, and its level `chiffon_vtf_metal_eco` with sign-off, checks and hand-off views). The top
