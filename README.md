@@ -190,7 +190,8 @@ ECO lane's included, and the metal-only level: its patched copy, source checks, 
 change on the top's routed layout to GDS, its layout and frozen checks against the routed top, its equivalence and its
 STOP bench. A failure passes only while `signoff/pending` lists it. CI runs everything at full size; it
 leaves to `make signoff` the sign-off command's whole runs (DRC, LVS, the gate-level runs, power and IR, timing at
-every corner) and the project's checks listed below.
+every corner) and the project's checks listed below. On this machine (15 cores), `.ci/run` on a clean clone of `2a3a874` with an
+empty HOME and nothing else running ended `ci: 34 passed, 0 failed` after 1,507 s of `make ci`.
 
 `make signoff` builds every level to GDS and its views, the ECO lane, the top on it and the metal-only top included,
 runs the sign-off command whole on the lane, the dedupe and the ECO lane side by side and then on the three tops
