@@ -65,7 +65,7 @@ between the two clocks as a synchronous path of one core period, so the two must
 constraints put no skew between the two ports; the crossings' slack, which already allows the specification's clock
 uncertainty (20 ps for setup, 8 ps for hold), is what the chip's clock plan may spend. If ``reg_clk``'s edge leads
 ``core_clk``'s at the pins, paths into ``reg_clk`` registers lose setup and paths out of them lose hold; if it lags,
-the other two. From the worst slack each way in run 043 (``make flat-timing``, across the levels, which equals the
+the other two. From the worst slack each way in run 044 (``make flat-timing``, across the levels, which equals the
 top's own timing on the partitions' views, ``make level-timing``):
 
 =========== ========================================= ========================================= =========== ==========
@@ -84,7 +84,7 @@ for this layout only, and the metal-only version's flat timing reads them again 
 later layout changes them.
 
 The port budgets count from the mean clock arrival at the block's port registers, which is its insertion delay from the
-clock pin: 515 ps for core_clk at the slow corner in release 1.4 (run 043). The GPU balances its own tree to ours, so that the registers at the far ends of
+clock pin: 515 ps for core_clk at the slow corner in release 1.4 (runs 043 and 044). The GPU balances its own tree to ours, so that the registers at the far ends of
 every link (the tile buffer, the setup unit, the fabric stop and the register master) are clocked at that same mean
 arrival. The delays outside the block are then at most the budgets below.
 
@@ -105,7 +105,7 @@ moved the hold of ``m_axi_wdata[45]`` at the fast corner from +3.5 ps to +21.1 p
 read +45.9 ps there. The two still differ by the timers: with the same reference register the sign-off timing takes
 that register's early clock arrival for a port's hold, where flat timing takes the late one less the shared clock
 path, about 17 ps apart, and the two pick neighbouring registers near the same mean, about 9 ps apart. The flat
-figures are the ones to hold the GPU's side against. In run 043 flat timing reads the outputs' worst hold at the fast
+figures are the ones to hold the GPU's side against. In run 044 flat timing reads the outputs' worst hold at the fast
 corner as +30.3 ps (``m_axi_wdata[4]``) and the inputs' as +18.2 ps (``rec_data[119]``).
 
 In the shift mode both clock pins carry the 100 MHz scan clock.
