@@ -29,12 +29,15 @@ accepts no transfer while the core reset is low or the banks are clearing (``s_a
 ``s_axil_arready`` are low); a read of ``STATUS`` in the first cycle after that returns ``CORE_BUSY`` = 0.
 
 A register reset returns every register to its reset value and ends any AXI4-Lite transfer in progress. Tiles keep flowing.
-The lanes take the new LOD settings at the next tile start, and the write master finishes a list that it has started with
-the values that it sampled at the list's start, but does not publish its write pointer (see `Ring buffer`_).
+The lanes take the new LOD settings at the next tile start. The write master finishes a list that it has started with
+the values that it sampled at the list's start but does not publish it, and it discards every list that starts while
+the reset lasts (see `Ring buffer`_).
 
-Both resets may be asserted together and in any order. The AXI4-Lite ready outputs are registered, so they fall at the
-second ``reg_clk`` edge after ``core_rst_n`` falls; a write that completes before then takes effect. A register reset
-sends no response for a transfer that it ends, so the GPU's register master must be reset with ``reg_rst_n``.
+Both resets may be asserted together and in any order. The ready outputs are registered. ``smp_ready`` and
+``rec_ready`` fall at the second ``core_clk`` edge after ``core_rst_n`` falls. The AXI4-Lite readies fall by the second
+``reg_clk`` edge after ``core_rst_n`` falls, and a write that completes before then takes effect. They fall at the
+third ``reg_clk`` edge after ``reg_rst_n`` falls. A register reset sends no response for a transfer that it ends, so
+the GPU's register master must be reset with ``reg_rst_n``.
 
 Scan
 ----
@@ -82,7 +85,8 @@ Slot bits   Field    Meaning
 31          valid    The slot holds a sample
 =========== ======== ======================================================================
 
-Every tile has at least one beat. A beat may hold no valid slot. Slot ``s`` is evaluated by lane ``s/2``, pipe ``s%2``.
+Every tile has at least one beat, and a tile may have any number of beats. A beat may hold no valid slot. Valid slots
+may hold any positions in any order, repeats included. Slot ``s`` is evaluated by lane ``s/2``, pipe ``s%2``.
 
 Setup record link
 -----------------
@@ -97,8 +101,11 @@ Port                Dir   Description
 =================== ===== ===============================================================
 
 Record ``k`` of a tile is primitive ``k``. Every tile has 1 to 64 records; a record after the 64th in one tile is ignored.
-The record stream runs ahead of the sample stream by at most one tile: the records of tile ``n+1`` are accepted while the
-samples of tile ``n`` are evaluated, and the samples of tile ``n`` are not accepted before the last record of tile ``n``.
+The records of tile ``n+1`` are accepted while the samples of tile ``n`` are evaluated. Each link has a four-entry queue
+at its port that takes beats or records whatever the other link does, and the block sends a tile's beats on to the
+lanes only after its last record. So up to four beats of tile ``n`` can be accepted before its last record, and up to
+four records after those of tile ``n+1`` (of tile ``n+2``, or of several short tiles) before the last beat of tile
+``n``. They wait in the block.
 
 ========== =============================================================================================
 Bits       Field
@@ -201,9 +208,10 @@ The dedupe spreads keys over eight banks of 256 rows. A key ``k`` goes to bank `
 11-bit hash ``h = k[10:0] ^ k[21:11] ^ k[32:22] ^ k[43:33]``. In each bank the first key of a tile that reaches a row
 takes it, and later distinct keys of that tile on the same row take the bank's four victim entries. A key that finds its
 row taken and the victim entries full is looked up again in the next row of its bank (row + 1, modulo 256), and so on,
-until it finds itself or a free row. Once the tile has 128 entries, such a key is dropped and counted without a retry and
-without entering the bank, so each of its later sightings is counted again. While such a retry is pending no other lookup issues. A retried key can be listed
-after keys of its own lane that issued up to 6 cycles after it; apart from that the list keeps each lane's sample order.
+until it finds itself or a free row. Once the tile has 128 entries, such a key that is not in the list is dropped and
+counted without a retry and without entering the bank, so each of its later sightings is counted again. While such a
+retry is pending no other lookup issues. A retried key can be listed after keys of its own lane that issued up to 6
+cycles after it; apart from that the list keeps each lane's sample order.
 
 The list is written to the ring as one header beat followed by the entries, two to a beat.
 
@@ -285,7 +293,8 @@ A list of ``b`` beats is written at the beats from ``RING_WRPTR`` on, wrapping a
 * Otherwise the list is written with the sampled values to the end, whatever the registers do meanwhile.
 * After the last write response of the list, and of every list before it, ``RING_WRPTR`` advances past it and
   ``LISTS_WRITTEN`` counts it, unless a register reset or a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE``
-  came after the list's start. Such a list is counted in ``LISTS_DISCARDED`` instead, and so is every list that is
+  reached the write master (see `Registers`_) after the list's start and no more than one cycle after the list's last
+  response was taken at the port. Such a list is counted in ``LISTS_DISCARDED`` instead, and so is every list that is
   still waiting for its responses at that time. The next list starts at ``RING_WRPTR``, so discarded lists leave no
   hole in the ring.
 
@@ -330,8 +339,10 @@ Offset Name                 Access Reset        Fields
 0x000  ``ID``               RO     0x5654_4601  Block identifier
 0x004  ``CTRL``             RW     0x0000_0000  [0] ``ENABLE``: lists are written to the ring; [1] ``STOP_ON_ERROR``
                                                 (section Stop on error)
-0x008  ``STATUS``           RO     --           [0] ``CORE_BUSY``: core reset or bank clear under way; [1] ``TILE_OPEN``;
-                                                [2] ``DRAINING``; [3] ``PRESET_PENDING``
+0x008  ``STATUS``           RO     --           [0] ``CORE_BUSY``: core reset or bank clear under way; [1] ``TILE_OPEN``:
+                                                1 while the dedupe holds an open tile, from the issue of its first key
+                                                or marker to the close of its list; [2] ``DRAINING``;
+                                                [3] ``PRESET_PENDING``
 0x00C  ``LOD``              RW     0x00F0_0000  [7:0] ``BIAS``, signed, 1/16 of a level; [15:8] ``MIN`` and [23:16]
                                                 ``MAX``, unsigned, 1/16 of a level
 0x010  ``RING_BASE_LO``     RW     0x0000_0000  [31:12] ring base address bits 31:12; bits 11:0 read zero
@@ -348,11 +359,17 @@ Offset Name                 Access Reset        Fields
 0x03C  ``AXI_ERRORS``       RC     0x0000_0000  Write responses with an error
 ====== ==================== ====== ============ ======================================================================
 
-RC counters are 32 bits, stop at their maximum and are cleared by a write of any value, by either reset, and by nothing
-else. A counter event in the cycle of its clearing write is lost. Writes to RO registers are ignored with a 0 response.
-Write strobes apply to RW registers by byte.
+Bits outside the fields read 0 and ignore writes. RC counters are 32 bits, stop at their maximum and are cleared by a
+write of any value, by either reset, and by nothing else. Either reset holds them at 0 while it lasts. A counter event
+in the cycle of its clearing write is lost. Writes to RO registers are ignored with a 0 response. Write strobes apply to
+RW registers by byte.
 
-The LOD fields are taken by the lanes at the start of each tile, so a write during a tile takes effect at the next one.
+The lanes take the LOD fields with the first beat of each tile, when it is sent on to them. That is once the beats
+before it and the tile's last record have been sent to the lanes and the lanes have room, at the earliest 2 cycles
+after the beat is accepted and 11 cycles after the last record is accepted. A write accepted before a tile's first
+beat applies to that tile. A write accepted later applies to it if the beat is sent on 3 or more cycles after the write
+is accepted, and otherwise from the next tile.
+
 ``TILE_COUNT`` is cleared by a core reset. It advances by one when a tile closes, and its low 19 bits are the tile epoch.
 At a wrap of those bits, and after a core reset, the banks are cleared before the next tile's keys are accepted.
 
@@ -362,7 +379,13 @@ reprogram. ``KEYS_DROPPED`` and ``SAMPLES_REJECTED`` add each list's header fiel
 it is written or discarded. The master writes one list at a time and takes the next once the addresses and beats of the
 one before are out, and up to four lists can wait for their responses. ``STATUS.DRAINING`` is high while a list is
 offered, being written or waiting for a response. It sends a write address at most every second cycle and a data beat in
-any cycle. Read data returns two register cycles after the read address is accepted.
+any cycle. ``s_axil_rvalid`` rises at the second ``reg_clk`` edge after the edge that accepts the read address.
+
+Counted from the ``reg_clk`` edge that accepts it, a write reaches the core after 3 core cycles for a counter clear or
+``TILE_PRESET`` and reaches the write master after 4 for ``CTRL`` and the ring registers, which every list that the
+master takes from then on samples, and a read returns an event in the counters and ``RING_WRPTR`` when its
+``s_axil_rvalid`` rises at least 4 cycles after a write response is taken at the port, or 7 cycles after the master
+takes a list.
 
 A write to ``TILE_PRESET`` sets ``PRESET_PENDING``. The preset is applied in the first cycle in which no tile is open and
 no list is draining; then ``TILE_COUNT`` takes the written value, every bank is cleared, and ``PRESET_PENDING`` falls.
@@ -383,8 +406,8 @@ at which ``AXI_ERRORS`` counts the response, that is, in the register cycle of t
 ``ENABLE`` even when its count is lost to a clearing write of ``AXI_ERRORS`` or the counter stands at its maximum.
 A ``CTRL`` write sets both bits at the same register clock edge. Software that wants no new list taken after a
 failed write sets both bits, and after handling the error writes ``ENABLE`` again. The lists that the master had
-already taken are still written (the one being sent and up to four waiting for their responses), so their responses, errors included, can come after that
-write and clear ``ENABLE`` once more.
+already taken are still written (the list already taken and up to four waiting for their responses), so their
+responses, errors included, can come after that write and clear ``ENABLE`` once more.
 
 The clear has the effect of a write of 0 to ``ENABLE`` in that register cycle:
 
