@@ -548,8 +548,9 @@ for the data, and the data never waits for the address. A fabric that takes a bu
 therefore slows the master down but cannot stop it, because the addresses go out in burst order and each place frees
 with the response to a burst whose data went first.
 
-The list's start is the cycle in which the master takes the offer. That is after the list before it has sent its
-addresses and beats, and while fewer than four lists wait for their responses. A ring write or a register reset spoils
+The list's start is the cycle in which the master takes the offer and samples the registers. That is as soon as the
+list before it has sent its addresses and beats, also while four lists wait for their responses, and the master starts
+sending the list once fewer than four wait. A ring write or a register reset spoils
 every list started before it, and a list started after it is written to the new ring from ``RING_WRPTR``. ``RING_WRPTR`` is published in list order, so it is
 always the end of a whole list, and a list discarded after its start leaves no hole, because the next list starts
 from ``RING_WRPTR`` again. The half is freed as soon as its entries have been read, so the dedupe can refill it while
@@ -689,7 +690,7 @@ one. The hold repair covers that, since it runs at both corners. Paths between `
 no clock path, so the derates on both trees count in full there. The constraints give the two ports no skew
 between them, so the block assumes that ``reg_clk`` reaches its port with ``core_clk``'s edge. How far it may lead
 or lag at each corner comes from the crossings' worst slack each way, and the chip integration notes (Clocks) give
-the figures of run 040: 21.9 ps of lead and 45.3 ps of lag, both bound at the fast corner. The input and output budgets count from the
+the figures that bind every version handed over. The input and output budgets count from the
 registers' mean arrival, and sign-off holds every register on a port path within 5% of the period (37 ps) of that
 mean.
 
@@ -770,12 +771,12 @@ Outcomes
 Case                Core side                          Register side                         Ports
 =================== ================================== ===================================== ================================
 Core reset alone    Pipelines, queues, the stores'     Registers keep their values. RC       ``smp_ready`` and ``rec_ready``
-                    tile state, the tile counter and   counters are cleared. ``CORE_BUSY``   stay low until the bank clear
+                    tile state, the tile counter and   counters are cleared. ``CORE_BUSY``   are low until the bank clear
                     the AXI4 master are cleared. The   reads 1 until the clear ends.         ends. No AXI4 valid. The
-                    banks are cleared after it. Lists                                        AXI4-Lite readies stay low.
+                    banks are cleared after it. Lists                                        AXI4-Lite readies are low.
                     not yet published are lost.
-Register reset      Tiles keep flowing. The lanes      Every register returns to its reset   The AXI4-Lite readies stay low
-alone               take the reset LOD values at the   value, and a transfer in progress     during the reset.
+Register reset      Tiles keep flowing. The lanes      Every register returns to its reset   The AXI4-Lite readies are low
+alone               take the reset LOD values at the   value, and a transfer in progress     until the reset ends.
                     next tile. Every started list is   ends without a response.
                     finished and not published. A
                     preset that the top still holds
@@ -789,9 +790,8 @@ the busy flag takes about six more to reach the ready registers, so ``smp_ready`
 cycles after the pin rises, within the 300 that the interface specification allows.
 
 No port accepts a transfer while the logic behind it is in reset. The ready outputs are registers, so they fall a few
-cycles after the pin. The tile buffer, the setup unit and the fabric stop's AXI4 port are reset with ``core_rst_n``, so
-nothing is offered on those links in that time. On ``reg_clk`` the slave's readies fall at the second register edge
-after ``core_rst_n`` falls at the latest, and a write completed before then takes effect.
+edges of their clock after the pin (interface specification, Clocks and resets). The tile buffer, the setup unit and
+the fabric stop's AXI4 port are reset with ``core_rst_n``, so nothing is offered on those links in that time.
 
 Modes and scan
 --------------
@@ -899,10 +899,10 @@ crossbar fill the 18 um wide strips along both sides.
 Pins
 ~~~~
 
-The south edge carries, from west to east, the sample link (x 100 to 200), the record link (x 204 to 277, under the
-spine) and the AXI4 master (x 281 to 380), each in bit order, on M5. The west edge carries the AXI4-Lite slave, the
-clocks, the resets and the scan ports within the strip (y 0.5 to 22), on M4 and M6. The order of every pin is in the
-chip integration notes.
+The south edge carries, from west to east, the sample link under lane 0's inner end, the record link under the spine
+and the AXI4 master under lane 1's inner end, each in bit order, on M5. The west edge carries the AXI4-Lite slave, the
+clocks, the resets and the scan ports within the strip, on M4 and M6. The span and order of every pin are in the chip
+integration notes.
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 
