@@ -5,14 +5,14 @@ Chiffon-VTF is one hard block, placed once behind each raster back-end's tile bu
 tile buffer and the setup record link from the setup unit, writes page lists to memory through an AXI4 master on the
 fabric stop, and is programmed through an AXI4-Lite slave. These notes give what chip integration needs around the
 block: its outline and pins, its clocks and resets, its power feed and its scan ports. The ports, formats and registers
-themselves are in the interface specification, and the reasoning behind the figures is in the plan. All positions and
-counts here are planned, because no layout of the block has been run yet.
+themselves are in the interface specification, and the reasoning behind the figures is in the plan. Positions and
+counts are those of the frozen layout.
 
 Outline
 -------
 
-The block is a 2:1 rectangle with its long side south, planned at 480.816 x 238.68 um and fixed at RTL freeze. Its
-origin is the south-west corner. Signals use M1 to M7, and M8 and M9 carry the block's power grid only. Every wide
+The block is 552.528 x 277.56 um (1.99:1) with its long side south, frozen with the RTL. Its origin is the south-west
+corner. Signals use M1 to M7, and M8 and M9 carry the block's power grid only. Every wide
 interface is on the south edge, and everything else is on the west edge. The north and east edges have no pins.
 
 South edge
@@ -26,12 +26,12 @@ by name. The pins are on M5, at least 0.096 um apart.
 ====== =================== =============================================================================== ====== ============
 Order  Interface           Pins, west to east                                                              Count  x (um)
 ====== =================== =============================================================================== ====== ============
-1      Sample link         ``smp_valid``, ``smp_ready``, ``smp_last``, ``smp_data[0]`` to                  259    100 to 200
-                           ``smp_data[255]``
-2      Setup record link   ``rec_valid``, ``rec_ready``, ``rec_last``, ``rec_data[0]`` to                  259    204 to 277
-                           ``rec_data[255]``
-3      AXI4 master         ``m_axi_awaddr[0..39]``, ``m_axi_awburst[0..1]``, ``m_axi_awlen[0..7]``,        206    281 to 380
-                           ``m_axi_awready``, ``m_axi_awsize[0..2]``, ``m_axi_awvalid``,
+1      Sample link         ``smp_valid``, ``smp_ready``, ``smp_last``, ``smp_data[0]`` to                  259    119.024 to
+                           ``smp_data[255]``                                                                      219.024
+2      Setup record link   ``rec_valid``, ``rec_ready``, ``rec_last``, ``rec_data[0]`` to                  259    223.344 to
+                           ``rec_data[255]``                                                                      329.184
+3      AXI4 master         ``m_axi_awaddr[0..39]``, ``m_axi_awburst[0..1]``, ``m_axi_awlen[0..7]``,        206    333.504 to
+                           ``m_axi_awready``, ``m_axi_awsize[0..2]``, ``m_axi_awvalid``,                          432.504
                            ``m_axi_wdata[0..127]``, ``m_axi_wlast``, ``m_axi_wready``,
                            ``m_axi_wstrb[0..15]``, ``m_axi_wvalid``, ``m_axi_bready``,
                            ``m_axi_bresp[0..1]``, ``m_axi_bvalid``
@@ -44,7 +44,7 @@ West edge
 ---------
 
 The west edge holds, from south to north, the AXI4-Lite slave, the clocks and resets, and the scan ports, all within the
-block's south strip (y 0.5 to 22 um) and on M4 and M6.
+block's south strip (y 0.5 to 22.18 um) and on M4 and M6.
 
 ====== =================== =============================================================================== ======
 Order  Group               Pins, south to north                                                            Count
@@ -52,8 +52,8 @@ Order  Group               Pins, south to north                                 
 1      AXI4-Lite slave     ``s_axil_*`` by name, each vector from bit 0, from                              106
                            ``s_axil_araddr[0]`` to ``s_axil_wvalid``
 2      Clocks and resets   ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``                        4
-3      Scan                ``scan_en``, ``scan_in[0]`` to ``scan_in[41]``, ``scan_out[0]`` to              85
-                           ``scan_out[41]``
+3      Scan                ``scan_en``, ``scan_in[0]`` to ``scan_in[45]``, ``scan_out[0]`` to              93
+                           ``scan_out[45]``
 ====== =================== =============================================================================== ======
 
 Clocks
@@ -65,26 +65,36 @@ between the two clocks as a synchronous path of one core period, so the two must
 constraints put no skew between the two ports; the crossings' slack, which already allows the specification's clock
 uncertainty (20 ps for setup, 8 ps for hold), is what the chip's clock plan may spend. If ``reg_clk``'s edge leads
 ``core_clk``'s at the pins, paths into ``reg_clk`` registers lose setup and paths out of them lose hold; if it lags,
-the other two. From the worst slack each way in run 044 (``make flat-timing``, across the levels, which equals the
-top's own timing on the partitions' views, ``make level-timing``):
+the other two. The worst slack each way at the base top in run 044 (``make flat-timing``, across the levels, which
+equals the top's own timing on the partitions' views, ``make level-timing``) is:
 
-=========== ========================================= ========================================= =========== ==========
-Corner      ``core_clk`` to ``reg_clk``, setup / hold ``reg_clk`` to ``core_clk``, setup / hold May lead by May lag by
-=========== ========================================= ========================================= =========== ==========
-Slow (SS)   +131.1 / +62.3 ps                         +134.5 / +66.3 ps                         66.3 ps     62.3 ps
-Fast (FF)   +397.1 / +31.7 ps                         +389.9 / +23.5 ps                         23.5 ps     31.7 ps
-=========== ========================================= ========================================= =========== ==========
+=========== ========================================= =========================================
+Corner      ``core_clk`` to ``reg_clk``, setup / hold ``reg_clk`` to ``core_clk``, setup / hold
+=========== ========================================= =========================================
+Slow (SS)   +131.1 / +62.3 ps                         +134.5 / +66.3 ps
+Fast (FF)   +397.1 / +31.7 ps                         +389.9 / +23.5 ps
+=========== ========================================= =========================================
 
-So ``reg_clk``'s rising edge must reach its pin no more than 23.5 ps before and no more than 31.7 ps after the
-``core_clk`` edge that it shares, at every corner; the fast corner binds both ways. Each figure is the least of a pair:
-the lead is bounded by the hold of ``reg_clk`` to ``core_clk`` paths (the ring read pointer into the core's ring
-stage at the fast corner), the lag by the hold of ``core_clk`` to ``reg_clk`` paths (a list counter into the AXI4-Lite
-read data). The same runs move ``reg_clk`` by each figure and read a worst crossing slack of 0.0 ps. The figures hold
-for this layout only, and the metal-only version's flat timing reads them again on its own layout; hold repair on a
-later layout changes them.
+The lead that ``reg_clk`` may take is bounded by the hold of ``reg_clk`` to ``core_clk`` paths (the ring read pointer
+into the core's ring stage at the fast corner), and the lag by the hold of ``core_clk`` to ``reg_clk`` paths (a list
+counter into the AXI4-Lite read data). The fast corner binds both ways. The chip's clock plan must hold to the last
+column of this table, which binds every version handed over:
 
-The port budgets count from the mean clock arrival at the block's port registers, which is its insertion delay from the
-clock pin: 515 ps for core_clk at the slow corner in release 1.4 (runs 043 and 044). The GPU balances its own tree to ours, so that the registers at the far ends of
+============================================== ========== ============== ============ ==============
+Figure (run 044)                               Base top   Top on the     Metal-only   Every version
+                                                          ECO lanes      top
+============================================== ========== ============== ============ ==============
+``reg_clk`` may lead ``core_clk`` at the pins  23.5 ps    23.5 ps        23.4 ps      23.4 ps
+``reg_clk`` may lag ``core_clk`` at the pins   31.7 ps    31.7 ps        31.8 ps      31.7 ps
+Port reference, ``core_clk`` at SS             515 ps     515 ps         515 ps       515 ps
+============================================== ========== ============== ============ ==============
+
+So ``reg_clk``'s rising edge must reach its pin within that lead before and that lag after the ``core_clk`` edge that
+it shares, at every corner. Flat timing moves ``reg_clk`` by each figure and reads a worst crossing slack of 0.0 ps.
+The figures hold for these layouts only, and hold repair on a later layout changes them.
+
+The port budgets count from the port reference, the mean clock arrival at the block's port registers, which is its
+insertion delay from the clock pin. The GPU balances its own tree to ours, so that the registers at the far ends of
 every link (the tile buffer, the setup unit, the fabric stop and the register master) are clocked at that same mean
 arrival. The delays outside the block are then at most the budgets below.
 
@@ -218,14 +228,12 @@ the change took. The rest stay free for later fixes in metal, with their inputs 
 chains.
 
 Each partition's timing views are written in a session of their own for each corner, from an SDC without the
-driving cells. The timing views give the partitions' clock insertion delay, which the top's tree balances against:
-the top's own registers sit at 624 to 654 ps on ``core_clk`` at the slow corner, so the port budgets above count from
-about 650 ps, not the 300 ps planned.
+driving cells. The timing views give the partitions' clock insertion delay, which the top's tree balances against,
+and so set the port reference (section Clocks).
 
 Open items
 ----------
 
 The README's Status section lists every item that is open at the figures' commit, with its best figure and its cause.
-Among them: the sign-off command's own static IR check of the top, whose rows start with 'tool:' because it draws
-each partition's current at one node (``make ir-top`` stands in), and full 128-key lists under a fabric that answers
-100 cycles late, which take 158 cycles a tile (tiles of up to 96 keys keep 128).
+Among them is the sign-off command's own static IR check of the top, whose rows start with 'tool:' because it draws
+each partition's current at one node (``make ir-top`` stands in).

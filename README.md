@@ -51,7 +51,7 @@ records and documents.
 | Static IR drop, top's grid under the whole current | 2.0% | 1.81% VDD, 1.66% VSS at the top; 1.84% / 1.68% on the ECO lanes and at the metal-only top; top and partition together at most 2.08% (dedupe, VSS) against 3.0% (`make ir-top`, `-eco`, `-metal-eco`); sign-off's own figure 3.56% / 3.89% (top), 3.93% / 4.29% (ECO and metal-only) open ('tool:') | run 044 |
 | Flat timing across the levels | no negative slack | met at every top: setup +17.6 ps (slow), hold +10.0 ps (fast; +5.1 ps on the ECO lanes and at the metal-only top); the outputs' worst hold +30.3 ps at `m_axi_wdata[4]` (fast), counted from the top's own port reference | `make flat-timing` and the ECO and metal-only levels' in run 044 |
 | `scan_en` timed | at every level and flat, both corners | worst setup / hold at the enable pins: lane +4,807.0 / +38.8 ps, dedupe +4,568.3 / +20.3 ps, top on the views +3,763.9 / +23.3 ps, flat +3,762.3 / +23.3 ps (metal-only top: hold +21.0 ps); budget 0 to 4 ns from the scan clock's edge | `make level-timing`, `make flat-timing` in run 044 |
-| `reg_clk` against `core_clk` at the pins | a figure for the chip's clock plan | may lead by 23.5 ps and lag by 31.7 ps (fast corner binds; 66.3 / 62.3 ps at the slow one); the metal-only top 23.4 / 31.8 ps | `make flat-timing` in run 044 |
+| `reg_clk` against `core_clk` at the pins | a figure for the chip's clock plan | the lead and lag that bind every version, in the integration notes (Clocks) | `make flat-timing` in run 044 |
 | SLVT share | at most 28% | lane 14.5%, dedupe 1.9%, top 1.4% of cells | floorplan check |
 | Scan chains | at most 2,000 flops, one clock | lane 8 x 1,379 to 1,381; dedupe 10 x 1,567 to 1,569; top 3 x 1,924 core + 1 x 221 reg, spare flops included; every chain flushes at every top | `make scan-shift` and the ECO and metal-only levels' in run 044 |
 | Channels between partitions | at most 10 um | 4.32 and 8.64 um | floorplan check |
