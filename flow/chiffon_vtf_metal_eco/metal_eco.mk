@@ -18,7 +18,7 @@ METAL_ECO_ONE_CORNER = $(TOP_PNR_ENV) MACRO_LEFS='$(TOP_ECO_LEFS)' MACRO_LIBS='$
 METAL_ECO_ENV = $(METAL_ECO_ONE_CORNER) FAST_LIBS='$(TOP_FF_LIBS)' FAST_MACRO_LIBS='$(call metal_eco_lane_libs,ff)'
 
 # synthesis of the patched top, the reference of sign-off's checks and of the equivalence job's hints
-$(METAL_ECO_DIR)/synth.stamp: FORCE
+$(METAL_ECO_DIR)/synth.stamp: $(call metal_eco_lane_libs,ss) FORCE
 	@[ -d $(METAL_ECO_SRC)/rtl ] || { echo "$(METAL_ECO): no patched RTL in $(METAL_ECO_SRC) (make metal-eco-src)"; false; }
 	@flow/common/stamp.sh $@ $(METAL_ECO_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(TOP_SYNTH_LIBS) $(call metal_eco_lane_libs,ss)
 $(METAL_ECO_DIR)/synth/synth.v: $(METAL_ECO_DIR)/synth.stamp
