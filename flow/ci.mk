@@ -1,6 +1,6 @@
 # Continuous integration: make ci
 # Sign-off's source checks at every level, the flow at full size as far as it goes, sign-off's early check
-# on each placed layout, the flow's own figures, the floorplan check and the equivalence of each level's
+# on each level's layout, the flow's own figures, the floorplan check and the equivalence of each level's
 # last netlist with its RTL, and the late change's ECO on the lane through routing, its layout checks, its
 # count of changed instances and its equivalence. A project check that fails passes here only while signoff/pending lists its key.
 
@@ -20,6 +20,14 @@ gate = if $(2); then echo "ci: $(1) passed"; \
 # a log without one fails
 no_negative = { slack=$$(sed -n 's/^worst slack $(2) //p' $(1) | tail -1); \
 	echo "worst slack $(2) $${slack:-missing} ps in $(1)"; [ -n "$$slack" ] && awk -v s="$$slack" 'BEGIN { exit !(s >= 0) }'; }
+
+# $(call no_negative_at,LOG,setup|hold,slow|fast): the last 'slack: CHECK CORNER' line of LOG is not negative; a log
+# without one fails
+no_negative_at = { slack=$$(sed -n 's/^slack: $(2) $(3) \([^ ]*\) ps$$/\1/p' $(1) | tail -1); \
+	echo "worst $(2) slack at $(3) $${slack:-missing} ps in $(1)"; [ -n "$$slack" ] && awk -v s="$$slack" 'BEGIN { exit !(s >= 0) }'; }
+
+# $(call no_violations,REPORT): REPORT exists and lists nothing, or its first lines are shown
+no_violations = { [ -f $(1) ] || { echo "no report $(1)"; false; }; } && { ! grep -q . $(1) || { head -20 $(1); false; }; }
 
 # $(call no_markers,LOG): the router's last count of violations in LOG is 0; a log without one fails
 no_markers = { count=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(1) | tail -1); \
@@ -58,14 +66,15 @@ ci-eco-figures:
 	@$(call gate,eco_repair_drc,! grep -q 'Number of violations' $(LANE_ECO_DIR)/logs/4_repair.log || $(call no_markers,$(LANE_ECO_DIR)/logs/4_repair.log))
 	@$(call gate,eco_setup,$(call no_negative,$(LANE_ECO_DIR)/logs/6_final.log,max))
 	@$(call gate,eco_hold,$(call no_negative,$(LANE_ECO_DIR)/logs/6_final.log,min))
-	@$(call gate,eco_electrical,! grep -q . $(LANE_ECO_DIR)/reports/final_electrical.txt)
+	@$(call gate,eco_electrical,$(call no_violations,$(LANE_ECO_DIR)/reports/final_electrical.txt))
 	@$(MAKE) --no-print-directory eco-count-bad
 	@$(call gate,scan_shift_vtf_lane_eco,$(MAKE) --no-print-directory scan-shift-vtf_lane_eco)
 
-# sign-off's early check of constraints and taps on each placed layout
+# sign-off's early check of constraints and taps on each placed layout, or on the layout of a level that places
+# nothing of its own
 ci-early-%:
 	@mkdir -p $(CI_LOG)
-	$(MAKE) early-$* > $(CI_LOG)/early-$*.log 2>&1 || { tail -40 $(CI_LOG)/early-$*.log; false; }
+	@$(call gate,early_$*,$(MAKE) early-$* > $(CI_LOG)/early-$*.log 2>&1 || { tail -40 $(CI_LOG)/early-$*.log; false; })
 	@tail -1 $(CI_LOG)/early-$*.log
 
 # a routed level: legal placement and macros, a supply grid in one piece, every net routed without a short
@@ -80,7 +89,7 @@ ci-layout-%:
 # ECO stage (which routes only when it changed something) and the final slack at both corners
 ci-figures-%:
 	@$(call gate,place_slack_$*,$(call no_negative,$(call level_dir,$*)/logs/2_place.log,max))
-	@$(call gate,place_electrical_$*,! grep -q . $(call level_dir,$*)/reports/place_electrical.txt)
+	@$(call gate,place_electrical_$*,$(call no_violations,$(call level_dir,$*)/reports/place_electrical.txt))
 	@$(if $(filter $(TOP),$*),$(MAKE) --no-print-directory ci-top-figures,$(MAKE) --no-print-directory ci-route-figures-$*)
 ci-route-figures-%:
 	@$(call gate,route_setup_$*,$(call no_negative,build/$*/logs/4_route.log,max))
@@ -92,7 +101,7 @@ ci-top-figures:
 	@$(call gate,eco_drc_$(TOP),! grep -q 'Number of violations' $(TOP_DIR)/logs/5_eco.log || $(call no_markers,$(TOP_DIR)/logs/5_eco.log))
 	@$(call gate,final_setup_$(TOP),$(call no_negative,$(TOP_DIR)/logs/6_final.log,max))
 	@$(call gate,final_hold_$(TOP),$(call no_negative,$(TOP_DIR)/logs/6_final.log,min))
-	@$(call gate,final_electrical_$(TOP),! grep -q . $(TOP_DIR)/reports/final_electrical.txt)
+	@$(call gate,final_electrical_$(TOP),$(call no_violations,$(TOP_DIR)/reports/final_electrical.txt))
 
 # floorplan and scan targets, and at the top also the check's own bad input
 ci-floorplan-%:
@@ -145,14 +154,16 @@ ci:
 	done; \
 	if [[ "$$failures" == *ci-flow-$(TOP)* ]]; then echo "ci: the late change's steps not run, the top's flow failed"; \
 	  record ci-flow-$(ECO_LEVEL) 1; else $(MAKE) --no-print-directory ci-flow-$(ECO_LEVEL); record ci-flow-$(ECO_LEVEL) $$?; fi; \
-	for step in ci-eco-layout ci-eco-figures ci-equivalence-$(ECO_LEVEL); do \
+	for step in ci-early-$(ECO_LEVEL) ci-early-$(TOP)_eco ci-eco-layout ci-eco-figures \
+	  ci-equivalence-$(ECO_LEVEL); do \
 	  if [[ " $$failures " == *" ci-flow-$(ECO_LEVEL) "* ]]; then echo "ci: $$step not run, its flow failed"; record $$step 1; \
 	  else $(MAKE) --no-print-directory $$step; record $$step $$?; fi; \
 	done; \
 	if [[ "$$failures" == *ci-flow-$(ECO_LEVEL)* || "$$failures" == *metal-eco-src* ]]; then \
 	  echo "ci: the metal-only change's steps not run, the late change's flow or the patched copy failed"; \
 	  record ci-flow-$(METAL_LEVEL) 1; else $(MAKE) --no-print-directory ci-flow-$(METAL_LEVEL); record ci-flow-$(METAL_LEVEL) $$?; fi; \
-	for step in ci-metal-eco-layout ci-equivalence-$(METAL_LEVEL) bench-top-stop; do \
+	for step in ci-early-$(METAL_LEVEL) ci-metal-eco-layout ci-metal-eco-figures \
+	  ci-equivalence-$(METAL_LEVEL) bench-top-stop; do \
 	  if [[ " $$failures " == *" ci-flow-$(METAL_LEVEL) "* ]]; then echo "ci: $$step not run, its flow failed"; record $$step 1; \
 	  else $(MAKE) --no-print-directory $$step; record $$step $$?; fi; \
 	done; \
@@ -163,7 +174,7 @@ ci:
 	[ "$$failed" = 0 ]
 
 .PHONY: ci ci-flow-$(TOP) ci-top-figures ci-flow-$(ECO_LEVEL) ci-eco-layout ci-eco-figures ci-flow-$(METAL_LEVEL) \
-	ci-metal-eco-layout
+	ci-metal-eco-layout ci-metal-eco-figures
 
 # the metal-only change: its synthesis and the change on the top's routed layout to GDS, then its layout against
 # the routed top that it starts from (legal placement, grid, routing, and the base layers, pins and upper metals kept)
@@ -175,3 +186,12 @@ ci-metal-eco-layout:
 	signoff run signoff/$(METAL_LEVEL).toml --only placement,macros,grid,routing,frozen --out build/signoff/$(METAL_LEVEL).layout \
 		> $(CI_LOG)/layout-$(METAL_LEVEL).log 2>&1 || { tail -40 $(CI_LOG)/layout-$(METAL_LEVEL).log; false; }
 	@tail -1 $(CI_LOG)/layout-$(METAL_LEVEL).log
+
+# the metal-only change's own figures: the worst setup and hold at each corner on its extracted wires, and its
+# slew, capacitance and fanout report
+ci-metal-eco-figures:
+	@$(call gate,metal_eco_setup_slow,$(call no_negative_at,$(METAL_ECO_DIR)/logs/6_metal_eco.log,setup,slow))
+	@$(call gate,metal_eco_setup_fast,$(call no_negative_at,$(METAL_ECO_DIR)/logs/6_metal_eco.log,setup,fast))
+	@$(call gate,metal_eco_hold_slow,$(call no_negative_at,$(METAL_ECO_DIR)/logs/6_metal_eco.log,hold,slow))
+	@$(call gate,metal_eco_hold_fast,$(call no_negative_at,$(METAL_ECO_DIR)/logs/6_metal_eco.log,hold,fast))
+	@$(call gate,metal_eco_electrical,$(call no_violations,$(METAL_ECO_DIR)/reports/metal_eco_electrical.txt))

@@ -1,5 +1,6 @@
 # Late change of the lane as an ECO on the frozen lane's routed database:
-#   make vtf_lane_eco, or one stage: synth-, cones-, patch-, place-, route-, repair-, final-, gds-, views-vtf_lane_eco
+#   make vtf_lane_eco, or one stage: synth-, cones-, patch-, place-, route-, repair-, final-, gds-, views-,
+#   early-vtf_lane_eco
 # Included by the Makefile after the partitions, whose lane variables it uses. LANE_ECO_SRC holds the patched
 # sources (make eco-src), LANE_ECO_START the frozen lane's build folder.
 
@@ -138,9 +139,13 @@ $(LANE_ECO_DIR)/$(LANE_ECO).png: $(LANE_ECO_DIR)/6_final.odb flow/common/picture
 		INPUT_DEF=$(LANE_ECO_DIR)/6_final.def OUTPUT=$@)
 picture-$(LANE_ECO): $(LANE_ECO_DIR)/$(LANE_ECO).png
 
+# constraints and taps on the ECO's placement
+early-$(LANE_ECO): $(LANE_ECO_DIR)/2_place.odb
+	signoff run signoff/$(LANE_ECO).toml --early $(LANE_ECO_DIR)/2_place.def
+
 $(LANE_ECO): gds-$(LANE_ECO) views-$(LANE_ECO)
 .PHONY: synth-$(LANE_ECO) cones-$(LANE_ECO) patch-$(LANE_ECO) place-$(LANE_ECO) route-$(LANE_ECO) repair-$(LANE_ECO) \
-	final-$(LANE_ECO) gds-$(LANE_ECO) views-$(LANE_ECO) picture-$(LANE_ECO) $(LANE_ECO)
+	final-$(LANE_ECO) gds-$(LANE_ECO) views-$(LANE_ECO) picture-$(LANE_ECO) early-$(LANE_ECO) $(LANE_ECO)
 
 # changed instances against the frozen lane, at most 3%; the check must fail on a copy of the frozen DEF
 # with 4% of its instances moved by one site
@@ -178,10 +183,15 @@ $(TOP_ECO_DIR)/6_final.gds: $(TOP_ECO_DIR)/gds.stamp
 		corner_gds,$(TOP_VT)) $(abspath $(TOP_ECO_PART_GDS)),$(TOP_MEMORIES),$(TOP_ECO_DIR)/logs/6_gds.log)
 gds-$(TOP)_eco: $(TOP_ECO_DIR)/6_final.gds
 
+# constraints and taps on the layout that this level is signed off on, the top's own, with the ECO lane's views
+early-$(TOP)_eco: $(LANE_ECO_VIEWS)/vtf_lane_ss.lib
+	@[ -f $(TOP_DIR)/6_final.def ] || { echo "early: no $(TOP_DIR)/6_final.def (make $(TOP))"; false; }
+	signoff run signoff/$(TOP)_eco.toml --early $(TOP_DIR)/6_final.def
+
 # flat timing across the levels with the ECO lane in every lane's place
 flat-timing-$(TOP)_eco: $(LANE_ECO_DIR)/6_final.odb
 	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(TOP_ECO_DIR)/flat_timing flat_dir_vtf_lane=$(LANE_ECO_DIR)
-.PHONY: gds-$(TOP)_eco flat-timing-$(TOP)_eco
+.PHONY: gds-$(TOP)_eco early-$(TOP)_eco flat-timing-$(TOP)_eco
 
 # scan shift through every chain of the ECO lane's final netlist, as for the frozen lane
 scan-shift-$(LANE_ECO): $(LANE_ECO_DIR)/6_final.odb
