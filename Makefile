@@ -7,6 +7,7 @@
 #   make pictures             pictures of the final layouts in doc/
 #   make early-vtf_lane       sign-off's early check of constraints and taps on the placed layout
 #   make check-vtf_lane       the floorplan and scan check on the placed layout
+#   make slvt-vtf_lane        the SLVT share of the final layout
 #   make lint                 the RTL of every level
 
 SHELL := /bin/bash

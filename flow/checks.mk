@@ -259,11 +259,26 @@ scan-enable-bad: flat-parasitics-vtf_lane
 		|| { echo "scan-enable-bad: not the expected failure"; false; }
 	@echo "scan-enable-bad: the check fails where scan_en is held, as expected"
 
-checks-bad: unit-lane-bad xcheck-bad scan-shift-bad flat-timing-bad ir-top-bad prerequisites-bad scan-enable-bad
-checks: unit xcheck scan-shift flat-timing ir-top level-timing
+# The SLVT share must fail on the lane's final DEF with every second LVT cell swapped to its SLVT twin.
+SLVT_BAD_DIR := $(CHECKS_DIR)/slvt_bad
+slvt-bad: $(vtf_lane_DIR)/6_final.odb
+	@mkdir -p $(SLVT_BAD_DIR)
+	@awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		inside && $$1 == "-" && $$3 ~ /_ASAP7_75t_L$$/ && swapped++ % 2 == 0 { sub(/_L$$/, "_SL", $$3) } { print }' \
+		$(vtf_lane_DIR)/6_final.def > $(SLVT_BAD_DIR)/vtf_lane.def
+	@if python3 scripts/slvt_share.py --level vtf_lane --def $(SLVT_BAD_DIR)/vtf_lane.def \
+		$(foreach lef,$(call corner_lefs,$(vtf_lane_VT)) $(call macro_lefs,$(vtf_lane_MACROS)),--lef $(lef)) \
+		> $(SLVT_BAD_DIR)/run.txt; then cat $(SLVT_BAD_DIR)/run.txt; echo "slvt-bad: the check passed the swapped cells"; false; fi
+	@rm -f $(SLVT_BAD_DIR)/vtf_lane.def
+	@grep '^FAIL SLVT share: [0-9.]* % of [0-9]* cells' $(SLVT_BAD_DIR)/run.txt \
+		|| { cat $(SLVT_BAD_DIR)/run.txt; echo "slvt-bad: not the expected failure"; false; }
+	@echo "slvt-bad: the check fails on the swapped cells as expected"
+
+checks-bad: unit-lane-bad xcheck-bad scan-shift-bad flat-timing-bad ir-top-bad prerequisites-bad scan-enable-bad slvt-bad
+checks: unit xcheck scan-shift flat-timing ir-top level-timing slvt-vtf_lane slvt-vtf_dedupe slvt-chiffon_vtf
 
 .PHONY: unit unit-lane unit-dedupe unit-top unit-lane-bad xcheck xcheck-bad scan-shift scan-shift-bad flat-timing \
-	flat-timing-bad flat-reference-bad level-timing scan-enable-bad checks checks-bad
+	flat-timing-bad flat-reference-bad level-timing scan-enable-bad slvt-bad checks checks-bad
 
 # partition benches at their own ports: lane latency (at most 14) and dedupe lookup (at most 7)
 PARTITION_BENCH_DIR := $(CHECKS_DIR)/partition

@@ -1,8 +1,9 @@
 # Continuous integration: make ci
 # Sign-off's source checks at every level, the flow at full size as far as it goes, sign-off's early check
-# on each level's layout, the flow's own figures, the floorplan check and the equivalence of each level's
-# last netlist with its RTL, and the late change's ECO on the lane through routing, its layout checks, its
-# count of changed instances and its equivalence. A project check that fails passes here only while signoff/pending lists its key.
+# on each level's layout, the flow's own figures, the floorplan check, the SLVT share of each final layout and
+# the equivalence of each level's last netlist with its RTL, and the late change's ECO on the lane through routing,
+# its layout checks, its count of changed instances and its equivalence. A project check that fails passes here
+# only while signoff/pending lists its key.
 
 LEVELS := vtf_lane vtf_dedupe chiffon_vtf
 ECO_LEVEL := vtf_lane_eco
@@ -103,6 +104,11 @@ ci-top-figures:
 	@$(call gate,final_hold_$(TOP),$(call no_negative,$(TOP_DIR)/logs/6_final.log,min))
 	@$(call gate,final_electrical_$(TOP),$(call no_violations,$(TOP_DIR)/reports/final_electrical.txt))
 
+# SLVT share of each final layout, and with the lane's also the check's bad input
+ci-slvt-%:
+	@$(call gate,slvt_$*,$(MAKE) -s slvt-$*)
+	@$(if $(filter vtf_lane,$*),$(MAKE) --no-print-directory slvt-bad)
+
 # floorplan and scan targets, and at the top also the check's own bad input
 ci-floorplan-%:
 	@$(call gate,floorplan_$*,$(MAKE) -s check-$*)
@@ -134,7 +140,7 @@ ci-equivalence-%:
 # Every step runs, so that one run shows every failure. The partitions' flows run side by side. A level's
 # layout steps run only once its flow has passed, and the top's only once both partitions' have, and
 # count as failed otherwise.
-ci_layout_steps = ci-early ci-figures ci-floorplan ci-layout ci-equivalence
+ci_layout_steps = ci-early ci-figures ci-floorplan ci-slvt ci-layout ci-equivalence
 ci:
 	@$(MAKE) --no-print-directory prerequisites
 	@passed=0; failed=0; failures=; \
@@ -154,7 +160,7 @@ ci:
 	done; \
 	if [[ "$$failures" == *ci-flow-$(TOP)* ]]; then echo "ci: the late change's steps not run, the top's flow failed"; \
 	  record ci-flow-$(ECO_LEVEL) 1; else $(MAKE) --no-print-directory ci-flow-$(ECO_LEVEL); record ci-flow-$(ECO_LEVEL) $$?; fi; \
-	for step in ci-early-$(ECO_LEVEL) ci-early-$(TOP)_eco ci-eco-layout ci-eco-figures \
+	for step in ci-early-$(ECO_LEVEL) ci-early-$(TOP)_eco ci-eco-layout ci-eco-figures ci-slvt-$(ECO_LEVEL) \
 	  ci-equivalence-$(ECO_LEVEL); do \
 	  if [[ " $$failures " == *" ci-flow-$(ECO_LEVEL) "* ]]; then echo "ci: $$step not run, its flow failed"; record $$step 1; \
 	  else $(MAKE) --no-print-directory $$step; record $$step $$?; fi; \
@@ -162,7 +168,7 @@ ci:
 	if [[ "$$failures" == *ci-flow-$(ECO_LEVEL)* || "$$failures" == *metal-eco-src* ]]; then \
 	  echo "ci: the metal-only change's steps not run, the late change's flow or the patched copy failed"; \
 	  record ci-flow-$(METAL_LEVEL) 1; else $(MAKE) --no-print-directory ci-flow-$(METAL_LEVEL); record ci-flow-$(METAL_LEVEL) $$?; fi; \
-	for step in ci-early-$(METAL_LEVEL) ci-metal-eco-layout ci-metal-eco-figures \
+	for step in ci-early-$(METAL_LEVEL) ci-metal-eco-layout ci-metal-eco-figures ci-slvt-$(METAL_LEVEL) \
 	  ci-equivalence-$(METAL_LEVEL) bench-top-stop; do \
 	  if [[ " $$failures " == *" ci-flow-$(METAL_LEVEL) "* ]]; then echo "ci: $$step not run, its flow failed"; record $$step 1; \
 	  else $(MAKE) --no-print-directory $$step; record $$step $$?; fi; \

@@ -1,6 +1,6 @@
 # Flow of the top level on the partitions' final views, from synthesis to GDS and hand-off views:
 #   make chiffon_vtf, or one stage: synth-chiffon_vtf, floorplan-, place-, groute-, cts-, route-, eco-, final-,
-#   gds-, views-, picture-, early-, check-
+#   gds-, views-, picture-, early-, check-, slvt-
 # Included by the Makefile after the partitions, whose variables and views it uses.
 
 TOP := chiffon_vtf
@@ -160,6 +160,11 @@ check-$(TOP): $(TOP_DIR)/2_place.odb $(TOP_PART_DEFS)
 		$(foreach lef,$(TECH_LEF) $(call corner_lefs,$(TOP_VT)) $(TOP_ABSTRACT_LEFS) $(TOP_PART_LEFS),--lef $(lef)) \
 		$(foreach part,$(TOP_PARTITIONS),--part $(part)=$($(part)_DIR)/2_place.def)
 
+# SLVT share of the final layout, after the clock tree, routing and ECO stage have repaired with SLVT
+slvt-$(TOP): $(TOP_DIR)/6_final.odb
+	python3 scripts/slvt_share.py --level $(TOP) --def $(TOP_DIR)/6_final.def \
+		$(foreach lef,$(call corner_lefs,$(TOP_VT)) $(TOP_ABSTRACT_LEFS),--lef $(lef))
+
 # The check must fail on the bad floorplan in tests/cases/floorplan, with only the strip and grid passing.
 check-floorplan-bad:
 	@cd tests/cases/floorplan && ! python3 ../../../scripts/check_floorplan.py --level $(TOP) --def bad_top.def \
@@ -170,7 +175,7 @@ check-floorplan-bad:
 
 $(TOP): gds-$(TOP) groute-$(TOP)
 .PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) groute-$(TOP) cts-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) \
-	gds-$(TOP) views-$(TOP) early-$(TOP) check-$(TOP) check-floorplan-bad $(TOP)
+	gds-$(TOP) views-$(TOP) early-$(TOP) check-$(TOP) slvt-$(TOP) check-floorplan-bad $(TOP)
 
 # continuous integration
 include flow/ci.mk

@@ -1,5 +1,5 @@
 # The top's metal-only change (CTRL.STOP_ON_ERROR) on the routed top of this release, with the ECO lanes:
-#   make chiffon_vtf_metal_eco, or one step: synth-, route-, gds-, views-, early-, equivalence-, scan-shift-,
+#   make chiffon_vtf_metal_eco, or one step: synth-, route-, gds-, views-, early-, slvt-, equivalence-, scan-shift-,
 #   flat-timing-, xcheck-chiffon_vtf_metal_eco and ir-top-metal-eco
 # Included by the Makefile after the top's flow and the late change's, whose variables it uses. METAL_ECO_SRC
 # holds the patched copy that make metal-eco-src writes.
@@ -79,9 +79,12 @@ $(METAL_ECO_VIEWS)/$(TOP).gds: $(METAL_ECO_DIR)/6_final.gds
 	@cp $< $@
 views-$(METAL_ECO): $(foreach view,$(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib $(TOP).v $(TOP).spef,$(METAL_ECO_VIEWS)/$(view))
 
-# constraints and taps on the changed layout, which places no cell of its own
+# constraints and taps on the changed layout, which places no cell of its own, and its SLVT share
 early-$(METAL_ECO): $(METAL_ECO_DIR)/6_final.odb
 	signoff run signoff/$(METAL_ECO).toml --early $(METAL_ECO_DIR)/6_final.def
+slvt-$(METAL_ECO): $(METAL_ECO_DIR)/6_final.odb
+	python3 scripts/slvt_share.py --level $(METAL_ECO) --def $(METAL_ECO_DIR)/6_final.def \
+		$(foreach lef,$(call corner_lefs,$(TOP_VT)) $(TOP_ECO_LEFS),--lef $(lef))
 
 $(METAL_ECO): gds-$(METAL_ECO) synth-$(METAL_ECO)
 
@@ -145,11 +148,11 @@ ir-top-metal-eco:
 		grep -E '^ir_top: (pass|FAIL|ERROR|PASS)' $(IR_DIR)_metal_eco/run.log || tail -5 $(IR_DIR)_metal_eco/run.log; exit $$status
 
 .PHONY: equivalence-$(METAL_ECO)-bad picture-$(METAL_ECO) synth-$(METAL_ECO) route-$(METAL_ECO) gds-$(METAL_ECO) views-$(METAL_ECO) $(METAL_ECO) equivalence-$(METAL_ECO) \
-	early-$(METAL_ECO) scan-shift-$(METAL_ECO) flat-timing-$(METAL_ECO) xcheck-$(METAL_ECO) ir-top-metal-eco
+	early-$(METAL_ECO) slvt-$(METAL_ECO) scan-shift-$(METAL_ECO) flat-timing-$(METAL_ECO) xcheck-$(METAL_ECO) ir-top-metal-eco
 
 # make signoff runs the level after the other tops, then its own checks
 VIEW_LEVELS += $(METAL_ECO)
 SIGNOFF_TOPS += $(METAL_ECO)
 SIGNOFF_BUILDS += $(METAL_ECO)
-SIGNOFF_CHECKS += scan-shift-$(METAL_ECO) flat-timing-$(METAL_ECO) xcheck-$(METAL_ECO) ir-top-metal-eco \
+SIGNOFF_CHECKS += scan-shift-$(METAL_ECO) flat-timing-$(METAL_ECO) xcheck-$(METAL_ECO) ir-top-metal-eco slvt-$(METAL_ECO) \
 	bench-top-stop bench-stop-bad equivalence-$(METAL_ECO)-bad

@@ -156,9 +156,14 @@ check-$(1): $$($(1)_DIR)/2_place.odb
 	python3 scripts/check_floorplan.py --level $(1) --def $$($(1)_DIR)/2_place.def --settings flow/$(1)/settings.mk \
 		$$(foreach lef,$(TECH_LEF) $$(call corner_lefs,$$($(1)_VT)) $$(call macro_lefs,$$($(1)_MACROS)),--lef $$(lef))
 
+# SLVT share of the final layout, since the clock tree and routing repair with SLVT after the floorplan check
+slvt-$(1): $$($(1)_DIR)/6_final.odb
+	python3 scripts/slvt_share.py --level $(1) --def $$($(1)_DIR)/6_final.def \
+		$$(foreach lef,$$(call corner_lefs,$$($(1)_VT)) $$(call macro_lefs,$$($(1)_MACROS)),--lef $$(lef))
+
 $(1): abstract-$(1) gds-$(1)
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1) views-$(1) \
-	abstract-$(1) early-$(1) check-$(1) $(1)
+	abstract-$(1) early-$(1) check-$(1) slvt-$(1) $(1)
 endef
 
 ABSTRACT_STAGE ?= cts

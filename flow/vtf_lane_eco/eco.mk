@@ -1,6 +1,6 @@
 # Late change of the lane as an ECO on the frozen lane's routed database:
-#   make vtf_lane_eco, or one stage: synth-, cones-, patch-, place-, route-, repair-, final-, gds-, views-,
-#   early-vtf_lane_eco
+#   make vtf_lane_eco, or one stage: synth-, cones-, patch-, place-, route-, repair-, final-, gds-, views-, early-,
+#   slvt-vtf_lane_eco
 # Included by the Makefile after the partitions, whose lane variables it uses. LANE_ECO_SRC holds the patched
 # sources (make eco-src), LANE_ECO_START the frozen lane's build folder.
 
@@ -139,13 +139,16 @@ $(LANE_ECO_DIR)/$(LANE_ECO).png: $(LANE_ECO_DIR)/6_final.odb flow/common/picture
 		INPUT_DEF=$(LANE_ECO_DIR)/6_final.def OUTPUT=$@)
 picture-$(LANE_ECO): $(LANE_ECO_DIR)/$(LANE_ECO).png
 
-# constraints and taps on the ECO's placement
+# constraints and taps on the ECO's placement, and the SLVT share of its final layout
 early-$(LANE_ECO): $(LANE_ECO_DIR)/2_place.odb
 	signoff run signoff/$(LANE_ECO).toml --early $(LANE_ECO_DIR)/2_place.def
+slvt-$(LANE_ECO): $(LANE_ECO_DIR)/6_final.odb
+	python3 scripts/slvt_share.py --level $(LANE_ECO) --def $(LANE_ECO_DIR)/6_final.def \
+		$(foreach lef,$(LANE_ECO_LEFS),--lef $(lef))
 
 $(LANE_ECO): gds-$(LANE_ECO) views-$(LANE_ECO)
 .PHONY: synth-$(LANE_ECO) cones-$(LANE_ECO) patch-$(LANE_ECO) place-$(LANE_ECO) route-$(LANE_ECO) repair-$(LANE_ECO) \
-	final-$(LANE_ECO) gds-$(LANE_ECO) views-$(LANE_ECO) picture-$(LANE_ECO) early-$(LANE_ECO) $(LANE_ECO)
+	final-$(LANE_ECO) gds-$(LANE_ECO) views-$(LANE_ECO) picture-$(LANE_ECO) early-$(LANE_ECO) slvt-$(LANE_ECO) $(LANE_ECO)
 
 # changed instances against the frozen lane, at most 3%; the check must fail on a copy of the frozen DEF
 # with 4% of its instances moved by one site
@@ -218,4 +221,4 @@ equivalence-$(TOP)_eco: $(LANE_ECO_VIEWS)/vtf_lane_ss.lib
 SIGNOFF_PARTITIONS += $(LANE_ECO)
 SIGNOFF_TOPS += $(TOP)_eco
 SIGNOFF_BUILDS += gds-$(TOP)_eco
-SIGNOFF_CHECKS += eco-count eco-count-bad scan-shift-$(LANE_ECO) flat-timing-$(TOP)_eco
+SIGNOFF_CHECKS += eco-count eco-count-bad scan-shift-$(LANE_ECO) flat-timing-$(TOP)_eco slvt-$(LANE_ECO)
