@@ -8,6 +8,7 @@
 #   make early-vtf_lane       sign-off's early check of constraints and taps on the placed layout
 #   make check-vtf_lane       the floorplan and scan check on the placed layout
 #   make slvt-vtf_lane        the SLVT share of the final layout
+#   make view-arcs-vtf_lane   the scan ports' arcs in the level's Liberty views
 #   make lint                 the RTL of every level
 
 SHELL := /bin/bash

@@ -274,11 +274,45 @@ slvt-bad: $(vtf_lane_DIR)/6_final.odb
 		|| { cat $(SLVT_BAD_DIR)/run.txt; echo "slvt-bad: not the expected failure"; false; }
 	@echo "slvt-bad: the check fails on the swapped cells as expected"
 
-checks-bad: unit-lane-bad xcheck-bad scan-shift-bad flat-timing-bad ir-top-bad prerequisites-bad scan-enable-bad slvt-bad
-checks: unit xcheck scan-shift flat-timing ir-top level-timing slvt-vtf_lane slvt-vtf_dedupe slvt-chiffon_vtf
+# Every scan port has its arcs in each level's Liberty views at every corner: setup and hold at scan_en and each
+# scan_in, and clock to output at each scan_out, so that the level above can time the 4 ns scan budgets through them.
+# Each level names its views' folder, its cell and its number of chains.
+view_arcs_vtf_lane = $(vtf_lane_VIEWS) vtf_lane $(vtf_lane_CHAINS)
+view_arcs_vtf_dedupe = $(vtf_dedupe_VIEWS) vtf_dedupe $(vtf_dedupe_CHAINS)
+view_arcs_chiffon_vtf = $(TOP_VIEWS) $(TOP) $(scan_chains_chiffon_vtf)
+view_arcs_vtf_lane_eco = $(LANE_ECO_VIEWS) vtf_lane $(vtf_lane_CHAINS)
+view_arcs_chiffon_vtf_metal_eco = $(METAL_ECO_VIEWS) $(TOP) $(scan_chains_chiffon_vtf)
+view_arcs_libs = $(foreach corner,ss tt ff,$(word 1,$(view_arcs_$(1)))/$(word 2,$(view_arcs_$(1)))_$(corner).lib)
+VIEW_ARC_LEVELS := vtf_lane vtf_dedupe chiffon_vtf vtf_lane_eco chiffon_vtf_metal_eco
+$(addprefix view-arcs-,$(VIEW_ARC_LEVELS)): view-arcs-%: views-%
+	python3 scripts/scan_arcs.py --chains $(word 3,$(view_arcs_$*)) $(call view_arcs_libs,$*)
+
+# The check must fail on the top's slow view written from the functional constraints less set_driving_cell alone,
+# which hold scan_en and take setup off the top's own chain inputs: no arc at scan_en, and only hold at scan_in[0].
+# The Liberty writer leaves out exceptions with -to, so that view still has the other chain ports' arcs.
+VIEW_ARCS_BAD := $(CHECKS_DIR)/view_arcs_bad
+view-arcs-bad: $(TOP_VIEWS)/$(TOP).spef
+	@mkdir -p $(VIEW_ARCS_BAD)
+	@grep -v set_driving_cell $(TOP_SDC) > $(VIEW_ARCS_BAD)/$(TOP).sdc
+	@$(call run_pnr,flow/common/views.tcl,$(VIEW_ARCS_BAD)/views_ss.log,$(TOP_VIEW_ENV) SDC=$(VIEW_ARCS_BAD)/$(TOP).sdc \
+		CORNER=ss INPUT_SPEF=$< CELL_LIBS='$(TOP_SS_LIBS)' MACRO_LIBS='$(call top_macro_libs,ss)' \
+		OUTPUT_LIB=$(VIEW_ARCS_BAD)/$(TOP)_ss.lib)
+	@if python3 scripts/scan_arcs.py --chains $(scan_chains_chiffon_vtf) $(VIEW_ARCS_BAD)/$(TOP)_ss.lib > $(VIEW_ARCS_BAD)/run.txt; then \
+		cat $(VIEW_ARCS_BAD)/run.txt; echo "view-arcs-bad: the check passed the held and cut scan ports"; false; fi
+	@for expected in 'scan_en: no setup and no hold arc' 'scan_in\[0\]: no setup arc'; do \
+		grep -q ": $$expected$$" $(VIEW_ARCS_BAD)/run.txt || { cat $(VIEW_ARCS_BAD)/run.txt; \
+		echo "view-arcs-bad: nothing says $$expected"; exit 1; }; done
+	@grep '^FAIL' $(VIEW_ARCS_BAD)/run.txt
+	@echo "view-arcs-bad: the check fails on the view with scan_en held and no setup at the top's chain inputs, as expected"
+
+checks-bad: unit-lane-bad xcheck-bad scan-shift-bad flat-timing-bad ir-top-bad prerequisites-bad scan-enable-bad slvt-bad \
+	view-arcs-bad
+checks: unit xcheck scan-shift flat-timing ir-top level-timing slvt-vtf_lane slvt-vtf_dedupe slvt-chiffon_vtf \
+	view-arcs-vtf_lane view-arcs-vtf_dedupe view-arcs-chiffon_vtf
 
 .PHONY: unit unit-lane unit-dedupe unit-top unit-lane-bad xcheck xcheck-bad scan-shift scan-shift-bad flat-timing \
-	flat-timing-bad flat-reference-bad level-timing scan-enable-bad slvt-bad checks checks-bad
+	flat-timing-bad flat-reference-bad level-timing scan-enable-bad slvt-bad view-arcs-bad \
+	$(addprefix view-arcs-,$(VIEW_ARC_LEVELS)) checks checks-bad
 
 # partition benches at their own ports: lane latency (at most 14) and dedupe lookup (at most 7)
 PARTITION_BENCH_DIR := $(CHECKS_DIR)/partition

@@ -124,11 +124,15 @@ gds-$(TOP): $(TOP_DIR)/6_final.gds
 # hand-off views from the final layout, as the partitions' (views-PART): SPEF and resolved constraints of both
 # modes, Liberty at each corner in a session of its own from the constraints without set_driving_cell, on the
 # partitions' views at that corner, LEF, netlist and GDS
+# The Liberty's constraints also leave scan_en free and drop the false paths on the chain ports, so that the views
+# carry arcs for scan_en and every scan_in and scan_out, whose 4 ns budgets the GPU times through them.
 TOP_VIEWS := $(TOP_DIR)/views
 TOP_VIEW_ENV = $(TOP_PNR_ENV) INPUT_DB=$(TOP_DIR)/6_final.odb CLOCK_TREE_BUILT=1
 $(TOP_VIEWS)/$(TOP).sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
-	@grep -v set_driving_cell $< > $@
+	@grep -v -e set_driving_cell -e '^set_case_analysis 0 \[get_ports scan_en\]' \
+		-e '^set_false_path .*\$$\(partition_chain_in\|scan_out_ports\|top_chain_in\)$$' $< > $@
+	@! grep -qE '^set_(case_analysis|false_path).*(scan|chain)' $@ || { echo "views: a scan port is still held or cut in $@"; rm -f $@; false; }
 $(TOP_VIEWS)/$(TOP).spef: $(TOP_DIR)/6_final.odb flow/common/views.tcl
 	@mkdir -p $(@D)
 	@echo "views: $(TOP) parasitics and constraints"

@@ -155,4 +155,4 @@ VIEW_LEVELS += $(METAL_ECO)
 SIGNOFF_TOPS += $(METAL_ECO)
 SIGNOFF_BUILDS += $(METAL_ECO)
 SIGNOFF_CHECKS += scan-shift-$(METAL_ECO) flat-timing-$(METAL_ECO) xcheck-$(METAL_ECO) ir-top-metal-eco slvt-$(METAL_ECO) \
-	bench-top-stop bench-stop-bad equivalence-$(METAL_ECO)-bad
+	bench-top-stop bench-stop-bad equivalence-$(METAL_ECO)-bad view-arcs-$(METAL_ECO)

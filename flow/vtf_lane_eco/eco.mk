@@ -221,4 +221,4 @@ equivalence-$(TOP)_eco: $(LANE_ECO_VIEWS)/vtf_lane_ss.lib
 SIGNOFF_PARTITIONS += $(LANE_ECO)
 SIGNOFF_TOPS += $(TOP)_eco
 SIGNOFF_BUILDS += gds-$(TOP)_eco
-SIGNOFF_CHECKS += eco-count eco-count-bad scan-shift-$(LANE_ECO) flat-timing-$(TOP)_eco slvt-$(LANE_ECO)
+SIGNOFF_CHECKS += eco-count eco-count-bad scan-shift-$(LANE_ECO) flat-timing-$(TOP)_eco slvt-$(LANE_ECO) view-arcs-$(LANE_ECO)
