@@ -1,6 +1,6 @@
 # Flow of the top level on the partitions' final views, from synthesis to GDS and hand-off views:
 #   make chiffon_vtf, or one stage: synth-chiffon_vtf, floorplan-, place-, groute-, cts-, route-, eco-, final-,
-#   gds-, views-, picture-, early-, check-
+#   gds-, views-, picture-, early-, check-, slvt-
 # Included by the Makefile after the partitions, whose variables and views it uses.
 
 TOP := chiffon_vtf
@@ -124,11 +124,15 @@ gds-$(TOP): $(TOP_DIR)/6_final.gds
 # hand-off views from the final layout, as the partitions' (views-PART): SPEF and resolved constraints of both
 # modes, Liberty at each corner in a session of its own from the constraints without set_driving_cell, on the
 # partitions' views at that corner, LEF, netlist and GDS
+# The Liberty's constraints also leave scan_en free and drop the false paths on the chain ports, so that the views
+# carry arcs for scan_en and every scan_in and scan_out, whose 4 ns budgets the GPU times through them.
 TOP_VIEWS := $(TOP_DIR)/views
 TOP_VIEW_ENV = $(TOP_PNR_ENV) INPUT_DB=$(TOP_DIR)/6_final.odb CLOCK_TREE_BUILT=1
 $(TOP_VIEWS)/$(TOP).sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
-	@grep -v set_driving_cell $< > $@
+	@grep -v -e set_driving_cell -e '^set_case_analysis 0 \[get_ports scan_en\]' \
+		-e '^set_false_path .*\$$\(partition_chain_in\|scan_out_ports\|top_chain_in\)$$' $< > $@
+	@! grep -qE '^set_(case_analysis|false_path).*(scan|chain)' $@ || { echo "views: a scan port is still held or cut in $@"; rm -f $@; false; }
 $(TOP_VIEWS)/$(TOP).spef: $(TOP_DIR)/6_final.odb flow/common/views.tcl
 	@mkdir -p $(@D)
 	@echo "views: $(TOP) parasitics and constraints"
@@ -160,6 +164,11 @@ check-$(TOP): $(TOP_DIR)/2_place.odb $(TOP_PART_DEFS)
 		$(foreach lef,$(TECH_LEF) $(call corner_lefs,$(TOP_VT)) $(TOP_ABSTRACT_LEFS) $(TOP_PART_LEFS),--lef $(lef)) \
 		$(foreach part,$(TOP_PARTITIONS),--part $(part)=$($(part)_DIR)/2_place.def)
 
+# SLVT share of the final layout, after the clock tree, routing and ECO stage have repaired with SLVT
+slvt-$(TOP): $(TOP_DIR)/6_final.odb
+	python3 scripts/slvt_share.py --level $(TOP) --def $(TOP_DIR)/6_final.def \
+		$(foreach lef,$(call corner_lefs,$(TOP_VT)) $(TOP_ABSTRACT_LEFS),--lef $(lef))
+
 # The check must fail on the bad floorplan in tests/cases/floorplan, with only the strip and grid passing.
 check-floorplan-bad:
 	@cd tests/cases/floorplan && ! python3 ../../../scripts/check_floorplan.py --level $(TOP) --def bad_top.def \
@@ -170,7 +179,7 @@ check-floorplan-bad:
 
 $(TOP): gds-$(TOP) groute-$(TOP)
 .PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) groute-$(TOP) cts-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) \
-	gds-$(TOP) views-$(TOP) early-$(TOP) check-$(TOP) check-floorplan-bad $(TOP)
+	gds-$(TOP) views-$(TOP) early-$(TOP) check-$(TOP) slvt-$(TOP) check-floorplan-bad $(TOP)
 
 # continuous integration
 include flow/ci.mk
