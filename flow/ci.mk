@@ -34,6 +34,10 @@ no_violations = { [ -f $(1) ] || { echo "no report $(1)"; false; }; } && { ! gre
 no_markers = { count=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(1) | tail -1); \
 	echo "$${count:-missing} router violations in $(1)"; [ "$$count" = 0 ]; }
 
+# $(call routed_if_changed,LOG): a stage that routes only when it changed something left LOG, and if it routed,
+# the router's last count is 0
+routed_if_changed = { [ -f $(1) ] || { echo "no log $(1)"; false; }; } && { ! grep -q 'Number of violations' $(1) || $(call no_markers,$(1)); }
+
 # sources: design.json, the RTL's portable forms, the benches, coverage and the mutants, two cores a level,
 # since the three levels run beside the partitions' flows
 ci-design-%:
@@ -64,7 +68,7 @@ ci-eco-layout:
 # the count of changed instances with its bad input, and scan shift through the lane's chains
 ci-eco-figures:
 	@$(call gate,eco_route_drc,$(call no_markers,$(LANE_ECO_DIR)/logs/3_route.log))
-	@$(call gate,eco_repair_drc,! grep -q 'Number of violations' $(LANE_ECO_DIR)/logs/4_repair.log || $(call no_markers,$(LANE_ECO_DIR)/logs/4_repair.log))
+	@$(call gate,eco_repair_drc,$(call routed_if_changed,$(LANE_ECO_DIR)/logs/4_repair.log))
 	@$(call gate,eco_setup,$(call no_negative,$(LANE_ECO_DIR)/logs/6_final.log,max))
 	@$(call gate,eco_hold,$(call no_negative,$(LANE_ECO_DIR)/logs/6_final.log,min))
 	@$(call gate,eco_electrical,$(call no_violations,$(LANE_ECO_DIR)/reports/final_electrical.txt))
@@ -99,7 +103,7 @@ ci-route-figures-%:
 ci-top-figures:
 	@$(call gate,strip_overflow_$(TOP),grep -q 'congestion: .* 0 of them in the south strip' $(TOP_DIR)/logs/3_groute.log)
 	@$(call gate,route_drc_$(TOP),$(call no_markers,$(TOP_DIR)/logs/4_route.log))
-	@$(call gate,eco_drc_$(TOP),! grep -q 'Number of violations' $(TOP_DIR)/logs/5_eco.log || $(call no_markers,$(TOP_DIR)/logs/5_eco.log))
+	@$(call gate,eco_drc_$(TOP),$(call routed_if_changed,$(TOP_DIR)/logs/5_eco.log))
 	@$(call gate,final_setup_$(TOP),$(call no_negative,$(TOP_DIR)/logs/6_final.log,max))
 	@$(call gate,final_hold_$(TOP),$(call no_negative,$(TOP_DIR)/logs/6_final.log,min))
 	@$(call gate,final_electrical_$(TOP),$(call no_violations,$(TOP_DIR)/reports/final_electrical.txt))
