@@ -84,7 +84,7 @@
       "+test=errors",
       "+test=fabric_holds",
       "+test=epoch",
-      "+test=control",
+      "+test=control_ring",
       "+test=core_reset",
       "+test=reset_lengths +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_lengths +verilator+rand+reset+2 +verilator+seed+29 +seed=7"

@@ -77,6 +77,7 @@
       "+test=fabric",
       "+test=epoch",
       "+test=control",
+      "+test=ring_races",
       "+test=core_reset",
       "+test=reset_lengths +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_lengths +verilator+rand+reset+2 +verilator+seed+29 +seed=7"

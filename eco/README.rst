@@ -7,8 +7,8 @@ patches against the checkout. ``make eco-src`` copies ``rtl/``, ``sim/``, ``tb/`
 writes the test vectors again from the patched generator. The checkout's own files are left as they are.
 
 The patches apply to the checkout's files without fuzz. ``benches.patch`` was last written against the top testbench
-of release 1.4, with its cases ``row_hold`` and ``end_hold``. They were started on commit
-``532fa34`` and carried onto the later commits by three-way merges of the work tree.
+with its cases ``ring_publish`` and ``reset_start``, and ``model.patch`` against the model's ring rules with waiting
+lists. They were started on commit ``532fa34`` and carried onto the later commits by three-way merges of the work tree.
 
 =========================== =====================================================================================
 Patch                       Contents
@@ -75,7 +75,8 @@ Patch                    Contents
 These patches apply to the copy in ``build/eco/src``, not to the checkout. ``eco/make_stop_patches.sh WORK`` writes
 them as ``diff -u`` of each file of that copy against its changed version in the work tree ``WORK`` (by default
 ``build/stop_work``), so ``make eco-src`` must have run on the current checkout first. They were written against the
-copy made from commit ``8ebc1b0``.
+copy made from commit ``8ebc1b0``; ``stop_model.patch`` and ``stop_benches.patch`` were last written against the copy
+with the top bench's ``ring_publish`` and ``reset_start`` cases.
 
 The bench's new cases are selected with ``+test=``:
 
@@ -94,7 +95,7 @@ Case                   Checks
 ``stop_resets``        Register reset clears the bit, errors counted during a register reset, core reset keeps
                        both bits, responses owed at a core reset, and an error just before a core reset
 ``stop_on_error``      The five cases above in one run
-``control_stop``       ``+test=control`` followed by ``stop_on_error``
+``control_stop``       ``+test=control``, ``ring_publish`` and ``reset_start``, followed by ``stop_on_error``
 ====================== ======================================================================================
 
 ``stop_timing`` fails unless every pair of values met an error in the write's own register cycle, and unless some
@@ -114,4 +115,5 @@ Target                     Runs
 
 The sign-off of this level reads ``designs/chiffon_vtf_metal_eco.json``, a copy of ``designs/chiffon_vtf_eco.json``
 on ``build/metal_eco/src``. Sign-off takes at most twelve bench runs, so ``+test=control_stop`` stands in that file
-where the late change's level has ``+test=control``.
+where the late change's level has ``+test=control_ring`` (``+test=control`` followed by ``ring_publish`` and
+``reset_start``, which the base top runs as ``+test=control`` and ``+test=ring_races``).

@@ -495,10 +495,10 @@
    task automatic case_errors();
      start_unit(4);
      run_scenario(SCENARIO_ERRORS);
-@@ -1922,6 +1958,7 @@
-       "control": case_control();
-       "core_reset": case_core_reset();
-       "reset_lengths": case_reset_lengths();
+@@ -2303,6 +2339,7 @@
+         case_ring_publish();
+         case_reset_start();
+       end
 +      "mip_clamp": case_mip_clamp();
        default: fail({"unknown test ", tests});
      endcase

@@ -1,7 +1,7 @@
 --- a/tb/chiffon_vtf_tb.sv
 +++ b/tb/chiffon_vtf_tb.sv
-@@ -1929,6 +1929,588 @@
-     short_check($sformatf("%s reset %0d cycles after a list's response", core ? "core" : "register", offset));
+@@ -2299,6 +2299,588 @@
+     end
    endtask
  
 +  // Stop on error
@@ -589,9 +589,9 @@
    // Sequencer
    initial begin
      string tests;
-@@ -1959,6 +2541,16 @@
-       "core_reset": case_core_reset();
-       "reset_lengths": case_reset_lengths();
+@@ -2340,6 +2922,18 @@
+         case_reset_start();
+       end
        "mip_clamp": case_mip_clamp();
 +      "stop_on_error": case_stop_on_error();
 +      "stop_readback": case_stop_readback();
@@ -601,6 +601,8 @@
 +      "stop_resets": case_stop_resets();
 +      "control_stop": begin
 +        case_control();
++        case_ring_publish();
++        case_reset_start();
 +        case_stop_on_error();
 +      end
        default: fail({"unknown test ", tests});

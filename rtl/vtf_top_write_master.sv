@@ -5,7 +5,7 @@
 // behind its header and sent in INCR bursts that end at every 16-beat boundary, so no burst crosses 4 KB. Once a list's
 // beats and addresses are out we take the next one, and up to four lists wait for their responses in a queue. The write
 // pointer moves past a list after its last response, in list order, unless a ring write or a register reset came after
-// the list's start.
+// the list's start, in the cycle of its last response included.
 module vtf_top_write_master (
   input  logic         clk,
   input  logic         reset,
@@ -220,14 +220,15 @@ module vtf_top_write_master (
   assign ring_event = ring_toggle != ring_toggle_seen || register_reset;
 
   // List start. While unspoiled lists are in flight the next list goes on from the end of the last one, otherwise it
-  // starts at the published pointer.
+  // starts at the published pointer, which no list publishes in a ring event's cycle. The register reset's mark arrives
+  // here two cycles before the registers' reset values, so a list that starts under the mark takes ENABLE as 0.
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       list_tile <= offer_tile;
       list_count <= offer_count;
       list_dropped <= offer_dropped;
       list_rejected <= offer_rejected;
-      sampled_enable <= ring_enable;
+      sampled_enable <= ring_enable && !register_reset;
       sampled_base <= ring_base_page;
       sampled_size <= ring_size;
       sampled_read <= ring_read_pointer;
@@ -380,10 +381,11 @@ module vtf_top_write_master (
                 !m_axi_wvalid;
 
   // A list joins the queue in its first write cycle. Responses come back in burst order, so the last burst of the
-  // oldest list completes that list.
+  // oldest list completes that list. A ring event sets the stale marks only at the next edge, so a ring event in the
+  // cycle of the last response spoils the list too; a list that starts in that cycle takes the published pointer.
   assign flight_push = state == WRITE && header_pending;
   assign list_complete = response && burst_last[burst_head];
-  assign publish = list_complete && !flight_stale[flight_head];
+  assign publish = list_complete && !flight_stale[flight_head] && !ring_event;
   assign late_discard = list_complete && !publish;
 
   always_ff @(posedge clk) begin

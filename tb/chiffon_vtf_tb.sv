@@ -1893,6 +1893,376 @@ module chiffon_vtf_tb;
     short_check($sformatf("%s reset %0d cycles after a list's response", core ? "core" : "register", offset));
   endtask
 
+  // Ring races: a ring write or a register reset at a list's boundary, judged at the ports
+  //
+  // A trial sends list A of the last_beats scenario (64 keys, 33 beats) and list B right behind it (25 keys, 14 beats,
+  // four sample beats), so that B is offered while A drains and starts as soon as A's addresses and beats are out. We
+  // record the trial's bursts, beats and responses, the register reset's start, and the core edge after the register
+  // clock edge at which a register write takes effect, which is the first edge that sees the slave's B response high.
+  bit race_recording = 1'b0;
+  longint race_aw_address [$];
+  int race_aw_beats [$];
+  longint race_aw_cycles [$];
+  longint race_w_cycles [$];
+  longint race_b_cycles [$];
+  longint race_write_cycles [$];
+  longint race_reset_cycle = -1;
+  bit race_lite_b_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (race_recording) begin
+      if (m_axi_awvalid && m_axi_awready) begin
+        race_aw_address.push_back(longint'(m_axi_awaddr));
+        race_aw_beats.push_back(int'(m_axi_awlen) + 1);
+        race_aw_cycles.push_back(cycle);
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        race_w_cycles.push_back(cycle);
+      end
+      if (m_axi_bvalid && m_axi_bready) begin
+        race_b_cycles.push_back(cycle);
+      end
+      if (s_axil_bvalid && !race_lite_b_seen) begin
+        race_write_cycles.push_back(cycle);
+      end
+      if (!reg_rst_n && race_reset_cycle < 0) begin
+        race_reset_cycle = cycle;
+      end
+    end
+    race_lite_b_seen = s_axil_bvalid;
+  end
+
+  function automatic int race_list_beats(int tile);
+    int keys = tile_field(tile, 5);
+    return 1 + ((keys < LIST_ENTRIES ? keys : LIST_ENTRIES) + 1) / 2;
+  endfunction
+
+  // Ring offsets run modulo the ring's beats
+  function automatic int ring_offset(int offset);
+    return offset % (ring_pages * 256);
+  endfunction
+
+  function automatic int ring_distance(int from, int to);
+    return (to - from + ring_pages * 256) % (ring_pages * 256);
+  endfunction
+
+  // A's bursts are the trial's first bursts up to A's beats
+  function automatic int race_bursts_of_a(int list_beats);
+    int beats = 0;
+    foreach (race_aw_beats[index]) begin
+      if (beats == list_beats) begin
+        return index;
+      end
+      beats += race_aw_beats[index];
+    end
+    return race_aw_beats.size();
+  endfunction
+
+  // A and B sent at a chosen core clock phase after a register clock edge, both optional, since either may be spoiled
+  task automatic race_send(input int phase);
+    int first = int'(case_scenarios[SCENARIO_LAST_BEATS][31:0]);
+    race_aw_address.delete();
+    race_aw_beats.delete();
+    race_aw_cycles.delete();
+    race_w_cycles.delete();
+    race_b_cycles.delete();
+    race_write_cycles.delete();
+    race_reset_cycle = -1;
+    @(posedge reg_clk);
+    repeat (phase) @(posedge core_clk);
+    #(drive_offset);
+    race_recording = 1'b1;
+    tiles_optional = 1'b1;
+    send_tile(first);
+    send_tile(first + 1);
+    tiles_optional = 1'b0;
+    while (race_aw_address.size() == 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // A ring write (RING_SIZE with its own value, or RING_BASE_LO with a new base) takes effect in one of the register
+  // cycles around A's last response. Whatever its cycle, RING_WRPTR never moves back and names only the ends of lists
+  // published in order. B goes on from A's end when it started before the write or A was published, and starts at
+  // RING_WRPTR in the new ring otherwise. Each list is counted once, as written or as discarded.
+  //
+  // A hit is a trial in which the master sees the write, takes A's last response and starts B in one core cycle. The
+  // write then takes effect (the slave raises its B response) at the register edge one core cycle before A's last
+  // handshake, and B's first address is taken six core cycles after that handshake (fit check, header, address).
+  int race_hits = 0;
+
+  task automatic ring_publish_trial(input int phase, input int offset, input bit new_base, input string what);
+    logic [31:0] value;
+    logic [39:0] old_base = ring_base;
+    logic [39:0] next_base = ring_base;
+    int first = int'(case_scenarios[SCENARIO_LAST_BEATS][31:0]);
+    int a_beats = race_list_beats(first);
+    int b_beats = race_list_beats(first + 1);
+    int start;
+    int previous;
+    int pointer;
+    int bursts_a;
+    int b_offset = -1;
+    bit b_new = 1'b0;
+    int written;
+    longint write_cycle = -1;
+    longint response_cycle = -1;
+    longint b_cycle = -1;
+    string ring_name = "";
+    string trial;
+
+    read_register(REG_RING_WRPTR, value);
+    start = int'(value);
+    if (start != ring_read) begin
+      fail($sformatf("%s: RING_WRPTR %0d before the trial, read pointer %0d", what, start, ring_read));
+    end
+    if (new_base) begin
+      next_base = MEMORY_BASE + 40'((old_base == MEMORY_BASE + 40'(2 * 4096) ? 6 : 2) * 4096);
+    end
+    race_send(phase);
+    wait_cycles(offset);
+    axil_order = 0;
+    if (new_base) begin
+      write_register(REG_RING_BASE_LO, next_base[31:0]);
+    end else begin
+      write_register(REG_RING_SIZE, ring_pages);
+    end
+
+    // RING_WRPTR while the lists complete
+    previous = start;
+    for (int poll = 0; poll < 8; poll++) begin
+      read_register(REG_RING_WRPTR, value);
+      pointer = int'(value);
+      if (pointer != start && pointer != ring_offset(start + a_beats) && pointer != ring_offset(start + b_beats) &&
+          pointer != ring_offset(start + a_beats + b_beats)) begin
+        fail($sformatf("%s: RING_WRPTR %0d is no list's end from %0d (lists of %0d and %0d beats)", what, pointer,
+                       start, a_beats, b_beats));
+      end
+      if (ring_distance(start, pointer) < ring_distance(start, previous)) begin
+        fail($sformatf("%s: RING_WRPTR moved back from %0d to %0d", what, previous, pointer));
+      end
+      previous = pointer;
+    end
+    wait_status_idle(100);
+    race_recording = 1'b0;
+    read_register(REG_RING_WRPTR, value);
+    pointer = int'(value);
+    if (ring_distance(start, pointer) < ring_distance(start, previous)) begin
+      fail($sformatf("%s: RING_WRPTR moved back from %0d to %0d", what, previous, pointer));
+    end
+
+    // B's first burst, and in which ring
+    bursts_a = race_bursts_of_a(a_beats);
+    if (race_aw_address.size() > bursts_a) begin
+      longint address = race_aw_address[bursts_a];
+      b_new = new_base && address >= longint'(next_base) && address < longint'(next_base) + 16 * ring_pages * 256;
+      b_offset = int'((address - longint'(b_new ? next_base : old_base)) >> 4);
+      b_cycle = race_aw_cycles[bursts_a];
+    end
+    if (bursts_a > 0 && race_b_cycles.size() >= bursts_a) begin
+      response_cycle = race_b_cycles[bursts_a - 1];
+    end
+    if (race_write_cycles.size() > 0) begin
+      write_cycle = race_write_cycles[0];
+    end
+    if (race_write_cycles.size() == 1 && write_cycle == response_cycle && b_cycle == response_cycle + 6) begin
+      race_hits++;
+    end
+    if (b_new) begin
+      ring_name = " of the new ring";
+    end
+    trial = $sformatf("%s: write at %0d, A's last response at %0d, B's first burst at %0d", what, write_cycle,
+                      response_cycle, b_cycle);
+    trial = $sformatf("%s, RING_WRPTR %0d to %0d, B from %0d%s", trial, start, pointer, b_offset, ring_name);
+    if (trace_registers) begin
+      $display("%s", trial);
+    end
+
+    // The outcomes that the ring rules allow: A and B spoiled, A published and B spoiled behind it, A spoiled and B
+    // from RING_WRPTR, both published
+    written = -1;
+    if (pointer == start && b_offset == ring_offset(start + a_beats) && !b_new) begin
+      written = 0;
+    end else if (pointer == ring_offset(start + a_beats) && b_offset == ring_offset(start + a_beats) && !b_new) begin
+      written = 1;
+    end else if (pointer == ring_offset(start + b_beats) && b_offset == start && b_new == new_base) begin
+      written = 1;
+    end else if (pointer == ring_offset(start + a_beats + b_beats) && b_offset == ring_offset(start + a_beats) &&
+                 b_new == new_base) begin
+      written = 2;
+    end
+    if (written < 0) begin
+      fail({trial, ", which the ring rules do not allow"});
+      written = 0;
+    end
+
+    // With the size written, the lists up to RING_WRPTR are read from the ring. A new base leaves what was published
+    // in the old ring, so only the counters are checked.
+    if (new_base) begin
+      expected.delete();
+      lists_checked = written;
+      lists_missing = 2 - written;
+      ring_base = next_base;
+      ring_read = pointer;
+      write_register(REG_RING_RDPTR, pointer);
+    end else begin
+      service_ring();
+      while (expected.size() > 0) begin
+        void'(expected.pop_front());
+        lists_missing++;
+      end
+      if (lists_checked != written) begin
+        fail($sformatf("%s: %0d lists read from the ring, %0d expected", trial, lists_checked, written));
+      end
+    end
+    check_counters(what);
+  endtask
+
+  // Responses 2 to 4 cycles after each burst's last beat move A's last response around B's start, and the write is
+  // swept over the register cycles around that response
+  task automatic case_ring_publish();
+    string register_name;
+    start_unit(2);
+    for (int variant = 0; variant < 2; variant++) begin
+      if (variant == 0) begin
+        register_name = "RING_SIZE";
+      end else begin
+        register_name = "RING_BASE_LO";
+      end
+      race_hits = 0;
+      for (int latency = 2; latency <= 4; latency++) begin
+        b_latency_min = latency;
+        b_latency_max = latency;
+        for (int offset = 42; offset < 50; offset++) begin
+          for (int phase = 0; phase < 2; phase++) begin
+            ring_publish_trial(phase, offset, variant == 1,
+                               $sformatf("%s written %0d cycles after A's first burst, phase %0d, responses %0d late",
+                                         register_name, offset, phase, latency));
+          end
+        end
+      end
+      $display("ring_publish: %0d trials with the %s write, A's last response and B's start in one cycle", race_hits,
+               register_name);
+      if (race_hits == 0) begin
+        fail($sformatf("no %s write took effect in the cycle of A's last response and B's start", register_name));
+      end
+    end
+    b_latency_min = 2;
+    b_latency_max = 6;
+  endtask
+
+  // Register reset as list B starts. A list of two beats moves RING_WRPTR from 0 and stays unread. A is then written
+  // from RING_WRPTR and answered 30 cycles after each burst, so the reset spoils it, and the reset starts in each core
+  // cycle around A's last beat. B either starts before the reset, goes on from A's end in the old ring and is spoiled,
+  // or starts with the reset under way and is discarded; it is never written from another offset. Afterwards
+  // RING_WRPTR is 0 and no list is counted as written.
+  int reset_distances [$];
+  bit reset_b_written [$];
+
+  task automatic reset_start_trial(input int phase, input int offset, input string what);
+    logic [31:0] value;
+    logic [39:0] old_base = ring_base;
+    int first = int'(case_scenarios[SCENARIO_LAST_BEATS][31:0]);
+    int a_beats = race_list_beats(first);
+    int b_beats = race_list_beats(first + 1);
+    int start;
+    int bursts_a;
+    int b_sent = 0;
+    int distance;
+    string outcome;
+    string trial;
+
+    b_latency_min = 2;
+    b_latency_max = 6;
+    send_tile(int'(case_scenarios[SCENARIO_EXAMPLE][31:0]));
+    wait_status_idle(100);
+    expected.delete();
+    read_register(REG_RING_WRPTR, value);
+    start = int'(value);
+
+    b_latency_min = 30;
+    b_latency_max = 30;
+    race_send(phase);
+    wait_cycles(offset);
+    reg_reset(REG_RESET_MIN_CYCLES);
+    wait_status_idle(100);
+    race_recording = 1'b0;
+
+    bursts_a = race_bursts_of_a(a_beats);
+    distance = race_w_cycles.size() >= a_beats ? int'(race_reset_cycle - race_w_cycles[a_beats - 1]) : 1 << 20;
+    for (int index = bursts_a; index < race_aw_beats.size(); index++) begin
+      b_sent += race_aw_beats[index];
+    end
+    if (b_sent > 0) begin
+      outcome = $sformatf("B written from %0d", int'((race_aw_address[bursts_a] - longint'(old_base)) >> 4));
+    end else begin
+      outcome = "B discarded";
+    end
+    trial = $sformatf("%s: reset %0d cycles after A's last beat, A from %0d, %s", what, distance, start, outcome);
+    if (trace_registers) begin
+      $display("%s", trial);
+    end
+    if (bursts_a == 0 || race_aw_address[0] != longint'(old_base) + 16 * start) begin
+      fail({trial, ": A was not written from RING_WRPTR"});
+    end
+    if (b_sent > 0 && (b_sent != b_beats ||
+                       race_aw_address[bursts_a] != longint'(old_base) + 16 * ring_offset(start + a_beats))) begin
+      fail({trial, $sformatf(": B (%0d beats) must go on from A's end (%0d) in the old ring, or be discarded", b_sent,
+                             ring_offset(start + a_beats))});
+    end
+    reset_distances.push_back(distance);
+    reset_b_written.push_back(b_sent > 0);
+
+    // A's discard comes after the reset; B's is lost when the reset clears it
+    expect_register(REG_RING_WRPTR, 32'd0, {trial, ": RING_WRPTR after the register reset"});
+    expect_counter(REG_LISTS_WRITTEN, 0, {trial, ": LISTS_WRITTEN"});
+    read_register(REG_LISTS_DISCARDED, value);
+    if (value != 1 && value != 2) begin
+      fail($sformatf("%s: LISTS_DISCARDED reads %0d, expected A's discard and perhaps B's", trial, value));
+    end
+    expected.delete();
+    configure_ring(phase == 0 ? 2 : 6, 2);
+    write_register(REG_CTRL, 32'd1);
+    clear_counters();
+  endtask
+
+  task automatic case_reset_start();
+    int lowest = 1 << 20;
+    int highest = -(1 << 20);
+    bit discarded_seen = 1'b0;
+    bit written_seen = 1'b0;
+    start_unit(2);
+    reset_distances.delete();
+    reset_b_written.delete();
+    for (int offset = 40; offset < 51; offset++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        reset_start_trial(phase, offset,
+                          $sformatf("register reset %0d cycles after A's first burst, phase %0d", offset, phase));
+      end
+    end
+    b_latency_min = 2;
+    b_latency_max = 6;
+
+    // The resets must cover B's start: B written in some trials and discarded in others, with the reset's start
+    // taking every cycle between
+    foreach (reset_distances[index]) begin
+      lowest = reset_distances[index] < lowest ? reset_distances[index] : lowest;
+      highest = reset_distances[index] > highest ? reset_distances[index] : highest;
+      discarded_seen |= !reset_b_written[index];
+      written_seen |= reset_b_written[index];
+    end
+    for (int distance = lowest; distance <= highest; distance++) begin
+      if (!(distance inside {reset_distances})) begin
+        fail($sformatf("no register reset started %0d cycles after A's last beat", distance));
+      end
+    end
+    $display("reset_start: resets from %0d to %0d cycles after A's last beat, B written %0d, B discarded %0d", lowest,
+             highest, written_seen, discarded_seen);
+    if (!discarded_seen || !written_seen) begin
+      fail("the register resets did not cover B's start");
+    end
+  endtask
+
   // Sequencer
   initial begin
     string tests;
@@ -1922,6 +2292,17 @@ module chiffon_vtf_tb;
       "control": case_control();
       "core_reset": case_core_reset();
       "reset_lengths": case_reset_lengths();
+      "ring_publish": case_ring_publish();
+      "reset_start": case_reset_start();
+      "ring_races": begin
+        case_ring_publish();
+        case_reset_start();
+      end
+      "control_ring": begin
+        case_control();
+        case_ring_publish();
+        case_reset_start();
+      end
       default: fail({"unknown test ", tests});
     endcase
     $display("checked %0d lists, %0d in sample order, in %0d cycles", lists_total, ordered_checked, cycle);
