@@ -31,8 +31,8 @@
      nux, nuy, nvx, nvy = numerators
      scaled = [scale(nux, fields["log2_width"]), scale(nuy, fields["log2_width"]),
                scale(nvx, fields["log2_height"]), scale(nvy, fields["log2_height"])]
-@@ -466,6 +473,17 @@
-     assert bursts([0xFF0, 0x1000, 0x1010]) == [(0xFF0, 1), (0x1000, 2)]
+@@ -510,6 +517,17 @@
+     assert ring.write_pointer == 0 and ring.written == 0 and ring.discarded == 3
      nan = make_record([0, 0, 0, 0, 0, 0, 0, 0, 127 << 16], 1, 7, 7, 0)
      assert beat_keys([nan], make_slot(1, 1, 0))[0] == "rejected"
 +

@@ -422,31 +422,53 @@ def bursts(addresses):
 
 
 class Ring:
-    """The write master's ring rules: sample, fit or discard, write and publish."""
+    """The write master's ring rules: sample, fit or discard, write, and publish in list order.
+
+    Lists wait for their responses in the order of their starts. A ring write or a register reset spoils every list
+    that waits, and one in the cycle of a list's last response spoils that list too: a caller with both in one cycle
+    calls ring_write or register_reset before publish. A list that starts while a register reset is under way is
+    offered with enable False, as after the reset.
+    """
 
     def __init__(self):
         self.write_pointer = 0
-        self.next_offset = 0
+        self.waiting = []  # [end offset, spoiled] of each list that waits for its responses, oldest first
         self.written = 0
         self.discarded = 0
 
+    def next_offset(self):
+        """The end of the newest list that waits and is not spoiled, else the write pointer."""
+        if self.waiting and not self.waiting[-1][1]:
+            return self.waiting[-1][0]
+        return self.write_pointer
+
     def offer(self, entries, enable, base, ring_pages, read_pointer):
-        """A list is ready; returns its beat addresses, or None when it is discarded."""
+        """A list starts; returns its beat addresses, or None when it is discarded."""
         beats = list_beats(entries)
-        if not enable or not list_fits(beats, ring_pages, read_pointer, self.next_offset):
+        start = self.next_offset()
+        if not enable or not list_fits(beats, ring_pages, read_pointer, start):
             self.discarded += 1
             return None
-        addresses = list_addresses(base, ring_pages, self.next_offset, beats)
-        self.next_offset = (self.next_offset + beats) % (ring_pages * RING_PAGE_BEATS)
-        return addresses
+        self.waiting.append([(start + beats) % (ring_pages * RING_PAGE_BEATS), False])
+        return list_addresses(base, ring_pages, start, beats)
 
-    def publish(self, interrupted):
-        """After the list's last response, advance the write pointer unless a reset or reprogram came between."""
-        if interrupted:
+    def ring_write(self):
+        """A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE: every waiting list is spoiled."""
+        for waiting in self.waiting:
+            waiting[1] = True
+
+    def register_reset(self):
+        """A register reset: every waiting list is spoiled, and the write pointer returns to 0."""
+        self.ring_write()
+        self.write_pointer = 0
+
+    def publish(self):
+        """The oldest list's last response: the write pointer moves past the list unless it was spoiled."""
+        end, spoiled = self.waiting.pop(0)
+        if spoiled:
             self.discarded += 1
-            self.next_offset = self.write_pointer
             return
-        self.write_pointer = self.next_offset
+        self.write_pointer = end
         self.written += 1
 
 
@@ -464,6 +486,28 @@ def self_test():
     assert list_beats(0) == 1 and list_beats(1) == 2 and list_beats(128) == 65
     assert list_fits(255, 1, 0, 0) and not list_fits(256, 1, 0, 0)
     assert bursts([0xFF0, 0x1000, 0x1010]) == [(0xFF0, 1), (0x1000, 2)]
+    for published_first in (False, True):
+        # lists of 80 and 30 keys; RING_SIZE written in the cycle of A's last response, in which B starts
+        ring = Ring()
+        ring.write_pointer = 246
+        assert ring.offer(80, True, 0x1300000, 2, 246)[0] == 0x1300000 + 16 * 246
+        if published_first:
+            ring.publish()
+        ring.ring_write()
+        if not published_first:
+            ring.publish()
+        start = 287 if published_first else 246
+        assert ring.write_pointer == start and ring.offer(30, True, 0x1300000, 2, 246)[0] == 0x1300000 + 16 * start
+        ring.publish()
+        assert ring.write_pointer == start + 16 and ring.written + ring.discarded == 2
+    ring = Ring()
+    ring.offer(80, True, 0x1300000, 2, 0)
+    assert ring.offer(30, True, 0x1300000, 2, 0)[0] == 0x1300000 + 16 * 41
+    ring.register_reset()
+    assert ring.offer(30, False, 0x1300000, 2, 0) is None
+    ring.publish()
+    ring.publish()
+    assert ring.write_pointer == 0 and ring.written == 0 and ring.discarded == 3
     nan = make_record([0, 0, 0, 0, 0, 0, 0, 0, 127 << 16], 1, 7, 7, 0)
     assert beat_keys([nan], make_slot(1, 1, 0))[0] == "rejected"
     negative = make_record([0, 0, 0, 0, 0, 0, 0, 0, (1 << 23) | one], 1, 7, 7, 0)
