@@ -534,7 +534,10 @@ entries is ``b = 1 + ceil(n/2)`` beats, 65 at most.
 4. After the last write response of the list and of every list before it, ``RING_WRPTR`` moves past the list and the
    list is counted as written. If a register reset or a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE``
    came after the list's start, the pointer stays, and that list and every list still waiting for its responses are
-   counted as discarded.
+   counted as discarded. A ring write or reset mark that arrives in the cycle of the last response spoils the list
+   too, so a list that starts in that cycle from ``RING_WRPTR`` never lands behind a pointer that moves on. A list
+   that starts while the register reset's mark is up takes ``ENABLE`` as 0, because the mark reaches the master two
+   core cycles before the registers' reset values do.
 
 The master sends the addresses and beats of one list at a time, and takes the next list as soon as those of the list
 before are out, while up to four lists wait for their responses. The rows go through an unpacking register of 88 bits,
@@ -573,7 +576,7 @@ Signal                                          Direction     Handling
 ``LOD`` fields                                  reg to core   Copied into core registers, which each lane samples at tile start
 ``CTRL.ENABLE``, ``RING_BASE``, ``RING_SIZE``,  reg to core   Sampled by the write master at list start
 ``RING_RDPTR``
-Ring reprogram and register reset marks         reg to core   Set on every list in flight, checked at its last response
+Ring reprogram and register reset marks         reg to core   Spoil every list in flight, also in its last response's cycle
 ``TILE_PRESET`` request and value               reg to core   Taken once, applied when no tile is open or draining
 ``RING_WRPTR``                                  core to reg   Held for two core cycles and taken at the next register edge
 Counters                                        core to reg   Counted on ``core_clk``, read through the register read mux
