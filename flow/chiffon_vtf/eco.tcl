@@ -67,37 +67,38 @@ if {[llength $trimmed_nets]} {
   extract_parasitics -for_timing -ext_model_file $rules
   read_constraints
 }
-# The partitions' sections were sized on placement estimates and stay so (design review, C3), but for the dedupe's,
-# whose layout is new in this release: it gets cells at its pin here, one at a time, while that brings its flops
-# nearer the target on the extracted wires.
+# The partitions' sections were sized on placement estimates, where one delay cell reads about twice what it
+# reads on extracted wires, so a branch can end up to a whole cell early. Each partition that is early here gets
+# cells at its pin, one at a time, while that brings its flops nearer the target on the extracted wires.
 foreach partition $partitions {
   puts [format "clock plan: %s flops at %.1f ps on extracted wires" [lindex $partition 0] [partition_flops [lindex $partition 0]]]
 }
 set delay_cell [setting CLOCK_DELAY_CELL]_ASAP7_75t_[setting CELL_FLAVOUR]
-set inst u_dedupe
-set pin [lindex [lsearch -inline -index 0 $partitions $inst] 1]
-lassign [[[$block findInst $inst] findITerm $pin] getAvgXY] found x y
-set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 2.0}]]
-set late [expr {[partition_flops $inst] - $target}]
-set added 0
-while {$late < -[setting CLOCK_DELAY_TOLERANCE] && $added < 4} {
-  set cell [insert_buffer -buffer_cell $delay_cell -load_pins [list $inst/$pin] -location $location \
-    -buffer_name clk_delay_$inst -net_name clk_delay_$inst]
-  extract_parasitics -for_timing -ext_model_file $rules
-  read_constraints
-  set now [expr {[partition_flops $inst] - $target}]
-  if {abs($now) > abs($late)} {
-    remove_buffers [list [get_name $cell]]
+foreach partition $partitions {
+  lassign $partition inst pin
+  lassign [[[$block findInst $inst] findITerm $pin] getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 2.0}]]
+  set late [expr {[partition_flops $inst] - $target}]
+  set added 0
+  while {$late < -[setting CLOCK_DELAY_TOLERANCE] && $added < 4} {
+    set cell [insert_buffer -buffer_cell $delay_cell -load_pins [list $inst/$pin] -location $location \
+      -buffer_name clk_delay_$inst -net_name clk_delay_$inst]
     extract_parasitics -for_timing -ext_model_file $rules
     read_constraints
-    break
+    set now [expr {[partition_flops $inst] - $target}]
+    if {abs($now) > abs($late)} {
+      remove_buffers [list [get_name $cell]]
+      extract_parasitics -for_timing -ext_model_file $rules
+      read_constraints
+      break
+    }
+    set_dont_touch [get_cells [get_name $cell]]
+    foreach cell_pin {A Y} { lappend trimmed_nets [get_name [get_nets -of_objects [get_pins [get_name $cell]/$cell_pin]]] }
+    set late $now
+    incr added
   }
-  set_dont_touch [get_cells [get_name $cell]]
-  foreach cell_pin {A Y} { lappend trimmed_nets [get_name [get_nets -of_objects [get_pins [get_name $cell]/$cell_pin]]] }
-  set late $now
-  incr added
+  puts [format "clock plan: %s section %d cells longer, flops %+.1f ps from the target on extracted wires" $inst $added $late]
 }
-puts [format "clock plan: %s section %d cells longer, flops %+.1f ps from the target on extracted wires" $inst $added $late]
 
 proc placement_record {} {
   set record [dict create]
