@@ -296,13 +296,16 @@ class Banks:
     def __init__(self):
         self.rows = {}
         self.victims = {bank: [] for bank in range(8)}
+        self.reach = {bank: 0 for bank in range(8)}
         self.retries = 0
 
     def lookup(self, key, list_full=False):
         """Look a key up: 'new' for a first sighting entered in its bank, 'hit', or 'lost'.
 
-        A key that finds its row taken and the victim table full is retried in the next rows, unless the
-        tile already has a full list, in which case it is dropped without entering the bank ('lost').
+        A key that finds its row taken and the victim table full is retried in the next rows until it finds
+        itself or a free row. Once the tile has a full list, it goes no farther past its own row than the
+        farthest that a key of its bank went to take a row before the list was full, which holds every key of
+        the list; a key not found by then is dropped without entering the bank ('lost').
         """
         bank, row = bank_hash(key)
         retried = False
@@ -313,11 +316,13 @@ class Banks:
                 return "hit"
             if holder is None:
                 self.rows[place] = key
+                if not list_full:
+                    self.reach[bank] = max(self.reach[bank], step)
                 return "new"
             if len(self.victims[bank]) < VICTIM_ENTRIES:
                 self.victims[bank].append(key)
                 return "new"
-            if list_full:
+            if list_full and step >= self.reach[bank]:
                 return "lost"
             if not retried:
                 self.retries += 1
@@ -515,6 +520,17 @@ def self_test():
     assert beat_keys([negative], make_slot(1, 1, 5))[0] == "rejected"
     lane = LaneFilter()
     assert lane.beat(1, 1) == [1] and lane.beat(2, 1) == [2]
+
+    # with a full list a key goes as far past its row as the bank's keys of the list went, and finds them there
+    def on_row(bank, row, tag):
+        return (row << 3 | bank) | (tag << 11) | (tag << 22)
+    wrapped = Banks()
+    last_row = [on_row(1, 255, tag) for tag in range(1, 8)]
+    assert [wrapped.lookup(key) for key in last_row] == ["new"] * 7 and wrapped.rows[(1, 1)] == last_row[6]
+    assert all(wrapped.lookup(key, True) == "hit" for key in last_row) and wrapped.reach[1] == 2
+    assert wrapped.lookup(on_row(1, 255, 9), True) == "lost" and wrapped.lookup(on_row(1, 255, 9), True) == "lost"
+    assert wrapped.lookup(on_row(1, 0, 9), True) == "new" and wrapped.lookup(on_row(1, 0, 9), True) == "hit"
+    assert wrapped.reach[1] == 2 and wrapped.rows[(1, 2)] == on_row(1, 0, 9)
     banks = Banks()
     colliding = [key for key in range(1 << 20) if bank_hash(key << 24) == (0, 0)][:7]
     assert all(banks.lookup(key << 24) == "new" for key in colliding) and banks.retries == 2

@@ -3,7 +3,9 @@
 // when either holds the same row (the younger first), and with the four victim entries. A miss on a
 // free or older row writes the row, a miss on a row held by another key of this tile takes a victim
 // entry, and with the victim entries full the key goes back to the issue stage for the next row.
-// Once the tile's list is full such a key is passed on as a first sighting, which is then dropped.
+// Once the tile's list is full, a key goes no farther past its own row than the farthest row that
+// the bank gave a key before the list was full, which holds every key of the list; a key not found
+// by then is passed on as a first sighting, which is then dropped.
 module vtf_dedupe_bank
   import vtf_pkg::*;
 (
@@ -116,6 +118,11 @@ module vtf_dedupe_bank
   // Decision stage registers (D5)
   logic [1:0]            d5_lane;
   logic [ENTRY_BITS-1:0] d5_entry;
+  logic [10:0]           d4_hash;
+  logic [7:0]            d5_distance;
+
+  // Rows that the lookup has gone past its own row (hash bits 10:3) by retries
+  assign d4_hash = d4_key[10:0] ^ d4_key[21:11] ^ d4_key[32:22] ^ d4_key[43:33];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,6 +136,7 @@ module vtf_dedupe_bank
     d5_key <= d4_key;
     d5_row <= d4_row;
     d5_lane <= d4_lane;
+    d5_distance <= d4_row - d4_hash[10:3];
     if (d4_valid) begin
       d5_entry <= memory_read_data;
     end
@@ -157,6 +165,8 @@ module vtf_dedupe_bank
   logic                  victim_free;
   logic                  take_victim;
   logic                  retry;
+  logic                  probe_end;
+  logic [7:0]            reach;
   logic                  first;
 
   assign entry_current = d5_entry[ENTRY_BITS-1] && d5_entry[ENTRY_BITS-2:KEY_BITS] == epoch;
@@ -187,8 +197,19 @@ module vtf_dedupe_bank
   assign victim_free = victim_count != 3'(VICTIM_ENTRIES);
   assign decision_write = d5_valid && !hit && !row_taken;
   assign take_victim = d5_valid && !hit && row_taken && victim_free;
-  assign retry = d5_valid && !hit && row_taken && !victim_free && !list_full;
+  assign probe_end = list_full && d5_distance >= reach;
+  assign retry = d5_valid && !hit && row_taken && !victim_free && !probe_end;
   assign first = d5_valid && !hit && !retry;
+
+  // The farthest a key has gone past its own row to take a row while the list was not full. Every key of the list
+  // is within it, since a key in the list took its row when the rows before it held keys of the list.
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_close) begin
+      reach <= 8'd0;
+    end else if (decision_write && !list_full && d5_distance > reach) begin
+      reach <= d5_distance;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || tile_close) begin

@@ -3,7 +3,8 @@
 // the previous cycle. A head issues when its bank is not yet taken this cycle and the bank's read
 // cycle is not reserved by a write; a head equal to one already issued this cycle is merged and
 // counts as a hit, and a blocked head waits while the other lanes go on. Lookups that found their
-// row and victim table taken come back to per-bank retry queues and issue alone, one a cycle.
+// row and victim table taken come back to per-bank retry queues and issue alone, one a cycle; the
+// lanes wait while a retry is queued or between its issue and its decision.
 module vtf_dedupe_issue
   import vtf_pkg::*;
 (
@@ -92,6 +93,22 @@ module vtf_dedupe_issue
     end
   end
 
+  // Retries from their issue until their decision is back (five cycles), as a further retry in a retry queue or as a
+  // result. The lanes wait for these too, so that a key retried over several rows is listed after no key of its lane
+  // that issued more than five cycles after it.
+  logic [4:0]                            retry_flight;
+  logic                                  retry_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_flight <= '0;
+    end else begin
+      retry_flight <= {retry_flight[3:0], retry_take != '0};
+    end
+  end
+
+  assign retry_hold = retry_pending || retry_flight != '0;
+
   // Write reservations: bit 2 is the issue three cycles ago, whose write meets a read issued now
   logic [BANKS-1:0][2:0]                 reservation;
   logic [1:0]                            first_lane;
@@ -109,7 +126,7 @@ module vtf_dedupe_issue
   logic                                  key_issue_ok;
   logic [LANES-1:0]                      lane_open;
 
-  assign key_issue_ok = tile_ready && append_room && !retry_pending;
+  assign key_issue_ok = tile_ready && append_room && !retry_hold;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin

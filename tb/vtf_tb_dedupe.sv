@@ -7,6 +7,7 @@ module vtf_tb_dedupe;
 
   localparam int LOOKUP_LIMIT = 7;
   localparam int KEY_SLACK = 6;
+  localparam int RETRY_SLACK = 6;
 
   // Clock
   real period_ns = 0.7407;
@@ -184,55 +185,78 @@ module vtf_tb_dedupe;
     int rejected;
     int dropped;
     bit ordered;
+    bit single_lane;
     bit optional;
   } tile_t;
 
   tile_t expected [$];
   longint next_number = 0;
+  int later_keys_worst = 0;
   bit preset_floating = 1'b0;
   longint preset_value = 0;
   int lists_checked = 0;
 
   // A tile of lane key streams: stream[i] is lane i's keys in sample order, packed two to a beat where pair is set
   task automatic send_tile(input logic [43:0] stream [LANES][$], input bit pair, input bit ordered, input int rejected_base);
+    int rejected;
+    queue_keys(stream, pair);
+    queue_markers(rejected_base, rejected);
+    expect_tile(stream, ordered, rejected);
+  endtask
+
+  // one lane's keys as beats, behind the beats that the lane already has to send
+  task automatic queue_lane_keys(input int lane, input logic [43:0] keys [$], input bit pair);
+    int index = 0;
+    while (index < keys.size()) begin
+      beat_t beat;
+      beat.last = 1'b0;
+      beat.data = {3{$urandom}};
+      if (pair && index + 1 < keys.size() && $urandom_range(1)) begin
+        beat.mask = 2'b11;
+        beat.data = {keys[index + 1], keys[index]};
+        index += 2;
+      end else if ($urandom_range(1)) begin
+        beat.mask = 2'b10;
+        beat.data[87:44] = keys[index];
+        index++;
+      end else begin
+        beat.mask = 2'b01;
+        beat.data[43:0] = keys[index];
+        index++;
+      end
+      lane_beats[lane].push_back(beat);
+    end
+  endtask
+
+  task automatic queue_keys(input logic [43:0] stream [LANES][$], input bit pair);
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_lane_keys(lane, stream[lane], pair);
+    end
+  endtask
+
+  // every lane's tile marker, with rejected_base + lane rejected samples; rejected returns their sum
+  task automatic queue_markers(input int rejected_base, output int rejected);
+    rejected = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat_t marker;
+      int count = rejected_base + lane;
+      marker.last = 1'b1;
+      marker.mask = 2'b00;
+      marker.data = {3{$urandom}};
+      marker.data[15:0] = 16'(count);
+      rejected += count;
+      lane_beats[lane].push_back(marker);
+    end
+  endtask
+
+  // the list that a tile of these lane streams must give
+  task automatic expect_tile(input logic [43:0] stream [LANES][$], input bit ordered, input int rejected);
     tile_t tile;
     logic [43:0] seen [$];
-    int rejected = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      int index = 0;
-      while (index < stream[lane].size()) begin
-        beat_t beat;
-        beat.last = 1'b0;
-        beat.data = {3{$urandom}};
-        if (pair && index + 1 < stream[lane].size() && $urandom_range(1)) begin
-          beat.mask = 2'b11;
-          beat.data = {stream[lane][index + 1], stream[lane][index]};
-          index += 2;
-        end else if ($urandom_range(1)) begin
-          beat.mask = 2'b10;
-          beat.data[87:44] = stream[lane][index];
-          index++;
-        end else begin
-          beat.mask = 2'b01;
-          beat.data[43:0] = stream[lane][index];
-          index++;
-        end
-        lane_beats[lane].push_back(beat);
-      end
-      begin
-        beat_t marker;
-        int count = rejected_base + lane;
-        marker.last = 1'b1;
-        marker.mask = 2'b00;
-        marker.data = {3{$urandom}};
-        marker.data[15:0] = 16'(count);
-        rejected += count;
-        lane_beats[lane].push_back(marker);
-      end
-    end
 
     // distinct keys, each with the first lane that holds it; the lane order is checked only where no key is shared
     tile.ordered = ordered;
+    tile.single_lane = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       foreach (stream[lane][index]) begin
         bit known = 1'b0;
@@ -241,6 +265,7 @@ module vtf_tb_dedupe;
             known = 1'b1;
             if (tile.lanes[other] != lane) begin
               tile.ordered = 1'b0;
+              tile.single_lane = 1'b0;
             end
           end
         end
@@ -334,8 +359,8 @@ module vtf_tb_dedupe;
       fail($sformatf("tile %0d: %0d rejected in the header, expected %0d", number, rejected, tile.rejected));
     end
     if (count != (tile.keys.size() < LIST_ENTRIES ? tile.keys.size() : LIST_ENTRIES) || dropped != tile.dropped) begin
-      fail($sformatf("tile %0d: %0d entries and %0d dropped, expected %0d distinct keys", number, count, dropped,
-                     tile.keys.size()));
+      fail($sformatf("tile %0d: %0d entries and %0d dropped, expected %0d distinct keys and %0d dropped", number, count,
+                     dropped, tile.keys.size(), tile.dropped));
     end
     if ((44 * count) % 64 != 0 && (read_data[list_rows(count) - 1] >> ((44 * count) % 64)) != 64'd0) begin
       fail($sformatf("tile %0d: last row %0d, %h, has bits set above key %0d", number, list_rows(count) - 1,
@@ -358,6 +383,35 @@ module vtf_tb_dedupe;
       end
       if (!known) begin
         fail($sformatf("tile %0d lists key %h, which it was not sent", number, listed[index]));
+      end
+    end
+
+    // A key is listed after keys of its own lane that come after it only through a retry, and then only after those
+    // that issued up to RETRY_SLACK cycles after it, at most one a cycle (interface, Tile lists). Checked in every tile
+    // whose keys are each sent by one lane.
+    if (tile.single_lane) begin
+      int position [logic [43:0]];
+      foreach (tile.keys[key]) begin
+        position[tile.keys[key]] = key;
+      end
+      foreach (listed[index]) begin
+        int later = 0;
+        if (!position.exists(listed[index])) begin
+          continue;
+        end
+        for (int other = 0; other < index; other++) begin
+          if (position.exists(listed[other]) && tile.lanes[position[listed[other]]] == tile.lanes[position[listed[index]]]
+              && position[listed[other]] > position[listed[index]]) begin
+            later++;
+          end
+        end
+        if (later > later_keys_worst) begin
+          later_keys_worst = later;
+        end
+        if (later > RETRY_SLACK) begin
+          fail($sformatf("tile %0d: key %h of lane %0d is listed after %0d later keys of its lane, more than %0d", number,
+                         listed[index], tile.lanes[position[listed[index]]], later, RETRY_SLACK));
+        end
       end
     end
 
@@ -694,13 +748,40 @@ module vtf_tb_dedupe;
       end
       send_tile(stream, 1'b1, 1'b0, bank);
     end
-    wait_lists(2000);
+    wait_lists(4000);
 
     // the same keys again in the next tile hit nothing left from the old epoch
     for (int round = 0; round < 3; round++) begin
       send_tile(stream, 1'b1, 1'b0, round);
     end
     wait_lists(2000);
+
+    // A key retried over several rows. In bank 4, six keys of row 0, two from each of lanes 0 to 2 (lane 0's second is
+    // k), and two keys of lane 0 on row 255: the rows and the victim entries fill, the other key that needs a retry
+    // takes row 1 first, so k is tried in row 1 and then in row 2. Lane 0 sends seven more keys after k, each on a row
+    // of its own. Then more crowding: lane 3 adds keys of rows 1 to 3, so that the probes go further. The list check
+    // lets k come after at most the keys of its lane that issued within RETRY_SLACK cycles after it.
+    for (int crowd = 0; crowd < 4; crowd++) begin
+      int serial = 0;
+      clear_stream();
+      for (int index = 0; index < 2; index++) begin
+        stream[0].push_back(key_at(4, 255, {20'($urandom), 12'(serial++), 1'b1}));
+      end
+      for (int index = 0; index < 2; index++) begin
+        for (int lane = 0; lane < 3; lane++) begin
+          stream[lane].push_back(key_at(4, 0, {20'($urandom), 12'(serial++), 1'b1}));
+        end
+      end
+      for (int row = 1; row <= crowd; row++) begin
+        stream[3].push_back(key_at(4, row, {20'($urandom), 12'(serial++), 1'b1}));
+      end
+      for (int index = 0; index < 7 + 2 * crowd; index++) begin
+        stream[0].push_back(key_at(index % 4, 20 + index, {20'($urandom), 12'(serial++), 1'b1}));
+      end
+      send_tile(stream, 1'b1, 1'b0, crowd);
+      wait_lists(2000);
+    end
+    $display("FIGURE dedupe_retry_later_keys %0d", later_keys_worst);
   endtask
 
   // More distinct keys than a list holds
@@ -721,6 +802,150 @@ module vtf_tb_dedupe;
     end
     send_tile(stream, 1'b1, 1'b0, 0);
     wait_lists(4000);
+
+    // A key in a full list sighted again is a hit, never a dropped key: tiles of exactly 128 distinct keys, so none
+    // may be dropped. Keys A to F share row r of one bank: A takes the row, B to E the victim entries, and F goes to
+    // row r + 1 through a retry, or to r + 2 when another key holds r + 1, with r = 255 for a probe that wraps to row
+    // 0, or to r + 9 behind eight more keys of row r, each shape in a bank of its own. The other keys have rows of
+    // their own in the other banks.
+    for (int shape = 0; shape < 4; shape++) begin
+      int row = shape == 2 ? 255 : shape == 3 ? 30 : 100;
+      bit next_taken = shape == 1 || shape == 2;
+      int more = shape == 3 ? 8 : 0;
+      int bank = (5 + 2 * shape) % BANKS;
+
+      // F in the middle of the tile's keys, once the others of row r have their places, then three keys of other rows
+      // of the bank, and F again from another lane 60 cycles after the last of the others
+      full_tile_again(bank, row, next_taken, more, 1'b1, 0);
+
+      // F as the last of the 128 keys from lane 0, and again from lane 1 some cycles later: the two copies probe one
+      // behind the other while the list fills between them, or the second comes after the list is full
+      foreach (again_delays[index]) begin
+        full_tile_again(bank, row, next_taken, more, 1'b0, again_delays[index]);
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      full_tile_reach(bank);
+    end
+  endtask
+
+  // Once the list is full a key goes no farther past its own row than a key of its bank went to take a row before the
+  // list was full; a tile in each bank. 120 keys come first, with A to E on row 60 of the bank (the row and the
+  // victim entries) and L on row 55, all at their own rows. Then X of row 60 from lane 0 with eleven new keys of other
+  // banks right behind it from all lanes: these fill the list while X is retried, so X takes row 61 after the list is
+  // full, as a dropped key. Then Y of row 55, twice: row 55 is taken and the victim entries are full, and no key took
+  // a row past its own before the list was full, so Y is dropped without entering the bank, although row 56 is free,
+  // and both of its sightings count. Dropped: three of the eleven, X and Y twice. A tile before it ends with a key of
+  // row 200 of the bank that took row 201, which must not carry over into the next tile.
+  task automatic full_tile_reach(input int bank);
+    logic [43:0] late [LANES][$];
+    logic [43:0] last [LANES][$];
+    logic [43:0] key_x;
+    logic [43:0] key_y;
+    int serial = 0;
+    int rejected;
+    clear_stream();
+    for (int index = 0; index < 6; index++) begin
+      stream[0].push_back(key_at(bank, 200, {20'($urandom), 12'(index), 1'b1}));
+    end
+    send_tile(stream, 1'b1, 1'b0, 0);
+    wait_lists(2000);
+    clear_stream();
+    for (int index = 0; index < 5; index++) begin
+      stream[index % LANES].push_back(key_at(bank, 60, {20'($urandom), 12'(serial++), 1'b1}));
+    end
+    stream[1].push_back(key_at(bank, 55, {20'($urandom), 12'(serial++), 1'b1}));
+    for (int index = 0; serial < 120; index++) begin
+      stream[index % LANES].push_back(key_at((bank + 1 + index % 7) % BANKS, index / 7,
+                                             {20'($urandom), 12'(serial++), 1'b1}));
+    end
+    queue_keys(stream, 1'b1);
+    while (!lanes_idle()) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(60);
+    key_x = key_at(bank, 60, {20'($urandom), 12'(serial++), 1'b1});
+    late[0].push_back(key_x);
+    for (int index = 0; index < 11; index++) begin
+      late[index < 2 ? 0 : 1 + (index - 2) / 3].push_back(key_at((bank + 1 + index % 7) % BANKS, 100 + index,
+                                                                {20'($urandom), 12'(serial++), 1'b1}));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_lane_keys(lane, late[lane], 1'b1);
+    end
+    while (!lanes_idle()) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(60);
+    key_y = key_at(bank, 55, {20'($urandom), 12'(serial++), 1'b1});
+    last[2].push_back(key_y);
+    queue_lane_keys(2, last[2], 1'b0);
+    wait_cycles(20);
+    last[3].push_back(key_y);
+    queue_lane_keys(3, last[3], 1'b0);
+    queue_markers(0, rejected);
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (late[lane][index]) begin
+        stream[lane].push_back(late[lane][index]);
+      end
+      foreach (last[lane][index]) begin
+        stream[lane].push_back(last[lane][index]);
+      end
+    end
+    expect_tile(stream, 1'b0, rejected);
+    expected[expected.size() - 1].dropped = 6;
+    wait_lists(2000);
+  endtask
+
+  int again_delays [9] = '{1, 4, 7, 8, 10, 12, 14, 20, 60};
+
+  task automatic full_tile_again(input int bank, input int row, input bit next_taken, input int more,
+                                 input bit in_tile, input int delay);
+    logic [43:0] late [LANES][$];
+    logic [43:0] key_f;
+    int serial = 0;
+    int rejected;
+    clear_stream();
+    for (int index = 0; index < 5 + more; index++) begin
+      stream[index % LANES].push_back(key_at(bank, row, {20'($urandom), 12'(serial++), 1'b1}));
+    end
+    if (next_taken) begin
+      stream[1].push_back(key_at(bank, (row + 1) % 256, {20'($urandom), 12'(serial++), 1'b1}));
+    end
+    key_f = key_at(bank, row, {20'($urandom), 12'(serial++), 1'b1});
+    for (int index = 0; serial < LIST_ENTRIES; index++) begin
+      if (in_tile && index >= 80 && index < 83) begin
+        stream[index % LANES].push_back(key_at(bank, (row + 60 + index) % 256, {20'($urandom), 12'(serial++), 1'b1}));
+      end else begin
+        stream[index % LANES].push_back(key_at((bank + 1 + index % 7) % BANKS, index / 7,
+                                               {20'($urandom), 12'(serial++), 1'b1}));
+      end
+      if (in_tile && index == 40) begin
+        stream[2].push_back(key_f);
+      end
+    end
+    queue_keys(stream, 1'b1);
+    while (!lanes_idle()) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(60);
+    if (in_tile) begin
+      late[3].push_back(key_f);
+    end else begin
+      late[0].push_back(key_f);
+      queue_lane_keys(0, late[0], 1'b0);
+      wait_cycles(delay);
+      late[1].push_back(key_f);
+    end
+    queue_lane_keys(in_tile ? 3 : 1, late[in_tile ? 3 : 1], 1'b0);
+    queue_markers(0, rejected);
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (late[lane][index]) begin
+        stream[lane].push_back(late[lane][index]);
+      end
+    end
+    expect_tile(stream, 1'b0, rejected);
+    wait_lists(2000);
   endtask
 
   // Tile-count presets, the epoch wrap and a preset while tiles are open and draining

@@ -9,8 +9,12 @@ const
   QUEUE_DEPTH: 2;
   KEYS_PER_LANE: 3;
   STALL_LIMIT: 24;
+  -- A key can be listed after keys of its own lane that issued up to this many cycles after it
+  RETRY_SLACK: 6;
+  AGE_MAX: 7;
 
-  -- Zero checks the design. A nonzero value takes out one reservation or forwarding path.
+  -- Zero checks the design. A nonzero value takes out one reservation or forwarding path, or (4) the lanes'
+  -- wait for a retry between its issue and its decision.
   MUTATION: 0;
 
 type
@@ -18,6 +22,7 @@ type
   key_t: 0..KEYS-1;
   arrival_t: 0..KEYS;
   row_t: 0..ROWS-1;
+  age_t: 0..AGE_MAX;
 
   entry_t: record
     valid: boolean;
@@ -25,11 +30,15 @@ type
     key: key_t;
   end;
 
+  -- lane and age (cycles since the key's first issue, saturating) serve the lane order check only
   lookup_t: record
     valid: boolean;
+    retried: boolean;
     key: key_t;
     row: row_t;
     data: entry_t;
+    lane: lane_t;
+    age: age_t;
   end;
 
   write_t: record
@@ -41,6 +50,8 @@ type
   retry_t: record
     key: key_t;
     row: row_t;
+    lane: lane_t;
+    age: age_t;
   end;
 
 var
@@ -77,6 +88,8 @@ begin
   return 0;
 end;
 
+-- Three rows and one victim entry hold all four keys, so a probe always ends at its key or a free row. The list's cap,
+-- and the RTL's shorter probe once the list is full, are not modelled here.
 function next_row(r: row_t): row_t;
 begin
   return (r + 1) % ROWS;
@@ -133,6 +146,34 @@ begin
   return d2.valid | d3.valid | d4.valid | d5.valid | d6.valid | d7.valid;
 end;
 
+-- A retry from its issue to its decision
+function retry_in_flight(): boolean;
+begin
+  return (d2.valid & d2.retried) | (d3.valid & d3.retried) | (d4.valid & d4.retried) | (d5.valid & d5.retried);
+end;
+
+-- Lane order (interface, Tile lists): a lane issues no key while a lookup of that lane that first issued more than
+-- RETRY_SLACK cycles ago is still undecided, so a key is listed after no key of its lane that issued later than that.
+procedure check_lane_order(i: lane_t);
+begin
+  for j: 0..RETRY_DEPTH-1 do
+    if j < retry_count then
+      assert !(retry[j].lane = i & retry[j].age > RETRY_SLACK) "a lane issues while an earlier key of its lane is retried";
+    end;
+  end;
+  assert !(d2.valid & d2.lane = i & d2.age > RETRY_SLACK) "a lane issues while an earlier key of its lane is retried";
+  assert !(d3.valid & d3.lane = i & d3.age > RETRY_SLACK) "a lane issues while an earlier key of its lane is retried";
+  assert !(d4.valid & d4.lane = i & d4.age > RETRY_SLACK) "a lane issues while an earlier key of its lane is retried";
+  assert !(d5.valid & d5.lane = i & d5.age > RETRY_SLACK) "a lane issues while an earlier key of its lane is retried";
+end;
+
+procedure age_lookup(var l: lookup_t);
+begin
+  if l.valid & l.age < AGE_MAX then
+    l.age := l.age + 1;
+  end;
+end;
+
 
 ruleset a0: arrival_t; a1: arrival_t do
   rule "one core clock cycle"
@@ -151,7 +192,8 @@ ruleset a0: arrival_t; a1: arrival_t do
     old_victims: 0..VICTIMS;
   begin
     old_victims := victim_count;
-    -- D1 issue: a pending retry goes alone, else the lane heads in round-robin order
+    -- D1 issue: a pending retry goes alone, else the lane heads in round-robin order; the lanes also wait while a
+    -- retry is between its issue and its decision
     clear_lookup(issue);
     issued_any := false;
     next_leader := leader_next;
@@ -159,8 +201,11 @@ ruleset a0: arrival_t; a1: arrival_t do
     if retry_count > 0 then
       if !reserved then
         issue.valid := true;
+        issue.retried := true;
         issue.key := retry[0].key;
         issue.row := retry[0].row;
+        issue.lane := retry[0].lane;
+        issue.age := retry[0].age;
         for j: 0..RETRY_DEPTH-1 do
           if j + 1 < retry_count then
             retry[j] := retry[j + 1];
@@ -169,16 +214,20 @@ ruleset a0: arrival_t; a1: arrival_t do
         retry_count := retry_count - 1;
         undefine retry[retry_count];
       end;
-    else
+    elsif !(retry_in_flight() & MUTATION != 4) then
       for n: 0..LANES-1 do
         lane := (leader_next + n) % LANES;
         if queue_count[lane] > 0 then
           if issued_any & queue[lane][0] = issued_key then
             pop_queue(lane);
           elsif !issued_any & !reserved then
+            check_lane_order(lane);
             issue.valid := true;
+            issue.retried := false;
             issue.key := queue[lane][0];
             issue.row := home_row(queue[lane][0]);
+            issue.lane := lane;
+            issue.age := 0;
             issued_key := queue[lane][0];
             issued_any := true;
             next_leader := (lane + 1) % LANES;
@@ -225,6 +274,8 @@ ruleset a0: arrival_t; a1: arrival_t do
         end;
         retry[retry_count].key := d5.key;
         retry[retry_count].row := next_row(d5.row);
+        retry[retry_count].lane := d5.lane;
+        retry[retry_count].age := d5.age;
         retry_count := retry_count + 1;
       end;
     end;
@@ -248,6 +299,15 @@ ruleset a0: arrival_t; a1: arrival_t do
     d3 := d2;
     d2 := issue;
     leader_next := next_leader;
+    age_lookup(d2);
+    age_lookup(d3);
+    age_lookup(d4);
+    age_lookup(d5);
+    for j: 0..RETRY_DEPTH-1 do
+      if j < retry_count & retry[j].age < AGE_MAX then
+        retry[j].age := retry[j].age + 1;
+      end;
+    end;
 
     -- Lane arrivals behind the issued heads
     if a0 != KEYS then

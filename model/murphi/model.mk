@@ -12,7 +12,7 @@ DEADLOCK_bank_pipeline := off
 
 # Mutations that each model must catch
 MUTANTS_tile_protocol := 1 2 3 6
-MUTANTS_bank_pipeline := 1 2
+MUTANTS_bank_pipeline := 1 2 4
 
 .PHONY: model model-mutants
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin

@@ -159,6 +159,54 @@ module vtf_dedupe_unit_tb;
     end
   end
 
+  // Lane order around retries (interface, Tile lists): a key can be listed after keys of its own lane that issued up
+  // to RETRY_SLACK cycles after it, and after no later one. Each lane's first issue of a key is recorded, and at each
+  // first sighting the issue cycle of the latest key of that lane already sighted must be at most RETRY_SLACK cycles
+  // after the key's own.
+  localparam int RETRY_SLACK = 6;
+  int unsigned issue_cycle [4][logic [43:0]];
+  int unsigned sighted_issue_latest [4];
+  bit          sighted_any [4];
+  int unsigned retry_slack_worst;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || dut.tile_close) begin
+      for (int l = 0; l < 4; l++) begin
+        issue_cycle[l].delete();
+        sighted_any[l] = 1'b0;
+      end
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (dut.u_append.slot_valid[l]) begin
+          logic [43:0] key;
+          key = dut.u_append.slot_key[l];
+          if (!issue_cycle[l].exists(key)) begin
+            $error("lane %0d: first sighting of key %h, which the lane never issued", l, key);
+            errors++;
+          end else begin
+            if (sighted_any[l] && sighted_issue_latest[l] > issue_cycle[l][key]) begin
+              if (sighted_issue_latest[l] - issue_cycle[l][key] > retry_slack_worst) begin
+                retry_slack_worst = sighted_issue_latest[l] - issue_cycle[l][key];
+              end
+              if (sighted_issue_latest[l] - issue_cycle[l][key] > RETRY_SLACK) begin
+                $error("lane %0d: key %h issued in cycle %0d is listed after a key of its lane that issued %0d cycles later",
+                       l, key, issue_cycle[l][key], sighted_issue_latest[l] - issue_cycle[l][key]);
+                errors++;
+              end
+            end
+            if (!sighted_any[l] || issue_cycle[l][key] > sighted_issue_latest[l]) begin
+              sighted_issue_latest[l] = issue_cycle[l][key];
+            end
+            sighted_any[l] = 1'b1;
+          end
+        end
+        if (dut.u_issue.lane_issue[l] && !issue_cycle[l].exists(dut.head_key[l])) begin
+          issue_cycle[l][dut.head_key[l]] = cycle;
+        end
+      end
+    end
+  end
+
   // Hash of a key to bank and row
   function automatic logic [10:0] key_hash(logic [43:0] key);
     return key[10:0] ^ key[21:11] ^ key[32:22] ^ key[43:33];
@@ -511,6 +559,7 @@ module vtf_dedupe_unit_tb;
     random_state = 32'h9e37_79b9 ^ seed;
     cycle = 0;
     retries = 0;
+    retry_slack_worst = 0;
     errors = 0;
     new_pool(32);
     next_tile = 0;
@@ -571,6 +620,29 @@ module vtf_dedupe_unit_tb;
     end
     queue_tile(keys, no_rejects, 1'b1, 1'b0);
     wait_lists();
+
+    // A key retried over several rows. In bank 4, six keys of row 0, two from each of lanes 0 to 2 (lane 0's second
+    // is k), and two keys of lane 0 on row 255: the rows and the victim entries fill, the other key that needs a retry
+    // takes row 1 first, so k is tried in rows 1 and 2. Lane 0 sends seven more keys after k, each on a row of its
+    // own; with more crowding lane 3 adds keys of rows 1 to 3. The monitor above checks the order.
+    for (int crowd = 0; crowd < 4; crowd++) begin
+      clear_keys();
+      keys[0].push_back(row_key({8'hff, 3'd4}, 11'h301));
+      keys[0].push_back(row_key({8'hff, 3'd4}, 11'h302));
+      for (int k = 0; k < 2; k++) begin
+        for (int l = 0; l < 3; l++) begin
+          keys[l].push_back(row_key({8'h00, 3'd4}, 11'(12'h310 + 4 * k + l)));
+        end
+      end
+      for (int row = 1; row <= crowd; row++) begin
+        keys[3].push_back(row_key({8'(row), 3'd4}, 11'h320));
+      end
+      for (int k = 0; k < 7 + 2 * crowd; k++) begin
+        keys[0].push_back(row_key({8'(20 + k), 3'(k % 4)}, 11'h330));
+      end
+      queue_tile(keys, no_rejects, 1'b1, 1'b0);
+      wait_lists();
+    end
 
     // Full list: 140 distinct keys, the last ones on one row with a full victim table
     clear_keys();
@@ -700,6 +772,7 @@ module vtf_dedupe_unit_tb;
     end
     $display("FIGURE lists_checked %0d", lists_checked);
     $display("FIGURE retries %0d", retries);
+    $display("FIGURE retry_issue_slack_cycles %0d", retry_slack_worst);
     $display("FIGURE cycles %0d", cycle);
     if (errors != 0) begin
       $error("FAIL: %0d errors", errors);
