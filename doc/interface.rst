@@ -209,8 +209,8 @@ The dedupe spreads keys over eight banks of 256 rows. A key ``k`` goes to bank `
 takes it, and later distinct keys of that tile on the same row take the bank's four victim entries. A key that finds its
 row taken and the victim entries full is looked up again in the next row of its bank (row + 1, modulo 256), and so on,
 until it finds itself or a free row. Once the tile has 128 entries, such a key that is not in the list is dropped and
-counted without a retry and without entering the bank, so each of its later sightings is counted again. While such a
-retry is pending no other lookup issues. A retried key can be listed after keys of its own lane that issued up to 6
+counted, and a later sighting of it in the same tile may be counted again. While such a retry is pending no other
+lookup issues. A retried key can be listed after keys of its own lane that issued up to 6
 cycles after it; apart from that the list keeps each lane's sample order.
 
 The list is written to the ring as one header beat followed by the entries, two to a beat.

@@ -436,11 +436,15 @@ Six keys A to F of one tile that share a row show the case. A takes the row, B t
 retried in the next row and takes it if that row is free. Dropping F instead, as an earlier version of this plan did,
 lost a page although the list had room.
 
-While a retry is pending no other lookup issues, and the retry goes ahead of the lane heads as soon as its bank's read
-cycle is free. Keys that issued between the first attempt and its decision are not held back, so a retried key can be
-listed after keys of its own lane that issued up to 6 cycles after it. A probe that comes back to its first row ends,
-and the key is dropped and counted. That needs 261 distinct keys of one tile in one bank (256 rows and four victim
-entries), so it can only happen once the tile's list is already full.
+While a retry waits in its bank's retry queue, and from a retry's issue to its decision, no lane key issues, and the
+retry goes ahead of the lane heads as soon as its bank's read cycle is free. Keys that issued between the first attempt
+and its decision are not held back, so a retried key can be listed after keys of its own lane that issued up to 6
+cycles after it, however many rows its probe takes.
+
+Once the tile's list holds 128 keys, a probe goes no farther past its own row than the farthest row that the bank gave
+a key of this tile while the list was filling. Every key of the list lies within that reach, so a key that is in the
+list is always found, and a key that is not found by then is dropped and counted. Before the list is full a probe
+always ends at a free row or at the key itself, because 128 keys cannot fill a bank's 256 rows.
 
 Issue
 ~~~~~
