@@ -299,44 +299,55 @@ class Banks:
         self.reach = {bank: 0 for bank in range(8)}
         self.retries = 0
 
-    def lookup(self, key, list_full=False):
+    def lookup(self, key, list_full=False, issued_full=None):
         """Look a key up: 'new' for a first sighting entered in its bank, 'hit', or 'lost'.
 
         A key that finds its row taken and the victim table full is retried in the next rows until it finds
         itself or a free row. Once the tile has a full list, it goes no farther past its own row than the
         farthest that a key of its bank went to take a row before the list was full, which holds every key of
-        the list; a key not found by then is dropped without entering the bank ('lost').
+        the list; a key not found by then is dropped without entering the bank ('lost'). A retried key may be
+        decided after the list has filled behind its first attempt: then issued_full gives the list's state
+        at the first attempt and list_full its state at the retries.
         """
         bank, row = bank_hash(key)
         retried = False
         for step in range(BANK_ROWS):
+            full = issued_full if step == 0 and issued_full is not None else list_full
             place = (bank, (row + step) % BANK_ROWS)
             holder = self.rows.get(place)
             if holder == key or key in self.victims[bank]:
                 return "hit"
             if holder is None:
                 self.rows[place] = key
-                if not list_full:
+                if not full:
                     self.reach[bank] = max(self.reach[bank], step)
                 return "new"
             if len(self.victims[bank]) < VICTIM_ENTRIES:
                 self.victims[bank].append(key)
                 return "new"
-            if list_full and step >= self.reach[bank]:
+            if full and step >= self.reach[bank]:
                 return "lost"
             if not retried:
                 self.retries += 1
                 retried = True
         raise RuntimeError("bank full")
 
+    def will_retry(self, key, list_full):
+        """Whether a key's first attempt finds its row taken and the victim table full and goes on to a retry."""
+        bank, row = bank_hash(key)
+        holder = self.rows.get((bank, row))
+        return (holder is not None and holder != key and key not in self.victims[bank]
+                and len(self.victims[bank]) == VICTIM_ENTRIES and not (list_full and self.reach[bank] == 0))
 
-def tile_result(records, beats, lod_register=LOD_RESET):
+
+def tile_result(records, beats, lod_register=LOD_RESET, retry_lag=0):
     """Expected outcome of one tile.
 
     Returns a dict with the distinct keys in sample order (slot order within a beat), the rejected count,
     the lanes that carry samples, the keys and rejected count that each lane sends after its filter, the
     list and dropped count for one arrival order (exact for a tile on one lane), whether the dropped count
-    is exact, and the number of next-row retries.
+    is exact, and the number of next-row retries. retry_lag is the number of later keys of a lane that are
+    decided ahead of a retried key.
     """
     filters = [LaneFilter() for _ in range(4)]
     lane_keys = [[] for _ in range(4)]
@@ -367,14 +378,35 @@ def tile_result(records, beats, lod_register=LOD_RESET):
     listed = []
     dropped = 0
     dropped_exact = True
-    for key in arrivals:
-        outcome = banks.lookup(key, len(listed) >= LIST_ENTRIES)
+
+    def decide(key, issued_full=None):
+        nonlocal dropped, dropped_exact
+        outcome = banks.lookup(key, len(listed) >= LIST_ENTRIES, issued_full)
         if outcome == "new" and len(listed) < LIST_ENTRIES:
             listed.append(key)
         elif outcome != "hit":
             dropped += 1
             if outcome == "lost" and not single:
                 dropped_exact = False
+
+    # With retry_lag set, a key that goes on to a retry is decided after that many later keys of its lane, which
+    # issued before the retry held the lanes.
+    waiting = None
+    for key in arrivals:
+        full = len(listed) >= LIST_ENTRIES
+        if retry_lag and banks.will_retry(key, full):
+            if waiting is not None:
+                raise ValueError("a retry behind another retry's first attempt has no known order")
+            waiting = [key, full, retry_lag]
+            continue
+        decide(key)
+        if waiting is not None:
+            waiting[2] -= 1
+            if waiting[2] == 0:
+                decide(waiting[0], waiting[1])
+                waiting = None
+    if waiting is not None:
+        decide(waiting[0], waiting[1])
     return {
         "keys": order,
         "rejected": rejected,
@@ -531,6 +563,13 @@ def self_test():
     assert wrapped.lookup(on_row(1, 255, 9), True) == "lost" and wrapped.lookup(on_row(1, 255, 9), True) == "lost"
     assert wrapped.lookup(on_row(1, 0, 9), True) == "new" and wrapped.lookup(on_row(1, 0, 9), True) == "hit"
     assert wrapped.reach[1] == 2 and wrapped.rows[(1, 2)] == on_row(1, 0, 9)
+
+    # a retry decided after the list filled behind its first attempt takes its row but widens no reach
+    late = Banks()
+    assert [late.lookup(on_row(2, 10, tag)) for tag in range(1, 6)] == ["new"] * 5 and late.lookup(on_row(2, 20, 1)) == "new"
+    assert late.will_retry(on_row(2, 10, 6), False) and not late.will_retry(on_row(2, 10, 6), True)
+    assert late.lookup(on_row(2, 10, 6), True, False) == "new" and late.rows[(2, 11)] == on_row(2, 10, 6)
+    assert late.reach[2] == 0 and late.lookup(on_row(2, 20, 2), True) == "lost"
     banks = Banks()
     colliding = [key for key in range(1 << 20) if bank_hash(key << 24) == (0, 0)][:7]
     assert all(banks.lookup(key << 24) == "new" for key in colliding) and banks.retries == 2
