@@ -143,10 +143,13 @@ class Cases:
         self.scenarios = []
 
     def scenario(self, name, tiles, lod=model.LOD_RESET):
-        """Add a scenario: a list of (records, beats) tiles sent with one LOD register value."""
+        """Add a scenario: a list of (records, beats) tiles sent with one LOD register value. A tile may carry a
+        third item, the range of retry lags its timing allows, and the model must then give one result for all."""
         first = len(self.tiles)
-        for records, beats in tiles:
-            result = model.tile_result(records, beats, lod)
+        for records, beats, *timing in tiles:
+            lags = timing[0] if timing else [0]
+            result = model.tile_result(records, beats, lod, lags[0])
+            assert all(model.tile_result(records, beats, lod, lag) == result for lag in lags[1:]), name
             ordered = len(result["lanes"]) <= 1 and result["retries"] == 0 and len(result["keys"]) <= model.LIST_ENTRIES
             flags = (FLAG_ORDERED if ordered else 0) | (FLAG_DROPPED_EXACT if result["dropped_exact"] else 0)
             self.tiles.append([len(self.records), len(records), len(self.beats), len(beats),
@@ -311,7 +314,39 @@ def build():
                  for index in range(0, len(samples), 2)]
         return records, lane_beats(lane, pairs + pairs[-20:] + pairs[:8])
 
-    cases.scenario("full_list", [list_tile(200), list_tile(128), list_tile(129), list_tile(5), lane_list_tile(150, 3)])
+    def reach_tile(bank, row, other_row, lane):
+        """127 keys of one lane, five of them on `row` of `bank` (the row and the victim entries) and one on
+        `other_row`, then X of `row` with eleven new keys of other banks behind it, and then Y of `other_row` twice.
+        The other keys come from mapped primitives, each on a bank and row of its own."""
+        local = random.Random(61)
+        textures = set()
+        on_row = [constant_record(texture_on_row(local, bank, row, textures)) for _ in range(6)]
+        on_other = [constant_record(texture_on_row(local, bank, other_row, textures)) for _ in range(2)]
+        records = on_row[:5] + on_other[:1] + [on_row[5], on_other[1]]
+        places = set()
+        spread = []
+        while len(spread) < 132:
+            mapped = plane_record(local.randrange(1 << 16), 15, 0.0, 1.0 / 256, 0.0, 1.0 / 256, last_level=0)
+            records.append(mapped)
+            for y in range(32):
+                for x in range(32):
+                    place = model.bank_hash(model.sample_key(mapped, x, y))
+                    if place[0] != bank and place not in places and len(spread) < 132:
+                        places.add(place)
+                        spread.append((x, y, len(records) - 1))
+        samples = [(0, 0, index) for index in range(6)] + spread[:121]
+        pairs = [(samples[index], samples[index + 1] if index + 1 < len(samples) else None)
+                 for index in range(0, len(samples), 2)]
+        # X shares its beat with the 128th key, which issues before X's retry and fills the list, so X takes
+        # row + 1 only once the list is full. That must not widen the bank's reach, and Y is then dropped at its
+        # own row at both sightings. Any lag of 1 to 6 keys gives the same header.
+        late = [(0, 0, 6)] + spread[121:]
+        pairs += [(late[index], late[index + 1]) for index in range(0, len(late), 2)]
+        pairs += [((1, 1, 7), spread[0]), (spread[1], spread[2]), (spread[3], spread[4]), ((2, 2, 7), None)]
+        return records, lane_beats(lane, pairs), range(1, 7)
+
+    cases.scenario("full_list", [list_tile(200), list_tile(128), list_tile(129), list_tile(5), lane_list_tile(150, 3),
+                                 reach_tile(3, 60, 55, 1)])
 
     # keys that collide on one row of one bank, one lane (ordered) and then four lanes
     collide_tiles = []
