@@ -6,9 +6,9 @@ patches against the checkout. ``make eco-src`` copies ``rtl/``, ``sim/``, ``tb/`
 ``designs/`` to ``build/eco/src``, applies the patches there without fuzz, runs the patched model's self-test and
 writes the test vectors again from the patched generator. The checkout's own files are left as they are.
 
-The patches apply to the checkout's files without fuzz. ``benches.patch`` was last written against the top testbench
-with its cases ``ring_publish`` and ``reset_start``, and ``model.patch`` against the model's ring rules with waiting
-lists. They were started on commit ``532fa34`` and carried onto the later commits by three-way merges of the work tree.
+The patches apply to the checkout's files without fuzz. ``benches.patch`` and ``model.patch`` were last written
+against the generator with the full list scenario's reach tile and the model with its retry lag. They were started on
+commit ``532fa34`` and carried onto the later commits by three-way merges of the work tree.
 
 =========================== =====================================================================================
 Patch                       Contents
@@ -75,8 +75,8 @@ Patch                    Contents
 These patches apply to the copy in ``build/eco/src``, not to the checkout. ``eco/make_stop_patches.sh WORK`` writes
 them as ``diff -u`` of each file of that copy against its changed version in the work tree ``WORK`` (by default
 ``build/stop_work``), so ``make eco-src`` must have run on the current checkout first. They were written against the
-copy made from commit ``8ebc1b0``; ``stop_model.patch`` and ``stop_benches.patch`` were last written against the copy
-with the top bench's ``ring_publish`` and ``reset_start`` cases.
+copy made from commit ``8ebc1b0``; ``stop_benches.patch`` was last written against the copy with the top bench's
+``ring_publish`` and ``reset_start`` cases, and ``stop_model.patch`` against the copy with the model's retry lag.
 
 The bench's new cases are selected with ``+test=``:
 

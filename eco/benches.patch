@@ -8,7 +8,7 @@
  import math
  import os
  import random
-@@ -162,8 +163,8 @@
+@@ -165,8 +166,8 @@
              self.lanes.append(lanes)
          self.scenarios.append((name, first, len(tiles), lod))
  
@@ -19,7 +19,7 @@
          def dump(name, words, digits):
              with open(os.path.join(HERE, name), "w") as handle:
                  handle.write(BANNER + "\n")
-@@ -179,6 +180,7 @@
+@@ -182,6 +183,7 @@
          dump("scenarios.hex", [first | (count << 32) | (lod << 64) for _, first, count, lod in self.scenarios], 24)
          with open(os.path.join(HERE, "vtf_cases.svh"), "w") as handle:
              handle.write(BANNER + "\n")
@@ -27,7 +27,7 @@
              handle.write(f"localparam int CASE_RECORDS = {len(self.records)};\n")
              handle.write(f"localparam int CASE_BEATS = {len(self.beats)};\n")
              handle.write(f"localparam int CASE_KEYS = {len(self.keys)};\n")
-@@ -189,7 +191,20 @@
+@@ -192,7 +194,20 @@
                  handle.write(f"localparam int SCENARIO_{name.upper()} = {index};\n")
  
  
@@ -49,7 +49,7 @@
      """Sixty-four 4x4 primitives on a dozen textures, each mapping its block to a few texels a sample."""
      records = []
      for _ in range(64):
-@@ -199,12 +214,114 @@
+@@ -202,12 +217,114 @@
          records.append(plane_record(texture, log2_size, rng.uniform(-0.2, 0.9), step * rng.choice((1, -1)),
                                      rng.uniform(-0.2, 0.9), step, q0=rng.uniform(0.6, 1.8),
                                      qx=rng.uniform(-0.004, 0.004), qy=rng.uniform(-0.004, 0.004),
@@ -165,7 +165,7 @@
  def build():
      """Every scenario of the testbench."""
      rng = random.Random(20261223)
-@@ -212,12 +329,15 @@
+@@ -215,12 +332,15 @@
  
      # sustained workload
      textures = [(rng.randrange(1 << 16), rng.choice((9, 10, 11)), rng.randrange(2)) for _ in range(12)]
@@ -182,7 +182,7 @@
  
      # one lane at a time, with the list order checked
      taken = set()
-@@ -245,7 +365,7 @@
+@@ -248,7 +368,7 @@
      cases.scenario("outside", outside)
  
      # LOD register settings
@@ -191,7 +191,7 @@
      cases.scenario("lod_bias", lod_tiles, lod=0x00401018)
      cases.scenario("lod_negative", lod_tiles, lod=0x00F000D8)
  
-@@ -572,5 +692,9 @@
+@@ -607,5 +727,9 @@
  
  
  if __name__ == "__main__":

@@ -31,7 +31,7 @@
      nux, nuy, nvx, nvy = numerators
      scaled = [scale(nux, fields["log2_width"]), scale(nuy, fields["log2_width"]),
                scale(nvx, fields["log2_height"]), scale(nvy, fields["log2_height"])]
-@@ -510,6 +517,17 @@
+@@ -547,6 +554,17 @@
      assert ring.write_pointer == 0 and ring.written == 0 and ring.discarded == 3
      nan = make_record([0, 0, 0, 0, 0, 0, 0, 0, 127 << 16], 1, 7, 7, 0)
      assert beat_keys([nan], make_slot(1, 1, 0))[0] == "rejected"

@@ -1,6 +1,6 @@
 --- a/model/vtf_model.py
 +++ b/model/vtf_model.py
-@@ -479,6 +479,31 @@
+@@ -516,6 +516,31 @@
          self.written += 1
  
  
@@ -32,7 +32,7 @@
  def self_test():
      """Check the worked example of the plan and a few fixed points; raises AssertionError on a fault."""
      one_over_32 = (58 << 16)
-@@ -539,6 +564,23 @@
+@@ -594,6 +619,23 @@
      assert all(banks.lookup(key << 24) == "hit" for key in colliding)
      full = Banks()
      assert [full.lookup(key << 24, True) for key in colliding] == ["new"] * 5 + ["lost"] * 2
