@@ -320,10 +320,11 @@ bench_runs_lane := +test=lane
 bench_runs_dedupe := +test=latency +test=random +test=collisions +test=full +test=epoch +test=reset +test=sizes \
 	+test=handoff +test=back_to_back
 
-$(PARTITION_BENCH_DIR)/%/sim: $(CHECKS_DIR)/icg.v $(CHECK_RTL) $(MEMORY_MODELS) tb/vtf_tb_%.sv
+# the lane and top benches include the vectors' declarations, so new vectors build the benches again
+$(PARTITION_BENCH_DIR)/%/sim: $(CHECKS_DIR)/icg.v $(CHECK_RTL) $(MEMORY_MODELS) tb/vtf_tb_%.sv tests/cases/vtf_cases.svh
 	@mkdir -p $(@D)
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 -j $(THREADS) \
-		-Itests/cases --top-module vtf_tb_$* --Mdir $(@D)/obj -o ../sim $^ > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; false; }
+		-Itests/cases --top-module vtf_tb_$* --Mdir $(@D)/obj -o ../sim $(filter-out %.svh,$^) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; false; }
 
 bench-lane bench-dedupe: bench-%: $(PARTITION_BENCH_DIR)/%/sim
 	@for run in $(bench_runs_$*); do \
@@ -339,10 +340,10 @@ partition-benches: bench-lane bench-dedupe
 # RESPONSE_DELAY runs it at another latency.
 TOP_BENCH_DIR := $(CHECKS_DIR)/top_bench
 RESPONSE_DELAY ?= 100
-$(TOP_BENCH_DIR)/sim: $(CHECKS_DIR)/icg.v $(CHECK_RTL) $(MEMORY_MODELS) tb/chiffon_vtf_tb.sv
+$(TOP_BENCH_DIR)/sim: $(CHECKS_DIR)/icg.v $(CHECK_RTL) $(MEMORY_MODELS) tb/chiffon_vtf_tb.sv tests/cases/vtf_cases.svh
 	@mkdir -p $(@D)
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -O1 -j $(THREADS) \
-		-Itests/cases --top-module chiffon_vtf_tb --Mdir $(@D)/obj -o ../sim $^ > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; false; }
+		-Itests/cases --top-module chiffon_vtf_tb --Mdir $(@D)/obj -o ../sim $(filter-out %.svh,$^) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; false; }
 late-fabric-full: $(TOP_BENCH_DIR)/sim
 	@$< +test=workload_late_full +response_delay=$(RESPONSE_DELAY) > $(TOP_BENCH_DIR)/late_full.log 2>&1; \
 	grep -h '^FIGURE' $(TOP_BENCH_DIR)/late_full.log | sed 's/^/late-fabric-full: /'; \
