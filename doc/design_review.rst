@@ -310,12 +310,11 @@ not passed yet, the entry says planned.
      - A partition section is one ``BUFx2`` (about 40 ps at the pin's slew), could leave its end further from the
        target, and is not redone on extracted wires, where lane 3 is no longer the latest partition.
      - Moderate
-     - A cell that leaves its end further from the target is taken out again. The lanes' sections are not redone
-       after routing, so the lanes keep the spread that the router's extraction gives them (listed). The dedupe's,
-       whose layout is new in release 1.3, is set again in the top's ECO stage from its flops' arrival on the
-       extracted wires: one cell more took them from 24.8 ps to 8.2 ps before the target (run 039), and to 8.3 ps
-       before it on the top rebuilt in run 040.
-     - Run 035's tree log and flat timing, the ECO logs of runs 039 and 040
+     - A cell that leaves its end further from the target is taken out again. Every partition's section, the
+       lanes' included, is set again in the top's ECO stage from its flops' arrival on the extracted wires. In run
+       045 the lanes' flops sat 15 to 46 ps before the dedupe's there, and one or two cells more brought every
+       partition within 6.5 ps before and 9.2 ps after the target.
+     - Run 035's tree log and flat timing, the ECO logs of runs 039, 040 and 045
    * - C4
      - The plan balances at the slow corner. ``BUFx2`` sections scale by about 0.55 to the fast corner, the trees and
        the partitions' insertion by about 0.63, so ``reg_clk`` moves against ``core_clk`` between the corners.
@@ -514,7 +513,7 @@ not passed yet, the entry says planned.
      - Minor
      - The change's nets stay within the west 200 um of the strip. The router routed them with every other wire fixed
        and without violations.
-     - Run 042 (54 nets routed again; M6 and V5 changed only on the register reset's net; sign-off's frozen check holds V6 to V9 and M7 to M9)
+     - Run 042 (54 nets routed again; sign-off's frozen check holds V6 to V9 and M7 to M9), run 045 (55 nets, M1 to M5 and V1 to V4)
    * - P8
      - The island counts did not follow from the stated grid, and the chain lengths did not say whether spare flops
        count.

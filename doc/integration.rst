@@ -190,7 +190,7 @@ spare cells at every level (plan, section Spare cells). The ECO version takes th
 section Per-primitive mip clamp) into every lane as an ECO on the lane's routed database, and leaves the top's layout
 and the dedupe as they are. The metal-only version is the ECO version with ``CTRL.STOP_ON_ERROR`` (plan and
 interface specification, sections Stop on error) made from the top's spares: its base layers are those of the other
-two, and only the metals M1 to M6 and the vias V1 to V5 of the top differ. All three are rebuilt from a clean
+two, and only the metals M1 to M5 and the vias V1 to V4 of the top differ. All three are rebuilt from a clean
 checkout with ``make views``, which puts every item below under ``build/``. Generated views are built, never committed.
 
 =============================== =========================================================================================

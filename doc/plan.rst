@@ -364,9 +364,10 @@ the register outputs that gain a pin and the islands' tie nets, which lose the p
 are routed again on M2 to M5. Every net that reaches M6 or above is held fixed, so that those layers, the power grid
 on them and the fill stay as they are. The others keep their wires but may be moved to make way, because held fixed
 too they left end-of-line faults beside an island's pins that no route of the changed nets could clear. A net that
-gains a pin and had wire on M6 is routed again below it as a whole, since the router routes such a net anew. In the
-release's layout that is the register reset's net alone, so the masks that change are M1 to M6 and the vias V1 to V5,
-eleven in all, and the level's frozen check holds V6 to V9 and M7 to M9 to the start. The stage writes the layers that
+gains a pin and had wire on M6 would be routed again below it as a whole, since the router routes such a net anew,
+and would change M6 and V5 as well. In the release's layout no changed net has wire on M6, so the masks that change
+are M1 to M5 and the vias V1 to V4, nine in all, and the level's frozen check holds V6 to V9 and M7 to M9 to the
+start. The stage writes the layers that
 changed with each run (``reports/layers.txt``).
 
 The change is proved equal to the patched RTL by the project's equivalence job on the level's final netlist, and timed
