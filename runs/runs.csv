@@ -110,3 +110,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 044,chiffon_vtf,signoff,39.8,0.0,9.5,0,0,153360,,make signoff RECORD=1 on f580d06: SIGNOFF OPEN on the IR tool rows alone (3.56% / 3.89%); 385.1 mW; make ir-top 1.81% / 1.66%
 044,chiffon_vtf_eco,signoff,39.8,0.0,9.5,0,0,153360,,make signoff RECORD=1 on f580d06: SIGNOFF OPEN on the IR tool rows alone (3.93% / 4.29%); 414.7 mW; make ir-top-eco 1.84% / 1.68%
 044,chiffon_vtf_metal_eco,signoff,35.4,0.0,9.5,0,0,153360,,make signoff RECORD=1 on f580d06: SIGNOFF OPEN on the IR tool rows alone (3.93% / 4.29%); frozen passed; make ir-top-metal-eco 1.84% / 1.68%; equivalence proved
+045,vtf_lane,signoff,53.6,0.0,8.1,0,0,,60.0,make signoff RECORD=1 on b374b3e alone on the machine: SIGNOFF PASS; layout of release 1.4; 71.8 mW; IR 0.71%; SLVT 21.2% of final cells
+045,vtf_lane_eco,signoff,53.5,0.0,4.9,0,0,,,make signoff RECORD=1 on b374b3e: SIGNOFF PASS; 135 of 74268 instances changed
+045,vtf_dedupe,signoff,82.2,0.0,11.3,0,0,,60.1,make signoff RECORD=1 on b374b3e: SIGNOFF PASS; mended issue stage and bank laid out again; 81.3 mW; IR 0.57%; mutants 90.0% / 95.0%
+045,chiffon_vtf,signoff,41.8,0.0,8.1,0,0,153360,,make signoff RECORD=1 on b374b3e: SIGNOFF OPEN on the IR tool rows alone (3.56% / 3.89%); mended write master laid out again; 385.0 mW; make ir-top 1.49% / 1.64%
+045,chiffon_vtf_eco,signoff,41.8,0.0,8.0,0,0,153360,,make signoff RECORD=1 on b374b3e: SIGNOFF OPEN on the IR tool rows alone (3.93% / 4.29%); 414.6 mW; make ir-top-eco 1.51% / 1.66%
+045,chiffon_vtf_metal_eco,signoff,41.0,0.0,8.0,0,0,153360,,make signoff RECORD=1 on b374b3e: SIGNOFF OPEN on the IR tool rows alone (3.93% / 4.29%); frozen passed; nine masks; equivalence proved
