@@ -65,28 +65,28 @@ between the two clocks as a synchronous path of one core period, so the two must
 constraints put no skew between the two ports; the crossings' slack, which already allows the specification's clock
 uncertainty (20 ps for setup, 8 ps for hold), is what the chip's clock plan may spend. If ``reg_clk``'s edge leads
 ``core_clk``'s at the pins, paths into ``reg_clk`` registers lose setup and paths out of them lose hold; if it lags,
-the other two. The worst slack each way at the base top in run 044 (``make flat-timing``, across the levels, which
+the other two. The worst slack each way at the base top in run 045 (``make flat-timing``, across the levels, which
 equals the top's own timing on the partitions' views, ``make level-timing``) is:
 
 =========== ========================================= =========================================
 Corner      ``core_clk`` to ``reg_clk``, setup / hold ``reg_clk`` to ``core_clk``, setup / hold
 =========== ========================================= =========================================
-Slow (SS)   +131.1 / +62.3 ps                         +134.5 / +66.3 ps
-Fast (FF)   +397.1 / +31.7 ps                         +389.9 / +23.5 ps
+Slow (SS)   +155.0 / +38.8 ps                         +101.8 / +66.6 ps
+Fast (FF)   +382.3 / +22.5 ps                         +386.5 / +21.9 ps
 =========== ========================================= =========================================
 
-The lead that ``reg_clk`` may take is bounded by the hold of ``reg_clk`` to ``core_clk`` paths (the ring read pointer
-into the core's ring stage at the fast corner), and the lag by the hold of ``core_clk`` to ``reg_clk`` paths (a list
+The lead that ``reg_clk`` may take is bounded by the hold of ``reg_clk`` to ``core_clk`` paths (a counter clear's
+toggle into the core's clear detector at the fast corner), and the lag by the hold of ``core_clk`` to ``reg_clk`` paths (a list
 counter into the AXI4-Lite read data). The fast corner binds both ways. The chip's clock plan must hold to the last
 column of this table, which binds every version handed over:
 
 ============================================== ========== ============== ============ ==============
-Figure (run 044)                               Base top   Top on the     Metal-only   Every version
+Figure (run 045)                               Base top   Top on the     Metal-only   Every version
                                                           ECO lanes      top
 ============================================== ========== ============== ============ ==============
-``reg_clk`` may lead ``core_clk`` at the pins  23.5 ps    23.5 ps        23.4 ps      23.4 ps
-``reg_clk`` may lag ``core_clk`` at the pins   31.7 ps    31.7 ps        31.8 ps      31.7 ps
-Port reference, ``core_clk`` at SS             515 ps     515 ps         515 ps       515 ps
+``reg_clk`` may lead ``core_clk`` at the pins  21.9 ps    21.9 ps        22.0 ps      21.9 ps
+``reg_clk`` may lag ``core_clk`` at the pins   22.5 ps    22.5 ps        22.5 ps      22.5 ps
+Port reference, ``core_clk`` at SS             533 ps     533 ps         534 ps       533 to 534 ps
 ============================================== ========== ============== ============ ==============
 
 So ``reg_clk``'s rising edge must reach its pin within that lead before and that lag after the ``core_clk`` edge that
@@ -115,8 +115,8 @@ moved the hold of ``m_axi_wdata[45]`` at the fast corner from +3.5 ps to +21.1 p
 read +45.9 ps there. The two still differ by the timers: with the same reference register the sign-off timing takes
 that register's early clock arrival for a port's hold, where flat timing takes the late one less the shared clock
 path, about 17 ps apart, and the two pick neighbouring registers near the same mean, about 9 ps apart. The flat
-figures are the ones to hold the GPU's side against. In run 044 flat timing reads the outputs' worst hold at the fast
-corner as +30.3 ps (``m_axi_wdata[4]``) and the inputs' as +18.2 ps (``rec_data[119]``).
+figures are the ones to hold the GPU's side against. In run 045 flat timing reads the outputs' worst hold at the fast
+corner as +20.7 ps (``m_axi_bready``) and the inputs' as +10.7 ps (``rec_data[242]``).
 
 In the shift mode both clock pins carry the 100 MHz scan clock.
 
