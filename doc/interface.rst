@@ -294,9 +294,9 @@ A list of ``b`` beats is written at the beats from ``RING_WRPTR`` on, wrapping a
 * After the last write response of the list, and of every list before it, ``RING_WRPTR`` advances past it and
   ``LISTS_WRITTEN`` counts it, unless a register reset or a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE``
   reached the write master (see `Registers`_) after the list's start and before its last response was taken at the
-  port. A ring write reaches the master at the ``reg_clk`` edge that raises its ``s_axil_bvalid``, and a response taken
-  at that same edge comes first. Such a list is counted in ``LISTS_DISCARDED`` instead, and so is every list that is
-  still waiting for its responses at that time. The next list starts at ``RING_WRPTR``, so discarded lists leave no
+  port. At the ports a ring write counts from the ``reg_clk`` edge that raises its ``s_axil_bvalid``: a last response
+  taken at that edge or before it publishes the list, and one taken after it does not. Such a list is counted in
+  ``LISTS_DISCARDED`` instead, and so is every list that is still waiting for its responses at that time. The next list starts at ``RING_WRPTR``, so discarded lists leave no
   hole in the ring, and ``RING_WRPTR`` never moves back.
 
 A discarded list never stalls the block, so an unconfigured unit or a full ring loses lists and never stops the GPU.
