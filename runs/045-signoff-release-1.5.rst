@@ -118,4 +118,7 @@ Not run or left open
 
 The tops' release runs (``signoff run --release``) were not made on this build. The sign-off command's bench,
 coverage and mutants in this run used the vectors of ``b374b3e``; the top bench's ``full_list`` tile for the full
-list's probe reach came later, and CI on ``3b7f50d`` ran those checks with it. The IR rows stay 'tool:'.
+list's probe reach came later, and CI on ``3b7f50d`` ran those checks with it at the lane, the ECO lane, the dedupe,
+the top and the metal-only top: every bench passed, and mutants and coverage equal this run's (dedupe 90.0% / 95.0%
+with survivors 7, 24 and 26 and control 102; every other level 96.7% / 100%). CI runs no source checks for the top
+on the ECO lanes. The IR rows stay 'tool:'.
