@@ -113,10 +113,23 @@ Unit and partition benches, mutant proofs       passed (lane latency 13 cycles, 
                                                 at most 4 later keys of its lane, full tiles 128 cycles)
 =============================================== =====================================================================
 
+Release runs
+------------
+
+Each top's ``signoff run --release -j 14`` then ran alone on this run's build, with an output folder of its own
+(09:32 to 10:37), and reached its last line::
+
+    SIGNOFF FAIL chiffon_vtf (not signed off): 28 passed; failed: ir
+    SIGNOFF FAIL chiffon_vtf_eco (not signed off): 28 passed; failed: ir
+    SIGNOFF FAIL chiffon_vtf_metal_eco (not signed off): 29 passed; failed: ir
+
+``ir`` holds the two 'tool:' rows, which a release run does not let stay open; every other bar, ``record``,
+``levels``, DRC, LVS, ``frozen``, equivalence and mutants included, passed.
+
 Not run or left open
 --------------------
 
-The tops' release runs (``signoff run --release``) were not made on this build. The sign-off command's bench,
+The sign-off command's bench,
 coverage and mutants in this run used the vectors of ``b374b3e``; the top bench's ``full_list`` tile for the full
 list's probe reach came later, and CI on ``3b7f50d`` ran those checks with it at the lane, the ECO lane, the dedupe,
 the top and the metal-only top: every bench passed, and mutants and coverage equal this run's (dedupe 90.0% / 95.0%

@@ -117,7 +117,8 @@ Open:
   draws each partition's whole current through one node and reads 3.56% and 3.89% for the base top, 3.93% and
   4.29% on the ECO lanes and at the metal-only top. `make ir-top`, `make ir-top-eco` and `make ir-top-metal-eco` stand
   in and pass.
-- The tops' release runs (`signoff run --release`) were not made on run 045's build.
+- The tops' release runs (`signoff run --release -j 14`, one at a time on run 045's build, 09:32 to 10:37) fail only `ir`,
+  the two 'tool:' rows, which a release run does not let stay open: `SIGNOFF FAIL chiffon_vtf (not signed off): 28 passed; failed: ir`, `SIGNOFF FAIL chiffon_vtf_eco (not signed off): 28 passed; failed: ir`, `SIGNOFF FAIL chiffon_vtf_metal_eco (not signed off): 29 passed; failed: ir`.
 - The lock reads not applicable in a clean clone that has no locked folder beside it; from the working checkout
   `signoff run --only lock` passes at every level.
 
